@@ -1,0 +1,52 @@
+{
+  "top": "dru",
+  "files": [
+    "rtl/dru_pkg.sv",
+    "rtl/dru_reset_sync.sv",
+    "rtl/dru_sync.sv",
+    "rtl/dru_clock_gate.sv",
+    "rtl/dru_ram_sp.sv",
+    "rtl/dru_regfile_2p.sv",
+    "rtl/dru_stream_in.sv",
+    "rtl/dru_stream_out.sv",
+    "rtl/dru_loader.sv",
+    "rtl/dru_color_buf.sv",
+    "rtl/dru_depth_buf.sv",
+    "rtl/dru_cluster.sv",
+    "rtl/dru_label_buf.sv",
+    "rtl/dru_fit.sv",
+    "rtl/dru_plane_store.sv",
+    "rtl/dru_blender.sv",
+    "rtl/dru_ring.sv",
+    "rtl/dru_bist.sv",
+    "rtl/dru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8417, "target_ns": 0.8417},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dru_tb",
+    "files": [
+      "sim/fakeram_256x128.sv",
+      "sim/fakeram_256x64.sv",
+      "sim/fakeram7_64x256.sv",
+      "sim/fakeregfile_64x64.sv",
+      "tb/dru_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dru_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "tile_lane_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
