@@ -1,0 +1,155 @@
+DRU design review
+=================
+
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it and recomputing its budgets. Each finding below was shown with a failing case,
+the plan was fixed, and the test or run in the last column covers the fix. Bench runs are named
+by their ``+test=`` plusarg. Assertions are concurrent assertions in the RTL and fail every run
+that breaks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With one plane set, the pass-1 solves of tile k-1 overwrote planes that the blender was still
+       using for tile k-2, so about 2,400 pixels took the wrong tile's planes, more under a long
+       ``out_ready`` stall.
+     - high
+     - Two plane sets, written by the solver and read by the blender, swapped at the blender's tile
+       boundary, each with its tile's edge planes.
+     - ``stalls`` (random stalls and one of 2,000 cycles, busy tile then smooth tile, bit-exact);
+       assertion in the plane store that a plane write never targets the blender's set.
+   * - 2
+     - One copy of the settings served three tiles in flight, so a tile could be blended with half
+       old and half new settings. Resetting an apply toggle made an apply that nobody asked for, and
+       shadow bytes could change while ``clk`` sampled them.
+     - high
+     - Four-phase handshake into a pending set with a busy bit that freezes the shadow registers.
+       The loader copies the pending set at a tile's word 0 and the settings travel with the tile.
+       A reset of either domain ends its half of the handshake without a capture.
+     - ``cfgapply`` (applies between tiles with tiles in flight, a write while busy);
+       ``reset_clk``, ``reset_ring`` and ``reset_both`` (resets during and after applies).
+   * - 3
+     - A superpixel with zero total weight divided 0 by 0, and the all-ones quotient reached every
+       pixel of the label. A two-column depth step gave a slope that wrapped 16 bits eight samples
+       away.
+     - high
+     - Defined planes for zero weight, saturated coefficients, and every evaluation and blend
+       clamped to 0..65,535.
+     - ``edges`` (zero-confidence tile, threshold 0, saturating step) against the model; assertion
+       in the solver that a divider never starts with a zero divisor.
+   * - 4
+     - Labels that change at every coarse sample make each fitter pass 2,048 cycles, and with
+       50 to 150 cycles a solve the tile took 4,930 to 6,500 cycles against 4,800.
+     - high
+     - A solve can start every 40 cycles, pass-1 planes are solved in grid-row order, pass 2 starts
+       when grid rows 0 to 2 are solved, and the pass-2 solves overlap the next tile's first pass.
+     - ``workload`` contains two striped tiles, and ``tile_cycles`` is the largest period over all
+       its tiles.
+   * - 5
+     - At 3 lanes the rule "lane i takes pixel 4k+i" left a quarter of the pixels unlabelled, one
+       label could overflow 20-bit sums, and the 4,800-cycle goal failed the accepted 3-lane build.
+     - high
+     - A 4-to-3 gearbox, 21-bit color and 17-bit position sums at 3 lanes, and a goal on
+       ``tile_cycles * lanes`` of at most 19,200.
+     - The bench built with ``LANES`` = 3 (run ``single`` on a single-color tile), and trial
+       synthesis at both lane counts in the run table.
+   * - 6
+     - The ready and valid port flops reset synchronously, so with ``rst_n`` falling just before an
+       edge, ``color_ready`` stayed high through that edge and the fabric completed a transfer into
+       logic in reset.
+     - high
+     - ``color_ready``, ``depth_ready`` and ``out_valid`` are gated after their flops by the
+       asynchronously asserted reset.
+     - Bench monitor at every ``clk`` edge that no handshake output is high while ``rst_n`` is low,
+       with resets at random phases in ``reset_clk`` and ``reset_both``.
+   * - 7
+     - "The 3x3 cells around it" gave pixel (0,0) only four candidates, and 12 of the 16 cells fewer
+       than nine, against the nine nearest of 16.
+     - high
+     - The window's origin is the pixel's cell minus one, clamped to 0..1 in each axis.
+     - ``edges`` (a tile where only seed (2,2) matches pixel (0,0)); assertion in each lane on its
+       candidate set.
+   * - 8
+     - The line buffer kept the plane of the grid-position superpixel of each bottom segment, but
+       superpixels drift across grid lines, so an object's plane was replaced by the background's.
+     - high
+     - The label at the middle of each 16-pixel segment of the bottom row and right column is read
+       from the final label map, and that label's plane is stored.
+     - ``edges`` (two objects across a tile edge); assertion in the label store that each captured
+       edge label is the label written for that pixel.
+   * - 9
+     - Macros in columns left the logic island about 56 um wide at 65 to 75% density, and M's pins
+       faced the blocked back of two color macros.
+     - high
+     - Two tiers of facing macro pairs along the north and south edges with 12 um buffer-only
+       channels, and all logic in a middle band of about 170 um.
+     - The floorplan check in CI after global placement (density, channels, pin faces), the
+       global-route congestion map, and the early sign-off run on the placed layout.
+   * - 10
+     - The throughput goals read only the workload run, so a worst-case tile elsewhere was never
+       judged.
+     - medium
+     - The workload run holds the fitter's worst-case tiles and reports the largest period.
+     - ``signoff run --only design,bench`` with the ``workload`` figures.
+   * - 11
+     - A fabric that sent three depth tiles before color tile 0 deadlocked, because depth tile 2
+       waits for a buffer that only the fitter of tile 0 frees.
+     - medium
+     - The interface says the streams are independent and depth may lead color by at most one tile.
+     - ``depth_lead`` (depth one tile ahead, and random interleaving).
+
+Second review
+-------------
+
+A second reading of the plan found five more cases. Each held for the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 12
+     - Pass 2 started when grid rows 0 and 1 were solved, but a pixel of grid row 0 compares centers
+       of grid rows 0 to 2, so a sample there with a row-2 label was judged against a stale plane.
+     - high
+     - Pass 2 starts when labels 0 to 11 are solved, and a sample whose label is not solved yet
+       waits.
+     - ``edges`` (a row-2 label inside grid row 0) against the model.
+   * - 13
+     - A thin superpixel with collinear samples, or one sample, has a singular system with weight
+       above zero, and a saturating reciprocal gave depth 0.
+     - high
+     - With ``det`` = 0 the pass-1 plane is flat at the label's own weighted mean, and pass 2 keeps
+       the pass-1 plane.
+     - ``edges`` (a collinear superpixel) against the model.
+   * - 14
+     - Edge planes are stored in their own tile's coordinates and were evaluated in this tile's,
+       leaving a seam on a continuous slope.
+     - high
+     - The blender evaluates left-tile planes at ``u2 + 64`` and top-tile planes at ``v2 + 64``
+       (32 coarse samples), with the stored coefficients unchanged.
+     - ``edges`` (a sloped surface across left and top edges) against the model.
+   * - 15
+     - "Each unit copies the pending set" let a tile be clustered with one setting and fitted with
+       another.
+     - high
+     - Only the loader copies the pending set, at word 0, and the copy travels with the tile.
+     - ``cfgapply``.
+   * - 16
+     - The settings after ``rst_n`` alone were undefined while the ring still showed the programmed
+       values.
+     - medium
+     - ``rst_n`` returns the pending set to its defaults, and software must apply again.
+     - ``reset_clk`` (non-default settings applied, ``rst_n`` alone, frame checked at defaults,
+       then re-applied).

@@ -1,0 +1,399 @@
+DRU specification
+=================
+
+The depth refinement and upsampling unit (DRU) of the multi-view display processor takes 64x64
+tiles of 10-bit YCbCr color and the matching 32x32 coarse depth with 8-bit confidence, and
+returns 16-bit depth at full resolution. Each tile is split into 16 superpixels by four
+iterations of clustering on color and position. A plane is fitted to the coarse depth of each
+superpixel, refitted without the samples that lie far from it, and evaluated at every pixel.
+Near a superpixel boundary the neighbour's plane is blended in. The block is one flat level in
+ASAP7 at 1,188 MHz with 23 SRAM macros, memory BIST and scan.
+
+What is seen at the ports and on the register ring is in *DRU interface*. This page describes
+how the block works and where its sizes come from. The reference model in ``model/`` is the
+executable form of the arithmetic below.
+
+Pipeline
+--------
+
+Three tiles are in flight. While tile ``k`` is clustered, the plane fitter works on tile ``k-1``
+and the blender on tile ``k-2``, and the loaders fill the buffers that have been freed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Unit
+     - Work
+     - Rate
+   * - Port registers
+     - One flop for every stream bit next to its pin, with a registered ready
+     - one word a cycle
+   * - Loader
+     - Writes 1,024 color words and 512 depth words a tile, captures the 16 seed pixels and
+       copies the pending settings into the tile's descriptor at word 0
+     - one word a cycle on each stream
+   * - Color read
+     - Reads one 128-bit word a cycle from the tile being clustered and copies it to every lane.
+       At ``LANES`` = 3 a gearbox reads three words every four cycles
+     - 4 pixels a cycle
+   * - Assignment lanes
+     - Weighted distance to nine centers, smallest wins
+     - one pixel a cycle each
+   * - Accumulators
+     - Read-modify-write of the winning label's sums, with a bypass
+     - one update a cycle each
+   * - Center update
+     - After iterations 0 to 2, adds the lanes' sums and divides them into new centers
+     - at most 40 cycles
+   * - Label store
+     - Packs 16 labels a word in the last iteration and captures the edge labels
+     - one word per 4 cycles
+   * - Plane fitter
+     - Two passes over the 1,024 coarse samples, accumulating nine moments per label
+     - one sample a cycle while the label repeats
+   * - Plane solver
+     - Solves each label's 3x3 normal equations with exact integers
+     - one solve every 40 cycles
+   * - Plane store
+     - Two plane sets (one written by the solver, one read by the blender) and the line buffer
+       of bottom-edge planes
+     -
+   * - Blender
+     - Evaluates each pixel's plane and blends in a neighbour's near a boundary
+     - 4 pixels a cycle
+   * - Ring node
+     - Ring protocol, shadow registers, configuration handshake, BIST status
+     - ``ring_clk``
+   * - BIST
+     - Four March C- controllers and one collar per macro
+     - ``clk``
+
+Buffers are handed on by credits. The loader owns a color set and a depth buffer until clustering
+and the fitter have finished with them. A label buffer is owned by clustering, the fitter and the
+blender of one tile in turn, and a plane set by the fitter and then the blender of one tile.
+
+Clustering
+~~~~~~~~~~
+
+The 16 centers hold color (Y, Cb, Cr) and position (x, y) in flops. Center ``i + 4j`` starts at
+the seed pixel of grid cell ``(i, j)``, the pixel at ``x = 16i + 8``, ``y = 16j + 8``.
+
+Each of the four iterations labels every pixel of the tile. A pixel in grid cell ``(cx, cy)``
+compares the nine centers of the 3x3 block of cells whose origin is ``(cx - 1, cy - 1)`` clamped
+to 0..1 in each axis, so every pixel sees exactly nine of the sixteen. The distance is
+
+``d = wc * (|Y - Yc| + |Cb - Cbc| + |Cr - Crc|) + ws * (|x - xc| + |y - yc|)``
+
+in exact unsigned integers, and the smallest distance wins, the lowest index on a tie.
+
+At 4 lanes lane ``i`` takes pixel ``i`` of each color word. At 3 lanes the gearbox hands lane
+``i`` the stream pixels ``3k + i``. Each lane has its own accumulators (AC for the three color
+sums, AP for the two position sums and the count), addressed by iteration parity and label, so
+the banks alternate by iteration. A valid flag per label and bank marks the labels touched in the
+iteration, and an untouched label reads as zero, so no bank is ever cleared. A label that repeats
+on consecutive cycles is forwarded from the update in flight instead of being read from the
+regfile.
+
+After iterations 0, 1 and 2 the center update reads the 16 labels of the finished bank from every
+lane, adds the lanes, and divides each sum by the label's count in five pipelined dividers
+(``floor``). A label with no pixels keeps its center. The labels of iteration 3 are the tile's
+label map.
+
+Plane fitting
+~~~~~~~~~~~~~
+
+Coarse sample ``(sx, sy)`` sits at ``u = sx - 16``, ``v = sy - 16`` from the tile center. It has
+depth ``z``, confidence ``w`` and the label of pixel ``(2sx, 2sy)``. Each label collects
+
+``S = sum w``, ``Su = sum wu``, ``Sv = sum wv``, ``Suu = sum wu^2``, ``Suv = sum wuv``,
+``Svv = sum wv^2``, ``Z = sum wz``, ``Zu = sum wuz``, ``Zv = sum wvz``
+
+and pass 1 also collects the tile totals ``ST`` and ``ZT``. The fitted plane is
+``z = c0 + gx*u + gy*v``, stored as ``c0`` in 1/64 depth units (24 bits, signed) and ``gx`` and
+``gy`` in 1/256 depth units per coarse sample (20 bits, signed).
+
+With ``A = [[S, Su, Sv], [Su, Suu, Suv], [Sv, Suv, Svv]]`` and its adjugate ``C``, the solver
+computes ``det = S*C00 + Su*C01 + Sv*C02`` and ``N = C * [Z, Zu, Zv]`` exactly. ``det`` is never
+negative, because ``A`` is a weighted Gram matrix. The coefficients are
+
+``c0 = q(N0, 6, 24)``, ``gx = q(N1, 8, 20)``, ``gy = q(N2, 8, 20)``, where
+``q(N, F, W) = sign(N) * min(floor(|N| * 2^F / det), 2^(W-1) - 1)``.
+
+Planes that the normal equations do not define are defined as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - After pass 1
+     - After pass 2
+   * - ``S = 0``
+     - Flat plane at the tile mean, ``c0 = floor(64*ZT/ST)``, or 0 when ``ST = 0``
+     - The pass-1 plane
+   * - ``S > 0`` and ``det = 0``
+     - Flat plane at the label's own mean, ``c0 = floor(64*Z/S)``
+     - The pass-1 plane
+
+The flat ``c0`` saturates at ``2^23 - 1``. In pass 2 a sample counts only if ``w > 0`` and
+``|256*z - (4*c0 + gx*u + gy*v)| <= 256*T``, with the pass-1 plane of its label.
+
+Edge planes
+~~~~~~~~~~~
+
+When a tile's final planes are solved, the plane store reads the four planes that the tile above
+left in the line buffer P, then writes its own bottom-edge planes in their place, takes the four
+right-edge planes of the tile to its left from the right-edge register, and loads that register
+with its own. An edge plane is the plane of the label found at the middle of each 16-pixel
+segment of the bottom row (pixel ``(16s + 8, 63)``) or of the right column (pixel
+``(63, 16s + 8)``). P holds four planes for each of 64 tile columns.
+
+Blending
+~~~~~~~~
+
+A pixel's own depth is its label's plane evaluated at ``u = (px - 32)/2``, ``v = (py - 32)/2``
+and clamped to 0..65,535. In fixed point, with ``u2 = px - 32`` and ``v2 = py - 32``:
+
+``eval = clamp((8*c0 + gx*u2 + gy*v2 + 256) >> 9, 0, 65535)``
+
+With a boundary width ``W`` above 0 the blender looks, in this order, at the pixel ``W`` above,
+``W`` to the left, ``W`` to the right and ``W`` below, and takes the first whose label differs from
+the pixel's own. Above the top row it takes the tile above's edge plane of that column's segment
+(if the tile has a top neighbour), and left of the left column the left tile's edge plane of that
+row's segment (if it has a left neighbour). These planes belong to the neighbouring tile's
+coordinates, which are 32 coarse samples away, so they are evaluated with ``v2 + 64`` or
+``u2 + 64``. Pixels beyond the right and bottom edges are not looked at, because those tiles are
+not yet fitted. The output is
+
+``(own * (256 - B) + neighbour * B + 128) >> 8``
+
+or the own depth when no neighbour applies.
+
+Throughput budget
+-----------------
+
+The requirement is ``LANES/4`` pixels a cycle, so at 4 lanes a tile must take at most 4,800
+cycles, and ``tile_cycles * lanes`` may not exceed 19,200 at either lane count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Cycles a tile (4 lanes)
+     - Derivation
+   * - Loader
+     - 1,024
+     - one color word a cycle
+   * - Clustering
+     - about 4,300
+     - 4 x 1,024 + 3 center updates of at most 40 + lane refills
+   * - Plane fitter, worst case
+     - about 4,700
+     - two passes of 2,048 when the label changes at every sample (the single-port moment
+       memory then needs a read and a write a sample), plus the 12 pass-1 solves of 40 cycles
+       that pass 2 waits for
+   * - Blender
+     - 1,024
+     - four pixels a cycle, leaving 3,700 cycles for back-pressure
+
+Pass 2 starts once the pass-1 planes of grid rows 0 to 2 (labels 0 to 11) are solved, because a
+sample of grid row 0 can carry a label from grid row 2, and a sample whose label's plane is not
+yet solved waits for it. The pass-2 solves of a tile overlap the first pass of the next tile, and
+the moment memory is double-buffered by tile for this. A solver read of the moment memory takes
+the port for one cycle and stalls the fitter for that cycle.
+
+At 3 lanes clustering takes about 5,800 cycles and the part ships as 4K at 90 Hz.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 20 54
+
+   * - Name
+     - Count
+     - Kit macro
+     - Contents and word map
+   * - C0 to C7
+     - 8
+     - fakeram_256x128
+     - Two color tiles, C0 to C3 and C4 to C7, a macro per 16 rows, four pixels a word as they
+       arrive
+   * - L0 to L2
+     - 3
+     - fakeram_256x64
+     - One label map each. Address ``y*4 + x/16``, label of pixel ``x`` in bits
+       ``4*(x mod 16) + 3 : 4*(x mod 16)``
+   * - D0, D1
+     - 2
+     - fakeram_256x128
+     - One coarse depth tile each. Address ``sy*8 + sx/4``, sample ``sx mod 4`` in bits
+       ``24*(sx mod 4) + 23 : 24*(sx mod 4)``
+   * - AC0 to AC3, AP0 to AP3
+     - 8
+     - fakeregfile_64x64
+     - AC holds the three color sums, AP the two position sums and the count, written together.
+       Address ``{iteration parity, label}``, so half of each is unused
+   * - M
+     - 1
+     - fakeram7_64x256
+     - Moments, address ``{tile parity, pass, label}``, 255 bits a word
+   * - P
+     - 1
+     - fakeram_256x64
+     - Bottom-edge planes, address ``{tile column, segment}``
+
+The moment word holds ``S`` (18 bits), ``Su`` and ``Sv`` (23 bits, signed), ``Suu`` (26), ``Suv``
+(27, signed), ``Svv`` (26), ``Z`` (34), ``Zu`` and ``Zv`` (39, signed) from bit 0 up. Each width
+comes from 1,024 samples of confidence 255, ``|u|, |v| <= 16`` and depth below 65,536, so no sum
+can overflow. At 4 lanes a lane sees 1,024 pixels a tile, so 20-bit color sums and 16-bit
+position sums suffice. At 3 lanes a lane can see 1,366, and the sums widen to 21 and 17 bits.
+
+Every macro sits behind a wrapper whose collar adds a multiplexer, selected by ``bist_mode``, to
+its address, data and enable inputs. The read data goes straight to the functional logic. The
+macros have only a typical timing view, so they get a 10% derate at sign-off, and every figure
+that rests on them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the whole datapath, every macro and the BIST. ``ring_clk`` runs the ring node, the
+shadow registers and the BIST status registers, and is asynchronous to ``clk``. The settings
+cross to ``clk`` by a four-phase request and acknowledge in which the ring holds the shadow
+registers stable while busy, and the status crosses back with the acknowledge. The BIST result
+crosses to ``ring_clk`` behind a synchronized done, with the data held.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
+domain. In ``test_mode`` the synchronizer is bypassed so that scan controls the reset. Every
+other flop has a synchronous reset or none, because the ASAP7 scan flop has no reset pin. The
+minimum reset length of 40 ns covers two ``ring_clk`` synchronizer stages plus margin, and is far
+longer than the three ``clk`` cycles that the clk side needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+     - ``clk``
+     - ``ring_clk``
+   * - func
+     - 0
+     - 0
+     - 0
+     - 841.7 ps
+     - 10 ns
+   * - bist
+     - 0
+     - 0
+     - 1
+     - 841.7 ps
+     - 10 ns
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 10 ns
+     - 10 ns
+
+In shift the tester drives both clocks from one 100 MHz source, so the two clocks are timed
+together there. Uncertainty is 25 ps for setup and 10 ps for hold on every clock, with 5% OCV.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) a register-to-register stage has 841.7 ps less 25 ps of
+uncertainty, about 40 ps of clock-to-output and setup, and 5% derate, which leaves about 650 ps
+of logic. A macro output arrives about 240 ps into the cycle (218 ps plus the 10% derate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Budget
+   * - Accumulator read, bypass, add, collar, write
+     - 240 ps regfile output, then about 350 ps for the bypass select, the 20-bit add and the
+       collar multiplexer, within one cycle
+   * - Color read to the lanes
+     - Macro output into a read register in the channel, then up to about 150 um of wire and
+       the set select in the next cycle
+   * - Stream ports
+     - 841.7 - 340 - 25 leaves about 475 ps for an input, and 841.7 - 380 - 25 about 435 ps for
+       an output, with the port flop next to the pin
+   * - BIST broadcast
+     - One register stage at each collar, and the comparator a cycle later
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 with its long west edge toward the fabric. The 23
+macros take 20,281 um2 (eight 256x128 and two more for depth at 1,404 um2, four 256x64 at 702,
+eight regfiles at 234 and M at 1,556). The core is sized so that cells and macros fill 53% of it
+at the start. The achieved outline and utilization of each run are in the run table.
+
+The 84 um tall macros form a tier along the north edge (C0 to C3, D0, D1) and one along the
+south edge (C4 to C7, L0 to L2, P), as pairs whose pin faces look at each other across a channel
+of about 12 um that opens into the middle band. A channel holds the pair's collars, read
+registers and hold buffers, and is a buffer-only partial blockage so that the placer cannot fill
+it with other logic. Every macro keeps its pins on a vertical edge (R0 or MY), because they are
+on M4. The middle band holds all logic, with the regfiles and M placed among the units that use
+them, so that the accumulator loop and the center update stay local. Each macro has a 2 um
+keep-out on its other sides.
+
+The 262 stream pins alternate along the west edge in groups of four (two color bits, one depth
+bit, one output bit) in the fabric's order, with the valid and ready pins of each stream and
+``clk`` and ``rst_n`` at the middle. They are on M4 and M6 alternately. Ring, scan and BIST pins
+are on the east edge. Signals route on M1 to M7. M8 and M9 carry the chip's grid.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps that carry the
+block's supply pins. M5 straps cross each macro's M4 power pins. Static IR drop must stay within
+3% per rail with 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each smaller one.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the middle of the west edge. The macros' clock pins hang on the
+register tree, so that they are not clocked ahead of the flops that feed them. Clock gates
+(ASAP7 ICG, test enable from ``test_mode`` or ``scan_en``) sit on the lanes, the fitter, the
+solver, the blender, the BIST controllers and the collar comparators.
+
+Scan
+~~~~
+
+Scan has 16 chains of lengths within 5% of each other, stitched by location after a first global
+placement. A chain changes clock at most once, through a lockup latch, and never ends on the
+first stage of a synchronizer.
+
+BIST map
+--------
+
+Four controllers run March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; any r0``)
+in parallel, once with a solid background and once with a checkerboard. March C- takes 10
+operations a word, so a 256-word macro takes 2,560 cycles a background and the run takes about
+5,200 cycles, within the 12,000 allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Controller
+     - Macros
+     - Ring status bits
+   * - north
+     - C0, C1, C2, C3, D0, D1
+     - ``BIST_STATUS0`` bits 5:0
+   * - south
+     - C4, C5, C6, C7, L0, L1, L2, P
+     - ``BIST_STATUS1`` bits 7:0
+   * - accumulators
+     - AC0 to AC3, AP0 to AP3 (write port and read port)
+     - ``BIST_STATUS2`` bits 7:0
+   * - fitter
+     - M
+     - ``BIST_STATUS0`` bit 6
