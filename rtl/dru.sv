@@ -144,7 +144,6 @@ module dru
   logic                           blend_done;
 
   // BIST
-  logic      bist_start_sync;
   logic      bist_run_done;
   logic [22:0] bist_fails;
   bist_req_t bist_north;

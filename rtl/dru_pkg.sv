@@ -96,7 +96,7 @@ package dru_pkg;
     logic read;
     logic [7:0] addr;
     logic data;
-    logic checker;
+    logic checkerboard;
     logic compare;
     logic expect_bit;
     logic clear;
