@@ -1,0 +1,1383 @@
+// DRU top-level testbench
+
+module dru_tb;
+
+  import dru_pkg::*;
+
+  // store size
+  localparam int MAX_TILES = 64;
+  localparam int SETTINGS_BITS = 48;
+
+  // ring registers
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_COLOR_WEIGHT = 7'h02;
+  localparam logic [6:0] REG_WIDTH = 7'h06;
+  localparam logic [6:0] REG_BLEND = 7'h07;
+  localparam logic [6:0] REG_CU_MAX = 7'h08;
+  localparam logic [6:0] REG_TILES_OUT = 7'h09;
+  localparam logic [6:0] REG_BIST_STATUS0 = 7'h10;
+  localparam logic [6:0] REG_BIST_STATUS1 = 7'h11;
+  localparam logic [6:0] REG_BIST_STATUS2 = 7'h12;
+  localparam logic [6:0] REG_BIST_RESULT = 7'h13;
+  localparam logic [7:0] ID_VALUE = 8'h44;
+  localparam logic [7:0] CONTROL_APPLY = 8'h01;
+  localparam logic [7:0] CONTROL_SNAPSHOT = 8'h02;
+
+  // limits of the specification
+  localparam int TILE_LANE_CYCLES_MAX = 19200;
+  localparam int CENTER_UPDATE_MAX = 40;
+  localparam int BIST_CYCLES_MAX = 12000;
+
+  // ring handshake polling
+  localparam int BUSY_POLLS = 16;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         color_valid = 1'b0;
+  logic         color_ready;
+  logic [127:0] color_data = '0;
+  logic         depth_valid = 1'b0;
+  logic         depth_ready;
+  logic [63:0]  depth_data = '0;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [63:0]  out_data;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b1;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         bist_mode = 1'b0;
+  logic         bist_start = 1'b0;
+  logic         bist_done;
+  logic         bist_fail;
+
+  dru dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .color_valid   (color_valid),
+    .color_ready   (color_ready),
+    .color_data    (color_data),
+    .depth_valid   (depth_valid),
+    .depth_ready   (depth_ready),
+    .depth_data    (depth_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .bist_mode     (bist_mode),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // run options
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  string stuck_pattern = "";
+  real   clk_period_ns = 0.8417;
+  int    clk_period_ps = 842;
+  int    seed = 1;
+
+  // results
+  int    errors = 0;
+  string first_error = "";
+  int    mismatches = 0;
+  int    words_checked = 0;
+  int    tiles_checked = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  bit    finished = 1'b0;
+
+  // case store
+  logic [127:0]             color_store [MAX_TILES * COLOR_WORDS];
+  logic [63:0]              depth_store [MAX_TILES * DEPTH_WORDS];
+  logic [63:0]              expect_store [MAX_TILES * OUT_WORDS];
+  logic [SETTINGS_BITS-1:0] settings_store [MAX_TILES];
+  cfg_t                     tile_settings [MAX_TILES];
+  string                    tile_label [MAX_TILES];
+  int                       tiles_loaded = 0;
+
+  // stream plan
+  typedef struct packed {
+    int tile;
+    bit lead;
+  } plan_entry_t;
+
+  plan_entry_t color_plan [$];
+  int          depth_plan [$];
+  int          expected_tiles [$];
+  int          stream_generation = 0;
+  int          color_tiles_started = 0;
+  int          color_tiles_accepted = 0;
+  int          depth_tiles_planned = 0;
+  int          depth_tiles_loaded = 0;
+  int          tiles_done = 0;
+  longint      tile_end_cycles [$];
+
+  // stream knobs
+  int color_gap_percent = 0;
+  int color_gap_max = 1;
+  int depth_gap_percent = 0;
+  int depth_gap_max = 1;
+  int tile_pause_max = 0;
+  int out_ready_percent = 100;
+  bit offer_idle = 1'b0;
+  bit random_inputs = 1'b0;
+
+  // output stall
+  int stall_tile = -1;
+  int stall_word = 0;
+  int stall_length = 0;
+  int stall_remaining = 0;
+  bit stall_seen = 1'b0;
+
+  // settings model
+  cfg_t pending_settings = CFG_DEFAULT;
+  cfg_t shadow_settings = CFG_DEFAULT;
+  int   applies = 0;
+  bit   busy_write_test = 1'b0;
+  bit   busy_write_done = 1'b0;
+  int   snapshot_test_tile = -1;
+  bit   snapshot_test_done = 1'b0;
+  bit   ring_reset_before_tiles = 1'b0;
+  int   ring_resets = 0;
+
+  // reset state
+  bit clk_reset_seen = 1'b0;
+  time clk_reset_time = 0;
+  bit ring_reset_seen = 1'b0;
+
+  // ring access
+  bit ring_lock = 1'b0;
+
+  // reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    if (errors <= 12) begin
+      $display("[cycle %0d] ERROR %s", cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("SUMMARY test=%s tiles=%0d words=%0d mismatches=%0d errors=%0d cycles=%0d",
+             test_name, tiles_checked, words_checked, mismatches, errors, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s", first_error);
+    end
+    $finish;
+  endtask
+
+  // clocks, cycle count and watchdog
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_period_ps = int'(clk_period_ns * 1000.0);
+    forever begin
+      #(clk_period_ns * 0.5 * 1ns) clk = ~clk;
+    end
+  end
+
+  // start the ring clock at an offset so that its edges drift against clk
+  initial begin
+    #(3.37ns);
+    forever begin
+      #(5ns) ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles && !finished) begin
+      fail($sformatf("watchdog expired after %0d cycles with %0d tiles still expected",
+                     cycle, expected_tiles.size()));
+      finish_run();
+    end
+  end
+
+  // case files
+
+  function automatic cfg_t unpack_settings(input logic [SETTINGS_BITS-1:0] word);
+    cfg_t settings;
+    settings.color_weight = word[47:40];
+    settings.space_weight = word[39:32];
+    settings.threshold = word[31:16];
+    settings.width = word[10:8];
+    settings.blend = word[7:0];
+    return settings;
+  endfunction
+
+  task automatic load_case(input string name, output int base, output int count);
+    string folder;
+    logic [31:0] meta [4];
+    folder = {case_root, "/", name};
+    meta[0] = '0;
+    $readmemh({folder, "/meta.hex"}, meta, 0, 0);
+    count = int'(meta[0]);
+    base = tiles_loaded;
+    if (count < 1 || base + count > MAX_TILES) begin
+      fail($sformatf("case %s is missing or holds %0d tiles", folder, count));
+      count = 0;
+      return;
+    end
+
+    $readmemh({folder, "/color.hex"}, color_store, base * COLOR_WORDS, (base + count) * COLOR_WORDS - 1);
+    $readmemh({folder, "/depth.hex"}, depth_store, base * DEPTH_WORDS, (base + count) * DEPTH_WORDS - 1);
+    $readmemh({folder, "/expect.hex"}, expect_store, base * OUT_WORDS, (base + count) * OUT_WORDS - 1);
+    $readmemh({folder, "/cfg.hex"}, settings_store, base, base + count - 1);
+
+    for (int tile = base; tile < base + count; tile++) begin
+      tile_settings[tile] = unpack_settings(settings_store[tile]);
+      tile_label[tile] = $sformatf("%s tile %0d", name, tile - base);
+    end
+    tiles_loaded += count;
+    $display("loaded case %s: %0d tiles", name, count);
+  endtask
+
+  // ring driver
+
+  // take the ring; inputs change on falling ring_clk edges, the node samples on rising ones
+  task automatic ring_acquire();
+    @(negedge ring_clk);
+    while (ring_lock) begin
+      @(negedge ring_clk);
+    end
+    ring_lock = 1'b1;
+  endtask
+
+  task automatic ring_release();
+    ring_lock = 1'b0;
+  endtask
+
+  // send one frame from a falling ring_clk edge; return on the falling edge after byte 2 was taken
+  task automatic ring_frame(input logic [7:0] hop, input logic [7:0] command, input logic [7:0] data,
+                            input bit gaps);
+    logic [7:0] frame [3];
+    frame[0] = hop;
+    frame[1] = command;
+    frame[2] = data;
+    for (int index = 0; index < 3; index++) begin
+      if (gaps && index > 0) begin
+        repeat ($urandom_range(2)) begin
+          ring_in_valid = 1'b0;
+          ring_in_data = 8'($urandom);
+          @(negedge ring_clk);
+        end
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[index];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+  endtask
+
+  task automatic ring_write(input logic [6:0] address, input logic [7:0] value, input bit gaps);
+    ring_frame(8'h00, {1'b1, address}, value, gaps);
+  endtask
+
+  // read a register; the answer is on ring_out from the edge that took byte 2
+  task automatic ring_read(input logic [6:0] address, output logic [7:0] value);
+    ring_frame(8'h00, {1'b0, address}, 8'($urandom), 1'b0);
+    if (ring_out_valid !== 1'b1) begin
+      fail($sformatf("no answer on the ring to a read of 0x%02h", address));
+    end
+    value = ring_out_data;
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [7:0] expected, input string name);
+    logic [7:0] value;
+    ring_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("register %s (0x%02h) reads 0x%02h, expected 0x%02h", name, address, value, expected));
+    end
+  endtask
+
+  // poll CONTROL until busy clears
+  task automatic wait_not_busy(input bit busy_expected_first);
+    logic [7:0] value;
+    for (int poll = 0; poll < BUSY_POLLS; poll++) begin
+      ring_read(REG_CONTROL, value);
+      if (value[7:1] !== 7'd0) begin
+        fail($sformatf("CONTROL reads 0x%02h, bits 7:1 must read 0", value));
+      end
+      if (poll == 0 && busy_expected_first && value[0] !== 1'b1) begin
+        fail("busy reads 0 straight after a handshake was started");
+      end
+      if (value[0] === 1'b0) begin
+        return;
+      end
+    end
+    fail($sformatf("busy still set after %0d polls", BUSY_POLLS));
+  endtask
+
+  // settings over the ring
+
+  function automatic logic [7:0] shadow_byte(input cfg_t settings, input int index);
+    case (index)
+      0: return settings.color_weight;
+      1: return settings.space_weight;
+      2: return settings.threshold[7:0];
+      3: return settings.threshold[15:8];
+      4: return {5'd0, settings.width};
+      default: return settings.blend;
+    endcase
+  endfunction
+
+  // write the shadow registers that differ; WIDTH gets junk in bits 7:3, which the node drops
+  task automatic write_shadow(input cfg_t settings);
+    for (int index = 0; index < 6; index++) begin
+      if (shadow_byte(settings, index) !== shadow_byte(shadow_settings, index)) begin
+        if (index == 4) begin
+          ring_write(REG_WIDTH, {5'($urandom), settings.width}, 1'b1);
+        end else begin
+          ring_write(7'(REG_COLOR_WEIGHT + index), shadow_byte(settings, index), 1'b1);
+        end
+      end
+    end
+    shadow_settings = settings;
+  endtask
+
+  task automatic expect_shadow(input cfg_t settings, input string when);
+    for (int index = 0; index < 6; index++) begin
+      expect_register(7'(REG_COLOR_WEIGHT + index), shadow_byte(settings, index),
+                      $sformatf("shadow %0d %s", index, when));
+    end
+  endtask
+
+  // apply a setting and wait for busy to clear
+  task automatic apply_settings(input cfg_t settings);
+    ring_acquire();
+    write_shadow(settings);
+    ring_write(REG_CONTROL, CONTROL_APPLY, 1'b0);
+
+    // write a shadow register in the cycle after the apply, while busy
+    if (busy_write_test && !busy_write_done) begin
+      ring_write(REG_COLOR_WEIGHT, settings.color_weight ^ 8'h33, 1'b0);
+      wait_not_busy(1'b0);
+      expect_register(REG_COLOR_WEIGHT, settings.color_weight, "COLOR_WEIGHT after a write while busy");
+      busy_write_done = 1'b1;
+      $display("[cycle %0d] write while busy checked", cycle);
+    end else begin
+      wait_not_busy(1'b1);
+    end
+
+    pending_settings = shadow_settings;
+    applies++;
+    ring_release();
+  endtask
+
+  task automatic snapshot(output logic [7:0] center_update, output logic [7:0] tiles_out);
+    ring_acquire();
+    ring_write(REG_CONTROL, CONTROL_SNAPSHOT, 1'b0);
+    wait_not_busy(1'b1);
+    ring_read(REG_CU_MAX, center_update);
+    ring_read(REG_TILES_OUT, tiles_out);
+    ring_release();
+  endtask
+
+  // change COLOR_WEIGHT and take a snapshot, which must not apply it
+  task automatic snapshot_must_not_apply();
+    logic [7:0] center_update;
+    logic [7:0] tiles_out;
+    cfg_t changed;
+    changed = shadow_settings;
+    changed.color_weight = pending_settings.color_weight ^ 8'h5a;
+    ring_acquire();
+    write_shadow(changed);
+    ring_release();
+    snapshot(center_update, tiles_out);
+    snapshot_test_done = 1'b1;
+    $display("[cycle %0d] snapshot with a changed shadow set taken, CU_MAX %0d, TILES_OUT %0d",
+             cycle, center_update, tiles_out);
+  endtask
+
+  // check the final snapshot against the tiles seen since rst_n
+  task automatic check_status(input int tiles_since_reset, input bit print_figure);
+    logic [7:0] center_update;
+    logic [7:0] tiles_out;
+    snapshot(center_update, tiles_out);
+    if (print_figure) begin
+      $display("FIGURE center_update_cycles %0d", center_update);
+    end
+    if (tiles_out !== 8'(tiles_since_reset)) begin
+      fail($sformatf("TILES_OUT reads %0d after %0d tiles", tiles_out, tiles_since_reset));
+    end
+    if (center_update === 8'd0 || int'(center_update) > CENTER_UPDATE_MAX) begin
+      fail($sformatf("CU_MAX reads %0d, expected 1 to %0d", center_update, CENTER_UPDATE_MAX));
+    end
+  endtask
+
+  // reset the ring at a swept time into an apply of the setting in force, which leaves the
+  // pending set the same whether the clk side took the request or not
+  task automatic ring_reset_during_apply();
+    int step;
+    step = ring_resets % 14;
+    ring_acquire();
+    write_shadow(pending_settings);
+    ring_write(REG_CONTROL, CONTROL_APPLY, 1'b0);
+    #(step * 5ns + $urandom_range(4999) * 1ps);
+    ring_reset();
+
+    // send a frame in the first ring cycle after the reset
+    expect_register(REG_CONTROL, 8'h00, "CONTROL in the first cycle after ring_rst_n");
+    if (ring_resets == 0) begin
+      expect_shadow(CFG_DEFAULT, "after ring_rst_n");
+      expect_register(REG_CU_MAX, 8'h00, "CU_MAX after ring_rst_n");
+      expect_register(REG_TILES_OUT, 8'h00, "TILES_OUT after ring_rst_n");
+    end else begin
+      expect_register(REG_COLOR_WEIGHT, CFG_DEFAULT.color_weight, "COLOR_WEIGHT after ring_rst_n");
+    end
+    ring_release();
+    ring_resets++;
+  endtask
+
+  // ring monitor: every byte must leave exactly one ring cycle after it arrived
+
+  int         ring_high_edges = 0;
+  int         ring_position = 0;
+  logic [7:0] ring_frame_hop = '0;
+  logic [7:0] ring_frame_command = '0;
+  bit         ring_previous_processed = 1'b0;
+  bit         ring_previous_reset = 1'b0;
+  bit         ring_previous_valid = 1'b0;
+  logic [7:0] ring_previous_data = '0;
+  int         ring_previous_position = 0;
+  logic [7:0] ring_previous_hop = '0;
+  logic [7:0] ring_previous_command = '0;
+
+  always @(posedge ring_clk) begin
+    bit processed;
+    processed = ring_reset_seen && ring_rst_n === 1'b1 && ring_high_edges >= 2;
+
+    // check what the node forwarded from the previous edge
+    if (ring_previous_processed) begin
+      if (ring_out_valid !== ring_previous_valid) begin
+        fail($sformatf("ring_out_valid is %b one ring cycle after ring_in_valid %b",
+                       ring_out_valid, ring_previous_valid));
+      end else if (ring_previous_valid) begin
+        case (ring_previous_position)
+          0: if (ring_out_data !== ring_previous_data - 8'd1) begin
+            fail($sformatf("hop 0x%02h left the node as 0x%02h", ring_previous_data, ring_out_data));
+          end
+          1: if (ring_out_data !== ring_previous_data) begin
+            fail($sformatf("command 0x%02h left the node as 0x%02h", ring_previous_data, ring_out_data));
+          end
+          default: if (!(ring_previous_hop == 8'h00 && ring_previous_command[7] == 1'b0)
+                       && ring_out_data !== ring_previous_data) begin
+            fail($sformatf("data 0x%02h of a frame with hop 0x%02h, command 0x%02h left the node as 0x%02h",
+                           ring_previous_data, ring_previous_hop, ring_previous_command, ring_out_data));
+          end
+        endcase
+      end
+    end else if (ring_previous_reset && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid is high while the ring node is in reset");
+    end
+
+    // track the frame position of the byte taken at this edge
+    ring_previous_processed = processed;
+    ring_previous_reset = ring_reset_seen && !processed;
+    ring_previous_valid = ring_in_valid;
+    ring_previous_data = ring_in_data;
+    ring_previous_position = ring_position;
+    if (!processed) begin
+      ring_position = 0;
+    end else if (ring_in_valid === 1'b1) begin
+      if (ring_position == 0) begin
+        ring_frame_hop = ring_in_data;
+      end else if (ring_position == 1) begin
+        ring_frame_command = ring_in_data;
+      end
+      ring_previous_hop = ring_frame_hop;
+      ring_previous_command = ring_frame_command;
+      ring_position = (ring_position + 1) % 3;
+    end
+    ring_high_edges = (ring_rst_n === 1'b1) ? ring_high_edges + 1 : 0;
+  end
+
+  // reset monitor: no handshake output may be high while rst_n is low or in BIST mode; an edge
+  // in the same time step as the assertion is not judged, because the order of the two is undefined
+
+  always @(posedge clk) begin
+    if (clk_reset_seen && rst_n === 1'b0 && $time > clk_reset_time) begin
+      if (color_ready !== 1'b0 || depth_ready !== 1'b0 || out_valid !== 1'b0) begin
+        fail($sformatf("handshake output high while rst_n is low (color_ready %b, depth_ready %b, out_valid %b)",
+                       color_ready, depth_ready, out_valid));
+      end
+    end
+    if (clk_reset_seen && bist_mode) begin
+      if (color_ready !== 1'b0 || depth_ready !== 1'b0 || out_valid !== 1'b0) begin
+        fail($sformatf("handshake output high in BIST mode (color_ready %b, depth_ready %b, out_valid %b)",
+                       color_ready, depth_ready, out_valid));
+      end
+    end
+  end
+
+  // output checker
+
+  int          out_word = 0;
+  int          tile_mismatches = 0;
+  bit          out_held = 1'b0;
+  logic [63:0] out_held_data = '0;
+
+  always @(posedge clk) begin
+    if (clk_reset_seen && rst_n === 1'b1 && !bist_mode) begin
+
+      // check that a stalled word stays put
+      if (out_held && (out_valid !== 1'b1 || out_data !== out_held_data)) begin
+        fail("out_valid fell or out_data changed before the word was accepted");
+      end
+      out_held = out_valid === 1'b1 && out_ready === 1'b0;
+      out_held_data = out_data;
+
+      // compare each accepted word with the model
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        if (expected_tiles.size() == 0) begin
+          fail($sformatf("extra output word 0x%016h", out_data));
+        end else begin
+          int tile;
+          logic [63:0] expected;
+          tile = expected_tiles[0];
+          expected = expect_store[tile * OUT_WORDS + out_word];
+          words_checked++;
+          if (out_data !== expected) begin
+            mismatches++;
+            tile_mismatches++;
+            if (mismatches <= 5) begin
+              $display("[cycle %0d] mismatch %s word %0d: expected %016h, got %016h",
+                       cycle, tile_label[tile], out_word, expected, out_data);
+            end
+            if (tile_mismatches == 1) begin
+              fail($sformatf("output of %s differs from the model", tile_label[tile]));
+            end
+          end
+
+          // start a long out_ready stall once, in the middle of a tile
+          if (tiles_done == stall_tile && out_word == stall_word && !stall_seen) begin
+            stall_remaining = stall_length;
+            stall_seen = 1'b1;
+            $display("[cycle %0d] holding out_ready low for %0d cycles", cycle, stall_length);
+          end
+
+          out_word++;
+          if (out_word == OUT_WORDS) begin
+            $display("[cycle %0d] %s done, %0d mismatching words", cycle, tile_label[tile], tile_mismatches);
+            void'(expected_tiles.pop_front());
+            tile_end_cycles.push_back(cycle);
+            out_word = 0;
+            tile_mismatches = 0;
+            tiles_done++;
+            tiles_checked++;
+          end
+        end
+      end
+    end else begin
+      out_held = 1'b0;
+    end
+  end
+
+  // drive out_ready
+  always @(posedge clk) begin
+    if (random_inputs) begin
+      out_ready <= 1'($urandom);
+    end else if (stall_remaining > 0) begin
+      out_ready <= 1'b0;
+      stall_remaining--;
+    end else begin
+      out_ready <= $urandom_range(99) < out_ready_percent;
+    end
+  end
+
+  // stream engines
+
+  // drive the color stream from color_plan, applying each tile's setting before its first word
+  initial begin
+    @(negedge clk);
+    forever begin
+      plan_entry_t entry;
+      int generation;
+      int ordinal;
+      bit accepted;
+      cfg_t settings;
+
+      if (color_plan.size() == 0) begin
+        color_valid = random_inputs ? 1'($urandom) : offer_idle;
+        color_data = {$urandom, $urandom, $urandom, $urandom};
+        @(negedge clk);
+        continue;
+      end
+      entry = color_plan.pop_front();
+      generation = stream_generation;
+      ordinal = color_tiles_started;
+      color_valid = 1'b0;
+
+      // let depth run one tile ahead
+      if (entry.lead) begin
+        while (generation == stream_generation
+               && depth_tiles_loaded < ((ordinal + 2 < depth_tiles_planned) ? ordinal + 2 : depth_tiles_planned)) begin
+          @(negedge clk);
+        end
+      end
+      if (tile_pause_max > 0) begin
+        repeat ($urandom_range(tile_pause_max)) @(negedge clk);
+      end
+
+      // bring the pending set to this tile's setting
+      settings = tile_settings[entry.tile];
+      if (generation == stream_generation && settings !== pending_settings) begin
+        apply_settings(settings);
+        @(negedge clk);
+      end
+      if (generation == stream_generation && ordinal == snapshot_test_tile) begin
+        snapshot_must_not_apply();
+        @(negedge clk);
+      end
+      if (generation == stream_generation && ring_reset_before_tiles && ordinal > 0 && settings !== CFG_DEFAULT) begin
+        repeat (2) ring_reset_during_apply();
+        @(negedge clk);
+      end
+      if (generation != stream_generation) begin
+        continue;
+      end
+
+      // send the words
+      expected_tiles.push_back(entry.tile);
+      color_tiles_started++;
+      for (int word = 0; word < COLOR_WORDS;) begin
+        color_valid = 1'b1;
+        color_data = color_store[entry.tile * COLOR_WORDS + word];
+        @(posedge clk);
+        accepted = color_ready === 1'b1;
+        @(negedge clk);
+        if (generation != stream_generation) begin
+          break;
+        end
+        if (accepted) begin
+          if (word == 0) begin
+            color_tiles_accepted++;
+          end
+          word++;
+          if (word < COLOR_WORDS && $urandom_range(99) < color_gap_percent) begin
+            color_valid = 1'b0;
+            color_data = {$urandom, $urandom, $urandom, $urandom};
+            repeat ($urandom_range(color_gap_max, 1)) @(negedge clk);
+          end
+        end
+      end
+    end
+  end
+
+  // drive the depth stream from depth_plan
+  initial begin
+    @(negedge clk);
+    forever begin
+      int tile;
+      int generation;
+      bit accepted;
+
+      if (depth_plan.size() == 0) begin
+        depth_valid = random_inputs ? 1'($urandom) : offer_idle;
+        depth_data = {$urandom, $urandom};
+        @(negedge clk);
+        continue;
+      end
+      tile = depth_plan.pop_front();
+      generation = stream_generation;
+
+      if (tile_pause_max > 0) begin
+        depth_valid = 1'b0;
+        repeat ($urandom_range(tile_pause_max)) @(negedge clk);
+      end
+
+      // send the words
+      for (int word = 0; word < DEPTH_WORDS;) begin
+        depth_valid = 1'b1;
+        depth_data = depth_store[tile * DEPTH_WORDS + word];
+        @(posedge clk);
+        accepted = depth_ready === 1'b1;
+        @(negedge clk);
+        if (generation != stream_generation) begin
+          break;
+        end
+        if (accepted) begin
+          word++;
+          if (word == DEPTH_WORDS) begin
+            depth_tiles_loaded++;
+          end else if ($urandom_range(99) < depth_gap_percent) begin
+            depth_valid = 1'b0;
+            depth_data = {$urandom, $urandom};
+            repeat ($urandom_range(depth_gap_max, 1)) @(negedge clk);
+          end
+        end
+      end
+    end
+  end
+
+  // drive random bytes on the ring before the first reset
+  always @(negedge ring_clk) begin
+    if (random_inputs) begin
+      ring_in_valid = 1'($urandom);
+      ring_in_data = 8'($urandom);
+    end
+  end
+
+  // queue tiles on both streams
+  task automatic plan_tiles(input int first, input int count, input bit lead);
+    for (int tile = first; tile < first + count; tile++) begin
+      color_plan.push_back('{tile: tile, lead: lead});
+      depth_plan.push_back(tile);
+      depth_tiles_planned++;
+    end
+  endtask
+
+  task automatic set_traffic(input int color_gap, input int depth_gap, input int gap_max,
+                             input int pause_max, input int ready_percent);
+    color_gap_percent = color_gap;
+    depth_gap_percent = depth_gap;
+    color_gap_max = gap_max;
+    depth_gap_max = gap_max;
+    tile_pause_max = pause_max;
+    out_ready_percent = ready_percent;
+  endtask
+
+  task automatic wait_tiles(input int count);
+    while (tiles_done < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // wait with out_ready high; the checker flags any word beyond the plan
+  task automatic expect_quiet(input int cycles);
+    int ready_percent;
+    ready_percent = out_ready_percent;
+    out_ready_percent = 100;
+    repeat (cycles) @(posedge clk);
+    out_ready_percent = ready_percent;
+    if (expected_tiles.size() != 0 || color_plan.size() != 0 || depth_plan.size() != 0) begin
+      fail($sformatf("%0d tiles never came out", expected_tiles.size() + color_plan.size()));
+    end
+  endtask
+
+  // resets
+
+  // drop the streams and the settings that rst_n clears
+  function automatic void note_clk_reset();
+    clk_reset_seen = 1'b1;
+    clk_reset_time = $time;
+    stream_generation++;
+    color_plan.delete();
+    depth_plan.delete();
+    expected_tiles.delete();
+    color_tiles_started = 0;
+    color_tiles_accepted = 0;
+    depth_tiles_planned = 0;
+    depth_tiles_loaded = 0;
+    tiles_done = 0;
+    out_word = 0;
+    tile_mismatches = 0;
+    pending_settings = CFG_DEFAULT;
+  endfunction
+
+  function automatic void note_ring_reset();
+    ring_reset_seen = 1'b1;
+    shadow_settings = CFG_DEFAULT;
+  endfunction
+
+  task automatic random_phase();
+    #($urandom_range(clk_period_ps - 1) * 1ps);
+  endtask
+
+  // hold rst_n low for the minimum length; tiles queued by restart start in the first cycle after it
+  task automatic clk_reset(input int restart_first, input int restart_count);
+    rst_n = 1'b0;
+    note_clk_reset();
+    if (restart_count > 0) begin
+      plan_tiles(restart_first, restart_count, 1'b0);
+    end
+    #(40ns);
+    rst_n = 1'b1;
+  endtask
+
+  // hold ring_rst_n low for the minimum length; the synchronizer lets the node run from the
+  // third rising ring_clk edge, so return on the falling edge just before it
+  task automatic ring_reset();
+    ring_rst_n = 1'b0;
+    note_ring_reset();
+    #(40ns);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+  endtask
+
+  task automatic both_reset(input int restart_first, input int restart_count);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    note_clk_reset();
+    note_ring_reset();
+    if (restart_count > 0) begin
+      plan_tiles(restart_first, restart_count, 1'b0);
+    end
+    #(40ns);
+    random_inputs = 1'b0;
+    ring_in_valid = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+  endtask
+
+  task automatic start_clean();
+    @(posedge clk);
+    random_phase();
+    both_reset(0, 0);
+    repeat (8) @(posedge clk);
+  endtask
+
+  // drive random inputs, then reset both domains while the inputs keep changing
+  task automatic start_random();
+    random_inputs = 1'b1;
+    scan_in = 16'($urandom);
+    repeat (150 + $urandom_range(100)) @(posedge clk);
+    random_phase();
+    both_reset(0, 0);
+    scan_in = '0;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int base;
+    int count;
+    longint tile_cycles;
+    load_case("workload", base, count);
+    if (count < 4) begin
+      fail("case workload needs at least four tiles to measure the tile period");
+      return;
+    end
+    watchdog_cycles = 40000 + count * 9000;
+    start_clean();
+    set_traffic(0, 0, 1, 0, 100);
+    plan_tiles(base, count, 1'b0);
+    wait_tiles(count);
+    expect_quiet(300);
+
+    // skip the first two intervals, which include the pipeline fill
+    tile_cycles = 0;
+    for (int tile = 3; tile < count; tile++) begin
+      if (tile_end_cycles[tile] - tile_end_cycles[tile - 1] > tile_cycles) begin
+        tile_cycles = tile_end_cycles[tile] - tile_end_cycles[tile - 1];
+      end
+    end
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE tile_cycles %0d", tile_cycles);
+    check_status(count, 1'b1);
+    if (tile_cycles * LANES > longint'(TILE_LANE_CYCLES_MAX)) begin
+      fail($sformatf("tile_cycles %0d at %0d lanes is over %0d", tile_cycles, LANES, TILE_LANE_CYCLES_MAX));
+    end
+  endtask
+
+  task automatic run_stalls();
+    int base;
+    int count;
+    load_case("stress", base, count);
+    if (count < 1) begin
+      return;
+    end
+    watchdog_cycles = 50000 + count * 14000;
+    start_clean();
+    set_traffic(35, 45, 7, 0, 70);
+    stall_tile = (count > 1) ? 1 : 0;
+    stall_word = 500;
+    stall_length = 2000;
+    plan_tiles(base, count, 1'b0);
+    wait_tiles(count);
+    expect_quiet(300);
+    if (!stall_seen) begin
+      fail("the long out_ready stall never started");
+    end
+  endtask
+
+  task automatic run_depth_lead();
+    int base;
+    int count;
+    int tiles;
+    load_case("stress", base, count);
+    if (count < 1) begin
+      return;
+    end
+    tiles = (count < 3) ? count : 3;
+    watchdog_cycles = 60000 + tiles * 22000;
+    start_clean();
+
+    // depth tile k+1 is complete before color tile k starts
+    $display("[cycle %0d] depth one tile ahead of color", cycle);
+    set_traffic(0, 0, 1, 0, 100);
+    plan_tiles(base, tiles, 1'b1);
+    wait_tiles(tiles);
+
+    // interleave both streams at random as a new frame
+    $display("[cycle %0d] random interleaving of color and depth", cycle);
+    set_traffic(30, 30, 12, 1500, 85);
+    plan_tiles(base, tiles, 1'b0);
+    wait_tiles(2 * tiles);
+    expect_quiet(300);
+  endtask
+
+  // read every register and check that writes to read-only and unused addresses and
+  // frames for other nodes change nothing
+  task automatic register_tour();
+    ring_acquire();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 8'h00, "CONTROL");
+    expect_shadow(CFG_DEFAULT, "after reset");
+    expect_register(REG_CU_MAX, 8'h00, "CU_MAX");
+    expect_register(REG_TILES_OUT, 8'h00, "TILES_OUT");
+    expect_register(REG_BIST_STATUS0, 8'h00, "BIST_STATUS0");
+    expect_register(REG_BIST_STATUS1, 8'h00, "BIST_STATUS1");
+    expect_register(REG_BIST_STATUS2, 8'h00, "BIST_STATUS2");
+    expect_register(REG_BIST_RESULT, 8'h00, "BIST_RESULT");
+    expect_register(7'h0a, 8'h00, "unused 0x0a");
+    expect_register(7'h0f, 8'h00, "unused 0x0f");
+    expect_register(7'h14, 8'h00, "unused 0x14");
+    expect_register(7'h7f, 8'h00, "unused 0x7f");
+
+    // write read-only and unused addresses
+    ring_write(REG_ID, 8'h00, 1'b1);
+    ring_write(REG_CU_MAX, 8'h55, 1'b1);
+    ring_write(REG_TILES_OUT, 8'haa, 1'b1);
+    ring_write(REG_BIST_RESULT, 8'hff, 1'b1);
+    ring_write(7'h0a, 8'h12, 1'b1);
+    ring_write(7'h7f, 8'h34, 1'b1);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    expect_register(REG_CU_MAX, 8'h00, "CU_MAX after a write");
+    expect_register(REG_TILES_OUT, 8'h00, "TILES_OUT after a write");
+    expect_register(REG_BIST_RESULT, 8'h00, "BIST_RESULT after a write");
+    expect_register(7'h0a, 8'h00, "unused 0x0a after a write");
+    expect_register(7'h7f, 8'h00, "unused 0x7f after a write");
+
+    // write CONTROL without the apply or snapshot bits
+    ring_write(REG_CONTROL, 8'hfc, 1'b0);
+    expect_register(REG_CONTROL, 8'h00, "CONTROL after a write of 0xfc");
+
+    // send frames addressed to other nodes
+    ring_frame(8'h01, {1'b1, REG_COLOR_WEIGHT}, 8'h77, 1'b0);
+    ring_frame(8'hff, {1'b1, REG_BLEND}, 8'h99, 1'b1);
+    ring_frame(8'h03, {1'b0, REG_ID}, 8'h5c, 1'b0);
+    if (ring_out_valid !== 1'b1 || ring_out_data !== 8'h5c) begin
+      fail($sformatf("read for another node came back as 0x%02h, expected its own data 0x5c", ring_out_data));
+    end
+    expect_shadow(CFG_DEFAULT, "after frames for other nodes");
+    ring_release();
+    $display("[cycle %0d] register tour done", cycle);
+  endtask
+
+  task automatic run_cfgapply();
+    int base;
+    int count;
+    load_case("cfgapply", base, count);
+    if (count < 1) begin
+      return;
+    end
+    watchdog_cycles = 50000 + count * 9000;
+    start_clean();
+    register_tour();
+
+    // apply each tile's setting before its first word while earlier tiles are in flight
+    set_traffic(0, 0, 1, 0, 100);
+    busy_write_test = 1'b1;
+    snapshot_test_tile = (count > 2) ? 2 : count - 1;
+    plan_tiles(base, count, 1'b0);
+    wait_tiles(count);
+    expect_quiet(300);
+
+    if (applies == 0) begin
+      fail("case cfgapply never changes the setting");
+    end
+    if (!busy_write_done) begin
+      fail("no apply took place, so the write while busy was not tried");
+    end
+    if (!snapshot_test_done) begin
+      fail("the snapshot with a changed shadow set was not tried");
+    end
+
+    // read every register at the end
+    check_status(count, 1'b0);
+    ring_acquire();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 8'h00, "CONTROL");
+    expect_shadow(shadow_settings, "at the end");
+    expect_register(REG_BIST_STATUS0, 8'h00, "BIST_STATUS0");
+    expect_register(REG_BIST_STATUS1, 8'h00, "BIST_STATUS1");
+    expect_register(REG_BIST_STATUS2, 8'h00, "BIST_STATUS2");
+    expect_register(REG_BIST_RESULT, 8'h00, "BIST_RESULT");
+    ring_release();
+  endtask
+
+  task automatic run_edges();
+    int edges_base;
+    int edges_count;
+    int narrow_base;
+    int narrow_count;
+    load_case("edges", edges_base, edges_count);
+    load_case("narrow", narrow_base, narrow_count);
+    if (edges_count < 1 || narrow_count < 1) begin
+      return;
+    end
+    watchdog_cycles = longint'(50000 + (edges_count + narrow_count) * 9000);
+    start_clean();
+    set_traffic(10, 10, 4, 0, 90);
+    plan_tiles(edges_base, edges_count, 1'b0);
+    plan_tiles(narrow_base, narrow_count, 1'b0);
+    wait_tiles(edges_count + narrow_count);
+    expect_quiet(300);
+    check_status(edges_count + narrow_count, 1'b0);
+  endtask
+
+  task automatic run_single();
+    int base;
+    int count;
+    load_case("single", base, count);
+    if (count < 1) begin
+      return;
+    end
+    watchdog_cycles = 40000 + count * 9000;
+    start_clean();
+    set_traffic(0, 0, 1, 0, 100);
+    plan_tiles(base, count, 1'b0);
+    wait_tiles(count);
+    expect_quiet(300);
+    check_status(count, 1'b0);
+  endtask
+
+  // first tile at a non-default setting, after a tile at the default
+  function automatic int first_changed_tile(input int base, input int count);
+    if (tile_settings[base] !== CFG_DEFAULT) begin
+      return -1;
+    end
+    for (int tile = base + 1; tile < base + count; tile++) begin
+      if (tile_settings[tile] !== CFG_DEFAULT) begin
+        return tile;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_reset_clk();
+    int base;
+    int count;
+    int changed;
+    int restart_count;
+    load_case("cfgapply", base, count);
+    if (count < 1) begin
+      return;
+    end
+    changed = first_changed_tile(base, count);
+    if (changed < 0) begin
+      fail("case cfgapply must start at the default setting and change it later");
+      return;
+    end
+    watchdog_cycles = longint'(60000 + (changed - base + 3) * 12000);
+    start_random();
+
+    // reset rst_n alone at every clk cycle of an apply handshake; busy must clear each time
+    $display("[cycle %0d] rst_n across an apply handshake", cycle);
+    for (int step = 0; step < 50; step++) begin
+      ring_acquire();
+      write_shadow(tile_settings[changed]);
+      ring_write(REG_CONTROL, CONTROL_APPLY, 1'b0);
+      #(step * 800ps + $urandom_range(400) * 1ps);
+      clk_reset(0, 0);
+      @(negedge ring_clk);
+      wait_not_busy(1'b0);
+      ring_release();
+    end
+
+    // reset while the first tile's color words stream in, and restart the frame
+    $display("[cycle %0d] rst_n while color words stream in", cycle);
+    set_traffic(20, 20, 4, 0, 80);
+    plan_tiles(base, changed - base + 1, 1'b0);
+    while (color_tiles_accepted < 1) begin
+      @(posedge clk);
+    end
+    repeat (50 + $urandom_range(600)) @(posedge clk);
+    random_phase();
+    clk_reset(base, changed - base + 1);
+
+    // run the frame up to the changed tile; the first tile also proves that the pending set is back at the default
+    $display("[cycle %0d] traffic before a mid-frame rst_n", cycle);
+    while (tiles_done < 1 || color_tiles_accepted < changed - base + 1) begin
+      @(posedge clk);
+    end
+    repeat ($urandom_range(1000)) @(posedge clk);
+
+    // reset mid-traffic at a random phase, read the ring meanwhile, offer a word in the first cycle after
+    $display("[cycle %0d] rst_n mid-traffic with a non-default setting in force", cycle);
+    restart_count = (changed - base + 2 < count) ? changed - base + 2 : count;
+    random_phase();
+    fork
+      clk_reset(base, restart_count);
+      begin
+        ring_acquire();
+        expect_register(REG_ID, ID_VALUE, "ID during rst_n");
+        ring_release();
+      end
+    join
+
+    // shadow registers keep their values; counters are clear
+    ring_acquire();
+    expect_shadow(tile_settings[changed], "after rst_n");
+    ring_write(REG_CONTROL, CONTROL_SNAPSHOT, 1'b0);
+    wait_not_busy(1'b1);
+    expect_register(REG_CU_MAX, 8'h00, "CU_MAX after rst_n");
+    expect_register(REG_TILES_OUT, 8'h00, "TILES_OUT after rst_n");
+    ring_release();
+
+    // restart the frame without applying; the changed tile applies again from the kept shadow set
+    wait_tiles(restart_count);
+    expect_quiet(300);
+    check_status(restart_count, 1'b0);
+  endtask
+
+  task automatic run_reset_ring();
+    int base;
+    int count;
+    int changed;
+    int tiles;
+    load_case("cfgapply", base, count);
+    if (count < 1) begin
+      return;
+    end
+    changed = first_changed_tile(base, count);
+    if (changed < 0) begin
+      fail("case cfgapply must start at the default setting and change it later");
+      return;
+    end
+    tiles = (changed - base + 4 < count) ? changed - base + 4 : count;
+    watchdog_cycles = longint'(50000 + tiles * 10000);
+    start_random();
+
+    // every changed tile waits for two ring resets between its apply and its first word
+    set_traffic(20, 20, 4, 0, 85);
+    ring_reset_before_tiles = 1'b1;
+    plan_tiles(base, tiles, 1'b0);
+
+    // reset the ring a few more times while a changed tile is loading
+    while (color_tiles_accepted < changed - base + 1) begin
+      @(posedge clk);
+    end
+    repeat ($urandom_range(200)) @(posedge clk);
+    $display("[cycle %0d] ring_rst_n while %s is loading", cycle, tile_label[changed]);
+    repeat (3) begin
+      ring_reset_during_apply();
+      repeat (100 + $urandom_range(200)) @(posedge clk);
+    end
+
+    // the tiles after each reset show that the pending set was kept
+    wait_tiles(tiles);
+    expect_quiet(300);
+    $display("[cycle %0d] %0d ring resets done", cycle, ring_resets);
+    check_status(tiles, 1'b0);
+  endtask
+
+  task automatic run_reset_both();
+    int base;
+    int count;
+    int steps;
+    load_case("cfgapply", base, count);
+    if (count < 1) begin
+      return;
+    end
+    watchdog_cycles = 70000 + count * 9000;
+    steps = 80;
+    start_random();
+
+    // reset both domains at every clk cycle of an apply handshake
+    $display("[cycle %0d] both resets across an apply handshake", cycle);
+    for (int step = 0; step < steps; step++) begin
+      cfg_t changed;
+      changed = CFG_DEFAULT;
+      changed.color_weight = 8'($urandom_range(255, 5));
+      ring_acquire();
+      write_shadow(changed);
+      ring_write(REG_CONTROL, CONTROL_APPLY, 1'b0);
+      #(step * 800ps + $urandom_range(400) * 1ps);
+
+      // the last reset restarts the traffic in its first cycle
+      if (step == steps - 1) begin
+        set_traffic(15, 15, 4, 0, 90);
+        both_reset(base, count);
+      end else begin
+        both_reset(0, 0);
+      end
+      expect_register(REG_CONTROL, 8'h00, "CONTROL in the first cycle after both resets");
+      expect_register(REG_COLOR_WEIGHT, CFG_DEFAULT.color_weight, "COLOR_WEIGHT after both resets");
+      expect_register(REG_CU_MAX, 8'h00, "CU_MAX after both resets");
+
+      // apply the default set to see the handshake work again
+      ring_write(REG_CONTROL, CONTROL_APPLY, 1'b0);
+      wait_not_busy(1'b1);
+      ring_release();
+    end
+
+    // full traffic
+    $display("[cycle %0d] traffic after both resets", cycle);
+    wait_tiles(count);
+    expect_quiet(300);
+    check_status(count, 1'b0);
+  endtask
+
+  // map a +bist_stuck pattern to its bit in {BIST_STATUS2, BIST_STATUS1, BIST_STATUS0}
+  function automatic bit stuck_status(input string pattern, output logic [23:0] status);
+    string names [23];
+    int bits [23];
+    names = '{"u_color.u_c0", "u_color.u_c1", "u_color.u_c2", "u_color.u_c3", "u_depth.u_d0", "u_depth.u_d1",
+              "u_fit.u_m",
+              "u_color.u_c4", "u_color.u_c5", "u_color.u_c6", "u_color.u_c7",
+              "u_labels.u_l0", "u_labels.u_l1", "u_labels.u_l2", "u_planes.u_p",
+              "u_cluster.u_acc0.u_ac", "u_cluster.u_acc1.u_ac", "u_cluster.u_acc2.u_ac", "u_cluster.u_acc3.u_ac",
+              "u_cluster.u_acc0.u_ap", "u_cluster.u_acc1.u_ap", "u_cluster.u_acc2.u_ap", "u_cluster.u_acc3.u_ap"};
+    bits = '{0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23};
+    status = '0;
+    for (int index = 0; index < 23; index++) begin
+      if (names[index] == pattern) begin
+        status[bits[index]] = 1'b1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // pulse bist_start at a random phase and count clk cycles until bist_done is seen
+  task automatic bist_pass(output int cycles);
+    bit was_done;
+    @(posedge clk);
+    random_phase();
+    was_done = bist_done === 1'b1;
+    bist_start = 1'b1;
+    fork
+      begin
+        #(30ns);
+        bist_start = 1'b0;
+      end
+    join_none
+    cycles = 0;
+
+    // a new start clears the last result first
+    if (was_done) begin
+      while (bist_done !== 1'b0 && cycles < 400) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (bist_done !== 1'b0) begin
+        fail("bist_done stays high after a new bist_start");
+      end
+    end
+    while (bist_done !== 1'b1 && cycles < 2 * BIST_CYCLES_MAX) begin
+      @(posedge clk);
+      cycles++;
+    end
+  endtask
+
+  task automatic run_bist(input bit planted);
+    logic [23:0] status;
+    int cycles;
+    watchdog_cycles = 4 * BIST_CYCLES_MAX + 20000;
+    status = '0;
+    if (planted && !stuck_status(stuck_pattern, status)) begin
+      fail($sformatf("+bist_stuck=%s names no macro of the BIST map", stuck_pattern));
+      return;
+    end
+    start_clean();
+
+    // offer words on both streams; the reset monitor checks that no ready rises
+    offer_idle = 1'b1;
+    out_ready_percent = 100;
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail($sformatf("bist_done %b, bist_fail %b after reset", bist_done, bist_fail));
+    end
+
+    // run twice without a planted fault to see a new start clear the result
+    for (int pass = 0; pass < (planted ? 1 : 2); pass++) begin
+      bist_pass(cycles);
+      if (bist_done !== 1'b1) begin
+        fail($sformatf("bist_done not seen within %0d cycles", cycles));
+        return;
+      end
+      $display("[cycle %0d] BIST pass %0d done in %0d cycles, bist_fail %b", cycle, pass, cycles, bist_fail);
+      if (pass == 0) begin
+        $display("FIGURE bist_cycles %0d", cycles);
+        if (cycles > BIST_CYCLES_MAX) begin
+          fail($sformatf("BIST took %0d cycles, over %0d", cycles, BIST_CYCLES_MAX));
+        end
+      end
+
+      // check the result pins and the status registers
+      if (bist_fail !== planted) begin
+        fail($sformatf("bist_fail is %b, expected %b", bist_fail, planted));
+      end
+      ring_acquire();
+      expect_register(REG_BIST_STATUS0, status[7:0], "BIST_STATUS0");
+      expect_register(REG_BIST_STATUS1, status[15:8], "BIST_STATUS1");
+      expect_register(REG_BIST_STATUS2, status[23:16], "BIST_STATUS2");
+      expect_register(REG_BIST_RESULT, {6'd0, planted, 1'b1}, "BIST_RESULT");
+      ring_release();
+    end
+    offer_idle = 1'b0;
+  endtask
+
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("bist_stuck=%s", stuck_pattern));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    bist_mode = (test_name == "bist" || test_name == "bist_fault");
+    $display("test %s, seed %0d, clk period %0.4f ns, %0d lanes", test_name, seed, clk_period_ns, LANES);
+
+    case (test_name)
+      "workload":   run_workload();
+      "stalls":     run_stalls();
+      "depth_lead": run_depth_lead();
+      "cfgapply":   run_cfgapply();
+      "edges":      run_edges();
+      "reset_clk":  run_reset_clk();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "bist":       run_bist(1'b0);
+      "bist_fault": run_bist(1'b1);
+      "single":     run_single();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
