@@ -1,0 +1,658 @@
+// Plane fitter sample passes
+
+module dru_fitter
+  import dru_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           start,
+  input  logic                           pass,
+  input  logic                           parity,
+  input  logic                           depth_buf,
+  input  logic [1:0]                     label_buf,
+  input  logic [15:0]                    threshold,
+  input  logic [LABELS-1:0]              plane_ready,
+  output logic                           busy,
+  output logic                           done,
+  output logic                           depth_free,
+
+  output logic                           depth_rd_en,
+  output logic                           depth_rd_buf,
+  output logic [DBUF_AW-1:0]             depth_rd_addr,
+  input  logic [DBUF_DW-1:0]             depth_rd_data,
+  output logic                           label_rd_en,
+  output logic [1:0]                     label_rd_buf,
+  output logic [LABEL_AW-1:0]            label_rd_addr,
+  input  logic [LABEL_DW-1:0]            label_rd_data,
+  input  logic [LABELS-1:0][PLANE_W-1:0] fit_planes,
+
+  output logic                           moment_ce,
+  output logic                           moment_we,
+  output logic [MOM_AW-1:0]              moment_addr,
+  output logic [MOM_DW-1:0]              moment_wdata,
+  input  logic [MOM_DW-1:0]              moment_rdata,
+
+  input  logic                           solve_req,
+  input  logic [MOM_AW-1:0]              solve_addr,
+  output logic                           solve_grant,
+  output logic                           solve_touched,
+
+  output logic [MOM_S_W-1:0]             tile_weight,
+  output logic [MOM_Z_W-1:0]             tile_depth
+);
+
+  typedef struct packed {
+    logic                        pad;
+    logic signed [MOM_ZU_W-1:0]  zv;
+    logic signed [MOM_ZU_W-1:0]  zu;
+    logic [MOM_Z_W-1:0]          z;
+    logic [MOM_SUU_W-1:0]        svv;
+    logic signed [MOM_SUV_W-1:0] suv;
+    logic [MOM_SUU_W-1:0]        suu;
+    logic signed [MOM_SU_W-1:0]  sv;
+    logic signed [MOM_SU_W-1:0]  su;
+    logic [MOM_S_W-1:0]          s;
+  } moments_t;
+
+  typedef enum logic [1:0] {IDLE, RUN, FLUSH} state_t;
+
+  localparam int WORD_SAMPLES = 4;
+  localparam int WORD_LABELS = 8;
+  localparam int SAMPLE_BITS = WORD_SAMPLES * SAMPLE_W;
+  localparam int LABEL_BITS = WORD_LABELS * 4;
+  localparam int RESIDUAL_W = 30;
+
+  // pass state
+  state_t      state;
+  logic        second;
+  logic [10:0] sample;
+  logic [8:0]  depth_issued;
+  logic [7:0]  label_issued;
+  logic        released;
+
+  // word queues
+  logic [1:0][SAMPLE_BITS-1:0] depth_slot;
+  logic        depth_head;
+  logic        depth_tail;
+  logic [1:0]  depth_count;
+  logic [1:0]  depth_pending;
+  logic        depth_issue;
+  logic        depth_pop;
+  logic [1:0][LABEL_BITS-1:0] label_slot;
+  logic        label_head;
+  logic        label_tail;
+  logic [1:0]  label_count;
+  logic [1:0]  label_pending;
+  logic        label_issue;
+  logic        label_pop;
+  logic [LABEL_BITS-1:0] label_even;
+
+  // sample at the queue heads
+  logic [SAMPLE_W-1:0] queue_sample;
+  logic [3:0]  queue_label;
+  logic [LABELS-1:0] queue_hot;
+  logic [PLANE_W-1:0] queue_plane;
+  logic        available;
+  logic        pop;
+  logic        advance;
+
+  // stage 1: sample and its pass-1 plane
+  logic        s1_valid;
+  logic [DEPTH_W-1:0] s1_depth;
+  logic [CONF_W-1:0]  s1_weight;
+  logic [3:0]  s1_label;
+  logic signed [4:0] s1_u;
+  logic signed [4:0] s1_v;
+  logic signed [PLANE_C_W-1:0] s1_offset;
+  logic signed [PLANE_G_W-1:0] s1_slope_x;
+  logic signed [PLANE_G_W-1:0] s1_slope_y;
+
+  // stage 1 products
+  logic [13:0] wu_sum;
+  logic [13:0] wu_carry;
+  logic [13:0] wv_sum;
+  logic [13:0] wv_carry;
+  logic [23:0] wz_sum;
+  logic [23:0] wz_carry;
+  logic [RESIDUAL_W-1:0] gxu_sum;
+  logic [RESIDUAL_W-1:0] gxu_carry;
+  logic [RESIDUAL_W-1:0] gyv_sum;
+  logic [RESIDUAL_W-1:0] gyv_carry;
+  logic [6:0][RESIDUAL_W-1:0] residual_rows;
+  logic [RESIDUAL_W-1:0] residual_sum;
+  logic [RESIDUAL_W-1:0] residual_carry;
+
+  // stage 2: first products, residual in carry-save form
+  logic        s2_valid;
+  logic [DEPTH_W-1:0] s2_depth;
+  logic [CONF_W-1:0]  s2_weight;
+  logic [3:0]  s2_label;
+  logic signed [4:0] s2_u;
+  logic signed [4:0] s2_v;
+  logic signed [12:0] s2_wu;
+  logic signed [12:0] s2_wv;
+  logic [23:0] s2_wz_sum;
+  logic [23:0] s2_wz_carry;
+  logic [RESIDUAL_W-1:0] s2_residual_sum;
+  logic [RESIDUAL_W-1:0] s2_residual_carry;
+  logic [RESIDUAL_W-1:0] bound;
+  logic [RESIDUAL_W-1:0] above;
+  logic [RESIDUAL_W-1:0] below;
+
+  // stage 2 products
+  logic [15:0] suu_sum;
+  logic [15:0] suu_carry;
+  logic [16:0] suv_sum;
+  logic [16:0] suv_carry;
+  logic [15:0] svv_sum;
+  logic [15:0] svv_carry;
+  logic [28:0] zu_sum;
+  logic [28:0] zu_carry;
+  logic [28:0] zv_sum;
+  logic [28:0] zv_carry;
+
+  // stage 3: terms, the second products in carry-save form
+  logic        s3_valid;
+  logic        s3_include;
+  logic [3:0]  s3_label;
+  logic [CONF_W-1:0] s3_s;
+  logic [12:0] s3_su;
+  logic [12:0] s3_sv;
+  logic [23:0] s3_z;
+  logic [15:0] s3_suu_sum;
+  logic [15:0] s3_suu_carry;
+  logic [16:0] s3_suv_sum;
+  logic [16:0] s3_suv_carry;
+  logic [15:0] s3_svv_sum;
+  logic [15:0] s3_svv_carry;
+  logic [28:0] s3_zu_sum;
+  logic [28:0] s3_zu_carry;
+  logic [28:0] s3_zv_sum;
+  logic [28:0] s3_zv_carry;
+
+  // head: moment terms of one sample
+  logic        head_valid;
+  logic        head_include;
+  logic [3:0]  head_label;
+  logic        same;
+  logic        target_touched;
+  logic [CONF_W-1:0] term_s;
+  logic signed [12:0] term_su;
+  logic signed [12:0] term_sv;
+  logic [15:0] term_suu;
+  logic signed [16:0] term_suv;
+  logic [15:0] term_svv;
+  logic [23:0] term_z;
+  logic signed [28:0] term_zu;
+  logic signed [28:0] term_zv;
+
+  // running moments of the current label
+  moments_t    total;
+  moments_t    stored;
+  moments_t    term;
+  logic [3:0]  current_label;
+  logic        current_valid;
+  logic [3:0]  next_label;
+  logic        next_valid;
+  logic        phase;
+  logic [2*2*LABELS-1:0] touched;
+  logic        change;
+  logic        head_done;
+  logic        accumulate;
+  logic        read_issue;
+  logic        write_issue;
+  logic        flush_write;
+
+  // issue reads, at most two words queued or in flight
+  assign depth_issue = (state == RUN) & ~depth_issued[8]
+                     & ((3'(depth_count) + 3'(depth_pending[0]) + 3'(depth_pending[1])) < 3'd2);
+  assign label_issue = (state == RUN) & ~label_issued[7]
+                     & ((3'(label_count) + 3'(label_pending[0]) + 3'(label_pending[1])) < 3'd2);
+
+  assign depth_rd_en = depth_issue;
+  assign depth_rd_buf = depth_buf;
+  assign depth_rd_addr = depth_issued[7:0];
+  assign label_rd_en = label_issue;
+  assign label_rd_buf = label_buf;
+  assign label_rd_addr = {label_issued[6:2], 1'b0, label_issued[1:0]};
+
+  // keep the labels of even pixels
+  always_comb begin
+    for (int i = 0; i < WORD_LABELS; i++) begin
+      label_even[4*i +: 4] = label_rd_data[8*i +: 4];
+    end
+  end
+
+  // take the sample at the queue heads
+  assign queue_sample = depth_slot[depth_head][SAMPLE_W*sample[1:0] +: SAMPLE_W];
+  assign queue_label = label_slot[label_head][4*sample[2:0] +: 4];
+  assign available = (state == RUN) & ~sample[10] & (depth_count != 2'd0) & (label_count != 2'd0);
+
+  // A pass-2 sample waits until the pass-1 plane of its label is written.
+  assign pop = available & advance & (~second | plane_ready[queue_label]);
+  assign depth_pop = pop & (sample[1:0] == 2'd3);
+  assign label_pop = pop & (sample[2:0] == 3'd7);
+
+  // pick the pass-1 plane of the label with a decoded select
+  always_comb begin
+    queue_hot = LABELS'(1) << queue_label;
+    queue_plane = '0;
+    for (int i = 0; i < LABELS; i++) begin
+      queue_plane |= fit_planes[i] & {PLANE_W{queue_hot[i]}};
+    end
+  end
+
+  // step through a pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      second <= 1'b0;
+      sample <= '0;
+      depth_issued <= '0;
+      label_issued <= '0;
+      released <= 1'b0;
+      done <= 1'b0;
+      depth_free <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      depth_free <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= RUN;
+            second <= pass;
+            sample <= '0;
+            depth_issued <= '0;
+            label_issued <= '0;
+            released <= 1'b0;
+          end
+        end
+        RUN: begin
+          if (depth_issue) begin
+            depth_issued <= depth_issued + 9'd1;
+          end
+          if (label_issue) begin
+            label_issued <= label_issued + 8'd1;
+          end
+          if (pop) begin
+            sample <= sample + 11'd1;
+          end
+          if (second && depth_issued[8] && depth_pending == 2'b00 && !released) begin
+            depth_free <= 1'b1;
+            released <= 1'b1;
+          end
+          if (sample[10] && !s1_valid && !s2_valid && !s3_valid && !head_valid) begin
+            state <= FLUSH;
+          end
+        end
+        default: begin
+          if (!current_valid || !solve_req) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign busy = (state != IDLE) | done | depth_free;
+
+  // track the word queues
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      depth_head <= 1'b0;
+      depth_tail <= 1'b0;
+      depth_count <= '0;
+      depth_pending <= '0;
+      label_head <= 1'b0;
+      label_tail <= 1'b0;
+      label_count <= '0;
+      label_pending <= '0;
+    end else begin
+      depth_pending <= {depth_pending[0], depth_issue};
+      label_pending <= {label_pending[0], label_issue};
+      depth_tail <= depth_tail ^ depth_pending[1];
+      label_tail <= label_tail ^ label_pending[1];
+      depth_head <= depth_head ^ depth_pop;
+      label_head <= label_head ^ label_pop;
+      depth_count <= depth_count + 2'(depth_pending[1]) - 2'(depth_pop);
+      label_count <= label_count + 2'(label_pending[1]) - 2'(label_pop);
+    end
+  end
+
+  // capture read data
+  always_ff @(posedge clk) begin
+    if (depth_pending[1]) begin
+      depth_slot[depth_tail] <= depth_rd_data[SAMPLE_BITS-1:0];
+    end
+    if (label_pending[1]) begin
+      label_slot[label_tail] <= label_even;
+    end
+  end
+
+  // advance all stages together
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= pop;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      head_valid <= s3_valid;
+    end
+  end
+
+  // load stage 1
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s1_depth <= queue_sample[DEPTH_W-1:0];
+      s1_weight <= queue_sample[SAMPLE_W-1:DEPTH_W];
+      s1_label <= queue_label;
+      s1_u <= {~sample[4], sample[3:0]};
+      s1_v <= {~sample[9], sample[8:5]};
+      {s1_slope_y, s1_slope_x, s1_offset} <= queue_plane;
+    end
+  end
+
+  // form the first products
+  dru_mult_cs #(.A_W(5), .B_W(9), .OUT_W(14)) u_wu (
+    .a     (s1_u),
+    .b     ({1'b0, s1_weight}),
+    .sum   (wu_sum),
+    .carry (wu_carry)
+  );
+
+  dru_mult_cs #(.A_W(5), .B_W(9), .OUT_W(14)) u_wv (
+    .a     (s1_v),
+    .b     ({1'b0, s1_weight}),
+    .sum   (wv_sum),
+    .carry (wv_carry)
+  );
+
+  dru_mult_cs #(.A_W(9), .B_W(17), .OUT_W(24)) u_wz (
+    .a     ({1'b0, s1_weight}),
+    .b     ({1'b0, s1_depth}),
+    .sum   (wz_sum),
+    .carry (wz_carry)
+  );
+
+  // form the residual 256*z - (4*c0 + gx*u + gy*v) in carry-save form
+  dru_mult_cs #(.A_W(5), .B_W(PLANE_G_W), .OUT_W(RESIDUAL_W)) u_gxu (
+    .a     (s1_u),
+    .b     (s1_slope_x),
+    .sum   (gxu_sum),
+    .carry (gxu_carry)
+  );
+
+  dru_mult_cs #(.A_W(5), .B_W(PLANE_G_W), .OUT_W(RESIDUAL_W)) u_gyv (
+    .a     (s1_v),
+    .b     (s1_slope_y),
+    .sum   (gyv_sum),
+    .carry (gyv_carry)
+  );
+
+  assign residual_rows[0] = RESIDUAL_W'({s1_depth, 8'b0});
+  assign residual_rows[1] = ~(RESIDUAL_W'(s1_offset) << 2);
+  assign residual_rows[2] = ~gxu_sum;
+  assign residual_rows[3] = ~gxu_carry;
+  assign residual_rows[4] = ~gyv_sum;
+  assign residual_rows[5] = ~gyv_carry;
+  assign residual_rows[6] = RESIDUAL_W'(5);
+
+  dru_csa_tree #(.COUNT(7), .WIDTH(RESIDUAL_W)) u_residual (
+    .operands (residual_rows),
+    .sum      (residual_sum),
+    .carry    (residual_carry)
+  );
+
+  // load stage 2
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s2_depth <= s1_depth;
+      s2_weight <= s1_weight;
+      s2_label <= s1_label;
+      s2_u <= s1_u;
+      s2_v <= s1_v;
+      s2_wu <= 13'(wu_sum + wu_carry);
+      s2_wv <= 13'(wv_sum + wv_carry);
+      s2_wz_sum <= wz_sum;
+      s2_wz_carry <= wz_carry;
+      s2_residual_sum <= residual_sum;
+      s2_residual_carry <= residual_carry;
+    end
+  end
+
+  // Test the residual against 256*T from both sides. The bound minus the residual
+  // takes the inverted rows and adds two.
+  assign bound = RESIDUAL_W'({threshold, 8'b0});
+  assign above = s2_residual_sum + s2_residual_carry + bound;
+  assign below = bound + ~s2_residual_sum + ~s2_residual_carry + RESIDUAL_W'(2);
+
+  // form the second products
+  dru_mult_cs #(.A_W(5), .B_W(13), .OUT_W(16)) u_suu (
+    .a     (s2_u),
+    .b     (s2_wu),
+    .sum   (suu_sum),
+    .carry (suu_carry)
+  );
+
+  dru_mult_cs #(.A_W(5), .B_W(13), .OUT_W(17)) u_suv (
+    .a     (s2_v),
+    .b     (s2_wu),
+    .sum   (suv_sum),
+    .carry (suv_carry)
+  );
+
+  dru_mult_cs #(.A_W(5), .B_W(13), .OUT_W(16)) u_svv (
+    .a     (s2_v),
+    .b     (s2_wv),
+    .sum   (svv_sum),
+    .carry (svv_carry)
+  );
+
+  dru_mult_cs #(.A_W(13), .B_W(17), .OUT_W(29)) u_zu (
+    .a     (s2_wu),
+    .b     ({1'b0, s2_depth}),
+    .sum   (zu_sum),
+    .carry (zu_carry)
+  );
+
+  dru_mult_cs #(.A_W(13), .B_W(17), .OUT_W(29)) u_zv (
+    .a     (s2_wv),
+    .b     ({1'b0, s2_depth}),
+    .sum   (zv_sum),
+    .carry (zv_carry)
+  );
+
+  // load stage 3
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_label <= s2_label;
+      s3_include <= (s2_weight != '0) & (~second | (~above[RESIDUAL_W-1] & ~below[RESIDUAL_W-1]));
+      s3_s <= s2_weight;
+      s3_su <= s2_wu;
+      s3_sv <= s2_wv;
+      s3_z <= s2_wz_sum + s2_wz_carry;
+      s3_suu_sum <= suu_sum;
+      s3_suu_carry <= suu_carry;
+      s3_suv_sum <= suv_sum;
+      s3_suv_carry <= suv_carry;
+      s3_svv_sum <= svv_sum;
+      s3_svv_carry <= svv_carry;
+      s3_zu_sum <= zu_sum;
+      s3_zu_carry <= zu_carry;
+      s3_zv_sum <= zv_sum;
+      s3_zv_carry <= zv_carry;
+    end
+  end
+
+  // Work out where the head finds its base before the sample gets there, from the
+  // label that the head leaves behind.
+  always_comb begin
+    next_label = current_label;
+    next_valid = current_valid;
+    if (head_done && head_include) begin
+      next_label = head_label;
+      next_valid = 1'b1;
+    end
+  end
+
+  // load the head
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_label <= s3_label;
+      head_include <= s3_include;
+      same <= next_valid & (s3_label == next_label);
+      target_touched <= touched[{parity, second, s3_label}] | (write_issue & (current_label == s3_label));
+      term_s <= s3_s;
+      term_su <= s3_su;
+      term_sv <= s3_sv;
+      term_z <= s3_z;
+      term_suu <= s3_suu_sum + s3_suu_carry;
+      term_suv <= s3_suv_sum + s3_suv_carry;
+      term_svv <= s3_svv_sum + s3_svv_carry;
+      term_zu <= s3_zu_sum + s3_zu_carry;
+      term_zv <= s3_zv_sum + s3_zv_carry;
+    end
+  end
+
+  // decide the head step
+  assign change = head_valid & head_include & ~same;
+
+  // The solver takes the port unless a change is between its read and its write,
+  // because the write cycle still needs the read data on the macro output.
+  assign solve_grant = solve_req & ~phase;
+  assign solve_touched = touched[solve_addr];
+
+  assign read_issue = change & target_touched & ~phase & ~solve_req;
+  assign flush_write = (state == FLUSH) & current_valid & ~solve_req;
+  assign write_issue = flush_write
+                     | (change & target_touched & phase)
+                     | (change & ~target_touched & current_valid & ~solve_req);
+
+  always_comb begin
+    if (!head_valid) begin
+      head_done = 1'b0;
+    end else if (!head_include || same) begin
+      head_done = 1'b1;
+    end else if (target_touched) begin
+      head_done = phase;
+    end else begin
+      head_done = ~current_valid | ~solve_req;
+    end
+  end
+
+  assign advance = ~head_valid | head_done;
+  assign accumulate = head_done & head_include;
+
+  // drive the moment port
+  assign moment_ce = solve_grant | read_issue | write_issue;
+  assign moment_we = write_issue;
+  assign moment_wdata = total;
+
+  always_comb begin
+    if (solve_grant) begin
+      moment_addr = solve_addr;
+    end else if (write_issue) begin
+      moment_addr = {parity, second, current_label};
+    end else begin
+      moment_addr = {parity, second, head_label};
+    end
+  end
+
+  // track the head state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      current_valid <= 1'b0;
+    end else begin
+      if (read_issue) begin
+        phase <= 1'b1;
+      end else if (head_done) begin
+        phase <= 1'b0;
+      end
+      if (accumulate) begin
+        current_valid <= 1'b1;
+      end else if (flush_write) begin
+        current_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accumulate) begin
+      current_label <= head_label;
+    end
+  end
+
+  // Mark a label once its moments are in M. Labels not yet marked in the bank read as
+  // zero, so M is never cleared.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      touched[{parity, pass, 4'd0} +: LABELS] <= '0;
+    end else if (write_issue) begin
+      touched[{parity, second, current_label}] <= 1'b1;
+    end
+  end
+
+  // accumulate the moments field by field
+  assign stored = moment_rdata;
+  assign term = '{
+    pad: 1'b0,
+    zv:  MOM_ZU_W'(term_zv),
+    zu:  MOM_ZU_W'(term_zu),
+    z:   MOM_Z_W'(term_z),
+    svv: MOM_SUU_W'(term_svv),
+    suv: MOM_SUV_W'(term_suv),
+    suu: MOM_SUU_W'(term_suu),
+    sv:  MOM_SU_W'(term_sv),
+    su:  MOM_SU_W'(term_su),
+    s:   MOM_S_W'(term_s)
+  };
+
+  dru_fit_sum #(.WIDTH(MOM_S_W)) u_sum_s (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.s), .term(term.s), .value(total.s));
+  dru_fit_sum #(.WIDTH(MOM_SU_W)) u_sum_su (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.su), .term(term.su), .value(total.su));
+  dru_fit_sum #(.WIDTH(MOM_SU_W)) u_sum_sv (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.sv), .term(term.sv), .value(total.sv));
+  dru_fit_sum #(.WIDTH(MOM_SUU_W)) u_sum_suu (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.suu), .term(term.suu), .value(total.suu));
+  dru_fit_sum #(.WIDTH(MOM_SUV_W)) u_sum_suv (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.suv), .term(term.suv), .value(total.suv));
+  dru_fit_sum #(.WIDTH(MOM_SUU_W)) u_sum_svv (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.svv), .term(term.svv), .value(total.svv));
+  dru_fit_sum #(.WIDTH(MOM_Z_W)) u_sum_z (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.z), .term(term.z), .value(total.z));
+  dru_fit_sum #(.WIDTH(MOM_ZU_W)) u_sum_zu (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.zu), .term(term.zu), .value(total.zu));
+  dru_fit_sum #(.WIDTH(MOM_ZU_W)) u_sum_zv (
+    .clk(clk), .update(accumulate), .keep(same), .load(target_touched),
+    .stored(stored.zv), .term(term.zv), .value(total.zv));
+
+  assign total.pad = 1'b0;
+
+  // sum the tile totals in pass 1
+  always_ff @(posedge clk) begin
+    if (start && !pass) begin
+      tile_weight <= '0;
+      tile_depth <= '0;
+    end else if (accumulate && !second) begin
+      tile_weight <= tile_weight + MOM_S_W'(term_s);
+      tile_depth <= tile_depth + MOM_Z_W'(term_z);
+    end
+  end
+
+endmodule
