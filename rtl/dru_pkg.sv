@@ -6,7 +6,7 @@ package dru_pkg;
 `ifdef DRU_LANES
   localparam int LANES = `DRU_LANES;
 `else
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 `endif
 
   // tile geometry
