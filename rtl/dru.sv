@@ -38,6 +38,7 @@ module dru
 
   // resets
   logic rst_sync_n;
+  logic port_rst_n;
   logic ring_rst_sync_n;
 
   // clock gate test enable
@@ -171,6 +172,15 @@ module dru
     .rst_sync_n(rst_sync_n)
   );
 
+  // A separate synchronizer gates the handshake outputs, so that the assertion reaches the
+  // pins without passing through the reset tree of the whole datapath.
+  dru_reset_sync u_port_rst_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(port_rst_n)
+  );
+
   dru_reset_sync u_ring_rst_sync (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
@@ -182,6 +192,7 @@ module dru
   dru_stream_in #(.WIDTH(128)) u_color_port (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .port_rst_n (port_rst_n),
     .enable     (~bist_mode),
     .port_valid (color_valid),
     .port_ready (color_ready),
@@ -194,6 +205,7 @@ module dru
   dru_stream_in #(.WIDTH(64)) u_depth_port (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .port_rst_n (port_rst_n),
     .enable     (~bist_mode),
     .port_valid (depth_valid),
     .port_ready (depth_ready),
@@ -206,6 +218,7 @@ module dru
   dru_stream_out #(.WIDTH(64)) u_out_port (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .port_rst_n (port_rst_n),
     .in_valid   (out_int_valid),
     .in_ready   (out_int_ready),
     .in_data    (out_int_data),

@@ -5,6 +5,7 @@ module dru_stream_in #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             enable,
   input  logic             port_valid,
   output logic             port_ready,
@@ -26,7 +27,7 @@ module dru_stream_in #(
   logic                  skid_pop;
 
   // drop ready as soon as reset is asserted
-  assign port_ready = ready_q & rst_n;
+  assign port_ready = ready_q & port_rst_n;
 
   // register the pins
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module dru_stream_out #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -20,7 +21,7 @@ module dru_stream_out #(
   logic             load;
 
   // drop valid as soon as reset is asserted
-  assign port_valid = valid_q & rst_n;
+  assign port_valid = valid_q & port_rst_n;
   assign port_data = data_q;
 
   // accept while the skid register is empty
