@@ -1,0 +1,38 @@
+# Tool commands of the DRU flow
+
+# synthesis, with the gate-level stages kept for equivalence
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib))
+
+# layout, one stage script a run
+LAYOUT = laypnr -exit
+
+# equivalence against the RTL, run inside the real folder with its inputs one level down
+EQUIVALENCE = eqcheck --config
+
+# Write the equivalence job. Registers are free from a common reset, and with both clocks listed, glitches and crossings stay with the crossing checks.
+define equivalence_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/$(2)', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))]" \
+	  "mode: replace" \
+	  "reset: {rst_n: 0, ring_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "$(1)" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQUIVALENCE_WALL)" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: log.txt" > $@
+endef
+
+# tool versions for the run records
+TOOL_VERSIONS = { gatesyn --version | head -n 1; laypnr -version | head -n 1; eqcheck --version; poppy --version; }
