@@ -1,0 +1,223 @@
+# DRU build
+
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD := build
+MODES := func bist shift
+STAMPS := $(BUILD)/stamps
+SYNTH := $(BUILD)/synth
+FLOORPLAN := $(BUILD)/floorplan
+PLACE := $(BUILD)/place
+SDC_FILES := $(wildcard constraints/*.sdc)
+LAYOUT_SCRIPTS := flow/load.tcl $(SDC_FILES)
+LAYOUT_COMMON = $(LAYOUT_SDC) $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+export TOP THREADS PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export SITE CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_WIDTH
+export PORT_ZONE_WIDTH EAST_ZONE_WIDTH ACC_COLUMN ACC_LANE_WIDTH
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL TAP_DISTANCE
+export SCAN_ENABLE SYNC_FIRST_STAGE SCAN_CHAINS SCAN_BALANCE_PCT SCAN_RING_CHAIN LOCKUP_LATCH SCAN_OUT_BUFFER
+export LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
+export SDC_FILE := $(LAYOUT_SDC)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
+
+all: place
+
+# Rewrite a stamp only when the hash of its inputs changes, so that each stage follows content and not dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Run one step with its output in a log, and show the log's end if it fails.
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "== $(1)"
+	@($(3)) > $(2) 2>&1 || { tail -n 40 $(2); echo "$(1) failed, see $(2)"; exit 1; }
+	@tail -n 3 $(2)
+endef
+
+# synthesis
+synth: $(SYNTH)/$(TOP).v $(SYNTH)/vt_mix.txt
+
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(SYNTH_SDC) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
+
+# Synthesize a copy of the RTL, which the equivalence reference reads too, so that both see the same text.
+SYNTH_RTL = $(addprefix $(SYNTH)/rtl/,$(notdir $(RTL_FILES)))
+
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth
+	@rm -rf $(SYNTH)/stages $(SYNTH)/rtl
+	@mkdir -p $(SYNTH)/rtl
+	@cp $(RTL_FILES) $(SYNTH)/rtl/
+	$(call logged,synthesis,$(SYNTH)/synth.log, \
+	  SYNTH_DIR=$(SYNTH) SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(SYNTH_RTL)" SDC=$(SYNTH_SDC) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) DONT_USE="$(DONT_USE)" $(SYNTHESIZE))
+
+$(SYNTH)/vt_mix.txt: $(SYNTH)/$(TOP).v scripts/vt_mix.tcl
+	$(call logged,threshold mix,$@.log,tclsh scripts/vt_mix.tcl $< $(SLVT_MAX_PCT))
+	@cp $@.log $@
+
+# floorplan, pins, taps, grid and scan flops
+floorplan: $(FLOORPLAN)/5_scan_swap.odb
+
+$(STAMPS)/floorplan: $(SYNTH)/$(TOP).v $(SYNTH)/vt_mix.txt flow/floorplan.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_WIDTH) $(PORT_ZONE_WIDTH) $(EAST_ZONE_WIDTH) $(ACC_COLUMN) $(ACC_LANE_WIDTH))
+
+$(FLOORPLAN)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(call logged,floorplan,$(FLOORPLAN)/1_floorplan.log, \
+	  NETLIST=$(SYNTH)/$(TOP).v OUTPUT_DB=$@ OUTPUT_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def \
+	  REPORT_DIR=$(FLOORPLAN) $(LAYOUT) flow/floorplan.tcl)
+
+$(STAMPS)/pins: $(FLOORPLAN)/1_floorplan.odb flow/pins.tcl constraints/pin_order.txt $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON))
+
+$(FLOORPLAN)/2_pins.odb: $(STAMPS)/pins
+	$(call logged,pins,$(FLOORPLAN)/2_pins.log, \
+	  INPUT_DB=$(FLOORPLAN)/1_floorplan.odb OUTPUT_DB=$@ PIN_ORDER=constraints/pin_order.txt $(LAYOUT) flow/pins.tcl)
+
+$(STAMPS)/taps: $(FLOORPLAN)/2_pins.odb flow/taps.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(TAP_CELL) $(TAP_DISTANCE))
+
+$(FLOORPLAN)/3_taps.odb: $(STAMPS)/taps
+	$(call logged,taps,$(FLOORPLAN)/3_taps.log,INPUT_DB=$(FLOORPLAN)/2_pins.odb OUTPUT_DB=$@ $(LAYOUT) flow/taps.tcl)
+
+$(STAMPS)/grid: $(FLOORPLAN)/3_taps.odb flow/grid.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON))
+
+$(FLOORPLAN)/4_grid.odb: $(STAMPS)/grid
+	$(call logged,power grid,$(FLOORPLAN)/4_grid.log,INPUT_DB=$(FLOORPLAN)/3_taps.odb OUTPUT_DB=$@ $(LAYOUT) flow/grid.tcl)
+
+$(STAMPS)/scan_swap: $(FLOORPLAN)/4_grid.odb flow/scan_swap.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(SCAN_ENABLE) $(SYNC_FIRST_STAGE))
+
+$(FLOORPLAN)/5_scan_swap.odb: $(STAMPS)/scan_swap
+	$(call logged,scan flops,$(FLOORPLAN)/5_scan_swap.log,INPUT_DB=$(FLOORPLAN)/4_grid.odb OUTPUT_DB=$@ $(LAYOUT) flow/scan_swap.tcl)
+
+# global placement and scan chains
+$(STAMPS)/global: $(FLOORPLAN)/5_scan_swap.odb flow/global_place.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(PLACE_DENSITY) $(PLACE_SEED))
+
+$(PLACE)/6_global.odb: $(STAMPS)/global
+	$(call logged,global placement,$(PLACE)/6_global.log,INPUT_DB=$(FLOORPLAN)/5_scan_swap.odb OUTPUT_DB=$@ $(LAYOUT) flow/global_place.tcl)
+
+$(STAMPS)/scan: $(PLACE)/6_global.odb flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(SCAN_CHAINS) $(SCAN_BALANCE_PCT) $(SCAN_RING_CHAIN) $(LOCKUP_LATCH) $(SCAN_OUT_BUFFER))
+
+$(PLACE)/7_scan.odb: $(STAMPS)/scan
+	$(call logged,scan chains,$(PLACE)/7_scan.log, \
+	  INPUT_DB=$(PLACE)/6_global.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_scan.def REPORT_DIR=$(PLACE) $(LAYOUT) flow/scan_stitch.tcl)
+
+# detailed placement, with timing in every mode
+place: $(PLACE)/8_placed.odb $(PLACE)/placed_check.txt $(foreach mode,$(MODES),$(PLACE)/timing_$(mode).txt)
+
+$(FLOORPLAN)/floorplan.txt: $(FLOORPLAN)/1_floorplan.odb ;
+
+$(PLACE)/timing_%.txt: $(PLACE)/8_placed.odb flow/timing.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,timing in $* mode,$@.log,INPUT_DB=$< SDC_FILE=constraints/$*.sdc OUTPUT_REPORT=$@ $(LAYOUT) flow/timing.tcl)
+
+$(STAMPS)/detail: $(PLACE)/7_scan.odb $(FLOORPLAN)/floorplan.txt flow/detail_place.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON))
+
+$(PLACE)/8_placed.odb: $(STAMPS)/detail
+	$(call logged,detailed placement,$(PLACE)/8_placed.log, \
+	  INPUT_DB=$(PLACE)/7_scan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_placed.def REPORT_DIR=$(PLACE) \
+	  FLOORPLAN_REPORT=$(FLOORPLAN)/floorplan.txt $(LAYOUT) flow/detail_place.tcl)
+
+# constraint, macro and supply checks after scan, once for each mode
+checks: $(foreach mode,$(MODES),$(PLACE)/checks_$(mode).txt)
+
+$(PLACE)/checks_%.txt: $(PLACE)/7_scan.odb flow/checks.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(PLACE)/$*
+	$(call logged,flow checks in $* mode,$@.log,INPUT_DB=$< SDC_FILE=constraints/$*.sdc REPORT_DIR=$(PLACE)/$* $(LAYOUT) flow/checks.tcl)
+	@cp $@.log $@
+
+# floorplan and scan targets, after scan stitching and after detailed placement
+CHECK_FLOORPLAN = openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+check-floorplan: $(PLACE)/scan_check.txt
+
+$(PLACE)/scan_check.txt: $(PLACE)/7_scan.odb
+$(PLACE)/placed_check.txt: $(PLACE)/8_placed.odb
+$(PLACE)/%_check.txt: scripts/check_floorplan.tcl flow/settings.mk constraints/pin_order.txt scripts/pin_order.tcl
+	$(call logged,floorplan check of the $* layout,$@.log, \
+	  LAYOUT_DEF=$(PLACE)/$(TOP)_$*.def FLOORPLAN_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def $(CHECK_FLOORPLAN))
+	@cp $@.log $@
+
+# The check must refuse a layout with one stream pin moved out of order.
+test-floorplan-check: $(BUILD)/tests/floorplan_moved_pin.txt
+
+$(BUILD)/tests/floorplan_moved_pin.txt: $(PLACE)/scan_check.txt tests/cases/floorplan_moved_pin/move_pin.tcl tests/cases/floorplan_moved_pin/expect.txt
+	@mkdir -p $(@D)
+	@echo "== floorplan check on a layout with a moved pin"
+	@tclsh tests/cases/floorplan_moved_pin/move_pin.tcl $(PLACE)/$(TOP)_scan.def $(@D)/moved_pin.def
+	@if LAYOUT_DEF=$(@D)/moved_pin.def FLOORPLAN_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def $(CHECK_FLOORPLAN) > $@.log 2>&1; then \
+	  echo "the floorplan check passed a layout with a moved pin"; exit 1; fi
+	@grep -F -f tests/cases/floorplan_moved_pin/expect.txt $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
+	@cp $@.log $@
+
+# CI: synthesis through global placement and scan, the checks, and equivalence of the stitched netlist
+ci-flow: $(BUILD)/tests/pin_order.txt $(SYNTH)/vt_mix.txt checks $(PLACE)/scan_check.txt \
+  $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/equivalence/scan/report.json
+
+# netlists of the stitched layout
+$(PLACE)/$(TOP)_scan.v: $(PLACE)/7_scan.odb flow/netlist.tcl
+	$(call logged,scan netlist,$@.log, \
+	  INPUT_DB=$< OUTPUT_NETLIST=$@ FUNCTIONAL_NETLIST=$(PLACE)/$(TOP)_functional.v $(LAYOUT) flow/netlist.tcl)
+
+# equivalence with the RTL, of the synthesized netlist and of the stitched one with scan held off
+equivalence: $(BUILD)/equivalence/synth/report.json
+equivalence-scan: $(BUILD)/equivalence/scan/report.json
+
+$(BUILD)/equivalence/synth/job.yaml: $(SYNTH)/$(TOP).v tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call logged,equivalence reference,$(@D)/in/ref.log, \
+	  $(SYNTH_REFERENCE) -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SYNTH_RTL))
+	@cp $(SYNTH)/$(TOP).v $(@D)/in/
+	@cp -r $(SYNTH)/stages $(@D)/in/stages
+	@$(call equivalence_job,,$(TOP).v)
+
+$(BUILD)/equivalence/scan/job.yaml: $(PLACE)/$(TOP)_scan.v tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call logged,equivalence reference without scan outputs,$(@D)/in/ref.log, \
+	  $(SYNTH_REFERENCE) --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SYNTH_RTL))
+	@cp $(PLACE)/$(TOP)_functional.v $(@D)/in/
+	@cp -r $(SYNTH)/stages $(@D)/in/stages
+	@$(call equivalence_job,constants: {$(SCAN_ENABLE): 0},$(TOP)_functional.v)
+
+$(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
+	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
+
+# layout pictures, full size in build and a small density map in runs
+picture: $(PLACE)/$(TOP)_placed.png
+
+$(PLACE)/$(TOP)_placed.png: $(PLACE)/8_placed.odb flow/picture.tcl
+	$(call logged,picture,$@.log, \
+	  QT_QPA_PLATFORM=offscreen DEF=$(PLACE)/$(TOP)_placed.def IMAGE=$@ SMALL_IMAGE=runs/$(TOP)_placed.png \
+	  openroad -no_init -exit flow/picture.tcl)
+
+# pin order written down for the fabric, and a check that the committed file is the script's
+pin-order:
+	tclsh scripts/pin_order.tcl constraints/pin_order.txt
+
+$(BUILD)/tests/pin_order.txt: scripts/pin_order.tcl constraints/pin_order.txt
+	@mkdir -p $(@D)
+	@echo "== pin order"
+	@tclsh scripts/pin_order.tcl $@.new
+	@cmp $@.new constraints/pin_order.txt || { echo "constraints/pin_order.txt differs from scripts/pin_order.tcl, run make pin-order"; exit 1; }
+	@mv $@.new $@
+
+tool-versions:
+	@$(TOOL_VERSIONS); openroad -version
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH) $(FLOORPLAN) $(PLACE) $(BUILD)/equivalence $(BUILD)/tests
+
+FORCE:

@@ -1,0 +1,13 @@
+# Netlists of a placed design
+
+read_db $::env(INPUT_DB)
+write_verilog -remove_cells $::env(TAP_CELL) $::env(OUTPUT_NETLIST)
+
+# Take the scan outputs off a copy, for the equivalence check of the functional ports.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells $::env(TAP_CELL) $::env(FUNCTIONAL_NETLIST)

@@ -1,0 +1,68 @@
+# DRU flow settings
+
+# design
+TOP := dru
+THREADS := 4
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# kit, slow corner
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VT_FLAVORS := LVT RVT SLVT
+SLOW_LIBS := $(strip $(foreach vt,$(VT_FLAVORS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavor,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# synthesis
+SYNTH_SDC := constraints/func.sdc
+SYNTH_EFFORT := medium
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+SLVT_MAX_PCT := 25
+
+# floorplan
+SITE := asap7sc7p5t
+CORE_UTILIZATION := 53
+ASPECT_RATIO := 2.0
+CORE_MARGIN := 2.16
+MACRO_HALO := 2.0
+CHANNEL_WIDTH := 12.0
+PORT_ZONE_WIDTH := 12.0
+EAST_ZONE_WIDTH := 6.0
+ACC_COLUMN := 0.33
+ACC_LANE_WIDTH := 16.0
+
+# pins and routing layers
+PIN_LAYERS := M4 M6
+MIN_ROUTING_LAYER := M1
+MAX_ROUTING_LAYER := M7
+
+# taps
+TAP_CELL := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+
+# scan
+SCAN_ENABLE := scan_en
+SYNC_FIRST_STAGE := meta
+SCAN_CHAINS := 16
+SCAN_BALANCE_PCT := 5
+SCAN_RING_CHAIN := 8
+LOCKUP_LATCH := DLLx1_ASAP7_75t_R
+SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_R
+
+# placement
+LAYOUT_SDC := constraints/func.sdc
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL*
+PLACE_DENSITY := 0.60
+PLACE_SEED := 1
+
+# equivalence
+EQUIVALENCE_WALL := 600
