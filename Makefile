@@ -26,9 +26,13 @@ export LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
 export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
+.PHONY: ci all synth floorplan place ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
 
 all: place
+
+# continuous integration: model, bench, coverage, mutants, flow through placement, early sign-off
+ci:
+	bash scripts/ci.sh
 
 # Rewrite a stamp only when the hash of its inputs changes, so that each stage follows content and not dates.
 define stamp

@@ -33,3 +33,20 @@ sdc = ["constraints/bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The BIST result is driven from ring_clk flops and read like the ring, so it has the ring's budget.
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Static mode pins, clocks and asynchronous inputs, and the stream and ring ports in shift.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,39 @@
+Run table
+=========
+
+Each row is one build of the full block at the commit named, at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 25 ps setup uncertainty, before the clock tree unless the stage says
+otherwise. Slacks are from the layout tool's placement-based parasitic estimate. A record of
+each run that decided something is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 9 10 8 9 7 14 19
+
+   * - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2, util.)
+     - Record
+   * - c4f0f96
+     - synthesis, both lane counts
+     - -219 est.
+     - -150 est.
+     - n/a
+     - n/a
+     - n/a
+     - 32,569 (3 lanes)
+     - ``r01_trial_synthesis.rst``
+   * - d79dbe9
+     - detailed placement
+     - -130.7
+     - -37.1
+     - -7.0
+     - not run
+     - not run
+     - 34,707 (56.2%)
+     - ``r02_first_placement.rst``
