@@ -14,14 +14,17 @@
     "rtl/dru_collar.sv",
     "rtl/dru_color_buf.sv",
     "rtl/dru_color_read.sv",
+    "rtl/dru_csa_tree.sv",
     "rtl/dru_depth_buf.sv",
     "rtl/dru_divider.sv",
     "rtl/dru_fit.sv",
+    "rtl/dru_fit_sum.sv",
     "rtl/dru_fitter.sv",
     "rtl/dru_label_buf.sv",
     "rtl/dru_label_store.sv",
     "rtl/dru_lane.sv",
     "rtl/dru_loader.sv",
+    "rtl/dru_mult_cs.sv",
     "rtl/dru_plane_store.sv",
     "rtl/dru_ram_sp.sv",
     "rtl/dru_regfile_2p.sv",
