@@ -34,5 +34,8 @@ define equivalence_job
 	  "log_file: log.txt" > $@
 endef
 
+# simulation in four states from an unknown start, with the cells' timing paths and checks off
+SIMULATE = poppy sim --threads $(THREADS) -timescale 1ns/1ps -nospecify
+
 # tool versions for the run records
 TOOL_VERSIONS = { gatesyn --version | head -n 1; laypnr -version | head -n 1; eqcheck --version; poppy --version; }
