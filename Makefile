@@ -27,6 +27,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: ci all synth floorplan place ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
+.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck layout-figures test-layout-figures
 
 all: place
 
@@ -199,6 +200,119 @@ $(BUILD)/equivalence/scan/job.yaml: $(PLACE)/$(TOP)_scan.v tools/tools.mk
 $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
+# own checks after sign-off, each with the faulty input that it must refuse
+own-checks: scan-sim test-scan-sim xcheck test-xcheck layout-figures test-layout-figures
+
+SIM := $(BUILD)/sim
+RUN_CHECK = bash scripts/run_check.sh
+PACKAGE := $(filter %_pkg.sv,$(RTL_FILES))
+
+# The kit's cell models come in RVT only, and every threshold of a cell has the same function, so simulation copies of a netlist name the RVT cells.
+define rvt_copy
+	@mkdir -p $(@D)
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/' $< > $@
+endef
+
+# Run a testbench on the cell and macro models and the given files, expecting a pass line or a list of failure messages.
+define simulate
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(3) > $(@D)/files.f
+	@$(RUN_CHECK) $(1) $@.log '$(2)' $(SIMULATE) -f $(@D)/files.f --top $(4)
+	@cp $@.log $@
+endef
+
+# scan shift through every chain of the stitched netlist
+scan-sim: $(SIM)/scan/result.txt
+test-scan-sim: $(BUILD)/tests/scan_swapped/result.txt
+
+$(PLACE)/scan_chains.txt: $(PLACE)/7_scan.odb ;
+
+$(SIM)/scan/$(TOP)_scan.v: $(PLACE)/$(TOP)_scan.v
+	$(rvt_copy)
+
+SCAN_SIM_TOP = dru_scan_tb +chains=$(PLACE)/scan_chains.txt
+
+$(SIM)/scan/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt tb/dru_scan_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+	@echo "== scan shift simulation"
+	$(call simulate,pass,SCAN SHIFT PASS,$< tb/dru_scan_tb.sv,$(SCAN_SIM_TOP))
+
+$(BUILD)/tests/scan_swapped/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt tb/dru_scan_tb.sv \
+  tests/cases/scan_swapped/swap_scan.tcl tests/cases/scan_swapped/expect.txt $(CELL_MODELS) $(MACRO_MODELS)
+	@echo "== scan shift simulation of a netlist with two scan inputs swapped"
+	@mkdir -p $(@D)
+	@tclsh tests/cases/scan_swapped/swap_scan.tcl $< $(@D)/$(TOP)_scan.v
+	$(call simulate,fail,tests/cases/scan_swapped/expect.txt,$(@D)/$(TOP)_scan.v tb/dru_scan_tb.sv,$(SCAN_SIM_TOP))
+
+# outputs after the shortest reset from an unknown start, on the RTL and the synthesized netlist
+xcheck: $(SIM)/xcheck_rtl/result.txt $(SIM)/xcheck_netlist/result.txt
+test-xcheck: $(BUILD)/tests/xcheck_no_reset/rtl/result.txt $(BUILD)/tests/xcheck_no_reset/netlist/result.txt
+
+XCHECK_TOP = dru_xcheck_tb +case=$(XCHECK_CASE) +reset_ns=$(RESET_NS)
+XCHECK_INPUTS = tb/dru_xcheck_tb.sv $(wildcard $(XCHECK_CASE)/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
+
+$(SIM)/xcheck_rtl/result.txt: $(RTL_FILES) $(XCHECK_INPUTS)
+	@echo "== reset X check of the RTL"
+	$(call simulate,pass,X CHECK PASS,$(RTL_FILES) tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+
+$(SIM)/xcheck_netlist/$(TOP).v: $(SYNTH)/$(TOP).v
+	$(rvt_copy)
+
+$(SIM)/xcheck_netlist/result.txt: $(SIM)/xcheck_netlist/$(TOP).v $(XCHECK_INPUTS)
+	@echo "== reset X check of the synthesized netlist"
+	$(call simulate,pass,X CHECK PASS,$(PACKAGE) $< tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+
+# the same checks on a copy of the RTL whose stream port skid count has no reset, and on its netlist
+NO_RESET := $(BUILD)/tests/xcheck_no_reset
+NO_RESET_RTL = $(addprefix $(NO_RESET)/rtl/,$(notdir $(RTL_FILES)))
+NO_RESET_EXPECT := tests/cases/xcheck_no_reset/expect.txt
+
+$(NO_RESET)/patch.log: $(RTL_FILES) tests/cases/xcheck_no_reset/no_reset.patch
+	@rm -rf $(NO_RESET)/rtl
+	@mkdir -p $(NO_RESET)/rtl
+	@cp $(RTL_FILES) $(NO_RESET)/rtl/
+	patch -p1 -d $(NO_RESET) < tests/cases/xcheck_no_reset/no_reset.patch > $@
+
+$(NO_RESET)/rtl/result.txt: $(NO_RESET)/patch.log $(XCHECK_INPUTS) $(NO_RESET_EXPECT)
+	@echo "== reset X check of the RTL without the skid count reset"
+	$(call simulate,fail,$(NO_RESET_EXPECT),$(NO_RESET_RTL) tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+
+$(NO_RESET)/synth/$(TOP).v: $(NO_RESET)/patch.log tools/synth.tcl $(SYNTH_SDC)
+	$(call logged,synthesis without the skid count reset,$(NO_RESET)/synth/synth.log, \
+	  SYNTH_DIR=$(NO_RESET)/synth SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(NO_RESET_RTL)" SDC=$(SYNTH_SDC) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) DONT_USE="$(DONT_USE)" $(SYNTHESIZE))
+
+$(NO_RESET)/netlist/$(TOP).v: $(NO_RESET)/synth/$(TOP).v
+	$(rvt_copy)
+
+$(NO_RESET)/netlist/result.txt: $(NO_RESET)/netlist/$(TOP).v $(XCHECK_INPUTS) $(NO_RESET_EXPECT)
+	@echo "== reset X check of the netlist without the skid count reset"
+	$(call simulate,fail,$(NO_RESET_EXPECT),$(PACKAGE) $< tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+
+# threshold mix and utilization of the last layout, routed if it exists
+layout-figures: $(BUILD)/figures/layout.txt
+test-layout-figures: $(BUILD)/tests/slvt_heavy/result.txt
+
+ROUTED_DEF := $(BUILD)/route/$(TOP)_final.def
+FINAL_DEF = $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACE)/$(TOP)_placed.def)
+LAYOUT_FIGURES = SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(RUN_CHECK)
+
+$(PLACE)/$(TOP)_placed.def: $(PLACE)/8_placed.odb ;
+
+$(BUILD)/figures/layout.txt: $(FINAL_DEF) scripts/layout_figures.tcl
+	@echo "== layout figures of $<"
+	@mkdir -p $(@D)
+	@LAYOUT_DEF=$< REPORT=$@.new $(LAYOUT_FIGURES) pass $@.log "PASS: SLVT" $(LAYOUT) scripts/layout_figures.tcl
+	@mv $@.new $@
+
+$(BUILD)/tests/slvt_heavy/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl tests/cases/slvt_heavy/to_slvt.tcl \
+  tests/cases/slvt_heavy/expect.txt
+	@echo "== layout figures of a layout with a quarter of its RVT cells made SLVT"
+	@mkdir -p $(@D)
+	@tclsh tests/cases/slvt_heavy/to_slvt.tcl $< $(@D)/heavy.def
+	@LAYOUT_DEF=$(@D)/heavy.def REPORT=$(@D)/figures.txt $(LAYOUT_FIGURES) fail $@.log \
+	  tests/cases/slvt_heavy/expect.txt $(LAYOUT) scripts/layout_figures.tcl
+	@cp $@.log $@
+
 # layout pictures, full size in build and a small density map in runs
 picture: $(PLACE)/$(TOP)_placed.png
 
@@ -222,6 +336,6 @@ tool-versions:
 	@$(TOOL_VERSIONS); openroad -version
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH) $(FLOORPLAN) $(PLACE) $(BUILD)/equivalence $(BUILD)/tests
+	rm -rf $(STAMPS) $(SYNTH) $(FLOORPLAN) $(PLACE) $(BUILD)/equivalence $(BUILD)/tests $(SIM) $(BUILD)/figures
 
 FORCE:

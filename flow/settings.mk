@@ -64,5 +64,13 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL*
 PLACE_DENSITY := 0.60
 PLACE_SEED := 1
 
+# simulation with the kit's RVT cell models, in place
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+CELL_MODELS := $(foreach group,$(CELL_MODEL_GROUPS),$(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
+MACRO_MODELS := $(foreach macro,$(MACROS),sim/$(macro).sv)
+XCHECK_CASE := tests/cases/single
+RESET_NS := 40
+
 # equivalence
 EQUIVALENCE_WALL := 600

@@ -18,8 +18,8 @@ The design is **not signed off**. It has been placed but not yet routed.
 | Tile rate | `tile_cycles * lanes` at most 19,200 | 5,578 x 3 = 16,734 | bench `workload` |
 | Center update | at most 40 cycles | 25 | bench `workload` |
 | Memory BIST | all macros within 12,000 cycles | 5,153 cycles, 21 macros | bench `bist` |
-| Scan | 16 chains within 5% | 16 chains, 1,080 to 1,081 flops | `runs/r02_first_placement.rst` |
-| SLVT share | at most 25% of cells | 9.2% | `make synth` |
+| Scan | 16 chains within 5% | 16 chains, 1,080 to 1,081 flops, each shifted in simulation | `runs/r02_first_placement.rst`, `make scan-sim` |
+| SLVT share | at most 25% of cells | 9.2% after synthesis, 12.7% after placement | `make layout-figures` |
 | Start utilization | 53% | 52.99% | `runs/r02_first_placement.rst` |
 | Cell count | about 50,000 (estimate) | 88,757 at `LANES` = 3 | `runs/r01_trial_synthesis.rst` |
 | Hold at FF, IR drop, DRC, LVS | specification limits | not run | |
@@ -40,6 +40,10 @@ Verilator, Python 3 and the `signoff` command, which is the project's sign-off.
 | `make place` | Floorplan, grid, scan and placement in `build/floorplan/` and `build/place/` |
 | `make picture` | The layout picture |
 | `signoff run signoff/dru.toml` | Sign-off |
+| `make own-checks` | The checks that sign-off leaves to the project, each followed by a run on a faulty input from `tests/cases` that must fail: `make scan-sim`, `make xcheck` and `make layout-figures` |
+| `make scan-sim` | Scan shift through all 16 chains of `build/place/dru_scan.v`, with each chain's length compared to the stitch report |
+| `make xcheck` | Four-state run of the RTL and of `build/synth/dru.v` from an unknown start through the shortest resets and one tile of `tests/cases/single`, which fails on any unknown control output and on unknown data while its valid is high |
+| `make layout-figures` | SLVT share and utilization of the routed layout, or of the placed one until routing exists, in `build/figures/layout.txt` |
 
 `build/` is a plain folder or a link to a cache folder. Every result in it is rebuilt from the
 committed files.
