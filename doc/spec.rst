@@ -189,21 +189,28 @@ cycles, and ``tile_cycles * lanes`` may not exceed 19,200 at either lane count.
      - about 4,300
      - 4 x 1,024 + 3 center updates of at most 40 + lane refills
    * - Plane fitter, worst case
-     - about 4,700
+     - about 4,550
      - two passes of 2,048 when the label changes at every sample (the single-port moment
-       memory then needs a read and a write a sample), plus the 12 pass-1 solves of 40 cycles
+       memory then needs a read and a write a sample), plus the 12 pass-1 solves of 36 cycles
        that pass 2 waits for
    * - Blender
      - 1,024
      - four pixels a cycle, leaving 3,700 cycles for back-pressure
 
-Pass 2 starts once the pass-1 planes of grid rows 0 to 2 (labels 0 to 11) are solved, because a
-sample of grid row 0 can carry a label from grid row 2, and a sample whose label's plane is not
-yet solved waits for it. The pass-2 solves of a tile overlap the first pass of the next tile, and
+Pass 2 follows pass 1 at once, and each sample waits until the pass-1 plane of its own label is
+solved. A sample of grid row 0 can carry a label from grid row 2, so the first samples of pass 2
+wait for up to twelve planes (labels 0 to 11), about 470 cycles. The pass-2 solves of a tile overlap the first pass of the next tile, and
 the moment memory is double-buffered by tile for this. A solver read of the moment memory takes
 the port for one cycle and stalls the fitter for that cycle.
 
-At 3 lanes clustering takes about 5,800 cycles and the part ships as 4K at 90 Hz.
+The time from a tile's clustering to its fitted planes depends on its label map, by up to
+2,000 cycles between a smooth tile and a striped one. So that this does not reach the output
+stream, the fitter hands a tile to the plane store no earlier than 5,200 cycles after its fit
+started, which is longer than the slowest fit. Output tiles then leave at the rate at which
+tiles enter the fitter, whatever their label maps.
+
+At 3 lanes clustering takes about 5,600 cycles and the part ships as 4K at 90 Hz. ``LANES`` is 3
+in this build (see the run table for the trial synthesis that chose it).
 
 Memories
 --------
