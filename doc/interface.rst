@@ -365,7 +365,9 @@ Scan
 ----
 
 In scan shift (``test_mode`` and ``scan_en`` high, both clocks at 100 MHz from one source) 16
-chains of nearly equal length run from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` also
+chains of nearly equal length run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop passes
+its inverted output on, so a chain of odd length returns the inverted pattern. Outside test mode
+``scan_out[i]`` shows the last flop of its chain and carries no meaning. ``test_mode`` also
 bypasses the reset synchronizers and enables every clock gate. The chains are stitched by
 location after placement. The scan-inserted netlist is part of the hand-off, with its chain
 order.

@@ -7,7 +7,7 @@ returns 16-bit depth at full resolution. Each tile is split into 16 superpixels 
 iterations of clustering on color and position. A plane is fitted to the coarse depth of each
 superpixel, refitted without the samples that lie far from it, and evaluated at every pixel.
 Near a superpixel boundary the neighbour's plane is blended in. The block is one flat level in
-ASAP7 at 1,188 MHz with 23 SRAM macros, memory BIST and scan.
+ASAP7 at 1,188 MHz with 21 SRAM macros at ``LANES`` = 3 (23 at 4 lanes), memory BIST and scan.
 
 What is seen at the ports and on the register ring is in *DRU interface*. This page describes
 how the block works and where its sizes come from. The reference model in ``model/`` is the
@@ -239,7 +239,7 @@ Memories
      - One coarse depth tile each. Address ``sy*8 + sx/4``, sample ``sx mod 4`` in bits
        ``24*(sx mod 4) + 23 : 24*(sx mod 4)``
    * - AC0 to AC3, AP0 to AP3
-     - 8
+     - 8 (6 at 3 lanes)
      - fakeregfile_64x64
      - AC holds the three color sums, AP the two position sums and the count, written together.
        Address ``{iteration parity, label}``, so half of each is unused
@@ -337,9 +337,9 @@ of logic. A macro output arrives about 240 ps into the cycle (218 ps plus the 10
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1 with its long west edge toward the fabric. The 23
-macros take 20,281 um2 (eight 256x128 and two more for depth at 1,404 um2, four 256x64 at 702,
-eight regfiles at 234 and M at 1,556). The core is sized so that cells and macros fill 53% of it
+The outline is a rectangle of about 2:1 with its long west edge toward the fabric. The 21
+macros of the 3-lane build take 19,814 um2 (eight 256x128 and two more for depth at 1,404 um2,
+four 256x64 at 702, six regfiles at 234 and M at 1,556). The 4-lane build adds two regfiles. The core is sized so that cells and macros fill 53% of it
 at the start. The achieved outline and utilization of each run are in the run table.
 
 The 84 um tall macros form a tier along the north edge (C0 to C3, D0, D1) and one along the
@@ -399,7 +399,7 @@ operations a word, so a 256-word macro takes 2,560 cycles a background and the r
      - C4, C5, C6, C7, L0, L1, L2, P
      - ``BIST_STATUS1`` bits 7:0
    * - accumulators
-     - AC0 to AC3, AP0 to AP3 (write port and read port)
+     - AC0 to AC3, AP0 to AP3 (write port and read port); AC3 and AP3 exist only at 4 lanes
      - ``BIST_STATUS2`` bits 7:0
    * - fitter
      - M
