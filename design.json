@@ -90,7 +90,8 @@
       "+test=reset_both",
       "+test=bist",
       "+test=bist_fault +bist_stuck=u_labels.u_l1",
-      "+test=single"
+      "+test=single",
+      "+test=bist_fault +bist_stuck=u_macro +bist_stuck_bit=62"
     ]
   },
   "spec": "doc/spec.rst",

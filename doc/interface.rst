@@ -338,7 +338,9 @@ domains that a reset touches.
    * - ``ring_rst_n`` alone
      - The shadow registers, ``CU_MAX``, ``TILES_OUT`` and the BIST status registers return to
        their reset values and busy clears. The pending set and every tile's settings keep their
-       values, and the streams keep running.
+       values, and the streams keep running. The clk side still holds the result of the last
+       BIST run, so three ``ring_clk`` cycles after the release ``bist_done``, ``bist_fail``
+       and the BIST status registers show that result again.
    * - Both
      - Everything above.
 

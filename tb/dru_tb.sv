@@ -8,6 +8,9 @@ module dru_tb;
   localparam int MAX_TILES = 64;
   localparam int SETTINGS_BITS = 48;
 
+  // tile k goes through label buffer L[k mod 3] counted from rst_n
+  localparam int LABEL_BUFFERS = 3;
+
   // ring registers
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CONTROL = 7'h01;
@@ -28,6 +31,11 @@ module dru_tb;
   localparam int TILE_LANE_CYCLES_MAX = 19200;
   localparam int CENTER_UPDATE_MAX = 40;
   localparam int BIST_CYCLES_MAX = 12000;
+
+  // A center update reads the 16 labels of every lane one a cycle before it divides, and a
+  // BIST run is two backgrounds of ten March C- operations on each of 256 words.
+  localparam int CENTER_UPDATE_MIN = 16;
+  localparam int BIST_CYCLES_MIN = 2 * 10 * 256;
 
   // ring handshake polling
   localparam int BUSY_POLLS = 16;
@@ -141,12 +149,18 @@ module dru_tb;
   bit offer_idle = 1'b0;
   bit random_inputs = 1'b0;
 
-  // output stall
-  int stall_tile = -1;
-  int stall_word = 0;
-  int stall_length = 0;
-  int stall_remaining = 0;
-  bit stall_seen = 1'b0;
+  // output stalls, each started once when its word is accepted
+  typedef struct packed {
+    int tile;
+    int word;
+    int length;
+  } stall_t;
+
+  stall_t stall_plan [$];
+  int     stall_remaining = 0;
+
+  // label buffer whose stuck read bit must show in the output of its tiles
+  int corrupt_buffer = -1;
 
   // settings model
   cfg_t pending_settings = CFG_DEFAULT;
@@ -429,8 +443,8 @@ module dru_tb;
     if (tiles_out !== 8'(tiles_since_reset)) begin
       fail($sformatf("TILES_OUT reads %0d after %0d tiles", tiles_out, tiles_since_reset));
     end
-    if (center_update === 8'd0 || int'(center_update) > CENTER_UPDATE_MAX) begin
-      fail($sformatf("CU_MAX reads %0d, expected 1 to %0d", center_update, CENTER_UPDATE_MAX));
+    if (int'(center_update) < CENTER_UPDATE_MIN || int'(center_update) > CENTER_UPDATE_MAX) begin
+      fail($sformatf("CU_MAX reads %0d, expected %0d to %0d", center_update, CENTER_UPDATE_MIN, CENTER_UPDATE_MAX));
     end
   endtask
 
@@ -562,32 +576,46 @@ module dru_tb;
           fail($sformatf("extra output word 0x%016h", out_data));
         end else begin
           int tile;
+          bit corrupt;
           logic [63:0] expected;
           tile = expected_tiles[0];
+          corrupt = corrupt_buffer >= 0 && tiles_done % LABEL_BUFFERS == corrupt_buffer;
           expected = expect_store[tile * OUT_WORDS + out_word];
           words_checked++;
           if (out_data !== expected) begin
-            mismatches++;
             tile_mismatches++;
-            if (mismatches <= 5) begin
-              $display("[cycle %0d] mismatch %s word %0d: expected %016h, got %016h",
-                       cycle, tile_label[tile], out_word, expected, out_data);
-            end
-            if (tile_mismatches == 1) begin
-              fail($sformatf("output of %s differs from the model", tile_label[tile]));
+            if (!corrupt) begin
+              mismatches++;
+              if (mismatches <= 5) begin
+                $display("[cycle %0d] mismatch %s word %0d: expected %016h, got %016h",
+                         cycle, tile_label[tile], out_word, expected, out_data);
+              end
+              if (tile_mismatches == 1) begin
+                fail($sformatf("output of %s differs from the model", tile_label[tile]));
+              end
             end
           end
 
-          // start a long out_ready stall once, in the middle of a tile
-          if (tiles_done == stall_tile && out_word == stall_word && !stall_seen) begin
-            stall_remaining = stall_length;
-            stall_seen = 1'b1;
-            $display("[cycle %0d] holding out_ready low for %0d cycles", cycle, stall_length);
+          // start the next planned out_ready stall
+          if (stall_plan.size() > 0 && tiles_done == stall_plan[0].tile && out_word == stall_plan[0].word) begin
+            stall_remaining = stall_plan[0].length;
+            $display("[cycle %0d] holding out_ready low for %0d cycles after word %0d", cycle,
+                     stall_plan[0].length, out_word);
+            void'(stall_plan.pop_front());
           end
 
           out_word++;
           if (out_word == OUT_WORDS) begin
-            $display("[cycle %0d] %s done, %0d mismatching words", cycle, tile_label[tile], tile_mismatches);
+            if (corrupt) begin
+              $display("[cycle %0d] %s done from label buffer %0d, %0d words differ from the model",
+                       cycle, tile_label[tile], corrupt_buffer, tile_mismatches);
+              if (tile_mismatches == 0) begin
+                fail($sformatf("output of %s shows nothing of the stuck bit in label buffer %0d",
+                               tile_label[tile], corrupt_buffer));
+              end
+            end else begin
+              $display("[cycle %0d] %s done, %0d mismatching words", cycle, tile_label[tile], tile_mismatches);
+            end
             void'(expected_tiles.pop_front());
             tile_end_cycles.push_back(cycle);
             out_word = 0;
@@ -910,18 +938,27 @@ module dru_tb;
     if (count < 1) begin
       return;
     end
-    watchdog_cycles = 50000 + count * 14000;
+    if (count < 4) begin
+      fail("case stress needs at least four tiles for its stalls");
+      return;
+    end
+    watchdog_cycles = 60000 + count * 14000;
     start_clean();
     set_traffic(35, 45, 7, 0, 70);
-    stall_tile = (count > 1) ? 1 : 0;
-    stall_word = 500;
-    stall_length = 2000;
+
+    // Hold the last words of tiles 0 and 3, so that the blender keeps their plane set and
+    // label buffer while the tiles behind them queue up, and stall tile 1 in its middle. The
+    // first stall outlasts the clustering of tile 2, which then waits for the fitter.
+    stall_plan.push_back('{tile: 0, word: OUT_WORDS - 3, length: 12000});
+    stall_plan.push_back('{tile: 1, word: 500, length: 2000});
+    stall_plan.push_back('{tile: 3, word: OUT_WORDS - 3, length: 3000});
     plan_tiles(base, count, 1'b0);
     wait_tiles(count);
     expect_quiet(300);
-    if (!stall_seen) begin
-      fail("the long out_ready stall never started");
+    if (stall_plan.size() != 0) begin
+      fail($sformatf("%0d planned out_ready stalls never started", stall_plan.size()));
     end
+    check_status(count, 1'b0);
   endtask
 
   task automatic run_depth_lead();
@@ -1253,10 +1290,12 @@ module dru_tb;
     check_status(count, 1'b0);
   endtask
 
-  // map a +bist_stuck pattern to its bit in {BIST_STATUS2, BIST_STATUS1, BIST_STATUS0}
+  // Map a +bist_stuck pattern to its bits in {BIST_STATUS2, BIST_STATUS1, BIST_STATUS0}. The
+  // pattern names one macro, or is u_macro for every macro.
   function automatic bit stuck_status(input string pattern, output logic [23:0] status);
     string names [23];
     int bits [23];
+    bit found;
     names = '{"u_color.u_c0", "u_color.u_c1", "u_color.u_c2", "u_color.u_c3", "u_depth.u_d0", "u_depth.u_d1",
               "u_fit.u_m",
               "u_color.u_c4", "u_color.u_c5", "u_color.u_c6", "u_color.u_c7",
@@ -1265,28 +1304,46 @@ module dru_tb;
               "u_cluster.u_acc0.u_ap", "u_cluster.u_acc1.u_ap", "u_cluster.u_acc2.u_ap", "u_cluster.u_acc3.u_ap"};
     bits = '{0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23};
     status = '0;
+    found = 1'b0;
     for (int index = 0; index < 23; index++) begin
-      if (names[index] == pattern) begin
+
+      // skip AC3 and AP3 at 3 lanes
+      if (LANES < 4 && (bits[index] == 19 || bits[index] == 23)) begin
+        continue;
+      end
+      if (pattern == "u_macro" || names[index] == pattern) begin
         status[bits[index]] = 1'b1;
-        return 1'b1;
+        found = 1'b1;
       end
     end
-    return 1'b0;
+    return found;
   endfunction
 
-  // pulse bist_start at a random phase and count clk cycles until bist_done is seen
-  task automatic bist_pass(output int cycles);
+  function automatic int stuck_label_buffer(input string pattern);
+    for (int index = 0; index < LABEL_BUFFERS; index++) begin
+      if (pattern == $sformatf("u_labels.u_l%0d", index)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Raise bist_start at a random phase and count clk cycles until bist_done is seen. A held
+  // start stays high until the caller drops it.
+  task automatic bist_pass(output int cycles, input bit hold);
     bit was_done;
     @(posedge clk);
     random_phase();
     was_done = bist_done === 1'b1;
     bist_start = 1'b1;
-    fork
-      begin
-        #(30ns);
-        bist_start = 1'b0;
-      end
-    join_none
+    if (!hold) begin
+      fork
+        begin
+          #(30ns);
+          bist_start = 1'b0;
+        end
+      join_none
+    end
     cycles = 0;
 
     // a new start clears the last result first
@@ -1299,55 +1356,167 @@ module dru_tb;
         fail("bist_done stays high after a new bist_start");
       end
     end
-    while (bist_done !== 1'b1 && cycles < 2 * BIST_CYCLES_MAX) begin
+    while (bist_done !== 1'b1 && cycles < BIST_CYCLES_MAX + 2000) begin
       @(posedge clk);
       cycles++;
     end
   endtask
 
-  task automatic run_bist(input bit planted);
-    logic [23:0] status;
-    int cycles;
-    watchdog_cycles = 4 * BIST_CYCLES_MAX + 20000;
-    status = '0;
-    if (planted && !stuck_status(stuck_pattern, status)) begin
-      fail($sformatf("+bist_stuck=%s names no macro of the BIST map", stuck_pattern));
+  task automatic pulse_bist_start();
+    @(posedge clk);
+    random_phase();
+    bist_start = 1'b1;
+    #(30ns);
+    bist_start = 1'b0;
+  endtask
+
+  // check the pins and the status registers after a run
+  task automatic check_bist(input int cycles, input logic [23:0] status, input string run);
+    bit failed;
+    failed = status != '0;
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("%s: bist_done not seen within %0d cycles", run, cycles));
       return;
     end
+    $display("[cycle %0d] BIST %s done in %0d cycles, bist_fail %b", cycle, run, cycles, bist_fail);
+    if (cycles < BIST_CYCLES_MIN || cycles > BIST_CYCLES_MAX) begin
+      fail($sformatf("BIST %s took %0d cycles, expected %0d to %0d", run, cycles, BIST_CYCLES_MIN, BIST_CYCLES_MAX));
+    end
+    if (bist_fail !== failed) begin
+      fail($sformatf("bist_fail is %b after the %s, expected %b", bist_fail, run, failed));
+    end
+    ring_acquire();
+    expect_register(REG_BIST_STATUS0, status[7:0], {"BIST_STATUS0 after the ", run});
+    expect_register(REG_BIST_STATUS1, status[15:8], {"BIST_STATUS1 after the ", run});
+    expect_register(REG_BIST_STATUS2, status[23:16], {"BIST_STATUS2 after the ", run});
+    expect_register(REG_BIST_RESULT, {6'd0, failed, 1'b1}, {"BIST_RESULT after the ", run});
+    ring_release();
+  endtask
+
+  // enter BIST mode under rst_n, so that no stream handshake is open while bist_mode is high
+  task automatic enter_bist_mode();
+    @(posedge clk);
+    random_phase();
+    rst_n = 1'b0;
+    note_clk_reset();
+    bist_mode = 1'b1;
+    #(40ns);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic run_bist();
+    int cycles;
+    watchdog_cycles = 10 * BIST_CYCLES_MAX;
+    bist_mode = 1'b1;
     start_clean();
 
     // offer words on both streams; the reset monitor checks that no ready rises
     offer_idle = 1'b1;
-    out_ready_percent = 100;
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
       fail($sformatf("bist_done %b, bist_fail %b after reset", bist_done, bist_fail));
     end
 
-    // run twice without a planted fault to see a new start clear the result
-    for (int pass = 0; pass < (planted ? 1 : 2); pass++) begin
-      bist_pass(cycles);
+    // run twice in a row
+    bist_pass(cycles, 1'b0);
+    $display("FIGURE bist_cycles %0d", cycles);
+    check_bist(cycles, '0, "first run");
+    bist_pass(cycles, 1'b0);
+    check_bist(cycles, '0, "second run");
+
+    // hold bist_start high through a run, which must not restart it
+    bist_pass(cycles, 1'b1);
+    check_bist(cycles, '0, "run with bist_start held high");
+    for (int wait_cycle = 0; wait_cycle < 500 && bist_done === 1'b1; wait_cycle++) begin
+      @(posedge clk);
       if (bist_done !== 1'b1) begin
-        fail($sformatf("bist_done not seen within %0d cycles", cycles));
+        fail("bist_done fell while bist_start stayed high");
+      end
+    end
+    bist_start = 1'b0;
+
+    // restart in the middle of a run
+    pulse_bist_start();
+    repeat (1500 + $urandom_range(2000)) @(posedge clk);
+    if (bist_done !== 1'b0) begin
+      fail("bist_done is high in the middle of a run");
+    end
+    bist_pass(cycles, 1'b0);
+    check_bist(cycles, '0, "restarted run");
+
+    // Leave BIST mode in the middle of a run. The collars then compare read data that no BIST
+    // access produced, so fail flags are left set, and this run is not judged. The first start
+    // after rst_n must clear them.
+    offer_idle = 1'b0;
+    pulse_bist_start();
+    repeat (800 + $urandom_range(400)) @(posedge clk);
+    bist_mode = 1'b0;
+    $display("[cycle %0d] BIST mode left in the middle of a run", cycle);
+    repeat (1500) @(posedge clk);
+    enter_bist_mode();
+    offer_idle = 1'b1;
+    bist_pass(cycles, 1'b0);
+    check_bist(cycles, '0, "run after an abandoned run and rst_n");
+
+    // Reset the ring alone and let it settle. It may report the held result of the last run
+    // again, so the next run is only judged once its own start has cleared that.
+    ring_acquire();
+    ring_reset();
+    ring_release();
+    repeat (8) @(posedge ring_clk);
+    bist_pass(cycles, 1'b0);
+    check_bist(cycles, '0, "run after ring_rst_n");
+    offer_idle = 1'b0;
+  endtask
+
+  task automatic run_bist_fault();
+    logic [23:0] status;
+    int buffer;
+    int base;
+    int count;
+    int cycles;
+    int stuck_bit;
+    stuck_bit = 5;
+    void'($value$plusargs("bist_stuck_bit=%d", stuck_bit));
+    if (!stuck_status(stuck_pattern, status)) begin
+      fail($sformatf("+bist_stuck=%s names no macro of the BIST map at %0d lanes", stuck_pattern, LANES));
+      return;
+    end
+    if (stuck_bit < 0 || stuck_bit >= 64) begin
+      fail($sformatf("+bist_stuck_bit=%0d is beyond the narrowest macro word of 64 bits", stuck_bit));
+      return;
+    end
+
+    // with a label buffer at fault, exactly the tiles that pass through it differ from the model
+    buffer = stuck_label_buffer(stuck_pattern);
+    if (buffer >= 0) begin
+      load_case("single", base, count);
+      if (count <= LABEL_BUFFERS) begin
+        fail("case single needs more tiles than label buffers");
         return;
       end
-      $display("[cycle %0d] BIST pass %0d done in %0d cycles, bist_fail %b", cycle, pass, cycles, bist_fail);
-      if (pass == 0) begin
-        $display("FIGURE bist_cycles %0d", cycles);
-        if (cycles > BIST_CYCLES_MAX) begin
-          fail($sformatf("BIST took %0d cycles, over %0d", cycles, BIST_CYCLES_MAX));
-        end
-      end
+      watchdog_cycles = longint'(40000 + count * 9000 + 3 * BIST_CYCLES_MAX);
+      start_clean();
+      $display("[cycle %0d] traffic with a stuck read bit in label buffer %0d", cycle, buffer);
+      corrupt_buffer = buffer;
+      set_traffic(0, 0, 1, 0, 100);
+      plan_tiles(base, count, 1'b0);
+      wait_tiles(count);
+      expect_quiet(300);
+      check_status(count, 1'b0);
+      corrupt_buffer = -1;
+      enter_bist_mode();
+    end else begin
+      watchdog_cycles = 4 * BIST_CYCLES_MAX;
+      bist_mode = 1'b1;
+      start_clean();
+    end
 
-      // check the result pins and the status registers
-      if (bist_fail !== planted) begin
-        fail($sformatf("bist_fail is %b, expected %b", bist_fail, planted));
-      end
-      ring_acquire();
-      expect_register(REG_BIST_STATUS0, status[7:0], "BIST_STATUS0");
-      expect_register(REG_BIST_STATUS1, status[15:8], "BIST_STATUS1");
-      expect_register(REG_BIST_STATUS2, status[23:16], "BIST_STATUS2");
-      expect_register(REG_BIST_RESULT, {6'd0, planted, 1'b1}, "BIST_RESULT");
-      ring_release();
+    // the fault shows in every run
+    offer_idle = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      bist_pass(cycles, 1'b0);
+      check_bist(cycles, status, $sformatf("run %0d", pass));
     end
     offer_idle = 1'b0;
   endtask
@@ -1360,7 +1529,6 @@ module dru_tb;
     void'($value$plusargs("bist_stuck=%s", stuck_pattern));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    bist_mode = (test_name == "bist" || test_name == "bist_fault");
     $display("test %s, seed %0d, clk period %0.4f ns, %0d lanes", test_name, seed, clk_period_ns, LANES);
 
     case (test_name)
@@ -1372,8 +1540,8 @@ module dru_tb;
       "reset_clk":  run_reset_clk();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
-      "bist":       run_bist(1'b0);
-      "bist_fault": run_bist(1'b1);
+      "bist":       run_bist();
+      "bist_fault": run_bist_fault();
       "single":     run_single();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
