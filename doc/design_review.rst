@@ -58,8 +58,9 @@ that breaks them.
      - high
      - A 4-to-3 gearbox, 21-bit color and 17-bit position sums at 3 lanes, and a goal on
        ``tile_cycles * lanes`` of at most 19,200.
-     - The bench built with ``LANES`` = 3 (run ``single`` on a single-color tile), and trial
-       synthesis at both lane counts in the run table.
+     - The bench at the build's ``LANES`` = 3 (``single`` holds a tile where one label takes
+       4,081 pixels, and ``workload`` measures ``tile_cycles``), the same bench built with
+       ``DRU_LANES=4``, and trial synthesis at both lane counts (run table).
    * - 6
      - The ready and valid port flops reset synchronously, so with ``rst_n`` falling just before an
        edge, ``color_ready`` stayed high through that edge and the fabric completed a transfer into
