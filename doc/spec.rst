@@ -332,7 +332,7 @@ of logic. A macro output arrives about 240 ps into the cycle (218 ps plus the 10
      - 841.7 - 340 - 25 leaves about 475 ps for an input, and 841.7 - 380 - 25 about 435 ps for
        an output, with the port flop next to the pin
    * - BIST broadcast
-     - One register stage at each collar, and the comparator a cycle later
+     - One register stage at each collar, a registered compare of each 16-bit group in the read cycle, and the sticky flag a cycle later
 
 Floorplan
 ---------

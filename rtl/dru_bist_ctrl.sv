@@ -17,7 +17,7 @@ module dru_bist_ctrl
 
   logic          gclk;
   logic          running;
-  logic [1:0]    drain;
+  logic [2:0]    drain;
   logic          background;
   logic [2:0]    element;
   logic          phase;
@@ -39,7 +39,7 @@ module dru_bist_ctrl
   // run the clock only for reset, a run and its drain
   dru_clock_gate u_gate (
     .clk        (clk),
-    .enable     (!rst_n || start || running || drain != 2'd0),
+    .enable     (!rst_n || start || running || drain != 3'd0),
     .test_enable(gate_test),
     .gclk       (gclk)
   );
@@ -63,7 +63,7 @@ module dru_bist_ctrl
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      drain <= 2'd0;
+      drain <= 3'd0;
       done <= 1'b0;
       issue_active <= 1'b0;
       issue_write <= 1'b0;
@@ -71,7 +71,7 @@ module dru_bist_ctrl
       issue_clear <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
-      drain <= 2'd0;
+      drain <= 3'd0;
       done <= 1'b0;
       background <= 1'b0;
       element <= 3'd0;
@@ -101,16 +101,16 @@ module dru_bist_ctrl
           element <= 3'd0;
           background <= 1'b1;
           running <= !background;
-          drain <= background ? 2'd3 : 2'd0;
+          drain <= background ? 3'd4 : 3'd0;
         end
       end
-    end else if (drain != 2'd0) begin
+    end else if (drain != 3'd0) begin
       // Hold done back until the last compare has reached the collar flags.
       issue_active <= 1'b0;
       issue_write <= 1'b0;
       issue_read <= 1'b0;
-      drain <= drain - 2'd1;
-      done <= drain == 2'd1;
+      drain <= drain - 3'd1;
+      done <= drain == 3'd1;
     end
   end
 

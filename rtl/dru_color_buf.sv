@@ -25,11 +25,10 @@ module dru_color_buf
   logic [7:0]                   macro_ce;
   logic [7:0]                   macro_we;
   logic [7:0][COLOR_DW-1:0]     macro_data;
-  logic [3:0]                   pair_load;
-  logic [3:0]                   pair_select;
-  logic [3:0][COLOR_DW-1:0]     pair_data;
-  logic [1:0]                   read_pair;
-  logic [1:0]                   output_pair;
+  logic [7:0]                   macro_load;
+  logic [7:0][COLOR_DW-1:0]     read_data;
+  logic [2:0]                   read_macro;
+  logic [2:0]                   output_macro;
 
   // A set is either written or read in a cycle, never both, so each set
   // shares one address between the two ports.
@@ -186,33 +185,42 @@ module dru_color_buf
     .fail     (fail_south[3])
   );
 
-  // register the pair select with the read
+  // register the load with the read
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      pair_load[pair] <= rd_en & ({rd_set, rd_addr[9]} == 2'(pair));
-      if (rd_en && {rd_set, rd_addr[9]} == 2'(pair)) begin
-        pair_select[pair] <= rd_addr[8];
-      end
+    for (int macro = 0; macro < 8; macro++) begin
+      macro_load[macro] <= rd_en & ({rd_set, rd_addr[9:8]} == 3'(macro));
     end
   end
 
-  // capture the pair output in the channel
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      if (pair_load[pair]) begin
-        pair_data[pair] <= pair_select[pair] ? macro_data[2*pair+1] : macro_data[2*pair];
-      end
+  // capture each macro output in the channel
+  // The load gates the clock rather than the data, so that the macro
+  // output goes straight into its register.
+  for (genvar macro = 0; macro < 8; macro++) begin : g_read
+    logic                read_clk;
+    logic [COLOR_DW-1:0] data;
+
+    dru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (macro_load[macro]),
+      .test_enable (gate_test),
+      .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      data <= macro_data[macro];
     end
+
+    assign read_data[macro] = data;
   end
 
-  // select the pair two cycles after the read
+  // select the macro two cycles after the read
   always_ff @(posedge clk) begin
     if (rd_en) begin
-      read_pair <= {rd_set, rd_addr[9]};
+      read_macro <= {rd_set, rd_addr[9:8]};
     end
-    output_pair <= read_pair;
+    output_macro <= read_macro;
   end
 
-  assign rd_data = pair_data[output_pair];
+  assign rd_data = read_data[output_macro];
 
 endmodule

@@ -78,6 +78,7 @@ module dru_plane_store
   edge_labels_t [SETS-1:0] slot_edges;
   logic         [SETS-1:0] held;
   logic                    head;
+  logic         [LABELS-1:0] own_head;
   logic                    in_fire;
 
   assign in_ready = !held[in_set];
@@ -113,8 +114,8 @@ module dru_plane_store
 
   always_comb begin
     for (int label = 0; label < LABELS; label++) begin
-      blend_own[label] = ({PLANE_W{!head}} & own[0][label])
-                       | ({PLANE_W{head}} & own[1][label]);
+      blend_own[label] = ({PLANE_W{!own_head[label]}} & own[0][label])
+                       | ({PLANE_W{own_head[label]}} & own[1][label]);
     end
   end
 
@@ -134,6 +135,7 @@ module dru_plane_store
     if (!rst_n) begin
       held <= '0;
       head <= 1'b0;
+      own_head <= '0;
       finalizing <= 1'b0;
       finalized <= 1'b0;
       blending <= 1'b0;
@@ -152,10 +154,14 @@ module dru_plane_store
       end
 
       // advance or set the head
+      // Each label's plane select has its own copy of head, because one
+      // flop would drive over a thousand multiplexers into the blender.
       if (blend_done) begin
         head <= !head;
+        own_head <= {LABELS{!head}};
       end else if (in_fire && !held_after_done && !other_held) begin
         head <= in_set;
+        own_head <= {LABELS{in_set}};
       end
 
       // finalize the head tile
@@ -220,23 +226,32 @@ module dru_plane_store
 
   // select edge planes
   // Steps 5-8 write the bottom-edge planes to P, steps 9-12 load the
-  // right-edge register. Both read the head set through blend_own.
-  logic [3:0]         edge_label;
+  // right-edge register. Both read the head set through blend_own. The
+  // label of each step is decoded in the step before, while the steps run
+  // one a cycle.
+  logic [3:0]         next_label;
+  logic [LABELS-1:0]  edge_hot;
   logic [PLANE_W-1:0] edge_plane;
   logic [1:0]         edge_index;
 
   assign edge_index = 2'(step - 4'd1);
 
   always_comb begin
-    if (step < 4'd9) begin
-      edge_label = head_edges.bottom[edge_index];
+    if (step < 4'd8) begin
+      next_label = head_edges.bottom[step[1:0]];
     end else begin
-      edge_label = head_edges.right[edge_index];
+      next_label = head_edges.right[step[1:0]];
     end
+  end
 
+  always_ff @(posedge clk) begin
+    edge_hot <= LABELS'(1) << next_label;
+  end
+
+  always_comb begin
     edge_plane = '0;
     for (int label = 0; label < LABELS; label++) begin
-      edge_plane = edge_plane | ({PLANE_W{edge_label == 4'(label)}} & blend_own[label]);
+      edge_plane = edge_plane | ({PLANE_W{edge_hot[label]}} & blend_own[label]);
     end
   end
 
