@@ -25,43 +25,50 @@ module dru_center_update
   output logic [7:0]                                          cu_cycles
 );
 
-  localparam int PAIRS = (LANES + 1) / 2;
+  localparam int TREE_LANES = 4;
 
   // totals over the 4,096 pixels of a tile
   localparam int COLOR_TOTAL_W = 22;
   localparam int POSITION_TOTAL_W = 18;
   localparam int COUNT_TOTAL_W = 13;
 
-  localparam int DIVIDER_STAGES = 5;
-  localparam int LATENCY = DIVIDER_STAGES + 3;
+  // read, carry-save sum of the lanes, total, then a quotient bit a cycle
+  localparam int TOTAL_STAGE = 3;
+  localparam int LATENCY = TOTAL_STAGE + CHAN_W;
+  localparam int POSITION_DELAY = CHAN_W - POS_W;
 
-  // lane sums, padded to an even number of lanes
-  logic [2*PAIRS-1:0][2:0][ACC_COLOR_W-1:0] lane_color;
-  logic [2*PAIRS-1:0][1:0][ACC_POS_W-1:0]   lane_position;
-  logic [2*PAIRS-1:0][ACC_COUNT_W-1:0]      lane_count;
+  // lane sums, padded to four lanes
+  logic [TREE_LANES-1:0][2:0][ACC_COLOR_W-1:0] lane_color;
+  logic [TREE_LANES-1:0][1:0][ACC_POS_W-1:0]   lane_position;
+  logic [TREE_LANES-1:0][ACC_COUNT_W-1:0]      lane_count;
 
   // adder tree
-  logic [PAIRS-1:0][2:0][COLOR_TOTAL_W-1:0]    pair_color;
-  logic [PAIRS-1:0][1:0][POSITION_TOTAL_W-1:0] pair_position;
-  logic [PAIRS-1:0][COUNT_TOTAL_W-1:0]         pair_count;
-  logic [2:0][COLOR_TOTAL_W-1:0]               total_color;
-  logic [1:0][POSITION_TOTAL_W-1:0]            total_position;
-  logic [COUNT_TOTAL_W-1:0]                    total_count;
-  logic [2:0][COLOR_TOTAL_W-1:0]               sum_color;
-  logic [1:0][POSITION_TOTAL_W-1:0]            sum_position;
-  logic [COUNT_TOTAL_W-1:0]                    sum_count;
+  logic [TREE_LANES-1:0][COUNT_TOTAL_W-1:0] count_operands;
+  logic [COUNT_TOTAL_W-1:0]                 count_tree_sum;
+  logic [COUNT_TOTAL_W-1:0]                 count_tree_carry;
+  logic [2:0][COLOR_TOTAL_W-1:0]            color_sum;
+  logic [2:0][COLOR_TOTAL_W-1:1]            color_carry;
+  logic [1:0][POSITION_TOTAL_W-1:0]         position_sum;
+  logic [1:0][POSITION_TOTAL_W-1:1]         position_carry;
+  logic [COUNT_TOTAL_W-1:0]                 count_sum;
+  logic [COUNT_TOTAL_W-1:1]                 count_carry;
+  logic [2:0][COLOR_TOTAL_W-1:0]            total_color;
+  logic [1:0][POSITION_TOTAL_W-1:0]         total_position;
+  logic [COUNT_TOTAL_W-1:0]                 total_count;
 
   // quotients
-  logic [2:0][CHAN_W-1:0]  mean_color;
-  logic [1:0][POS_W-1:0]   mean_position;
+  logic [2:0][CHAN_W-1:0]                   mean_color;
+  logic [1:0][POS_W-1:0]                    position_quotient;
+  logic [POSITION_DELAY:1][1:0][POS_W-1:0]  position_delay;
+  logic [1:0][POS_W-1:0]                    mean_position;
 
   // label of each pipeline stage
-  logic [LATENCY:1]        tag_valid;
-  logic [LATENCY:1][3:0]   tag_label;
-  logic [LATENCY:4]        tag_nonzero;
+  logic [LATENCY:1]                         tag_valid;
+  logic [LATENCY:1][3:0]                    tag_label;
+  logic [LATENCY:TOTAL_STAGE+1]             tag_nonzero;
 
   // latency measurement
-  logic [7:0]              elapsed;
+  logic [7:0]                               elapsed;
 
   // read the 16 labels of the finished bank, one a cycle
   always_ff @(posedge clk) begin
@@ -91,7 +98,7 @@ module dru_center_update
   end
 
   // split the lane words into fields
-  for (genvar lane = 0; lane < 2 * PAIRS; lane++) begin : g_lane
+  for (genvar lane = 0; lane < TREE_LANES; lane++) begin : g_lane
     if (lane < LANES) begin : g_present
       for (genvar channel = 0; channel < 3; channel++) begin : g_channel
         assign lane_color[lane][channel] = read_color[lane][channel*ACC_COLOR_W +: ACC_COLOR_W];
@@ -106,40 +113,83 @@ module dru_center_update
     end
   end
 
-  // add lanes in pairs straight from the register files, then add the pairs
-  always_ff @(posedge gclk) begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        pair_color[pair][channel] <= COLOR_TOTAL_W'(lane_color[2*pair][channel])
-                                   + COLOR_TOTAL_W'(lane_color[2*pair+1][channel]);
-      end
-      for (int axis = 0; axis < 2; axis++) begin
-        pair_position[pair][axis] <= POSITION_TOTAL_W'(lane_position[2*pair][axis])
-                                   + POSITION_TOTAL_W'(lane_position[2*pair+1][axis]);
-      end
-      pair_count[pair] <= COUNT_TOTAL_W'(lane_count[2*pair]) + COUNT_TOTAL_W'(lane_count[2*pair+1]);
+  // Add the lanes in carry-save form straight from the register files, and leave the carries
+  // to the next cycle. A tree ends on a row of carries shifted up, so their lowest bit is clear.
+  for (genvar channel = 0; channel < 3; channel++) begin : g_color_tree
+    logic [TREE_LANES-1:0][COLOR_TOTAL_W-1:0] operands;
+    logic [COLOR_TOTAL_W-1:0]                 tree_sum;
+    logic [COLOR_TOTAL_W-1:0]                 tree_carry;
+
+    for (genvar lane = 0; lane < TREE_LANES; lane++) begin : g_operand
+      assign operands[lane] = COLOR_TOTAL_W'(lane_color[lane][channel]);
+    end
+
+    dru_csa_tree #(
+      .COUNT (TREE_LANES),
+      .WIDTH (COLOR_TOTAL_W)
+    ) u_tree (
+      .operands (operands),
+      .sum      (tree_sum),
+      .carry    (tree_carry)
+    );
+
+    always_ff @(posedge gclk) begin
+      color_sum[channel] <= tree_sum;
+      color_carry[channel] <= tree_carry[COLOR_TOTAL_W-1:1];
     end
   end
 
-  always_comb begin
-    sum_color = '0;
-    sum_position = '0;
-    sum_count = '0;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        sum_color[channel] = sum_color[channel] + pair_color[pair][channel];
-      end
-      for (int axis = 0; axis < 2; axis++) begin
-        sum_position[axis] = sum_position[axis] + pair_position[pair][axis];
-      end
-      sum_count = sum_count + pair_count[pair];
+  for (genvar axis = 0; axis < 2; axis++) begin : g_position_tree
+    logic [TREE_LANES-1:0][POSITION_TOTAL_W-1:0] operands;
+    logic [POSITION_TOTAL_W-1:0]                 tree_sum;
+    logic [POSITION_TOTAL_W-1:0]                 tree_carry;
+
+    for (genvar lane = 0; lane < TREE_LANES; lane++) begin : g_operand
+      assign operands[lane] = POSITION_TOTAL_W'(lane_position[lane][axis]);
+    end
+
+    dru_csa_tree #(
+      .COUNT (TREE_LANES),
+      .WIDTH (POSITION_TOTAL_W)
+    ) u_tree (
+      .operands (operands),
+      .sum      (tree_sum),
+      .carry    (tree_carry)
+    );
+
+    always_ff @(posedge gclk) begin
+      position_sum[axis] <= tree_sum;
+      position_carry[axis] <= tree_carry[POSITION_TOTAL_W-1:1];
     end
   end
 
+  for (genvar lane = 0; lane < TREE_LANES; lane++) begin : g_count_operand
+    assign count_operands[lane] = COUNT_TOTAL_W'(lane_count[lane]);
+  end
+
+  dru_csa_tree #(
+    .COUNT (TREE_LANES),
+    .WIDTH (COUNT_TOTAL_W)
+  ) u_count_tree (
+    .operands (count_operands),
+    .sum      (count_tree_sum),
+    .carry    (count_tree_carry)
+  );
+
   always_ff @(posedge gclk) begin
-    total_color <= sum_color;
-    total_position <= sum_position;
-    total_count <= sum_count;
+    count_sum <= count_tree_sum;
+    count_carry <= count_tree_carry[COUNT_TOTAL_W-1:1];
+  end
+
+  // resolve the carries
+  always_ff @(posedge gclk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      total_color[channel] <= color_sum[channel] + {color_carry[channel], 1'b0};
+    end
+    for (int axis = 0; axis < 2; axis++) begin
+      total_position[axis] <= position_sum[axis] + {position_carry[axis], 1'b0};
+    end
+    total_count <= count_sum + {count_carry, 1'b0};
   end
 
   // divide each sum by the count
@@ -147,8 +197,7 @@ module dru_center_update
     dru_divider #(
       .NUMERATOR_W (COLOR_TOTAL_W),
       .DIVISOR_W   (COUNT_TOTAL_W),
-      .QUOTIENT_W  (CHAN_W),
-      .STAGES      (DIVIDER_STAGES)
+      .QUOTIENT_W  (CHAN_W)
     ) u_divider (
       .clk       (gclk),
       .numerator (total_color[channel]),
@@ -161,15 +210,21 @@ module dru_center_update
     dru_divider #(
       .NUMERATOR_W (POSITION_TOTAL_W),
       .DIVISOR_W   (COUNT_TOTAL_W),
-      .QUOTIENT_W  (POS_W),
-      .STAGES      (DIVIDER_STAGES)
+      .QUOTIENT_W  (POS_W)
     ) u_divider (
       .clk       (gclk),
       .numerator (total_position[axis]),
       .divisor   (total_count),
-      .quotient  (mean_position[axis])
+      .quotient  (position_quotient[axis])
     );
   end
+
+  // delay the position means to meet the color means, which take four more bits
+  always_ff @(posedge gclk) begin
+    position_delay <= {position_delay[POSITION_DELAY-1:1], position_quotient};
+  end
+
+  assign mean_position = position_delay[POSITION_DELAY];
 
   // carry the label alongside the sums and quotients
   always_ff @(posedge clk) begin
@@ -182,7 +237,7 @@ module dru_center_update
 
   always_ff @(posedge clk) begin
     tag_label <= {tag_label[LATENCY-1:1], read_label};
-    tag_nonzero <= {tag_nonzero[LATENCY-1:4], total_count != '0};
+    tag_nonzero <= {tag_nonzero[LATENCY-1:TOTAL_STAGE+1], total_count != '0};
   end
 
   assign done = tag_valid[LATENCY] && (tag_label[LATENCY] == 4'd15);

@@ -36,15 +36,15 @@ module dru_color_read
   logic        slot_read;
 
   // read pipeline
-  logic [1:0]  token_valid;
-  logic [1:0]  token_read;
-  logic [1:0]  token_last;
+  logic [2:0]  token_valid;
+  logic [2:0]  token_last;
 
-  // read register
+  // read registers
+  logic [WORD_PIXELS*PIX_W-1:0]    returned_data;
   logic                            word_valid;
   logic                            word_last;
   logic [WORD_PIXELS*PIX_W-1:0]    word_data;
-  logic [11:0]                     base;
+  logic [LANES-1:0][11:0]          position;
   logic [1:0]                      word_phase;
 
   // issue one slot a cycle, leaving every fourth slot without a read at three lanes
@@ -81,37 +81,35 @@ module dru_color_read
   assign color_rd_set = set;
   assign color_rd_addr = word;
 
-  // follow each slot through the two cycles of read latency
+  // follow each slot through the two cycles of read latency and the two read registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= '0;
-      token_read <= '0;
       token_last <= '0;
       word_valid <= 1'b0;
       word_last <= 1'b0;
     end else begin
-      token_valid <= {token_valid[0], issuing};
-      token_read <= {token_read[0], slot_read};
-      token_last <= {token_last[0], issuing && slot_last};
-      word_valid <= token_valid[1];
-      word_last <= token_last[1];
+      token_valid <= {token_valid[1:0], issuing};
+      token_last <= {token_last[1:0], issuing && slot_last};
+      word_valid <= token_valid[2];
+      word_last <= token_last[2];
     end
   end
 
-  // register the returned word
+  // Register the returned word twice, in every slot and with no enable, so that the wire from
+  // the color buffer has a cycle of its own ahead of the gearbox. A slot without a read takes
+  // its pixels from the previous word alone.
   always_ff @(posedge clk) begin
-    if (token_read[1]) begin
-      word_data <= color_rd_data[WORD_PIXELS*PIX_W-1:0];
-    end
+    returned_data <= color_rd_data[WORD_PIXELS*PIX_W-1:0];
+    word_data <= returned_data;
   end
 
-  // count pixels handed to the lanes
+  // Count the pixels handed to the lanes in a register for each lane, so that the lanes
+  // select their centers straight from a flop.
   always_ff @(posedge clk) begin
     if (start) begin
-      base <= '0;
       word_phase <= '0;
     end else if (word_valid) begin
-      base <= base + 12'(LANES);
       word_phase <= word_phase + 2'd1;
     end
   end
@@ -120,8 +118,16 @@ module dru_color_read
   assign pass_done = lane_last;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (start) begin
+        position[lane] <= 12'(lane);
+      end else if (word_valid) begin
+        position[lane] <= position[lane] + 12'(LANES);
+      end
+    end
+
     assign lane_valid[lane] = word_valid && (!word_last || (lane < LAST_LANES));
-    assign lane_position[lane] = base + 12'(lane);
+    assign lane_position[lane] = position[lane];
   end
 
   if (LANES == WORD_PIXELS) begin : g_direct

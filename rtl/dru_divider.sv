@@ -3,8 +3,7 @@
 module dru_divider #(
   parameter int NUMERATOR_W = 22,
   parameter int DIVISOR_W = 13,
-  parameter int QUOTIENT_W = 10,
-  parameter int STAGES = 5
+  parameter int QUOTIENT_W = 10
 ) (
   input  logic                   clk,
   input  logic [NUMERATOR_W-1:0] numerator,
@@ -12,55 +11,63 @@ module dru_divider #(
   output logic [QUOTIENT_W-1:0]  quotient
 );
 
-  // The quotient must fit QUOTIENT_W bits (numerator < divisor * 2^QUOTIENT_W), which
-  // holds for a mean. Each step then needs only a DIVISOR_W+1 bit subtraction.
-  localparam int REMAINDER_W = DIVISOR_W + QUOTIENT_W;
-  localparam int STEPS = (QUOTIENT_W + STAGES - 1) / STAGES;
+  // Non-restoring division, one quotient bit a stage and highest first. A stage adds the
+  // shifted divisor back where the remainder went negative and subtracts it otherwise, which
+  // leaves no select behind the adder, and its quotient bit is set where the new remainder is
+  // not negative. These are the bits of restoring division, so the quotient needs no
+  // correction. The quotient must fit QUOTIENT_W bits (numerator < divisor * 2^QUOTIENT_W),
+  // which holds for a mean, so the remainder narrows by one bit a stage.
+  localparam int REMAINDER_W = DIVISOR_W + QUOTIENT_W + 1;
 
-  logic [STAGES:0][REMAINDER_W-1:0] remainder;
-  logic [STAGES:0][DIVISOR_W-1:0]   divisor_stage;
-  logic [STAGES:0][QUOTIENT_W-1:0]  quotient_stage;
+  for (genvar stage = 0; stage < QUOTIENT_W; stage++) begin : g_stage
 
-  assign remainder[0] = REMAINDER_W'(numerator);
-  assign divisor_stage[0] = divisor;
-  assign quotient_stage[0] = '0;
+    localparam int BIT = QUOTIENT_W - 1 - stage;
 
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic [DIVISOR_W+BIT+1:0] remainder_in;
+    logic [DIVISOR_W-1:0]     divisor_in;
+    logic                     negative;
+    logic [DIVISOR_W+1:0]     upper;
+    logic [DIVISOR_W+1:0]     result;
+    logic [stage:0]           quotient_out;
 
-    // After this stage the remainder is below the divisor shifted by the next quotient bit,
-    // so the bits above are dropped.
-    localparam int NEXT_BIT = (QUOTIENT_W > (stage + 1) * STEPS) ? QUOTIENT_W - (stage + 1) * STEPS : 0;
-    localparam logic [REMAINDER_W-1:0] KEPT = {REMAINDER_W{1'b1}} >> (QUOTIENT_W - NEXT_BIT);
+    if (stage == 0) begin : g_first
+      assign remainder_in = REMAINDER_W'(numerator);
+      assign divisor_in = divisor;
+      assign negative = 1'b0;
 
-    logic [REMAINDER_W-1:0] remainder_next;
-    logic [QUOTIENT_W-1:0]  quotient_next;
+      always_ff @(posedge clk) begin
+        quotient_out <= !result[DIVISOR_W];
+      end
+    end else begin : g_next
+      assign remainder_in = g_stage[stage-1].g_remainder.remainder_out;
+      assign divisor_in = g_stage[stage-1].g_remainder.divisor_out;
+      assign negative = g_stage[stage-1].g_remainder.negative_out;
 
-    // subtract the shifted divisor where it fits, highest quotient bit first
-    always_comb begin
-      logic [DIVISOR_W:0]   partial;
-      logic [DIVISOR_W+1:0] difference;
-      remainder_next = remainder[stage];
-      quotient_next = quotient_stage[stage];
-      for (int step = 0; step < STEPS; step++) begin
-        if (stage * STEPS + step < QUOTIENT_W) begin
-          partial = remainder_next[QUOTIENT_W-1-(stage*STEPS+step) +: DIVISOR_W+1];
-          difference = {1'b0, partial} - {2'b0, divisor_stage[stage]};
-          if (!difference[DIVISOR_W+1]) begin
-            remainder_next[QUOTIENT_W-1-(stage*STEPS+step) +: DIVISOR_W+1] = difference[DIVISOR_W:0];
-            quotient_next[QUOTIENT_W-1-(stage*STEPS+step)] = 1'b1;
-          end
-        end
+      always_ff @(posedge clk) begin
+        quotient_out <= {g_stage[stage-1].quotient_out, !result[DIVISOR_W]};
       end
     end
 
-    always_ff @(posedge clk) begin
-      remainder[stage+1] <= remainder_next & KEPT;
-      divisor_stage[stage+1] <= divisor_stage[stage];
-      quotient_stage[stage+1] <= quotient_next;
+    // add or subtract the divisor at bit BIT
+    assign upper = remainder_in[DIVISOR_W+BIT+1:BIT];
+    assign result = negative ? upper + (DIVISOR_W+2)'(divisor_in) : upper - (DIVISOR_W+2)'(divisor_in);
+
+    // Pass on the remainder, now within the divisor shifted by BIT and so one bit narrower.
+    // Its sign is kept twice, because the copy that steers the next adder fans out to every bit.
+    if (BIT > 0) begin : g_remainder
+      logic [DIVISOR_W+BIT:0] remainder_out;
+      logic [DIVISOR_W-1:0]   divisor_out;
+      logic                   negative_out;
+
+      always_ff @(posedge clk) begin
+        remainder_out <= {result[DIVISOR_W:0], remainder_in[BIT-1:0]};
+        divisor_out <= divisor_in;
+        negative_out <= result[DIVISOR_W];
+      end
     end
 
   end
 
-  assign quotient = quotient_stage[STAGES];
+  assign quotient = g_stage[QUOTIENT_W-1].quotient_out;
 
 endmodule
