@@ -2,7 +2,7 @@
 
 module dru_fit_sum #(
   parameter int WIDTH = 18,
-  parameter int LOW = WIDTH / 2
+  parameter int SEGMENT_W = 10
 ) (
   input  logic             clk,
   input  logic             update,
@@ -13,41 +13,56 @@ module dru_fit_sum #(
   output logic [WIDTH-1:0] value
 );
 
-  // The sum is {high, low} + carry * 2^LOW. The carry out of the low half joins the
-  // high half at the next add, which keeps the loop through the macro output short.
-  localparam int HIGH = WIDTH - LOW;
+  // The sum is kept in segments of SEGMENT_W bits, and the carry out of each joins the
+  // next one at the next add, which keeps the loop through the macro output short.
+  // The carries are resolved only on the way out.
+  localparam int SEGMENTS = (WIDTH + SEGMENT_W - 1) / SEGMENT_W;
+  localparam int PADDED = SEGMENTS * SEGMENT_W;
 
-  logic [LOW-1:0]  low;
-  logic [HIGH-1:0] high;
-  logic            carry;
-  logic [LOW-1:0]  base_low;
-  logic [HIGH-1:0] base_high;
-  logic [LOW:0]    low_next;
+  logic [SEGMENTS-1:0][SEGMENT_W-1:0] segment;
+  logic [SEGMENTS-1:0]                carry;
+  logic [SEGMENTS-1:0][SEGMENT_W-1:0] base;
+  logic [SEGMENTS-1:0][SEGMENT_W-1:0] addend;
+  logic [SEGMENTS-1:0][SEGMENT_W:0]   segment_next;
+  logic [PADDED-1:0]                  pending;
 
   // choose the running sum, the stored sum or zero
   always_comb begin
     if (keep) begin
-      base_low = low;
-      base_high = high;
+      base = segment;
     end else if (load) begin
-      base_low = stored[LOW-1:0];
-      base_high = stored[WIDTH-1:LOW];
+      base = PADDED'(stored);
     end else begin
-      base_low = '0;
-      base_high = '0;
+      base = '0;
     end
   end
 
-  assign low_next = {1'b0, base_low} + {1'b0, term[LOW-1:0]};
+  // add each segment with the carry held back from the one below
+  assign addend = PADDED'(term);
+
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++) begin
+      segment_next[i] = {1'b0, base[i]} + {1'b0, addend[i]} + (SEGMENT_W+1)'(i > 0 && keep && carry[i > 0 ? i - 1 : 0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (update) begin
-      low <= low_next[LOW-1:0];
-      carry <= low_next[LOW];
-      high <= base_high + term[WIDTH-1:LOW] + HIGH'(keep && carry);
+      for (int i = 0; i < SEGMENTS; i++) begin
+        segment[i] <= segment_next[i][SEGMENT_W-1:0];
+        carry[i] <= segment_next[i][SEGMENT_W];
+      end
     end
   end
 
-  assign value = {high + HIGH'(carry), low};
+  // resolve the pending carries
+  always_comb begin
+    pending = '0;
+    for (int i = 0; i + 1 < SEGMENTS; i++) begin
+      pending[(i + 1) * SEGMENT_W] = carry[i];
+    end
+  end
+
+  assign value = WIDTH'(segment + pending);
 
 endmodule

@@ -61,7 +61,10 @@ module dru_fitter
   localparam int WORD_LABELS = 8;
   localparam int SAMPLE_BITS = WORD_SAMPLES * SAMPLE_W;
   localparam int LABEL_BITS = WORD_LABELS * 4;
-  localparam int RESIDUAL_W = 30;
+  // Both bounds of the residual test lie within 2^26 + 2^24 of zero, so 28 bits hold them.
+  localparam int RESIDUAL_W = 28;
+  localparam int RESIDUAL_ROWS = 13;
+  localparam int RESIDUAL_HALF = RESIDUAL_W / 2;
 
   // pass state
   state_t      state;
@@ -87,43 +90,32 @@ module dru_fitter
   logic        label_issue;
   logic        label_pop;
   logic [LABEL_BITS-1:0] label_even;
+  logic [1:0][WORD_LABELS-1:0] label_ready;
 
   // sample at the queue heads
   logic [SAMPLE_W-1:0] queue_sample;
   logic [3:0]  queue_label;
-  logic [LABELS-1:0] queue_hot;
-  logic [PLANE_W-1:0] queue_plane;
   logic        available;
   logic        pop;
   logic        advance;
 
-  // stage 1: sample and its pass-1 plane
+  // stage 1: sample
   logic        s1_valid;
   logic [DEPTH_W-1:0] s1_depth;
   logic [CONF_W-1:0]  s1_weight;
   logic [3:0]  s1_label;
   logic signed [4:0] s1_u;
   logic signed [4:0] s1_v;
-  logic signed [PLANE_C_W-1:0] s1_offset;
-  logic signed [PLANE_G_W-1:0] s1_slope_x;
-  logic signed [PLANE_G_W-1:0] s1_slope_y;
 
-  // stage 1 products
+  // stage 1 products and plane
   logic [13:0] wu_sum;
   logic [13:0] wu_carry;
   logic [13:0] wv_sum;
   logic [13:0] wv_carry;
-  logic [23:0] wz_sum;
-  logic [23:0] wz_carry;
-  logic [RESIDUAL_W-1:0] gxu_sum;
-  logic [RESIDUAL_W-1:0] gxu_carry;
-  logic [RESIDUAL_W-1:0] gyv_sum;
-  logic [RESIDUAL_W-1:0] gyv_carry;
-  logic [6:0][RESIDUAL_W-1:0] residual_rows;
-  logic [RESIDUAL_W-1:0] residual_sum;
-  logic [RESIDUAL_W-1:0] residual_carry;
+  logic [LABELS-1:0] plane_hot;
+  logic [PLANE_W-1:0] plane;
 
-  // stage 2: first products, residual in carry-save form
+  // stage 2: first products and the pass-1 plane
   logic        s2_valid;
   logic [DEPTH_W-1:0] s2_depth;
   logic [CONF_W-1:0]  s2_weight;
@@ -132,15 +124,22 @@ module dru_fitter
   logic signed [4:0] s2_v;
   logic signed [12:0] s2_wu;
   logic signed [12:0] s2_wv;
-  logic [23:0] s2_wz_sum;
-  logic [23:0] s2_wz_carry;
-  logic [RESIDUAL_W-1:0] s2_residual_sum;
-  logic [RESIDUAL_W-1:0] s2_residual_carry;
-  logic [RESIDUAL_W-1:0] bound;
-  logic [RESIDUAL_W-1:0] above;
-  logic [RESIDUAL_W-1:0] below;
+  logic signed [PLANE_C_W-1:0] s2_offset;
+  logic signed [PLANE_G_W-1:0] s2_slope_x;
+  logic signed [PLANE_G_W-1:0] s2_slope_y;
 
-  // stage 2 products
+  // stage 2 products and residual bounds
+  logic [23:0] wz_sum;
+  logic [23:0] wz_carry;
+  logic [RESIDUAL_W-1:0] offset_row;
+  logic [RESIDUAL_W-1:0] slope_x_row;
+  logic [RESIDUAL_W-1:0] slope_y_row;
+  logic [RESIDUAL_ROWS-1:0][RESIDUAL_W-1:0] above_rows;
+  logic [RESIDUAL_ROWS-1:0][RESIDUAL_W-1:0] below_rows;
+  logic [RESIDUAL_W-1:0] above_sum;
+  logic [RESIDUAL_W-1:0] above_carry;
+  logic [RESIDUAL_W-1:0] below_sum;
+  logic [RESIDUAL_W-1:0] below_carry;
   logic [15:0] suu_sum;
   logic [15:0] suu_carry;
   logic [16:0] suv_sum;
@@ -152,14 +151,15 @@ module dru_fitter
   logic [28:0] zv_sum;
   logic [28:0] zv_carry;
 
-  // stage 3: terms, the second products in carry-save form
+  // stage 3: terms, the second products and residual bounds in carry-save form
   logic        s3_valid;
-  logic        s3_include;
+  logic        s3_weighted;
   logic [3:0]  s3_label;
   logic [CONF_W-1:0] s3_s;
   logic [12:0] s3_su;
   logic [12:0] s3_sv;
-  logic [23:0] s3_z;
+  logic [23:0] s3_z_sum;
+  logic [23:0] s3_z_carry;
   logic [15:0] s3_suu_sum;
   logic [15:0] s3_suu_carry;
   logic [16:0] s3_suv_sum;
@@ -170,6 +170,18 @@ module dru_fitter
   logic [28:0] s3_zu_carry;
   logic [28:0] s3_zv_sum;
   logic [28:0] s3_zv_carry;
+  logic [RESIDUAL_W-1:0] s3_above_sum;
+  logic [RESIDUAL_W-1:0] s3_above_carry;
+  logic [RESIDUAL_W-1:0] s3_below_sum;
+  logic [RESIDUAL_W-1:0] s3_below_carry;
+  logic [RESIDUAL_HALF:0] above_low;
+  logic [RESIDUAL_HALF:0] below_low;
+  logic [RESIDUAL_W-RESIDUAL_HALF-1:0] above_high;
+  logic [RESIDUAL_W-RESIDUAL_HALF-1:0] above_high_carried;
+  logic [RESIDUAL_W-RESIDUAL_HALF-1:0] below_high;
+  logic [RESIDUAL_W-RESIDUAL_HALF-1:0] below_high_carried;
+  logic        above_negative;
+  logic        below_negative;
 
   // head: moment terms of one sample
   logic        head_valid;
@@ -230,18 +242,9 @@ module dru_fitter
   assign available = (state == RUN) & ~sample[10] & (depth_count != 2'd0) & (label_count != 2'd0);
 
   // A pass-2 sample waits until the pass-1 plane of its label is written.
-  assign pop = available & advance & (~second | plane_ready[queue_label]);
+  assign pop = available & advance & (~second | label_ready[label_head][sample[2:0]]);
   assign depth_pop = pop & (sample[1:0] == 2'd3);
   assign label_pop = pop & (sample[2:0] == 3'd7);
-
-  // pick the pass-1 plane of the label with a decoded select
-  always_comb begin
-    queue_hot = LABELS'(1) << queue_label;
-    queue_plane = '0;
-    for (int i = 0; i < LABELS; i++) begin
-      queue_plane |= fit_planes[i] & {PLANE_W{queue_hot[i]}};
-    end
-  end
 
   // step through a pass
   always_ff @(posedge clk) begin
@@ -331,6 +334,20 @@ module dru_fitter
     end
   end
 
+  // Look up the plane of every queued label a cycle ahead, which keeps the lookup off
+  // the pop. A ready bit can only lag its plane, and then holds a sample back a cycle.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int i = 0; i < WORD_LABELS; i++) begin
+        if (label_pending[1] && label_tail == slot[0]) begin
+          label_ready[slot][i] <= plane_ready[label_even[4*i +: 4]];
+        end else begin
+          label_ready[slot][i] <= plane_ready[label_slot[slot][4*i +: 4]];
+        end
+      end
+    end
+  end
+
   // advance all stages together
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,7 +371,16 @@ module dru_fitter
       s1_label <= queue_label;
       s1_u <= {~sample[4], sample[3:0]};
       s1_v <= {~sample[9], sample[8:5]};
-      {s1_slope_y, s1_slope_x, s1_offset} <= queue_plane;
+    end
+  end
+
+  // Pick the pass-1 plane of the label with a decoded select. The plane of a label
+  // stays put from its solve until pass 2 ends, so it can be read a stage after the pop.
+  always_comb begin
+    plane_hot = LABELS'(1) << s1_label;
+    plane = '0;
+    for (int i = 0; i < LABELS; i++) begin
+      plane |= fit_planes[i] & {PLANE_W{plane_hot[i]}};
     end
   end
 
@@ -373,42 +399,6 @@ module dru_fitter
     .carry (wv_carry)
   );
 
-  dru_mult_cs #(.A_W(9), .B_W(17), .OUT_W(24)) u_wz (
-    .a     ({1'b0, s1_weight}),
-    .b     ({1'b0, s1_depth}),
-    .sum   (wz_sum),
-    .carry (wz_carry)
-  );
-
-  // form the residual 256*z - (4*c0 + gx*u + gy*v) in carry-save form
-  dru_mult_cs #(.A_W(5), .B_W(PLANE_G_W), .OUT_W(RESIDUAL_W)) u_gxu (
-    .a     (s1_u),
-    .b     (s1_slope_x),
-    .sum   (gxu_sum),
-    .carry (gxu_carry)
-  );
-
-  dru_mult_cs #(.A_W(5), .B_W(PLANE_G_W), .OUT_W(RESIDUAL_W)) u_gyv (
-    .a     (s1_v),
-    .b     (s1_slope_y),
-    .sum   (gyv_sum),
-    .carry (gyv_carry)
-  );
-
-  assign residual_rows[0] = RESIDUAL_W'({s1_depth, 8'b0});
-  assign residual_rows[1] = ~(RESIDUAL_W'(s1_offset) << 2);
-  assign residual_rows[2] = ~gxu_sum;
-  assign residual_rows[3] = ~gxu_carry;
-  assign residual_rows[4] = ~gyv_sum;
-  assign residual_rows[5] = ~gyv_carry;
-  assign residual_rows[6] = RESIDUAL_W'(5);
-
-  dru_csa_tree #(.COUNT(7), .WIDTH(RESIDUAL_W)) u_residual (
-    .operands (residual_rows),
-    .sum      (residual_sum),
-    .carry    (residual_carry)
-  );
-
   // load stage 2
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -419,18 +409,51 @@ module dru_fitter
       s2_v <= s1_v;
       s2_wu <= 13'(wu_sum + wu_carry);
       s2_wv <= 13'(wv_sum + wv_carry);
-      s2_wz_sum <= wz_sum;
-      s2_wz_carry <= wz_carry;
-      s2_residual_sum <= residual_sum;
-      s2_residual_carry <= residual_carry;
+      {s2_slope_y, s2_slope_x, s2_offset} <= plane;
     end
   end
 
-  // Test the residual against 256*T from both sides. The bound minus the residual
-  // takes the inverted rows and adds two.
-  assign bound = RESIDUAL_W'({threshold, 8'b0});
-  assign above = s2_residual_sum + s2_residual_carry + bound;
-  assign below = bound + ~s2_residual_sum + ~s2_residual_carry + RESIDUAL_W'(2);
+  // Bound the residual r = 256*z - (4*c0 + gx*u + gy*v) from both sides, as r + 256*T
+  // and 256*T - r, each summed straight from the partial products of gx*u and gy*v.
+  // A negated row counts as its inverse plus one, and the ones of each tree join the
+  // low byte of 256*T, which is zero.
+  assign offset_row = RESIDUAL_W'(s2_offset) << 2;
+  assign slope_x_row = RESIDUAL_W'(s2_slope_x);
+  assign slope_y_row = RESIDUAL_W'(s2_slope_y);
+
+  always_comb begin
+    above_rows[0] = RESIDUAL_W'({s2_depth, 8'b0});
+    above_rows[1] = ~offset_row;
+    below_rows[0] = ~RESIDUAL_W'({s2_depth, 8'b0});
+    below_rows[1] = offset_row;
+    for (int i = 0; i < 4; i++) begin
+      above_rows[2+i] = ~((slope_x_row & {RESIDUAL_W{s2_u[i]}}) << i);
+      above_rows[7+i] = ~((slope_y_row & {RESIDUAL_W{s2_v[i]}}) << i);
+      below_rows[2+i] = (slope_x_row & {RESIDUAL_W{s2_u[i]}}) << i;
+      below_rows[7+i] = (slope_y_row & {RESIDUAL_W{s2_v[i]}}) << i;
+    end
+
+    // the top bits of u and v weigh -16
+    above_rows[6] = (slope_x_row & {RESIDUAL_W{s2_u[4]}}) << 4;
+    above_rows[11] = (slope_y_row & {RESIDUAL_W{s2_v[4]}}) << 4;
+    below_rows[6] = ~((slope_x_row & {RESIDUAL_W{s2_u[4]}}) << 4);
+    below_rows[11] = ~((slope_y_row & {RESIDUAL_W{s2_v[4]}}) << 4);
+
+    above_rows[12] = RESIDUAL_W'({threshold, 8'd9});
+    below_rows[12] = RESIDUAL_W'({threshold, 8'd3});
+  end
+
+  dru_csa_tree #(.COUNT(RESIDUAL_ROWS), .WIDTH(RESIDUAL_W)) u_above (
+    .operands (above_rows),
+    .sum      (above_sum),
+    .carry    (above_carry)
+  );
+
+  dru_csa_tree #(.COUNT(RESIDUAL_ROWS), .WIDTH(RESIDUAL_W)) u_below (
+    .operands (below_rows),
+    .sum      (below_sum),
+    .carry    (below_carry)
+  );
 
   // form the second products
   dru_mult_cs #(.A_W(5), .B_W(13), .OUT_W(16)) u_suu (
@@ -468,15 +491,23 @@ module dru_fitter
     .carry (zv_carry)
   );
 
+  dru_mult_cs #(.A_W(9), .B_W(17), .OUT_W(24)) u_wz (
+    .a     ({1'b0, s2_weight}),
+    .b     ({1'b0, s2_depth}),
+    .sum   (wz_sum),
+    .carry (wz_carry)
+  );
+
   // load stage 3
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_label <= s2_label;
-      s3_include <= (s2_weight != '0) & (~second | (~above[RESIDUAL_W-1] & ~below[RESIDUAL_W-1]));
+      s3_weighted <= (s2_weight != '0);
       s3_s <= s2_weight;
       s3_su <= s2_wu;
       s3_sv <= s2_wv;
-      s3_z <= s2_wz_sum + s2_wz_carry;
+      s3_z_sum <= wz_sum;
+      s3_z_carry <= wz_carry;
       s3_suu_sum <= suu_sum;
       s3_suu_carry <= suu_carry;
       s3_suv_sum <= suv_sum;
@@ -487,8 +518,26 @@ module dru_fitter
       s3_zu_carry <= zu_carry;
       s3_zv_sum <= zv_sum;
       s3_zv_carry <= zv_carry;
+      s3_above_sum <= above_sum;
+      s3_above_carry <= above_carry;
+      s3_below_sum <= below_sum;
+      s3_below_carry <= below_carry;
     end
   end
+
+  // A sample counts in pass 2 only if neither bound is negative. Each sign comes from
+  // two half-width sums, the upper one formed for both carries out of the lower one.
+  assign above_low = {1'b0, s3_above_sum[RESIDUAL_HALF-1:0]} + {1'b0, s3_above_carry[RESIDUAL_HALF-1:0]};
+  assign above_high = s3_above_sum[RESIDUAL_W-1:RESIDUAL_HALF] + s3_above_carry[RESIDUAL_W-1:RESIDUAL_HALF];
+  assign above_high_carried = above_high + 1'b1;
+  assign above_negative = above_low[RESIDUAL_HALF] ? above_high_carried[RESIDUAL_W-RESIDUAL_HALF-1]
+                                                   : above_high[RESIDUAL_W-RESIDUAL_HALF-1];
+
+  assign below_low = {1'b0, s3_below_sum[RESIDUAL_HALF-1:0]} + {1'b0, s3_below_carry[RESIDUAL_HALF-1:0]};
+  assign below_high = s3_below_sum[RESIDUAL_W-1:RESIDUAL_HALF] + s3_below_carry[RESIDUAL_W-1:RESIDUAL_HALF];
+  assign below_high_carried = below_high + 1'b1;
+  assign below_negative = below_low[RESIDUAL_HALF] ? below_high_carried[RESIDUAL_W-RESIDUAL_HALF-1]
+                                                   : below_high[RESIDUAL_W-RESIDUAL_HALF-1];
 
   // Work out where the head finds its base before the sample gets there, from the
   // label that the head leaves behind.
@@ -505,13 +554,13 @@ module dru_fitter
   always_ff @(posedge clk) begin
     if (advance) begin
       head_label <= s3_label;
-      head_include <= s3_include;
+      head_include <= s3_weighted & (~second | (~above_negative & ~below_negative));
       same <= next_valid & (s3_label == next_label);
       target_touched <= touched[{parity, second, s3_label}] | (write_issue & (current_label == s3_label));
       term_s <= s3_s;
       term_su <= s3_su;
       term_sv <= s3_sv;
-      term_z <= s3_z;
+      term_z <= s3_z_sum + s3_z_carry;
       term_suu <= s3_suu_sum + s3_suu_carry;
       term_suv <= s3_suv_sum + s3_suv_carry;
       term_svv <= s3_svv_sum + s3_svv_carry;

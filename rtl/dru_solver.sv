@@ -172,13 +172,11 @@ module dru_solver
   logic                      numerator_valid;
   tag_t                      numerator_tag;
   logic                      sign;
-  logic [ACC_W/2:0]          low_magnitude;
-  logic [ACC_W/2-1:0]        sign_low;
-  logic [ACC_W/2-1:0]        sign_high;
-  logic                      sign_carry;
+  logic                      low_zero;
+  logic [ACC_W/2-1:0]        high_up;
+  logic [ACC_W/2-1:0]        high_down;
+  logic [ACC_W/2-1:0]        high_moved;
   logic                      negative;
-  logic                      pending;
-  logic [ACC_W/2-1:0]        high_magnitude;
   logic [ACC_W-1:0]          magnitude;
   logic [ACC_W-1:0]          numerator0;
   logic                      negative0;
@@ -262,9 +260,16 @@ module dru_solver
     end
   end
 
-  // select operands
-  assign step = program_step(op);
+  // Decode each step a cycle ahead, from the count that it is about to take.
+  always_ff @(posedge clk) begin
+    if (fetch_wait) begin
+      step <= program_step(6'd0);
+    end else if (ops_active) begin
+      step <= program_step(op + 6'd1);
+    end
+  end
 
+  // select operands
   always_comb begin
     case (step.a)
       A_C00:   limb_source = cof00;
@@ -342,17 +347,32 @@ module dru_solver
         T_C22: cof22 <= cofactor;
         T_DET: begin
           det <= det_value;
-          det_zero <= (det_value == '0);
+          det_zero <= low_zero & (acc_carry ? (&acc_high[DET_W-ACC_W/2-1:0]) : (acc_high[DET_W-ACC_W/2-1:0] == '0));
         end
         default: ;
       endcase
     end
   end
 
-  // Take the magnitude of a numerator in two steps, low half first. The sign is the
-  // top bit of the high half after its pending carry.
+  // Take the magnitude of a numerator. The sign is the top bit of the high half after
+  // its pending carry. That carry, and the borrow of a negated low half, move the high
+  // half by one at most, so both neighbours are formed beside the sign.
   assign sign = acc_high[ACC_W/2-1] ^ (acc_carry & (&acc_high[ACC_W/2-2:0]));
-  assign low_magnitude = {1'b0, acc_low ^ {(ACC_W/2){sign}}} + (ACC_W/2+1)'(sign);
+  assign low_zero = (acc_low == '0);
+  assign high_up = acc_high + (ACC_W/2)'(1);
+  assign high_down = acc_high - (ACC_W/2)'(1);
+
+  // The high half goes up by the pending carry, and down by one when a negated low half
+  // is zero, because only a low half that is not zero borrows from it.
+  always_comb begin
+    if (acc_carry && !(sign && low_zero)) begin
+      high_moved = high_up;
+    end else if (!acc_carry && sign && low_zero) begin
+      high_moved = high_down;
+    end else begin
+      high_moved = acc_high;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -365,17 +385,8 @@ module dru_solver
   always_ff @(posedge clk) begin
     numerator_tag <= tag_t'(result_tag);
     negative <= sign;
-    sign_low <= low_magnitude[ACC_W/2-1:0];
-    sign_carry <= low_magnitude[ACC_W/2];
-    sign_high <= acc_high ^ {(ACC_W/2){sign}};
-    pending <= acc_carry;
+    magnitude <= {high_moved ^ {(ACC_W/2){sign}}, sign ? -acc_low : acc_low};
   end
-
-  // The pending carry adds one to a positive value and takes one from a negated one.
-  assign high_magnitude = sign_high + (ACC_W/2)'(sign_carry)
-                        + (pending ? (negative ? '1 : (ACC_W/2)'(1)) : '0);
-
-  assign magnitude = {high_magnitude, sign_low};
 
   // choose the plane rule
   assign numerator0_ready = numerator_valid & (numerator_tag == T_N0);
@@ -461,7 +472,7 @@ module dru_solver
   );
 
   // Track the solve in the dividers. The step program spaces two solves by at least
-  // 36 cycles and the longest division takes 26, so a divider is always free again
+  // 36 cycles and the longest division takes 27, so a divider is always free again
   // before the next solve reaches it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -63,11 +63,9 @@ module dru_solver_mul #(
   logic [3:0][MERGE_W-1:0] halves;
   logic [MERGE_W-1:0]     merged_product_sum;
   logic [MERGE_W-1:0]     merged_product_carry;
-  logic [MERGE_W-1:0]     product_sum;
-  logic [MERGE_W-1:0]     product_carry;
-  logic [ACC_W-1:0]       base;
   logic [ACC_W-1:0]       addend_sum;
   logic [ACC_W-1:0]       addend_carry;
+  logic [ACC_W-1:0]       base;
   logic [ACC_W-1:0]       merged_sum;
   logic [ACC_W-1:0]       merged_carry;
   logic [HALF:0]          low_next;
@@ -148,21 +146,21 @@ module dru_solver_mul #(
     .carry    (merged_product_carry)
   );
 
+  // align the product
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      product_sum <= merged_product_sum;
-      product_carry <= merged_product_carry;
+      if (control[1].shift) begin
+        addend_sum <= ACC_W'(merged_product_sum) << LIMB;
+        addend_carry <= ACC_W'(merged_product_carry) << LIMB;
+      end else begin
+        addend_sum <= ACC_W'(merged_product_sum);
+        addend_carry <= ACC_W'(merged_product_carry);
+      end
     end
   end
 
-  // align the product and merge it with the accumulator
+  // merge the product with the accumulator
   always_comb begin
-    addend_sum = ACC_W'(product_sum);
-    addend_carry = ACC_W'(product_carry);
-    if (control[2].shift) begin
-      addend_sum = addend_sum << LIMB;
-      addend_carry = addend_carry << LIMB;
-    end
     if (!control[2].first) begin
       base = {acc_high, acc_low};
     end else if (control[2].wide) begin
