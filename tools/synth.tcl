@@ -25,7 +25,9 @@ link_design $::env(TOP)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # Price the leakiest twins a little above the default, which keeps SLVT under a quarter of the cells.
-set_layout_estimate -figures {leak_price 0.05}
+# Count the 5% on-chip variation that sign-off applies, and aim at 90% of the period, which leaves
+# the rest for the clock tree and for wires that the estimate does not see.
+set_layout_estimate -figures {leak_price 0.05 derate 0.05 aim 0.9}
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
