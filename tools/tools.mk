@@ -39,3 +39,15 @@ SIMULATE = poppy sim --threads $(THREADS) -timescale 1ns/1ps -nospecify
 
 # tool versions for the run records
 TOOL_VERSIONS = { gatesyn --version | head -n 1; laypnr -version | head -n 1; eqcheck --version; poppy --version; }
+
+# The limits of the clock tree, which the layout tool takes as options of its tree builder
+CTS_LIMITS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
+
+# Routed repair takes only the failing ends, a few cells at a time. By default it also pads every end near the hold margin, which took 2,238 buffers on the first routed layout against 11.
+ECO_SETUP_OPTIONS := -few_cells
+ECO_HOLD_OPTIONS := -hold_missed_only
+
+# The stage reports extract past wiring faults, which sign-off judges.
+EXTRACT_OPTIONS := -allow_connection_faults
+
+export CTS_LIMITS ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS EXTRACT_OPTIONS
