@@ -61,9 +61,11 @@ module dru_fitter
   localparam int WORD_LABELS = 8;
   localparam int SAMPLE_BITS = WORD_SAMPLES * SAMPLE_W;
   localparam int LABEL_BITS = WORD_LABELS * 4;
-  // Both bounds of the residual test lie within 2^26 + 2^24 of zero, so 28 bits hold them.
+  // The residual and both bounds of its test lie within 2^26 + 2^24 of zero, so 28 bits
+  // hold them.
   localparam int RESIDUAL_W = 28;
-  localparam int RESIDUAL_ROWS = 13;
+  localparam int RESIDUAL_ROWS = 12;
+  localparam int RESIDUAL_GROUP = RESIDUAL_ROWS / 2;
   localparam int RESIDUAL_HALF = RESIDUAL_W / 2;
 
   // pass state
@@ -73,6 +75,8 @@ module dru_fitter
   logic [8:0]  depth_issued;
   logic [7:0]  label_issued;
   logic        released;
+  logic        pass_parity;
+  logic        clearing;
 
   // word queues
   logic [1:0][SAMPLE_BITS-1:0] depth_slot;
@@ -93,6 +97,7 @@ module dru_fitter
   logic [1:0][WORD_LABELS-1:0] label_ready;
 
   // sample at the queue heads
+  logic [1:0][SAMPLE_W-1:0] slot_sample;
   logic [SAMPLE_W-1:0] queue_sample;
   logic [3:0]  queue_label;
   logic        available;
@@ -107,35 +112,48 @@ module dru_fitter
   logic signed [4:0] s1_u;
   logic signed [4:0] s1_v;
 
-  // stage 1 products and plane
-  logic [13:0] wu_sum;
-  logic [13:0] wu_carry;
-  logic [13:0] wv_sum;
-  logic [13:0] wv_carry;
+  // stage 1 plane
   logic [LABELS-1:0] plane_hot;
   logic [PLANE_W-1:0] plane;
 
-  // stage 2: first products and the pass-1 plane
+  // stage 2: sample and the pass-1 plane
   logic        s2_valid;
   logic [DEPTH_W-1:0] s2_depth;
   logic [CONF_W-1:0]  s2_weight;
   logic [3:0]  s2_label;
   logic signed [4:0] s2_u;
   logic signed [4:0] s2_v;
-  logic signed [12:0] s2_wu;
-  logic signed [12:0] s2_wv;
   logic signed [PLANE_C_W-1:0] s2_offset;
   logic signed [PLANE_G_W-1:0] s2_slope_x;
   logic signed [PLANE_G_W-1:0] s2_slope_y;
 
-  // stage 2 products and residual bounds
-  logic [23:0] wz_sum;
-  logic [23:0] wz_carry;
+  // stage 2 products and residual
+  logic [13:0] wu_sum;
+  logic [13:0] wu_carry;
+  logic [13:0] wv_sum;
+  logic [13:0] wv_carry;
   logic [RESIDUAL_W-1:0] offset_row;
   logic [RESIDUAL_W-1:0] slope_x_row;
   logic [RESIDUAL_W-1:0] slope_y_row;
-  logic [RESIDUAL_ROWS-1:0][RESIDUAL_W-1:0] above_rows;
-  logic [RESIDUAL_ROWS-1:0][RESIDUAL_W-1:0] below_rows;
+  logic [RESIDUAL_ROWS-1:0][RESIDUAL_W-1:0] residual_rows;
+  logic [3:0][RESIDUAL_W-1:0] residual_part;
+
+  // stage 3: first products and the residual in four rows
+  logic        s3_valid;
+  logic [DEPTH_W-1:0] s3_depth;
+  logic [CONF_W-1:0]  s3_weight;
+  logic [3:0]  s3_label;
+  logic signed [4:0] s3_u;
+  logic signed [4:0] s3_v;
+  logic signed [12:0] s3_wu;
+  logic signed [12:0] s3_wv;
+  logic [3:0][RESIDUAL_W-1:0] s3_residual;
+
+  // stage 3 products and residual bounds
+  logic [23:0] wz_sum;
+  logic [23:0] wz_carry;
+  logic [4:0][RESIDUAL_W-1:0] above_rows;
+  logic [4:0][RESIDUAL_W-1:0] below_rows;
   logic [RESIDUAL_W-1:0] above_sum;
   logic [RESIDUAL_W-1:0] above_carry;
   logic [RESIDUAL_W-1:0] below_sum;
@@ -151,29 +169,29 @@ module dru_fitter
   logic [28:0] zv_sum;
   logic [28:0] zv_carry;
 
-  // stage 3: terms, the second products and residual bounds in carry-save form
-  logic        s3_valid;
-  logic        s3_weighted;
-  logic [3:0]  s3_label;
-  logic [CONF_W-1:0] s3_s;
-  logic [12:0] s3_su;
-  logic [12:0] s3_sv;
-  logic [23:0] s3_z_sum;
-  logic [23:0] s3_z_carry;
-  logic [15:0] s3_suu_sum;
-  logic [15:0] s3_suu_carry;
-  logic [16:0] s3_suv_sum;
-  logic [16:0] s3_suv_carry;
-  logic [15:0] s3_svv_sum;
-  logic [15:0] s3_svv_carry;
-  logic [28:0] s3_zu_sum;
-  logic [28:0] s3_zu_carry;
-  logic [28:0] s3_zv_sum;
-  logic [28:0] s3_zv_carry;
-  logic [RESIDUAL_W-1:0] s3_above_sum;
-  logic [RESIDUAL_W-1:0] s3_above_carry;
-  logic [RESIDUAL_W-1:0] s3_below_sum;
-  logic [RESIDUAL_W-1:0] s3_below_carry;
+  // stage 4: terms, the second products and residual bounds in carry-save form
+  logic        s4_valid;
+  logic        s4_weighted;
+  logic [3:0]  s4_label;
+  logic [CONF_W-1:0] s4_s;
+  logic [12:0] s4_su;
+  logic [12:0] s4_sv;
+  logic [23:0] s4_z_sum;
+  logic [23:0] s4_z_carry;
+  logic [15:0] s4_suu_sum;
+  logic [15:0] s4_suu_carry;
+  logic [16:0] s4_suv_sum;
+  logic [16:0] s4_suv_carry;
+  logic [15:0] s4_svv_sum;
+  logic [15:0] s4_svv_carry;
+  logic [28:0] s4_zu_sum;
+  logic [28:0] s4_zu_carry;
+  logic [28:0] s4_zv_sum;
+  logic [28:0] s4_zv_carry;
+  logic [RESIDUAL_W-1:0] s4_above_sum;
+  logic [RESIDUAL_W-1:0] s4_above_carry;
+  logic [RESIDUAL_W-1:0] s4_below_sum;
+  logic [RESIDUAL_W-1:0] s4_below_carry;
   logic [RESIDUAL_HALF:0] above_low;
   logic [RESIDUAL_HALF:0] below_low;
   logic [RESIDUAL_W-RESIDUAL_HALF-1:0] above_high;
@@ -237,7 +255,15 @@ module dru_fitter
   end
 
   // take the sample at the queue heads
-  assign queue_sample = depth_slot[depth_head][SAMPLE_W*sample[1:0] +: SAMPLE_W];
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_sample[slot] = depth_slot[slot][SAMPLE_W*sample[1:0] +: SAMPLE_W];
+    end
+  end
+
+  // Select the slot last, which keeps the queue head off the sample decode.
+  assign queue_sample = slot_sample[depth_head];
+
   assign queue_label = label_slot[label_head][4*sample[2:0] +: 4];
   assign available = (state == RUN) & ~sample[10] & (depth_count != 2'd0) & (label_count != 2'd0);
 
@@ -285,7 +311,7 @@ module dru_fitter
             depth_free <= 1'b1;
             released <= 1'b1;
           end
-          if (sample[10] && !s1_valid && !s2_valid && !s3_valid && !head_valid) begin
+          if (sample[10] && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !head_valid) begin
             state <= FLUSH;
           end
         end
@@ -354,12 +380,14 @@ module dru_fitter
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
       head_valid <= 1'b0;
     end else if (advance) begin
       s1_valid <= pop;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      head_valid <= s3_valid;
+      s4_valid <= s3_valid;
+      head_valid <= s4_valid;
     end
   end
 
@@ -384,21 +412,6 @@ module dru_fitter
     end
   end
 
-  // form the first products
-  dru_mult_cs #(.A_W(5), .B_W(9), .OUT_W(14)) u_wu (
-    .a     (s1_u),
-    .b     ({1'b0, s1_weight}),
-    .sum   (wu_sum),
-    .carry (wu_carry)
-  );
-
-  dru_mult_cs #(.A_W(5), .B_W(9), .OUT_W(14)) u_wv (
-    .a     (s1_v),
-    .b     ({1'b0, s1_weight}),
-    .sum   (wv_sum),
-    .carry (wv_carry)
-  );
-
   // load stage 2
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -407,49 +420,88 @@ module dru_fitter
       s2_label <= s1_label;
       s2_u <= s1_u;
       s2_v <= s1_v;
-      s2_wu <= 13'(wu_sum + wu_carry);
-      s2_wv <= 13'(wv_sum + wv_carry);
       {s2_slope_y, s2_slope_x, s2_offset} <= plane;
     end
   end
 
-  // Bound the residual r = 256*z - (4*c0 + gx*u + gy*v) from both sides, as r + 256*T
-  // and 256*T - r, each summed straight from the partial products of gx*u and gy*v.
-  // A negated row counts as its inverse plus one, and the ones of each tree join the
-  // low byte of 256*T, which is zero.
+  // form the first products
+  dru_mult_cs #(.A_W(5), .B_W(9), .OUT_W(14)) u_wu (
+    .a     (s2_u),
+    .b     ({1'b0, s2_weight}),
+    .sum   (wu_sum),
+    .carry (wu_carry)
+  );
+
+  dru_mult_cs #(.A_W(5), .B_W(9), .OUT_W(14)) u_wv (
+    .a     (s2_v),
+    .b     ({1'b0, s2_weight}),
+    .sum   (wv_sum),
+    .carry (wv_carry)
+  );
+
+  // Sum the residual r = 256*z - (4*c0 + gx*u + gy*v) straight from the partial products
+  // of gx*u and gy*v. A negated row counts as its inverse plus one, and the nine ones
+  // join the low byte of 256*z, which is zero.
   assign offset_row = RESIDUAL_W'(s2_offset) << 2;
   assign slope_x_row = RESIDUAL_W'(s2_slope_x);
   assign slope_y_row = RESIDUAL_W'(s2_slope_y);
 
   always_comb begin
-    above_rows[0] = RESIDUAL_W'({s2_depth, 8'b0});
-    above_rows[1] = ~offset_row;
-    below_rows[0] = ~RESIDUAL_W'({s2_depth, 8'b0});
-    below_rows[1] = offset_row;
+    residual_rows[0] = RESIDUAL_W'({s2_depth, 8'd9});
+    residual_rows[1] = ~offset_row;
     for (int i = 0; i < 4; i++) begin
-      above_rows[2+i] = ~((slope_x_row & {RESIDUAL_W{s2_u[i]}}) << i);
-      above_rows[7+i] = ~((slope_y_row & {RESIDUAL_W{s2_v[i]}}) << i);
-      below_rows[2+i] = (slope_x_row & {RESIDUAL_W{s2_u[i]}}) << i;
-      below_rows[7+i] = (slope_y_row & {RESIDUAL_W{s2_v[i]}}) << i;
+      residual_rows[2+i] = ~((slope_x_row & {RESIDUAL_W{s2_u[i]}}) << i);
+      residual_rows[7+i] = ~((slope_y_row & {RESIDUAL_W{s2_v[i]}}) << i);
     end
 
     // the top bits of u and v weigh -16
-    above_rows[6] = (slope_x_row & {RESIDUAL_W{s2_u[4]}}) << 4;
-    above_rows[11] = (slope_y_row & {RESIDUAL_W{s2_v[4]}}) << 4;
-    below_rows[6] = ~((slope_x_row & {RESIDUAL_W{s2_u[4]}}) << 4);
-    below_rows[11] = ~((slope_y_row & {RESIDUAL_W{s2_v[4]}}) << 4);
-
-    above_rows[12] = RESIDUAL_W'({threshold, 8'd9});
-    below_rows[12] = RESIDUAL_W'({threshold, 8'd3});
+    residual_rows[6] = (slope_x_row & {RESIDUAL_W{s2_u[4]}}) << 4;
+    residual_rows[11] = (slope_y_row & {RESIDUAL_W{s2_v[4]}}) << 4;
   end
 
-  dru_csa_tree #(.COUNT(RESIDUAL_ROWS), .WIDTH(RESIDUAL_W)) u_above (
+  // Reduce the rows in two halves to four rows here, and the rest a stage later.
+  dru_csa_tree #(.COUNT(RESIDUAL_GROUP), .WIDTH(RESIDUAL_W)) u_residual_low (
+    .operands (residual_rows[RESIDUAL_GROUP-1:0]),
+    .sum      (residual_part[0]),
+    .carry    (residual_part[1])
+  );
+
+  dru_csa_tree #(.COUNT(RESIDUAL_GROUP), .WIDTH(RESIDUAL_W)) u_residual_high (
+    .operands (residual_rows[RESIDUAL_ROWS-1:RESIDUAL_GROUP]),
+    .sum      (residual_part[2]),
+    .carry    (residual_part[3])
+  );
+
+  // load stage 3
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_depth <= s2_depth;
+      s3_weight <= s2_weight;
+      s3_label <= s2_label;
+      s3_u <= s2_u;
+      s3_v <= s2_v;
+      s3_wu <= 13'(wu_sum + wu_carry);
+      s3_wv <= 13'(wv_sum + wv_carry);
+      s3_residual <= residual_part;
+    end
+  end
+
+  // Bound the residual from both sides, as r + 256*T and 256*T - r. The four ones of the
+  // inverted rows below join the low byte of 256*T.
+  always_comb begin
+    above_rows[3:0] = s3_residual;
+    above_rows[4] = RESIDUAL_W'({threshold, 8'd0});
+    below_rows[3:0] = ~s3_residual;
+    below_rows[4] = RESIDUAL_W'({threshold, 8'd4});
+  end
+
+  dru_csa_tree #(.COUNT(5), .WIDTH(RESIDUAL_W)) u_above (
     .operands (above_rows),
     .sum      (above_sum),
     .carry    (above_carry)
   );
 
-  dru_csa_tree #(.COUNT(RESIDUAL_ROWS), .WIDTH(RESIDUAL_W)) u_below (
+  dru_csa_tree #(.COUNT(5), .WIDTH(RESIDUAL_W)) u_below (
     .operands (below_rows),
     .sum      (below_sum),
     .carry    (below_carry)
@@ -457,84 +509,84 @@ module dru_fitter
 
   // form the second products
   dru_mult_cs #(.A_W(5), .B_W(13), .OUT_W(16)) u_suu (
-    .a     (s2_u),
-    .b     (s2_wu),
+    .a     (s3_u),
+    .b     (s3_wu),
     .sum   (suu_sum),
     .carry (suu_carry)
   );
 
   dru_mult_cs #(.A_W(5), .B_W(13), .OUT_W(17)) u_suv (
-    .a     (s2_v),
-    .b     (s2_wu),
+    .a     (s3_v),
+    .b     (s3_wu),
     .sum   (suv_sum),
     .carry (suv_carry)
   );
 
   dru_mult_cs #(.A_W(5), .B_W(13), .OUT_W(16)) u_svv (
-    .a     (s2_v),
-    .b     (s2_wv),
+    .a     (s3_v),
+    .b     (s3_wv),
     .sum   (svv_sum),
     .carry (svv_carry)
   );
 
   dru_mult_cs #(.A_W(13), .B_W(17), .OUT_W(29)) u_zu (
-    .a     (s2_wu),
-    .b     ({1'b0, s2_depth}),
+    .a     (s3_wu),
+    .b     ({1'b0, s3_depth}),
     .sum   (zu_sum),
     .carry (zu_carry)
   );
 
   dru_mult_cs #(.A_W(13), .B_W(17), .OUT_W(29)) u_zv (
-    .a     (s2_wv),
-    .b     ({1'b0, s2_depth}),
+    .a     (s3_wv),
+    .b     ({1'b0, s3_depth}),
     .sum   (zv_sum),
     .carry (zv_carry)
   );
 
   dru_mult_cs #(.A_W(9), .B_W(17), .OUT_W(24)) u_wz (
-    .a     ({1'b0, s2_weight}),
-    .b     ({1'b0, s2_depth}),
+    .a     ({1'b0, s3_weight}),
+    .b     ({1'b0, s3_depth}),
     .sum   (wz_sum),
     .carry (wz_carry)
   );
 
-  // load stage 3
+  // load stage 4
   always_ff @(posedge clk) begin
     if (advance) begin
-      s3_label <= s2_label;
-      s3_weighted <= (s2_weight != '0);
-      s3_s <= s2_weight;
-      s3_su <= s2_wu;
-      s3_sv <= s2_wv;
-      s3_z_sum <= wz_sum;
-      s3_z_carry <= wz_carry;
-      s3_suu_sum <= suu_sum;
-      s3_suu_carry <= suu_carry;
-      s3_suv_sum <= suv_sum;
-      s3_suv_carry <= suv_carry;
-      s3_svv_sum <= svv_sum;
-      s3_svv_carry <= svv_carry;
-      s3_zu_sum <= zu_sum;
-      s3_zu_carry <= zu_carry;
-      s3_zv_sum <= zv_sum;
-      s3_zv_carry <= zv_carry;
-      s3_above_sum <= above_sum;
-      s3_above_carry <= above_carry;
-      s3_below_sum <= below_sum;
-      s3_below_carry <= below_carry;
+      s4_label <= s3_label;
+      s4_weighted <= (s3_weight != '0);
+      s4_s <= s3_weight;
+      s4_su <= s3_wu;
+      s4_sv <= s3_wv;
+      s4_z_sum <= wz_sum;
+      s4_z_carry <= wz_carry;
+      s4_suu_sum <= suu_sum;
+      s4_suu_carry <= suu_carry;
+      s4_suv_sum <= suv_sum;
+      s4_suv_carry <= suv_carry;
+      s4_svv_sum <= svv_sum;
+      s4_svv_carry <= svv_carry;
+      s4_zu_sum <= zu_sum;
+      s4_zu_carry <= zu_carry;
+      s4_zv_sum <= zv_sum;
+      s4_zv_carry <= zv_carry;
+      s4_above_sum <= above_sum;
+      s4_above_carry <= above_carry;
+      s4_below_sum <= below_sum;
+      s4_below_carry <= below_carry;
     end
   end
 
   // A sample counts in pass 2 only if neither bound is negative. Each sign comes from
   // two half-width sums, the upper one formed for both carries out of the lower one.
-  assign above_low = {1'b0, s3_above_sum[RESIDUAL_HALF-1:0]} + {1'b0, s3_above_carry[RESIDUAL_HALF-1:0]};
-  assign above_high = s3_above_sum[RESIDUAL_W-1:RESIDUAL_HALF] + s3_above_carry[RESIDUAL_W-1:RESIDUAL_HALF];
+  assign above_low = {1'b0, s4_above_sum[RESIDUAL_HALF-1:0]} + {1'b0, s4_above_carry[RESIDUAL_HALF-1:0]};
+  assign above_high = s4_above_sum[RESIDUAL_W-1:RESIDUAL_HALF] + s4_above_carry[RESIDUAL_W-1:RESIDUAL_HALF];
   assign above_high_carried = above_high + 1'b1;
   assign above_negative = above_low[RESIDUAL_HALF] ? above_high_carried[RESIDUAL_W-RESIDUAL_HALF-1]
                                                    : above_high[RESIDUAL_W-RESIDUAL_HALF-1];
 
-  assign below_low = {1'b0, s3_below_sum[RESIDUAL_HALF-1:0]} + {1'b0, s3_below_carry[RESIDUAL_HALF-1:0]};
-  assign below_high = s3_below_sum[RESIDUAL_W-1:RESIDUAL_HALF] + s3_below_carry[RESIDUAL_W-1:RESIDUAL_HALF];
+  assign below_low = {1'b0, s4_below_sum[RESIDUAL_HALF-1:0]} + {1'b0, s4_below_carry[RESIDUAL_HALF-1:0]};
+  assign below_high = s4_below_sum[RESIDUAL_W-1:RESIDUAL_HALF] + s4_below_carry[RESIDUAL_W-1:RESIDUAL_HALF];
   assign below_high_carried = below_high + 1'b1;
   assign below_negative = below_low[RESIDUAL_HALF] ? below_high_carried[RESIDUAL_W-RESIDUAL_HALF-1]
                                                    : below_high[RESIDUAL_W-RESIDUAL_HALF-1];
@@ -553,19 +605,19 @@ module dru_fitter
   // load the head
   always_ff @(posedge clk) begin
     if (advance) begin
-      head_label <= s3_label;
-      head_include <= s3_weighted & (~second | (~above_negative & ~below_negative));
-      same <= next_valid & (s3_label == next_label);
-      target_touched <= touched[{parity, second, s3_label}] | (write_issue & (current_label == s3_label));
-      term_s <= s3_s;
-      term_su <= s3_su;
-      term_sv <= s3_sv;
-      term_z <= s3_z_sum + s3_z_carry;
-      term_suu <= s3_suu_sum + s3_suu_carry;
-      term_suv <= s3_suv_sum + s3_suv_carry;
-      term_svv <= s3_svv_sum + s3_svv_carry;
-      term_zu <= s3_zu_sum + s3_zu_carry;
-      term_zv <= s3_zv_sum + s3_zv_carry;
+      head_label <= s4_label;
+      head_include <= s4_weighted & (~second | (~above_negative & ~below_negative));
+      same <= next_valid & (s4_label == next_label);
+      target_touched <= touched[{pass_parity, second, s4_label}] | (write_issue & (current_label == s4_label));
+      term_s <= s4_s;
+      term_su <= s4_su;
+      term_sv <= s4_sv;
+      term_z <= s4_z_sum + s4_z_carry;
+      term_suu <= s4_suu_sum + s4_suu_carry;
+      term_suv <= s4_suv_sum + s4_suv_carry;
+      term_svv <= s4_svv_sum + s4_svv_carry;
+      term_zu <= s4_zu_sum + s4_zu_carry;
+      term_zv <= s4_zv_sum + s4_zv_carry;
     end
   end
 
@@ -607,9 +659,9 @@ module dru_fitter
     if (solve_grant) begin
       moment_addr = solve_addr;
     end else if (write_issue) begin
-      moment_addr = {parity, second, current_label};
+      moment_addr = {pass_parity, second, current_label};
     end else begin
-      moment_addr = {parity, second, head_label};
+      moment_addr = {pass_parity, second, head_label};
     end
   end
 
@@ -638,13 +690,31 @@ module dru_fitter
     end
   end
 
-  // Mark a label once its moments are in M. Labels not yet marked in the bank read as
-  // zero, so M is never cleared.
+  // Keep the parity of the pass, so that the tile handshake behind the parity input
+  // reaches no register but this one.
   always_ff @(posedge clk) begin
     if (start) begin
-      touched[{parity, pass, 4'd0} +: LABELS] <= '0;
+      pass_parity <= parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b0;
+    end else begin
+      clearing <= start;
+    end
+  end
+
+  // Mark a label once its moments are in M. Labels not yet marked in the bank read as
+  // zero, so M is never cleared. The bank is cleared a cycle after the start, from
+  // registers, which is safe because no write or lookup can reach it before the first
+  // sample gets to the head.
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      touched[{pass_parity, second, 4'd0} +: LABELS] <= '0;
     end else if (write_issue) begin
-      touched[{parity, second, current_label}] <= 1'b1;
+      touched[{pass_parity, second, current_label}] <= 1'b1;
     end
   end
 
