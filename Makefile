@@ -9,9 +9,13 @@ STAMPS := $(BUILD)/stamps
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 PLACE := $(BUILD)/place
+CTS := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+GDS := $(BUILD)/gds
+VIEWS := $(BUILD)/views
 SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_SCRIPTS := flow/load.tcl $(SDC_FILES)
-LAYOUT_COMMON = $(LAYOUT_SDC) $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+LAYOUT_COMMON = $(LAYOUT_SDC) $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_WIRE_LAYER)
 
 comma := ,
 empty :=
@@ -22,11 +26,12 @@ export SITE CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_WIDTH
 export PORT_ZONE_WIDTH EAST_ZONE_WIDTH ACC_COLUMN ACC_LANE_WIDTH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL TAP_DISTANCE
 export SCAN_ENABLE SYNC_FIRST_STAGE SCAN_CHAINS SCAN_BALANCE_PCT SCAN_RING_CHAIN LOCKUP_LATCH SCAN_OUT_BUFFER
-export LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
+export LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED FAST_LIBS CLOCK_WIRE_LAYER
+export CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER PORT_BUFFER HOLD_MARGIN MODE_PORTS SIGNAL_LAYERS FILL_CELLS
 export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all synth floorplan place ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
+.PHONY: ci all synth floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
 .PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck layout-figures test-layout-figures
 
 all: place
@@ -136,6 +141,89 @@ $(PLACE)/8_placed.odb: $(STAMPS)/detail
 	$(call logged,detailed placement,$(PLACE)/8_placed.log, \
 	  INPUT_DB=$(PLACE)/7_scan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_placed.def REPORT_DIR=$(PLACE) \
 	  FLOORPLAN_REPORT=$(FLOORPLAN)/floorplan.txt $(LAYOUT) flow/detail_place.tcl)
+
+# From the clock tree on, every stage times each mode at the slow and the fast corner.
+MODE_SDCS := $(foreach mode,$(MODES),constraints/$(mode).sdc)
+TIMED = CORNERS="$(CORNERS)" MODE_SDCS="$(MODE_SDCS)" $(LAYOUT)
+
+# clock tree and timing repair, with a clock report
+cts: $(CTS)/9_cts.odb $(CTS)/clock.txt
+
+$(STAMPS)/cts: $(PLACE)/8_placed.odb flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LIMITS) $(MACRO_CLOCK_BUFFER) $(PORT_BUFFER) $(HOLD_MARGIN))
+
+$(CTS)/9_cts.odb: $(STAMPS)/cts
+	$(call logged,clock tree,$(CTS)/9_cts.log,INPUT_DB=$(PLACE)/8_placed.odb OUTPUT_DB=$@ REPORT_DIR=$(CTS) $(TIMED) flow/cts.tcl)
+
+$(CTS)/clock.txt: $(CTS)/9_cts.odb scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,clock report,$@.log,INPUT_DB=$< OUTPUT_REPORT=$@ $(TIMED) scripts/clock_report.tcl)
+
+# global and detailed route, fill
+route: $(ROUTE)/11_routed.odb
+
+$(STAMPS)/global_route: $(CTS)/9_cts.odb flow/global_route.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS))
+
+$(ROUTE)/10_global.odb: $(STAMPS)/global_route
+	$(call logged,global route,$(ROUTE)/10_global.log,INPUT_DB=$(CTS)/9_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(ROUTE) $(TIMED) flow/global_route.tcl)
+
+$(STAMPS)/detail_route: $(ROUTE)/10_global.odb flow/detail_route.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS) $(EXTRACT_OPTIONS))
+
+$(ROUTE)/11_routed.odb: $(STAMPS)/detail_route
+	$(call logged,detailed route,$(ROUTE)/11_routed.log, \
+	  INPUT_DB=$(ROUTE)/10_global.odb OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_routed.def OUTPUT_SPEF=$(ROUTE)/$(TOP)_routed.spef \
+	  REPORT_DIR=$(ROUTE) THREADS=$(ROUTE_THREADS) $(TIMED) flow/detail_route.tcl)
+
+# timing repair on the routed layout, which gives the final layout, and its clock report
+eco: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/clock.txt
+
+$(STAMPS)/eco: $(ROUTE)/11_routed.odb flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS) $(HOLD_MARGIN) $(MODE_PORTS) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS) $(EXTRACT_OPTIONS))
+
+$(ROUTE)/$(TOP)_final.odb: $(STAMPS)/eco
+	$(call logged,routed timing repair,$(ROUTE)/eco.log, \
+	  INPUT_DB=$(ROUTE)/11_routed.odb INPUT_SPEF=$(ROUTE)/$(TOP)_routed.spef \
+	  OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_final.def OUTPUT_SPEF=$(ROUTE)/$(TOP)_final.spef \
+	  REPORT_DIR=$(ROUTE) THREADS=$(ROUTE_THREADS) $(TIMED) flow/eco.tcl)
+
+$(ROUTE)/$(TOP)_final.def $(ROUTE)/$(TOP)_final.spef: $(ROUTE)/$(TOP)_final.odb ;
+
+$(ROUTE)/clock.txt: $(ROUTE)/$(TOP)_final.odb scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,routed clock report,$@.log, \
+	  INPUT_DB=$< SPEF_FILE=$(ROUTE)/$(TOP)_final.spef OUTPUT_REPORT=$@ $(TIMED) scripts/clock_report.tcl)
+
+# GDS of the final layout, with the kit's cells merged
+gds: $(GDS)/$(TOP).gds
+
+$(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
+	$(call logged,GDS merge,$@.log,DEF=$< GDS=$@ CELL_GDS="$(CELL_GDS)" MACROS="$(MACROS)" klayout -zz -r flow/gds.py)
+
+# hand-off views: abstract, netlists, constraints, and Liberty and parasitics at each corner
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+
+$(VIEWS)/$(TOP).lef: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,abstract netlists and constraints,$(VIEWS)/views.log, \
+	  INPUT_DB=$< VIEW_DIR=$(VIEWS) $(TIMED) flow/views.tcl)
+
+# A timing model would count the ports' driving cell into every arc, so the model's constraints leave it out.
+$(VIEWS)/model/func.sdc: constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
+	@sed 's|constraints/common.sdc|$(@D)/common.sdc|' constraints/func.sdc > $@
+
+# Each corner's model is written in a session of its own, since with both loaded the fast one takes the slow clock-to-output.
+$(VIEWS)/$(TOP)_%.lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/func.sdc flow/timing_views.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,timing views at the $* corner,$(VIEWS)/$*.log, \
+	  INPUT_DB=$< VIEW_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/model/func.sdc CORNERS=$* $(LAYOUT) flow/timing_views.tcl)
+
+# sign-off of the whole block, one run on the machine at a time
+signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
+	signoff run signoff/dru.toml
+
+# timing, electrical and clock checks of the final layout, between layouts
+signoff-timing: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.def
+	signoff run signoff/dru.toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
 # constraint, macro and supply checks after scan, once for each mode
 checks: $(foreach mode,$(MODES),$(PLACE)/checks_$(mode).txt)
@@ -336,6 +424,6 @@ tool-versions:
 	@$(TOOL_VERSIONS); openroad -version
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH) $(FLOORPLAN) $(PLACE) $(BUILD)/equivalence $(BUILD)/tests $(SIM) $(BUILD)/figures
+	rm -rf $(STAMPS) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(ROUTE) $(GDS) $(VIEWS) $(BUILD)/equivalence $(BUILD)/tests $(SIM) $(BUILD)/figures
 
 FORCE:

@@ -22,6 +22,10 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach flavor,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
+# kit, fast corner, timed with the slow one from the clock tree on
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+CORNERS := slow fast
+
 # synthesis
 SYNTH_SDC := constraints/func.sdc
 SYNTH_EFFORT := medium
@@ -74,3 +78,24 @@ RESET_NS := 40
 
 # equivalence
 EQUIVALENCE_WALL := 600
+
+# clock tree, sized for the ASAP7 clock slew limit of 60 ps at the slow corner
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+CTS_MAX_SLEW := 60
+CTS_MAX_SKEW := 30
+CLOCK_WIRE_LAYER := M5
+MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+PORT_BUFFER := BUFx2_ASAP7_75t_R
+HOLD_MARGIN := 5
+
+# pins that each mode holds by case analysis
+MODE_PORTS := test_mode $(SCAN_ENABLE) bist_mode
+
+# routing, with M1 left to the cell pins
+SIGNAL_LAYERS := M2-M7
+ROUTE_THREADS := 6
+FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
+
+# GDS of the kit's cells
+CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
