@@ -37,3 +37,21 @@ each run that decided something is in the file named in the last column.
      - not run
      - 34,707 (56.2%)
      - ``r02_first_placement.rst``
+   * - 82a7c3b
+     - detailed placement
+     - +4.0
+     - 0.0
+     - -6.9
+     - not run
+     - not run
+     - 35,151 (56.3%)
+     - ``r03_repipelining.rst``
+   * - ddb143e
+     - routed repair and GDS
+     - +2.8
+     - 0.0
+     - +5.3 (FF)
+     - 8 tracks
+     - 2
+     - 35,151 (56.3%)
+     - ``r04_first_route.rst``
