@@ -29,6 +29,18 @@ Each figure names the run that made it. Run records are in `runs/`, with the run
 block carries 4K at 90 Hz. The 4-lane build passes the same bench. Figures that rest on the SRAM
 macros are estimates, because the macros have only a typical timing view.
 
+## RTL freeze
+
+The RTL is frozen at commit 82a7c3b. A later change to `rtl/` needs a reason from a report, a
+review finding or a failing test, named in its commit. The frozen RTL gives this outline
+(first clock tree and routing run):
+
+| Figure | Value |
+|---|---|
+| Die | 186.8 x 369.1 um, 68,940 um2 |
+| Core | 182.5 x 364.8 um, 66,560 um2 |
+| Utilization, cells and macros over the core | 53.0% at the start, 56.3% after placement |
+
 ## Using the repository
 
 You need the installed synthesis, layout, simulation and equivalence tools (their versions and
