@@ -61,3 +61,49 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch where a scan chain passes from ring_clk flops to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["depth_data[48]", "depth_data[49]", "depth_data[50]", "depth_data[51]", "depth_data[52]", "depth_data[53]", "depth_data[54]", "depth_data[55]", "depth_data[56]", "depth_data[57]", "depth_data[58]", "depth_data[59]", "depth_data[60]", "depth_data[61]", "depth_data[62]", "depth_data[63]"]
+reason = "bits 63:48 of a depth word are reserved and ignored, as the interface guide states"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_port_rst_sync.stage1", "u_port_rst_sync.stage2", "u_rst_sync.stage1", "u_rst_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through two-flop synchronizers in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
+reason = "ring_rst_n is asserted asynchronously and released through a two-flop synchronizer in the ring_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_bist.u_start_sync.meta"]
+reason = "bist_start is an asynchronous tester pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.run_done", "u_ring.u_cdc.acknowledge", "u_ring.u_node.request"]
+reason = "the BIST done flag and the two halves of the four-phase settings handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.apply", "u_ring.u_node.shadow_cfg"]
+to = ["u_ring.u_cdc.pending_cfg"]
+reason = "the shadow set is held while busy and copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cdc.tiles_hold", "u_ring.u_cdc.cu_max_hold"]
+to = ["u_ring.u_node.tiles_out", "u_ring.u_node.cu_max"]
+reason = "the status is held by the clk side until the next request and captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cluster.u_acc*.u_a*.u_collar.fail", "u_color.u_c*.u_collar.fail", "u_depth.u_d*.u_collar.fail", "u_fit.u_m.u_collar.fail", "u_labels.u_l*.u_collar.fail", "u_planes.u_p.u_collar.fail"]
+to = ["u_ring.u_bist_status.bist_fail", "u_ring.u_bist_status.status"]
+reason = "fail flags are held after the BIST run ends and captured on the synchronized done"
