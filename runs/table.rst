@@ -55,3 +55,12 @@ each run that decided something is in the file named in the last column.
      - 2
      - 35,151 (56.3%)
      - ``r04_first_route.rst``
+   * - ddb143e
+     - sign-off, three parts
+     - +9.9
+     - 0.0
+     - +5.1
+     - 8 tracks
+     - 2 (router), 0 (DRC deck)
+     - 35,151 (56.3%)
+     - ``r05_first_signoff.rst``
