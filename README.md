@@ -8,26 +8,32 @@ ASAP7 block at 1,188 MHz with 21 SRAM macros, memory BIST and scan.
 
 ![Placed layout](runs/dru_placed.png)
 
-The design is **not signed off**. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The first sign-off of the routed layout passes every check
+but routing (2 spacing markers) and IR drop (VDD 3.19% against 3%). These stand in
+`signoff/pending` with their figures, and the records are in `runs/`.
 
 ## Targets and results
 
-Each figure names the run that made it. Run records are in `runs/`, with the run table.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, after placement | 841.7 ps | +4.0 ps WNS, 0 TNS | run table, commit 82a7c3b |
+| Main clock, SS 0.63 V 100 C, 5% OCV, every mode | no negative setup slack at 841.7 ps | +9.9 ps | *First sign-off of the routed layout* |
+| Hold, every mode, SS, TT and FF | no negative slack | +5.1 ps | *First sign-off of the routed layout* |
+| Placed timing at SS | within about 5% of the period | +4.0 ps WNS, 0 TNS | run table, commit 82a7c3b |
 | Tile rate | `tile_cycles * lanes` at most 19,200 | 5,608 x 3 = 16,824 | bench run `workload` |
 | Center update | at most 40 cycles | 30 | bench run `workload` |
 | Memory BIST | every macro within 12,000 cycles | 5,164 cycles, 21 macros | bench run `bist` |
-| Scan | 16 chains within 5% | 16 chains of equal length within one flop | own check `scan-sim` |
-| SLVT share | at most 25% of cells | 12.7% after placement (first placement) | own check `layout-figures` |
-| Start utilization | 53% | 52.99% | *First placement of the full block* |
+| Static IR drop | at most 3% per rail | VDD 3.19% (missed), VSS 2.52% | *First sign-off of the routed layout* |
+| Scan | 16 chains within 5% | 16 chains, lengths within one flop | own check `scan-sim` |
+| SLVT share | at most 25% of cells | 12.7% (first placement) | own check `layout-figures` |
+| DRC, LVS | no marker | 0 violations, clean | *First sign-off of the routed layout* |
+| Router rules | no marker | 2 M4 spacing markers (missed) | *First sign-off of the routed layout* |
+| Start utilization | 53% | 53.01% | *First clock tree, routing and routed repair* |
 | Cell count | about 50,000 (estimate) | 104,237 at `LANES` = 3 | *Re-pipelining for the placed clock* |
 
 `LANES` is 3, the lane count whose trial synthesis came nearest the 50,000-cell estimate, so the
-block carries 4K at 90 Hz. The 4-lane build passes the same bench. Figures that rest on the SRAM
-macros are estimates, because the macros have only a typical timing view.
+block carries 4K at 90 Hz. The 4-lane build passes the same bench. Power and IR drop rest on the
+specification's macro powers, and every figure that rests on the SRAM macros is an estimate,
+because the macros have only a typical timing view.
 
 ## RTL freeze
 
@@ -55,7 +61,7 @@ early sign-off run on the placed layout, and ends with a count of passed and fai
 |---|---|
 | `make ci` | The test command |
 | `make place` | Synthesis, floorplan, grid, scan and placement |
-| `make eco gds views` | Clock tree, routing, the routed repair round, GDS and hand-off views |
+| `make eco gds views` | Clock tree, routing, the routed repair round, GDS and hand-off views (LEF, Liberty, netlists, SPEF, SDC) |
 | `make own-checks` | Scan shift simulation, four-state reset check and layout figures |
 | `make signoff` | Everything to GDS, then `signoff run signoff/dru.toml` |
 
