@@ -23,8 +23,8 @@ but routing (2 spacing markers) and IR drop (VDD 3.19% against 3%). These stand 
 | Center update | at most 40 cycles | 30 | bench run `workload` |
 | Memory BIST | every macro within 12,000 cycles | 5,164 cycles, 21 macros | bench run `bist` |
 | Static IR drop | at most 3% per rail | VDD 3.19% (missed), VSS 2.52% | *First sign-off of the routed layout* |
-| Scan | 16 chains within 5% | 16 chains, lengths within one flop | own check `scan-sim` |
-| SLVT share | at most 25% of cells | 12.7% (first placement) | own check `layout-figures` |
+| Scan | 16 chains within 5% | 16 chains of 1,457 to 1,458 flops, each shifted end to end | own check `scan-sim`, routed layout |
+| SLVT share | at most 25% of cells | 7.51% of 118,681 cells, utilization 57.39% | own check `layout-figures`, routed layout |
 | DRC, LVS | no marker | 0 violations, clean | *First sign-off of the routed layout* |
 | Router rules | no marker | 2 M4 spacing markers (missed) | *First sign-off of the routed layout* |
 | Start utilization | 53% | 53.01% | *First clock tree, routing and routed repair* |
