@@ -65,5 +65,6 @@ specification's macro powers and typical-only macro views, so they are estimates
 Next
 ----
 
-A keep-out strip on M4 beside the label buffers' pin faces, and a denser strap pitch over the
-middle band, then the layout again.
+The floorplan stacks L1 directly on L0 and P directly on L2, which hems in the bottom pins of L0
+and L2, so the column needs a gap. A denser strap pitch over the middle band follows for the
+drop, then the layout again.
