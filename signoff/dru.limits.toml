@@ -97,3 +97,7 @@ max = 40
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 69000
