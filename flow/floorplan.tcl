@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core at the starting utilization, in whole sites and rows
+# Keep the outline that the specification derives, in whole sites and rows, so that a netlist change cannot move it.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(SITE)]
   if {$site ne "NULL"} {
@@ -28,10 +28,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $::env(ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -109,6 +107,11 @@ proc block_channel {x1 y1 x2 y2} {
   $blockage setSoft
 }
 
+# Start a stacked macro on the first row above the keep-outs of the one below it.
+proc next_row {y} {
+  expr {ceil(($y - $::core_bottom) / $::row_height - 1e-6) * $::row_height + $::core_bottom}
+}
+
 # lay out the two tiers of facing pairs
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
@@ -125,6 +128,7 @@ set tiers [list \
   [list $south_y {C4} {C5}] [list $south_y {C6} {C7}] [list $south_y {L0 L1} {L2 P}]]
 set north_x [expr {$core_left + $::env(PORT_ZONE_WIDTH)}]
 set south_x $north_x
+set south_top $core_bottom
 foreach pair $tiers {
   lassign $pair y west east
   if {$y == $north_y} {
@@ -138,7 +142,7 @@ foreach pair $tiers {
   foreach name $west {
     set west_width [width_of $macro($name)]
     place_at $macro($name) $x $stack_y MY
-    set stack_y [expr {$stack_y + [height_of $macro($name)]}]
+    set stack_y [next_row [expr {$stack_y + [height_of $macro($name)] + $gap}]]
   }
 
   # stack the east column with pins facing west
@@ -147,7 +151,7 @@ foreach pair $tiers {
   foreach name $east {
     set east_width [width_of $macro($name)]
     place_at $macro($name) $east_x $stack_y R0
-    set stack_y [expr {$stack_y + [height_of $macro($name)]}]
+    set stack_y [next_row [expr {$stack_y + [height_of $macro($name)] + $gap}]]
   }
 
   # block the channel as the macros landed on the track grid
@@ -158,6 +162,10 @@ foreach pair $tiers {
   set channel_top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
   block_channel [expr {double($channel_left) / $dbu}] [expr {double($channel_bottom) / $dbu}] \
     [expr {double($channel_right) / $dbu}] [expr {double($channel_top) / $dbu}]
+
+  if {$y == $south_y} {
+    set south_top [expr {max($south_top, double($channel_top) / $dbu)}]
+  }
 
   set end [expr {$east_x + $east_width + $gap}]
   if {$y == $north_y} {
@@ -172,21 +180,21 @@ if {$core_right - $tier_end < $::env(EAST_ZONE_WIDTH)} {
 }
 
 # place the accumulator pairs facing each other across their lane
-set band_bottom [expr {$core_bottom + $tier_height + $gap}]
+set band_bottom [expr {$south_top + $gap}]
 set band_top [expr {$core_top - $tier_height - $gap}]
 set band_height [expr {$band_top - $band_bottom}]
 set accumulator_x [expr {$core_left + $::env(ACC_COLUMN) * ($core_right - $core_left)}]
 set register_width [width_of $macro(AC0)]
 set register_height [height_of $macro(AC0)]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set y [expr {$band_bottom + ($lane + 0.5) * $band_height / $lanes - $register_height / 2}]
+  set y [next_row [expr {$band_bottom + ($lane + 0.5) * $band_height / $lanes - $register_height / 2}]]
   place_at $macro(AC$lane) $accumulator_x $y MY
   place_at $macro(AP$lane) [expr {$accumulator_x + $register_width + $::env(ACC_LANE_WIDTH)}] $y R0
 }
 
 # place the moment memory with pins toward the fitter logic
 set moment_x [expr {$core_right - $::env(EAST_ZONE_WIDTH) - [width_of $macro(M)]}]
-set moment_y [expr {$band_bottom + ($band_height - [height_of $macro(M)]) / 2}]
+set moment_y [next_row [expr {$band_bottom + ($band_height - [height_of $macro(M)]) / 2}]]
 place_at $macro(M) $moment_x $moment_y R0
 
 # record the starting figures

@@ -58,8 +58,15 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start [expr {100.0 * $start_area / $core_area}]
-check [expr {abs($start - $setting(CORE_UTILIZATION)) <= 0.5}] \
-  [format "starting utilization %.2f%%, target %s%%" $start $setting(CORE_UTILIZATION)]
+puts [format "NOTE: starting utilization %.2f%%" $start]
+
+# the outline that the specification fixes
+set site_width 0.054
+set row_height 0.27
+check [expr {abs([um [$core dx]] - $setting(CORE_SITES) * $site_width) < 0.001 && abs([um [$core dy]] - $setting(CORE_ROWS) * $row_height) < 0.001}] \
+  [format "core %.3f x %.3f um, fixed at %s sites by %s rows" [um [$core dx]] [um [$core dy]] $setting(CORE_SITES) $setting(CORE_ROWS)]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check [expr {$die_area <= $setting(DIE_AREA_MAX)}] [format "die area %.0f um2, at most %s" $die_area $setting(DIE_AREA_MAX)]
 
 # utilization of the layout, taps and end caps aside
 set cell_area 0.0
@@ -132,6 +139,24 @@ check [expr {$bad_orientation eq ""}] "macros in R0 or MY [join $bad_orientation
 check [expr {$bad_pins eq ""}] "macro pins on one vertical edge [join $bad_pins {, }]"
 check [expr {$outside eq ""}] "macros inside the die [join $outside {, }]"
 check [expr {$no_halo eq ""}] "keep-outs of $setting(MACRO_HALO) um on every macro [join $no_halo {, }]"
+
+# Macros that stand closer than two keep-outs hem in each other's pins, as a stacked column did.
+set crowded {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    if {[$other getName] <= [$inst getName]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set dx [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set dy [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    if {max($dx, $dy) < 2 * $halo} {
+      lappend crowded "[$inst getName] and [$other getName]"
+    }
+  }
+}
+check [expr {$crowded eq ""}] "macros at least two keep-outs apart [join $crowded {, }]"
 
 # Where two macros face each other's pins across a channel, a soft blockage must keep it for buffers.
 set soft {}
