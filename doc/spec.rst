@@ -334,22 +334,62 @@ of logic. A macro output arrives about 240 ps into the cycle (218 ps plus the 10
    * - BIST broadcast
      - One register stage at each collar, a registered compare of each 16-bit group in the read cycle, and the sticky flag a cycle later
 
+Planned size
+------------
+
+The plan's first estimate was about 50,000 cells. The frozen RTL synthesizes to 104,237 cells at
+``LANES`` = 3, with 23,326 registers and 34,873 um2 of cell and macro area at the slow corner,
+as the run record of the re-pipelining gives. The trial synthesis record breaks the count down
+by unit as follows, and the re-pipelining added about 6,000 registers and their logic across
+the lanes, the fitter and the blender.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (trial synthesis)
+   * - Each of the three lanes, with its nine weighted distances
+     - about 11,000
+   * - Plane fitter and exact-integer solver
+     - about 24,000
+   * - Plane store and blender
+     - about 18,000
+   * - Loader, buffers, collars, BIST, ring and ports
+     - the rest, about 16,000
+
+The 4-lane build synthesizes to about 100,000 cells before re-pipelining. Neither build is
+padded or cut to meet the estimate.
+
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1 with its long west edge toward the fabric. The 21
-macros of the 3-lane build take 19,814 um2 (eight 256x128 and two more for depth at 1,404 um2,
-four 256x64 at 702, six regfiles at 234 and M at 1,556). The 4-lane build adds two regfiles. The core is sized so that cells and macros fill 53% of it
-at the start. The achieved outline and utilization of each run are in the run table.
+The outline is fixed at 186.786 x 369.090 um (68,941 um2), a core of 3,379 sites by 1,351 rows
+(182.466 x 364.770 um) inside a 2.16 um margin. It was derived once from the frozen RTL's
+synthesized netlist, whose 15,468 um2 of cells and 19,814 um2 of macros fill 53% of that core,
+at an aspect ratio of 2:1 with the long west edge toward the fabric. The outline does not
+follow later netlists, so a netlist change cannot move it, and the die must stay within
+69,000 um2. The 21 macros of the 3-lane build are eight 256x128 for color and two more for
+depth at 1,404 um2 each, four 256x64 at 702, six regfiles at 234 and M at 1,556. The 4-lane
+build adds two regfiles.
 
 The 84 um tall macros form a tier along the north edge (C0 to C3, D0, D1) and one along the
-south edge (C4 to C7, L0 to L2, P), as pairs whose pin faces look at each other across a channel
-of about 12 um that opens into the middle band. A channel holds the pair's collars, read
-registers and hold buffers, and is a buffer-only partial blockage so that the placer cannot fill
-it with other logic. Every macro keeps its pins on a vertical edge (R0 or MY), because they are
-on M4. The middle band holds all logic, with the regfiles and M placed among the units that use
-them, so that the accumulator loop and the center update stay local. Each macro has a 2 um
-keep-out on its other sides.
+south edge (C4 to C7, then the label and plane column), as pairs whose pin faces look at each
+other across a channel of about 12 um that opens into the middle band. A channel holds the
+pair's collars, read registers and hold buffers, and is a buffer-only partial blockage so that
+the placer cannot fill it with other logic. Every macro keeps its pins on a vertical edge (R0
+or MY), because they are on M4. Each macro has a 2 um keep-out on every side, and no two macros
+stand closer than two keep-outs, so that no pin face is hemmed in by a neighbour.
+
+The four 42 um tall macros form the last pair of the south tier, at its east end. The label
+buffers feed the lanes in the middle band and the fitter beside M to the north-east, and P feeds
+the blender, which sits in the band just above the pair. So L0 is stacked under L1 in the west
+column, and L2 under P in the east column, with P on top, nearest the blender. Each stacked
+macro starts on the first row above the keep-outs of the one below it, so the column is 88.2 um
+tall and the middle band starts 4.2 um higher than above a single 84 um macro.
+
+The middle band holds all logic, with the regfiles and M placed among the units that use them,
+so that the accumulator loop and the center update stay local. The regfiles and M start on a
+row boundary, so that no cell row ends under a macro edge.
 
 The 262 stream pins alternate along the west edge in groups of four (two color bits, one depth
 bit, one output bit) in the fabric's order, with the valid and ready pins of each stream and
@@ -359,9 +399,85 @@ are on the east edge. Signals route on M1 to M7. M8 and M9 carry the chip's grid
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps that carry the
-block's supply pins. M5 straps cross each macro's M4 power pins. Static IR drop must stay within
-3% per rail with 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each smaller one.
+The grid has M1 and M2 rails under the cell rows, M5 and M6 straps at a 5.4 um pitch, M7 straps
+at 10.8 um, and M8 and M9 straps at 10.8 um that carry the block's supply pins. The sign-off
+feeds each rail over its M9 pins, and the static drop must stay within 3% (21 mV) of 0.7 V on
+each rail, at the power of the workload run.
+
+The macros draw most of the current. In the workload power of the first routed layout, each
+regfile took 8.0 mW (its Liberty power at the workload's activity plus the 1.5 mW that the
+limits add), each 256x128 6.3 mW, each 256x64 4.8 mW and M 6.4 mW. The middle band draws about
+69 mW, or 99 mA, of which the six regfiles take 48 mW and the cells 15 mW. So a regfile, at
+11.5 mA into an 8.4 x 28 um footprint, is the densest load on the grid.
+
+The sheet resistances of the sign-off extraction give these strap resistances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Strap width (um)
+     - Resistance (ohm/um)
+     - Pitch of each rail (um)
+     - Via to the layer above (ohm a cut)
+   * - M4 (macro supply pins)
+     - 0.096
+     - 5.07
+     - 1.536 in a regfile
+     - 11.8
+   * - M5
+     - 0.12
+     - 3.86
+     - 5.4, and 1.08 over each regfile
+     - 11.8
+   * - M6
+     - 0.288
+     - 1.32
+     - 5.4
+     - 8.2
+   * - M7
+     - 0.544
+     - 0.74
+     - 10.8
+     - 8.2
+   * - M8 and M9
+     - 1.6
+     - 0.25
+     - 10.8
+     - 6.3
+
+With the first grid, one M5 strap of each rail crossed a regfile (5.4 um pitch over an 8.4 um
+macro), so all 11.5 mA entered through the 18 vias of that strap and ran along its 0.12 um
+width to five M6 crossings. The M6 straps then met a single M7 strap, which ran on for up to
+10.8 um to the nearest M8 strap at a 21.6 um pitch, and the M8 strap for up to 10.8 um more to
+an M9 pin. Each leg took 4 to 6 mV, and the regfile's pins read 22.3 mV (3.19%).
+
+The drop is shared out as follows, so that the sum stays near 2% with a third of the limit
+left as margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Allowed drop (mV)
+     - What sets it
+   * - M4 pins, M4 to M5 and M5 to M6 vias at a regfile
+     - 3
+     - eight M5 straps of each rail at 1.08 um over each regfile, 18 vias each
+   * - M5 and M6 straps
+     - 3
+     - 5.4 um pitch, at most 2.7 um of M5 to an M6 strap
+   * - M7 straps
+     - 4
+     - 10.8 um pitch, at most 5.4 um of M7 to an M8 strap
+   * - M8 straps to the M9 pins
+     - 4
+     - 10.8 um pitch on both layers, which halves both legs
+
+The denser M5 lies only over the regfiles, where the signal layers below M5 are blocked anyway,
+and M8 and M9 carry no signals. So the change takes no signal tracks outside the regfiles'
+footprints. A denser M7 (5.4 um) would take 10% more of the top signal layer for 0.2% less
+drop, so M7 keeps its pitch.
 
 Clock tree
 ~~~~~~~~~~
