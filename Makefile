@@ -217,9 +217,10 @@ $(VIEWS)/$(TOP)_%.lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/func.sdc flow/ti
 	$(call logged,timing views at the $* corner,$(VIEWS)/$*.log, \
 	  INPUT_DB=$< VIEW_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/model/func.sdc CORNERS=$* $(LAYOUT) flow/timing_views.tcl)
 
-# sign-off of the whole block, one run on the machine at a time
+# Sign off the whole block in one run, alone on the machine, since a run at four jobs takes about 36 GB.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
-	signoff run signoff/dru.toml
+	signoff run signoff/dru.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
 # timing, electrical and clock checks of the final layout, between layouts
 signoff-timing: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.def

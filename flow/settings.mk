@@ -77,6 +77,9 @@ MACRO_MODELS := $(foreach macro,$(MACROS),sim/$(macro).sv)
 XCHECK_CASE := tests/cases/single
 RESET_NS := 40
 
+# sign-off jobs that fit the machine's 48 GB
+SIGNOFF_JOBS := 4
+
 # equivalence
 EQUIVALENCE_WALL := 600
 
