@@ -199,23 +199,31 @@ gds: $(GDS)/$(TOP).gds
 $(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
 	$(call logged,GDS merge,$@.log,DEF=$< GDS=$@ CELL_GDS="$(CELL_GDS)" MACROS="$(MACROS)" klayout -zz -r flow/gds.py)
 
-# hand-off views: abstract, netlists, constraints, and Liberty and parasitics at each corner
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+# hand-off views: GDS, abstract, netlists, constraints, parasitics, and Liberty of each mode at each corner
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.spef))
+VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_MODELS)
 
-$(VIEWS)/$(TOP).lef: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
-	$(call logged,abstract netlists and constraints,$(VIEWS)/views.log, \
+$(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,abstract netlists constraints and parasitics,$(VIEWS)/views.log, \
 	  INPUT_DB=$< VIEW_DIR=$(VIEWS) $(TIMED) flow/views.tcl)
 
 # A timing model would count the ports' driving cell into every arc, so the model's constraints leave it out.
-$(VIEWS)/model/func.sdc: constraints/func.sdc constraints/common.sdc
+$(VIEWS)/model/common.sdc: constraints/common.sdc
 	@mkdir -p $(@D)
-	@sed '/^set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
-	@sed 's|constraints/common.sdc|$(@D)/common.sdc|' constraints/func.sdc > $@
+	@sed '/^set_driving_cell/d' $< > $@
 
-# Each corner's model is written in a session of its own, since with both loaded the fast one takes the slow clock-to-output.
-$(VIEWS)/$(TOP)_%.lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/func.sdc flow/timing_views.tcl $(LAYOUT_SCRIPTS)
-	$(call logged,timing views at the $* corner,$(VIEWS)/$*.log, \
-	  INPUT_DB=$< VIEW_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/model/func.sdc CORNERS=$* $(LAYOUT) flow/timing_views.tcl)
+$(VIEWS)/model/%.sdc: constraints/%.sdc $(VIEWS)/model/common.sdc
+	@sed 's|constraints/common.sdc|$(@D)/common.sdc|' $< > $@
+
+# Each mode and corner gets a session of its own. With two corners loaded the fast model takes the slow clock-to-output, and a second mode's constraints would add to the first's.
+define timing_view
+$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/$(1).sdc $(VIEWS)/$(TOP)_$(2).spef flow/timing_views.tcl $(LAYOUT_SCRIPTS)
+	$$(call logged,timing model of $(1) mode at the $(2) corner,$(VIEWS)/model/$(1)_$(2).log, \
+	  INPUT_DB=$$< INPUT_SPEF=$(VIEWS)/$(TOP)_$(2).spef SDC_FILE=$(VIEWS)/model/$(1).sdc MODE=$(1) CORNERS=$(2) \
+	  OUTPUT_LIB=$$@ OUTPUT_ARRIVAL=$(VIEWS)/model/$(1)_$(2).arrival $(LAYOUT) flow/timing_views.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
 # sign-off of the whole block, one run on the machine at a time
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views

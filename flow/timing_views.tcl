@@ -1,14 +1,19 @@
-# Parasitics and timing model of one corner
+# Timing model of one mode at one corner
 
 source flow/load.tcl
 set ::clock_tree_built 1
 load_layout $::env(INPUT_DB)
-set corner $::env(CORNERS)
+read_spef $::env(INPUT_SPEF)
 
-# ASAP7 has one set of extraction rules, so every corner gets the same wires.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEW_DIR)/$::env(TOP)_$corner.spef
-read_spef $::env(VIEW_DIR)/$::env(TOP)_$corner.spef
+set name $::env(TOP)_$::env(MODE)_$::env(CORNERS)
+write_timing_model -library_name $name -cell_name $::env(TOP) $::env(OUTPUT_LIB)
+puts "wrote [file tail $::env(OUTPUT_LIB)]"
 
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_DIR)/$::env(TOP)_$corner.lib
-puts "wrote $::env(TOP)_$corner.lib"
+# Write the mean clock arrival at the registers, which the port budgets count from.
+set file [open $::env(OUTPUT_ARRIVAL) w]
+foreach clock [all_clocks] {
+  set line [format "%s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  puts $file $line
+  puts "mean arrival $line ps"
+}
+close $file

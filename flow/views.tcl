@@ -1,4 +1,4 @@
-# Abstract, netlists and constraints of the final layout
+# Abstract, netlists, constraints and parasitics of the final layout
 
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -6,6 +6,7 @@ load_layout $::env(INPUT_DB)
 set views $::env(VIEW_DIR)
 
 write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+puts "wrote $::env(TOP).lef"
 
 # The plain netlist leaves out the cells without logic, while the one with supplies keeps every cell.
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $views/$::env(TOP).v
@@ -13,7 +14,14 @@ write_verilog -include_pwr_gnd $views/$::env(TOP)_power.v
 
 # write the constraints of every mode as the built tree sets them
 foreach sdc $::mode_sdcs {
-  set_mode [mode_of $sdc]
-  write_sdc $views/$::env(TOP)_[mode_of $sdc].sdc
-  puts "wrote $::env(TOP)_[mode_of $sdc].sdc"
+  set mode [mode_of $sdc]
+  write_sdc -mode $mode $views/$::env(TOP)_$mode.sdc
+  puts "wrote $::env(TOP)_$mode.sdc"
+}
+
+# ASAP7 has one set of extraction rules, so every corner gets the same parasitics.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $::corners {
+  write_spef $views/$::env(TOP)_$corner.spef
+  puts "wrote $::env(TOP)_$corner.spef"
 }
