@@ -202,7 +202,8 @@ $(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
 # hand-off views: GDS, abstract, netlists, constraints, parasitics, and Liberty of each mode at each corner
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.spef))
 VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
-views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_MODELS)
+views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_MODELS) check-views
+.PHONY: check-views test-view-checks scan-list
 
 $(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
 	$(call logged,abstract netlists constraints and parasitics,$(VIEWS)/views.log, \
@@ -224,6 +225,42 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/$(1).sdc
 	  OUTPUT_LIB=$$@ OUTPUT_ARRIVAL=$(VIEWS)/model/$(1)_$(2).arrival $(LAYOUT) flow/timing_views.tcl)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# checks of the abstract against the layout and the pin order, and of the models against the port budgets
+check-views: $(VIEWS)/checks/lef.txt $(VIEWS)/checks/liberty.txt
+test-view-checks: $(BUILD)/tests/lef_swapped_pins/result.txt $(BUILD)/tests/liberty_late_output/result.txt
+
+SUPPLY_PIN_LAYERS := M8 M9
+CHECK_LEF = python3 scripts/check_lef.py --pin-order constraints/pin_order.txt --pin-layers $(PIN_LAYERS) --supply-layers $(SUPPLY_PIN_LAYERS)
+# The models are read at 20 ps transitions on clock and data, about what a BUFx2 gives into one port at SS.
+PORT_SLEW := 20
+CHECK_LIBERTY = python3 scripts/check_liberty.py --config signoff/dru.toml --top $(TOP) --modes $(MODES) --corners $(CORNERS) --slew $(PORT_SLEW)
+
+$(VIEWS)/checks/lef.txt: $(VIEWS)/$(TOP).lef $(ROUTE)/$(TOP)_final.def constraints/pin_order.txt flow/settings.mk scripts/check_lef.py
+	@echo "== abstract against the layout and the pin order"
+	@$(RUN_CHECK) pass $@.log "PASS: abstract" $(CHECK_LEF) --lef $< --def $(ROUTE)/$(TOP)_final.def
+	@cp $@.log $@
+
+$(VIEWS)/checks/liberty.txt: $(VIEW_MODELS) $(VIEWS)/$(TOP)_func.sdc signoff/dru.toml signoff/dru.limits.toml scripts/check_liberty.py
+	@echo "== timing models against the port budgets"
+	@$(RUN_CHECK) pass $@.log "PASS: timing models" $(CHECK_LIBERTY) --views $(VIEWS)
+	@cp $@.log $@
+
+$(BUILD)/tests/lef_swapped_pins/result.txt: $(VIEWS)/$(TOP).lef $(ROUTE)/$(TOP)_final.def scripts/check_lef.py \
+  tests/cases/lef_swapped_pins/swap_pins.py tests/cases/lef_swapped_pins/expect.txt
+	@echo "== abstract check of an abstract with two pins swapped"
+	@mkdir -p $(@D)
+	@python3 tests/cases/lef_swapped_pins/swap_pins.py $< $(@D)/$(TOP).lef
+	@$(RUN_CHECK) fail $@.log tests/cases/lef_swapped_pins/expect.txt $(CHECK_LEF) --lef $(@D)/$(TOP).lef --def $(ROUTE)/$(TOP)_final.def
+	@cp $@.log $@
+
+$(BUILD)/tests/liberty_late_output/result.txt: $(VIEW_MODELS) scripts/check_liberty.py \
+  tests/cases/liberty_late_output/delay_output.py tests/cases/liberty_late_output/expect.txt
+	@echo "== model check of a model with one late output"
+	@rm -rf $(@D) && mkdir -p $(@D)/views/model
+	@python3 tests/cases/liberty_late_output/delay_output.py $(VIEWS) $(@D)/views
+	@$(RUN_CHECK) fail $@.log tests/cases/liberty_late_output/expect.txt $(CHECK_LIBERTY) --views $(@D)/views
+	@cp $@.log $@
 
 # sign-off of the whole block, one run on the machine at a time
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
