@@ -446,13 +446,12 @@ $(BUILD)/tests/slvt_heavy/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl te
 	  tests/cases/slvt_heavy/expect.txt $(LAYOUT) scripts/layout_figures.tcl
 	@cp $@.log $@
 
-# layout pictures, full size in build and a small density map in runs
-picture: $(PLACE)/$(TOP)_placed.png
+# picture of the routed layout, full size in build and a small copy in runs for the README
+picture: runs/$(TOP)_routed.png
 
-$(PLACE)/$(TOP)_placed.png: $(PLACE)/8_placed.odb flow/picture.tcl
-	$(call logged,picture,$@.log, \
-	  QT_QPA_PLATFORM=offscreen DEF=$(PLACE)/$(TOP)_placed.def IMAGE=$@ SMALL_IMAGE=runs/$(TOP)_placed.png \
-	  openroad -no_init -exit flow/picture.tcl)
+runs/$(TOP)_routed.png: $(ROUTE)/$(TOP)_final.def flow/picture.py
+	$(call logged,picture of the routed layout,$(ROUTE)/$(TOP)_final.png.log, \
+	  DEF=$< IMAGE=$(ROUTE)/$(TOP)_final.png SMALL_IMAGE=$@ klayout -zz -r flow/picture.py)
 
 # pin order written down for the fabric, and a check that the committed file is the script's
 pin-order:

@@ -6,7 +6,10 @@ fabric, splits each tile into 16 superpixels, fits a depth plane to each with an
 and returns 16-bit depth at full resolution, blended across superpixel boundaries. It is one flat
 ASAP7 block at 1,188 MHz with 21 SRAM macros, memory BIST and scan.
 
-![Placed layout](runs/dru_placed.png)
+![Routed layout](runs/dru_routed.png)
+
+The picture shows the routed layout of the first sign-off, turned so that the west edge, which faces
+the fabric, is at the bottom. `make picture` draws it from `build/route/dru_final.def`.
 
 The design is **not signed off**. The first sign-off of the routed layout passes every check
 but routing (2 spacing markers) and IR drop (VDD 3.19% against 3%). These stand in
