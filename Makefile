@@ -202,7 +202,7 @@ $(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
 # hand-off views: GDS, abstract, netlists, constraints, parasitics, and Liberty of each mode at each corner
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.spef))
 VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
-views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_MODELS) check-views
+views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_MODELS) $(VIEWS)/scan_chains.rst check-views
 .PHONY: check-views test-view-checks scan-list
 
 $(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
@@ -261,6 +261,16 @@ $(BUILD)/tests/liberty_late_output/result.txt: $(VIEW_MODELS) scripts/check_libe
 	@python3 tests/cases/liberty_late_output/delay_output.py $(VIEWS) $(@D)/views
 	@$(RUN_CHECK) fail $@.log tests/cases/liberty_late_output/expect.txt $(CHECK_LIBERTY) --views $(@D)/views
 	@cp $@.log $@
+
+# scan chains of the final layout, and the same list written into the integration notes
+$(VIEWS)/scan_chains.rst: $(ROUTE)/$(TOP)_final.def scripts/scan_chains.tcl
+	$(call logged,scan chain list,$@.log,LAYOUT_DEF=$< OUTPUT=$@ $(SCAN_LIST))
+
+scan-list: $(ROUTE)/$(TOP)_final.def scripts/scan_chains.tcl
+	$(call logged,scan chain list in the integration notes,$(VIEWS)/scan_list.log, \
+	  LAYOUT_DEF=$< OUTPUT=$(VIEWS)/scan_chains.rst DOCUMENT=doc/integration.rst $(SCAN_LIST))
+
+SCAN_LIST = openroad -no_init -exit -threads $(THREADS) scripts/scan_chains.tcl
 
 # sign-off of the whole block, one run on the machine at a time
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
