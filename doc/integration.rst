@@ -2,27 +2,79 @@ DRU integration notes
 =====================
 
 DRU is delivered as a hard block with its own power grid up to M9, for one instance next to the
-frame-buffer fabric. This page tells you what the block expects from the chip around it. The
-ports, register map and resets are described in *DRU interface*, and the design in *DRU
-specification*.
+frame-buffer fabric. This page tells you what the block expects from the chip around it and what
+you receive with it. The ports, register map and resets are described in *DRU interface*, and the
+design in *DRU specification*.
 
 Placement and pins
 ------------------
 
 The outline is a rectangle about twice as tall as it is wide. Place it with its long west edge
 facing the fabric. The west edge carries the three streams, ``clk`` and ``rst_n``. The east edge
-carries the ring, scan and BIST pins. Signal pins are on M4 and M6.
+carries the ring, scan and BIST pins. Signal pins are on M4 and M6. The abstract blocks every
+metal layer over the whole outline, so no chip wire can cross the block.
 
 The stream pins follow the fabric's interleaved order, in groups of four (two color bits, one
 depth bit, one output bit), with the valid and ready pins of each stream and ``clk`` and
 ``rst_n`` at the middle of the edge. The order is fixed in ``constraints/pin_order.txt``, which
-``scripts/pin_order.tcl`` writes from the port list. That file is the contract with the fabric:
-a change to it is a change of the fabric's pin order too.
+``scripts/pin_order.tcl`` writes from the port list, and is explained in *DRU pin order*. That
+file and that page are the contract with the fabric: a change to either is a change of the
+fabric's pin order too.
+
+Two checks hold the layout and the abstract to the contract, and each is shown failing on a kept
+bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - What it compares
+     - Bad input that it must refuse
+   * - Floorplan check, ``make check-floorplan``, in CI
+     - Pins of the stitched and the placed layout against the pin-order file: edge, layer and order
+     - ``tests/cases/floorplan_moved_pin``, ``color_data[10]`` moved 20 um north
+       (``make test-floorplan-check``, in CI)
+   * - Abstract check, ``scripts/check_lef.py``, in ``make views``
+     - Pins of the abstract against the final layout (shape, layer, direction) and against the
+       pin-order file (name, edge, layer, order), and the supply pins on M8 and M9
+     - ``tests/cases/lef_swapped_pins``, ``color_data[0]`` and ``depth_data[0]`` swapped
+       (``make test-view-checks``)
 
 Every stream bit is registered next to its pin, so the fabric sees one flop of clock-to-output
 on each output and one setup on each input. The budgets are 340 ps of the 841.7 ps period
 outside the block for an input and 380 ps for an output, counted from the mean clock arrival at
-the block's registers.
+the block's registers. Balance the fabric's clock to that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at the registers, SS
+     - Mean arrival at the registers, FF
+   * - ``clk``
+     - 255.7 ps
+     - 161.0 ps
+   * - ``ring_clk``
+     - 98.1 ps
+     - 66.0 ps
+
+These arrivals are from the timing model sessions of ``make views`` on the layout of the first
+sign-off. Each session writes its own in ``build/views/model/MODE_CORNER.arrival``.
+
+Throughput
+----------
+
+The ``workload`` bench run measures 5,608 ``clk`` cycles a tile at ``LANES`` = 3, which gives
+``tile_cycles * lanes`` = 5,608 x 3 = 16,824 against the limit of 19,200. At 1,188 MHz the block
+therefore takes 211,840 tiles a second. A 4K frame holds 2,025 tiles, so the block carries
+104.6 frames a second, which covers the 4K at 90 Hz that the 3-lane build is made for with 16%
+to spare.
+
+4K at 120 Hz needs 4,800 cycles a tile, which only the 4-lane build reaches. That build has 23
+macros (two more accumulator regfiles) and passes the same bench, but it is not laid out or
+signed off in this release. Every layout figure and view on this page is of the 3-lane build with
+21 macros.
 
 Clocks and resets
 -----------------
@@ -45,11 +97,90 @@ Clocks and resets
 
 Drive ``clk`` from the chip's pixel clock tree at the middle of the west edge. The block's own
 tree starts at that pin. Drive ``ring_clk`` from the ring's clock. In scan shift the tester must
-drive both clock pins from one source, because the chains cross between the two domains through
-a lockup latch.
+drive both clock pins from one source, because chain 8 crosses from the ring registers to the
+``clk`` registers through a lockup latch.
 
-Both resets may be asserted at any time, asynchronously, and must be held low for at least 40 ns
-with both clocks running. The block synchronizes the release of each reset itself.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Shortest assertion
+     - Conditions
+   * - ``rst_n``
+     - 40 ns
+     - Both clocks running. Asserted asynchronously at any time, released through the block's
+       own two-flop synchronizer on ``clk``
+   * - ``ring_rst_n``
+     - 40 ns
+     - Both clocks running. Asserted asynchronously at any time, released through the block's
+       own two-flop synchronizer on ``ring_clk``
+
+The 40 ns are four ``ring_clk`` cycles and 48 ``clk`` cycles, which clear the synchronizers of
+both domains that a reset touches. The two resets may be asserted in either order. In
+``test_mode`` both synchronizers are bypassed, so the reset pins then reach the logic directly.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+   * - Function
+     - 0
+     - 0
+     - 0
+   * - Memory BIST
+     - 0
+     - 0
+     - 1
+   * - Scan shift
+     - 1
+     - 1
+     - 0
+   * - Scan capture
+     - 1
+     - 0
+     - 0
+
+The constraints hold all three mode pins at a constant value in each of the three timed modes
+(function, BIST and scan shift), so no change of a mode pin is timed. Scan capture has no
+constraints of its own. Change a mode pin only in the order below.
+
+Every SRAM macro sits behind a collar whose multiplexer selects, by ``bist_mode``, either the
+functional or the BIST address, data and enable. The function and BIST constraints set
+``bist_mode`` by case analysis, which is the only timing exception on the SRAM paths. Its written
+reason is that ``bist_mode`` is static while the datapath runs, so the select never switches and
+only the functional inputs of each macro are timed in function mode, and only the BIST inputs in
+BIST mode. You must therefore keep ``bist_mode`` constant while ``rst_n`` is released.
+
+To enter memory BIST:
+
+1. Assert ``rst_n`` with both clocks running.
+2. Raise ``bist_mode``.
+3. Release ``rst_n`` after at least 40 ns, and wait 8 ``clk`` cycles.
+4. Raise ``bist_start`` for at least 30 ns. The run takes about 5,200 ``clk`` cycles.
+5. Wait for ``bist_done``, then read ``BIST_STATUS0`` to ``BIST_STATUS2`` and ``BIST_RESULT`` on
+   the ring.
+
+To leave memory BIST, assert ``rst_n``, lower ``bist_mode``, and release ``rst_n`` after at least
+40 ns. The functional state is undefined after BIST and the settings return to their defaults, so
+apply the settings again and start the frame with a first tile of a frame.
+
+To enter scan, switch both clock pins to the one 100 MHz test source, hold ``bist_mode`` low and
+``rst_n`` and ``ring_rst_n`` high, and raise ``test_mode``. Raise ``scan_en`` to shift and lower
+it to capture, with the clocks stopped or at least one 10 ns period ahead of the next edge,
+because the change is not timed. To leave scan, lower ``scan_en`` and then ``test_mode``, restore
+the function clocks, and assert both resets for at least 40 ns.
+
+The bench enters BIST in this order after functional traffic (bench run ``bist_fault`` with the L1
+fault), and the scan shift simulation (``make scan-sim``) holds ``test_mode`` and ``scan_en`` high
+and both resets released. The return from BIST to functional traffic, scan capture and the exit
+from scan were not simulated.
 
 Power
 -----
@@ -59,38 +190,289 @@ them over the whole block. The static IR drop inside the block is held to the sp
 3% per rail with 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each smaller one. The
 drop in the chip grid above M9 comes on top of it.
 
-Test
+Scan
 ----
 
 Scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Hold ``test_mode`` high in every scan
 mode, and ``scan_en`` high while shifting. ``test_mode`` bypasses the reset synchronizers and
-enables every clock gate. The chain order is in the scan-inserted netlist that is handed over.
+enables every clock gate. Every scan flop passes its inverted output on, so a chain with an odd
+number of inversions returns the pattern inverted. The ring registers head chain 8 on
+``ring_clk``, and a lockup latch hands that chain on to the ``clk`` registers. The asynchronous
+reset flops of the reset synchronizers have no scan twin and are not on any chain.
 
-Memory BIST runs with ``bist_mode`` held high. The map from each controller to its macros and to
-the ring's status bits is in *DRU specification*, section BIST map.
+.. begin scan chains
 
-Hand-off views
---------------
-
-``make views`` writes the hand-off views under ``build/views/``.
+The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``make scan-list``).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - The merged layout, cells and macros as instances
-   * - LEF
-     - The abstract, with pins and obstructions on M1 to M7 and the supply straps
-   * - Liberty
-     - One timing model for each corner (SS, TT, FF)
-   * - Netlist
-     - The scan-inserted netlist, with and without supply pins
-   * - SPEF
-     - Parasitics of the routed block for each corner
-   * - SDC
-     - The constraints of the three modes
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Clocks
+     - Lockup latch
+     - Output
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1458
+     - clk
+     - none
+     - as shifted in
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1458
+     - clk
+     - none
+     - as shifted in
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1458
+     - clk
+     - none
+     - as shifted in
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1458
+     - clk
+     - none
+     - as shifted in
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 1457
+     - ring_clk then clk
+     - after flop 108 (``scan_lockup_8``)
+     - inverted
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 1457
+     - clk
+     - none
+     - inverted
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 1457
+     - clk
+     - none
+     - inverted
 
-The SRAM macros have only a typical timing view, so every figure that rests on them is an
-estimate, with the 10% derate that sign-off applies.
+.. end scan chains
+
+The table above is of the layout of the first sign-off. Run ``make scan-list`` on the released
+layout to write it again.
+
+Memory BIST map
+---------------
+
+Four March C- controllers run in parallel on ``clk``, each broadcasting to the collars of its
+macros, and each collar keeps one sticky fail flag. The ring node reads the flags into the BIST
+status registers when the run ends. This map is read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 26 24 24
+
+   * - Controller
+     - Words
+     - Macros
+     - Collars
+     - Ring register and bits
+   * - ``u_bist.u_north``
+     - 256
+     - C0, C1, C2, C3, D0, D1
+     - ``u_color.u_c0`` to ``u_c3``, ``u_depth.u_d0``, ``u_d1`` (each ``.u_collar``)
+     - ``BIST_STATUS0`` (0x10) bits 3:0 C0 to C3, bits 5:4 D0, D1
+   * - ``u_bist.u_fit``
+     - 64
+     - M
+     - ``u_fit.u_m.u_collar``
+     - ``BIST_STATUS0`` (0x10) bit 6
+   * - ``u_bist.u_south``
+     - 256
+     - C4, C5, C6, C7, L0, L1, L2, P
+     - ``u_color.u_c4`` to ``u_c7``, ``u_labels.u_l0`` to ``u_l2``, ``u_planes.u_p`` (each
+       ``.u_collar``)
+     - ``BIST_STATUS1`` (0x11) bits 3:0 C4 to C7, bits 6:4 L0 to L2, bit 7 P
+   * - ``u_bist.u_acc``
+     - 64
+     - AC0 to AC2, AP0 to AP2, both ports
+     - ``u_cluster.u_acc0`` to ``u_acc2``, ``.u_ac.u_collar`` and ``.u_ap.u_collar``
+     - ``BIST_STATUS2`` (0x12) bits 2:0 AC0 to AC2, bits 6:4 AP0 to AP2
+
+Bits 3 and 7 of ``BIST_STATUS2`` and bit 7 of ``BIST_STATUS0`` read 0 in this build.
+``BIST_RESULT`` (0x13) holds done in bit 0 and fail in bit 1. A regfile collar writes through
+the write port and reads through the read port, so both ports are tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Bench run
+     - ``BIST_STATUS0``
+     - ``BIST_STATUS1``
+     - ``BIST_STATUS2``
+     - ``BIST_RESULT``
+     - ``clk`` cycles
+   * - ``bist`` (clean macros)
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0x01
+     - 5,164
+   * - ``bist_fault +bist_stuck=u_labels.u_l1``
+     - 0x00
+     - 0x20
+     - 0x00
+     - 0x03
+     - 5,164
+   * - ``bist_fault +bist_stuck=u_macro +bist_stuck_bit=62`` (every macro)
+     - 0x7F
+     - 0xFF
+     - 0x77
+     - 0x03
+     - 5,164
+
+The status values are those that the bench requires after each run, and the cycle counts those
+of the first run in each, as printed by the bench in the first sign-off (RTL of commit 82a7c3b).
+Later runs of the same bench took 5,154 to 5,160 cycles.
+
+**Placeholder for the BIST table of the verification runs:** controller, macros, collars, ring
+register and bit, cycle count, and the status values after a clean and a faulty run, each with the
+bench run that measured it.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final routed database (``build/route/dru_final.odb``
+and its DEF) and nothing else, then checks them. ``make test-view-checks`` runs both view checks on
+their kept bad inputs, which they must refuse. The results below are of the layout of the first
+sign-off, built with the scripts of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 23 16 44
+
+   * - View
+     - Files
+     - Corner and mode
+     - Check and result
+   * - GDS
+     - ``build/gds/dru.gds``
+     - all
+     - Sign-off DRC and LVS of the first sign-off: 0 violations and clean
+   * - Abstract
+     - ``dru.lef``
+     - all
+     - ``scripts/check_lef.py``: 324 pins equal the layout's, 264 west and 58 east pins in the
+       listed order on M4 and M6, ``VDD`` and ``VSS`` on M8 and M9. A read of the abstract by a
+       top-level router was not run
+   * - Timing models
+     - ``dru_MODE_CORNER.lib``
+     - ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), each of ``func``, ``bist``
+       and ``shift``, each in a session of its own
+     - ``scripts/check_liberty.py``: 564 port checks in ``func`` and ``bist`` and 596 in
+       ``shift`` at each corner, least margin 42.5 ps at SS and 17.9 ps at FF (input hold), and
+       every late clock-to-output lower at FF than at SS. A comparison of the models with flat
+       timing of the block was not run
+   * - Mean clock arrival
+     - ``model/MODE_CORNER.arrival``
+     - each model's
+     - Read by the model check
+   * - Netlist
+     - ``dru.v`` (no taps or fill), ``dru_power.v`` (every cell, with supplies)
+     - all
+     - Written from the database that sign-off judged (equivalence, RTL match and gate-level
+       bench on its DEF, first sign-off: pass), with the 16 chains and the lockup latch. The scan
+       shift simulation runs on the stitched netlist of placement, so a shift through this
+       netlist was not run
+   * - Parasitics
+     - ``dru_slow.spef``, ``dru_fast.spef``
+     - ``slow`` and ``fast``
+     - One extraction, since ASAP7 has one set of extraction rules. Read by the model sessions.
+       No other check
+   * - Constraints
+     - ``dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``
+     - every corner, one file a mode
+     - Written by the layout tool from ``constraints/*.sdc`` as sign-off read them after the
+       clock tree, with port delays against the register nearest the mean arrival. Sign-off reads
+       the constraints in ``constraints/``, so these files were not read back
+   * - Scan chain list
+     - ``scan_chains.rst``, and the table above
+     - scan shift
+     - Traced from ``scan_in`` to ``scan_out`` on the final DEF: 16 chains
+
+The files are under ``build/views/`` except the GDS. The timing models leave out the driving cell
+of each port, which would otherwise count into every arc, and carry the 5% derate and the 10%
+derate of the SRAM macros from the constraints. The SRAM macros have only a typical timing view,
+so every figure that rests on them is an estimate.

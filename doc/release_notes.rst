@@ -1,0 +1,139 @@
+DRU release notes
+=================
+
+Release 1.0 (draft)
+-------------------
+
+DRU is the depth refinement and upsampling block of the multi-view display processor. It takes
+64x64 tiles of 10-bit YCbCr color and the matching 32x32 coarse depth from the frame-buffer
+fabric, splits each tile into 16 superpixels, fits a depth plane to each with an outlier refit,
+and returns 16-bit depth at full resolution, blended across superpixel boundaries. It is one flat
+ASAP7 block with memory BIST and scan, delivered as a hard block for one instance next to the
+fabric.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Assignment lanes (``LANES``)
+     - 3
+   * - SRAM macros
+     - 21: C0 to C7 and D0, D1 (256x128), L0 to L2 and P (256x64), M (64x256), AC0 to AC2 and
+       AP0 to AP2 (64x64 regfiles)
+   * - Main clock ``clk``
+     - 1,188 MHz (841.7 ps) at SS, 0.63 V, 100 C
+   * - Ring clock ``ring_clk``
+     - 100 MHz, asynchronous
+   * - Throughput
+     - 5,608 cycles a tile (bench run ``workload``), 104.6 frames a second of 4K, for 4K at 90 Hz
+   * - Scan
+     - 16 chains of 1,457 and 1,458 flops, one lockup latch on chain 8
+   * - Memory BIST
+     - Four March C- controllers, 5,164 ``clk`` cycles (bench run ``bist``)
+   * - RTL
+     - Frozen at commit 82a7c3b
+
+4K at 120 Hz and the configuration with 23 macros belong to the 4-lane build. That build passes
+the same bench, but it is not laid out or signed off in this release.
+
+Sign-off
+~~~~~~~~
+
+**Sign-off verdict: to be filled from the release run of** ``signoff run signoff/dru.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+   * - Verdict
+     - to be filled from the release run
+   * - Worst setup slack, SS, every mode
+     - to be filled from the release run
+   * - Worst hold slack, SS, TT and FF, every mode
+     - to be filled from the release run
+   * - Static IR drop, VDD and VSS
+     - to be filled from the release run
+   * - DRC, LVS and router markers
+     - to be filled from the release run
+   * - Die area
+     - to be filled from the release run
+   * - Layout commit
+     - to be filled from the release run
+
+Known limits
+~~~~~~~~~~~~
+
+The SRAM macros have only a typical timing view. Sign-off times them with a 10% derate at every
+corner, and every timing, power and IR-drop figure that rests on them is an estimate. Power and IR
+drop also rest on the specification's macro powers (3 mW for each 256x128 and 64x256 macro,
+1.5 mW for each smaller one), not on a model of the macros' own.
+
+The mutant check caught 26 of 30 drawn mutants and 19 of 20 in control logic. No port-level test
+can see the five survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no port-level test sees it
+   * - Solver multiplier ``busy`` stuck at 1
+     - It feeds only the solver's clock-gate enable, so a clock that never stops costs only power
+   * - ``held[0]`` inverted in the plane store
+     - When both plane sets are empty the next tile's set always equals ``head``
+   * - Test enable inverted on one plane-store clock gate
+     - The gated registers reload values that cannot change while their tile waits
+   * - Accumulator update enabled in the last iteration
+     - The extra sums go to a bank that reads as zero until it is written again
+   * - Checkerboard register of the fit controller loaded only when idle
+     - The macro models plant stuck-at faults, which both backgrounds find
+
+The macro models plant only stuck-at-1 read bits, so faults that only a checkerboard background
+finds (bridging between neighbouring bits) are not modelled. The RTL's concurrent assertions are
+checked from the first clock edge, so a simulation that runs traffic from a random state before
+the first reset can fire them.
+
+These were not checked:
+
+- a scan shift through the final netlist, since the shift simulation runs on the stitched netlist
+  of placement,
+- scan capture, and the return from BIST to functional traffic,
+- the timing models against flat timing of the block,
+- a read of the abstract by a top-level router, and a read-back of the written constraints.
+
+Every miss of the release run stands in ``signoff/pending`` with its figure. Before this release
+the list held two M4 spacing markers at the bottom pins of L0 and L2, the VDD drop of 3.19%
+against 3%, and the missing run record. The release run shows which remain.
+
+Views
+~~~~~
+
+``make views`` builds the hand-off views from the final routed database and checks them. The
+integration notes list each view with its corner, mode and check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - GDS
+     - ``build/gds/dru.gds``
+   * - Abstract
+     - ``build/views/dru.lef``
+   * - Timing models, SS and FF, each of ``func``, ``bist`` and ``shift``
+     - ``build/views/dru_MODE_slow.lib``, ``build/views/dru_MODE_fast.lib``
+   * - Scan-inserted netlist
+     - ``build/views/dru.v``, and ``build/views/dru_power.v`` with supplies
+   * - Parasitics, SS and FF
+     - ``build/views/dru_slow.spef``, ``build/views/dru_fast.spef``
+   * - Constraints of each mode
+     - ``build/views/dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``
+   * - Pin order
+     - ``constraints/pin_order.txt``
+   * - Scan chain list
+     - ``build/views/scan_chains.rst``, and the table of the integration notes
