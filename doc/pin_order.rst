@@ -5,7 +5,8 @@ This is the pin order that DRU and the frame-buffer fabric agree on. The fabric'
 the block's west edge in the same order, so every stream bit crosses the boundary in a straight
 line. The full list, one pin a line with its edge and layer, is the pin-order file in
 ``constraints/``, which ``scripts/pin_order.tcl`` writes and the floorplan reads. A change to
-either the fabric's order or this one must change both.
+either the fabric's order or this one must change both. The floorplan check holds the placed
+layout to this order, and the abstract check of ``make views`` holds the handed-over LEF to it.
 
 West edge
 ---------
