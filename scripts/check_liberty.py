@@ -123,19 +123,19 @@ def numbers(values):
     return [float(value) for value in ",".join(values).replace('"', "").split(",") if value.strip()]
 
 
-# Look a table up at the given transitions and load, between its points.
-def lookup(table, templates, point):
+# Look a table up at the given transition and load, between its points.
+def lookup(table, templates, slew, load=None):
     kind, template, attributes, _ = table
     if template[0] == "scalar":
         return numbers(attributes["values"])[0]
-    layout = templates[template[0]]
+    axes_group = templates[template[0]]
     axes = []
     for number in (1, 2):
-        if f"variable_{number}" not in layout:
+        if f"variable_{number}" not in axes_group:
             break
-        variable = layout[f"variable_{number}"]
-        index = numbers(attributes.get(f"index_{number}", layout[f"index_{number}"]))
-        axes.append((index, point["load"] if "capacitance" in variable else point["slew"]))
+        variable = axes_group[f"variable_{number}"]
+        index = numbers(attributes.get(f"index_{number}", axes_group[f"index_{number}"]))
+        axes.append((index, load if "capacitance" in variable else slew))
     values = numbers(attributes["values"])
 
     def weights(index, at):
@@ -151,7 +151,7 @@ def lookup(table, templates, point):
     return sum(values[i * columns + j] * wi * wj for i, wi in weights(*axes[0]) for j, wj in weights(*axes[1]))
 
 
-# ports that a mode's constraints take out of the port budgets
+# Find the ports that a mode's constraints take out of the port budgets.
 def exceptions(path):
     with open(path) as file:
         text = file.read().replace("\\\n", " ")
@@ -169,7 +169,6 @@ def exceptions(path):
     return free
 
 
-point = {"slew": args.slew, "load": None}
 late_outputs = {}
 for mode in args.modes:
     free = exceptions(os.path.join(args.views, f"{args.top}_{mode}.sdc"))
@@ -198,19 +197,22 @@ for mode in args.modes:
             for timing in (group for group in groups if group[0] == "timing"):
                 clock = timing[2].get("related_pin")
                 kind_of_arc = timing[2].get("timing_type")
-                limits = clock_limits(clock, mode) if clock in arrival else None
-                if limits is None:
+                if (direction, kind_of_arc) not in (("input", "setup_rising"), ("input", "hold_rising"),
+                                                    ("output", "rising_edge")):
+                    continue
+                limits = clock_limits(clock, mode)
+                if limits is None or clock not in arrival:
+                    faults.append(f"{name} is timed to {clock}, which has no clock limits or mean arrival")
                     continue
                 period, setup_margin, hold_margin = limits
                 latency = arrival[clock]
                 tables = {table[0]: table for table in timing[3]}
-                if direction == "input" and kind_of_arc in ("setup_rising", "hold_rising"):
+                if direction == "input":
                     budget = port_budget(name, mode, "input_ns")
                     check_kind = "setup" if kind_of_arc == "setup_rising" else "hold"
                     if budget is None or name in free[check_kind]:
                         continue
-                    point["load"] = None
-                    value = max(lookup(tables[edge], templates, point)
+                    value = max(lookup(tables[edge], templates, args.slew)
                                 for edge in ("rise_constraint", "fall_constraint") if edge in tables)
                     if check_kind == "setup":
                         limit = period - setup_margin - budget[1] - latency
@@ -218,7 +220,7 @@ for mode in args.modes:
                         limit = latency + budget[0] - hold_margin
                     margin = limit - value
                     label = f"{name} {check_kind} {value:.1f} ps, at most {limit:.1f} ps"
-                elif direction == "output" and kind_of_arc == "rising_edge":
+                else:
                     budget = port_budget(name, mode, "output_ns")
                     early = "sdf_cond" in timing[2]
                     check_kind = "hold" if early else "setup"
@@ -226,8 +228,8 @@ for mode in args.modes:
                         continue
                     load = [entry["load_ff"] for entry in ports
                             if in_mode(entry, mode) and fnmatch.fnmatchcase(name, entry["name"]) and "load_ff" in entry]
-                    point["load"] = max(load)
-                    delays = [lookup(tables[edge], templates, point) for edge in ("cell_rise", "cell_fall") if edge in tables]
+                    delays = [lookup(tables[edge], templates, args.slew, max(load))
+                              for edge in ("cell_rise", "cell_fall") if edge in tables]
                     if early:
                         value = min(delays)
                         limit = latency - budget[0] + hold_margin
@@ -239,8 +241,6 @@ for mode in args.modes:
                         margin = limit - value
                         late_outputs.setdefault(mode, {}).setdefault(corner, {})[name] = value
                         label = f"{name} late clock-to-output {value:.1f} ps, at most {limit:.1f} ps"
-                else:
-                    continue
                 compared += 1
                 if margin < 0:
                     faults.append(label)
