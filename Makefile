@@ -199,23 +199,78 @@ gds: $(GDS)/$(TOP).gds
 $(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
 	$(call logged,GDS merge,$@.log,DEF=$< GDS=$@ CELL_GDS="$(CELL_GDS)" MACROS="$(MACROS)" klayout -zz -r flow/gds.py)
 
-# hand-off views: abstract, netlists, constraints, and Liberty and parasitics at each corner
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+# hand-off views: GDS, abstract, netlists, constraints, parasitics, and Liberty of each mode at each corner
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.spef))
+VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_MODELS) $(VIEWS)/scan_chains.rst check-views
+.PHONY: check-views test-view-checks scan-list
 
-$(VIEWS)/$(TOP).lef: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
-	$(call logged,abstract netlists and constraints,$(VIEWS)/views.log, \
+$(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,abstract netlists constraints and parasitics,$(VIEWS)/views.log, \
 	  INPUT_DB=$< VIEW_DIR=$(VIEWS) $(TIMED) flow/views.tcl)
 
 # A timing model would count the ports' driving cell into every arc, so the model's constraints leave it out.
-$(VIEWS)/model/func.sdc: constraints/func.sdc constraints/common.sdc
+$(VIEWS)/model/common.sdc: constraints/common.sdc
 	@mkdir -p $(@D)
-	@sed '/^set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
-	@sed 's|constraints/common.sdc|$(@D)/common.sdc|' constraints/func.sdc > $@
+	@sed '/^set_driving_cell/d' $< > $@
 
-# Each corner's model is written in a session of its own, since with both loaded the fast one takes the slow clock-to-output.
-$(VIEWS)/$(TOP)_%.lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/func.sdc flow/timing_views.tcl $(LAYOUT_SCRIPTS)
-	$(call logged,timing views at the $* corner,$(VIEWS)/$*.log, \
-	  INPUT_DB=$< VIEW_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/model/func.sdc CORNERS=$* $(LAYOUT) flow/timing_views.tcl)
+$(VIEWS)/model/%.sdc: constraints/%.sdc $(VIEWS)/model/common.sdc
+	@sed 's|constraints/common.sdc|$(@D)/common.sdc|' $< > $@
+
+# Each mode and corner gets a session of its own. With two corners loaded the fast model takes the slow clock-to-output, and a second mode's constraints would add to the first's.
+define timing_view
+$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/$(1).sdc $(VIEWS)/$(TOP)_$(2).spef flow/timing_views.tcl $(LAYOUT_SCRIPTS)
+	$$(call logged,timing model of $(1) mode at the $(2) corner,$(VIEWS)/model/$(1)_$(2).log, \
+	  INPUT_DB=$$< INPUT_SPEF=$(VIEWS)/$(TOP)_$(2).spef SDC_FILE=$(VIEWS)/model/$(1).sdc MODE=$(1) CORNERS=$(2) \
+	  OUTPUT_LIB=$$@ OUTPUT_ARRIVAL=$(VIEWS)/model/$(1)_$(2).arrival $(LAYOUT) flow/timing_views.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# checks of the abstract against the layout and the pin order, and of the models against the port budgets
+check-views: $(VIEWS)/checks/lef.txt $(VIEWS)/checks/liberty.txt
+test-view-checks: $(BUILD)/tests/lef_swapped_pins/result.txt $(BUILD)/tests/liberty_late_output/result.txt
+
+SUPPLY_PIN_LAYERS := M8 M9
+CHECK_LEF = python3 scripts/check_lef.py --pin-order constraints/pin_order.txt --pin-layers $(PIN_LAYERS) --supply-layers $(SUPPLY_PIN_LAYERS)
+# The models are read at 20 ps transitions on clock and data, about what a BUFx2 gives into one port at SS.
+PORT_SLEW := 20
+CHECK_LIBERTY = python3 scripts/check_liberty.py --config signoff/dru.toml --top $(TOP) --modes $(MODES) --corners $(CORNERS) --slew $(PORT_SLEW)
+
+$(VIEWS)/checks/lef.txt: $(VIEWS)/$(TOP).lef $(ROUTE)/$(TOP)_final.def constraints/pin_order.txt flow/settings.mk scripts/check_lef.py
+	@echo "== abstract against the layout and the pin order"
+	@$(RUN_CHECK) pass $@.log "PASS: abstract" $(CHECK_LEF) --lef $< --def $(ROUTE)/$(TOP)_final.def
+	@cp $@.log $@
+
+$(VIEWS)/checks/liberty.txt: $(VIEW_MODELS) $(VIEWS)/$(TOP)_func.sdc signoff/dru.toml signoff/dru.limits.toml scripts/check_liberty.py
+	@echo "== timing models against the port budgets"
+	@$(RUN_CHECK) pass $@.log "PASS: timing models" $(CHECK_LIBERTY) --views $(VIEWS)
+	@cp $@.log $@
+
+$(BUILD)/tests/lef_swapped_pins/result.txt: $(VIEWS)/$(TOP).lef $(ROUTE)/$(TOP)_final.def scripts/check_lef.py \
+  tests/cases/lef_swapped_pins/swap_pins.py tests/cases/lef_swapped_pins/expect.txt
+	@echo "== abstract check of an abstract with two pins swapped"
+	@mkdir -p $(@D)
+	@python3 tests/cases/lef_swapped_pins/swap_pins.py $< $(@D)/$(TOP).lef
+	@$(RUN_CHECK) fail $@.log tests/cases/lef_swapped_pins/expect.txt $(CHECK_LEF) --lef $(@D)/$(TOP).lef --def $(ROUTE)/$(TOP)_final.def
+	@cp $@.log $@
+
+$(BUILD)/tests/liberty_late_output/result.txt: $(VIEW_MODELS) scripts/check_liberty.py \
+  tests/cases/liberty_late_output/delay_output.py tests/cases/liberty_late_output/expect.txt
+	@echo "== model check of a model with one late output"
+	@rm -rf $(@D) && mkdir -p $(@D)/views/model
+	@python3 tests/cases/liberty_late_output/delay_output.py $(VIEWS) $(@D)/views
+	@$(RUN_CHECK) fail $@.log tests/cases/liberty_late_output/expect.txt $(CHECK_LIBERTY) --views $(@D)/views
+	@cp $@.log $@
+
+# scan chains of the final layout, and the same list written into the integration notes
+$(VIEWS)/scan_chains.rst: $(ROUTE)/$(TOP)_final.def scripts/scan_chains.tcl
+	$(call logged,scan chain list,$@.log,LAYOUT_DEF=$< OUTPUT=$@ $(SCAN_LIST))
+
+scan-list: $(ROUTE)/$(TOP)_final.def scripts/scan_chains.tcl
+	$(call logged,scan chain list in the integration notes,$(VIEWS)/scan_list.log, \
+	  LAYOUT_DEF=$< OUTPUT=$(VIEWS)/scan_chains.rst DOCUMENT=doc/integration.rst $(SCAN_LIST))
+
+SCAN_LIST = openroad -no_init -exit -threads $(THREADS) scripts/scan_chains.tcl
 
 # Sign off the whole block in one run, alone on the machine, since a run at four jobs takes about 36 GB.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
@@ -402,13 +457,12 @@ $(BUILD)/tests/slvt_heavy/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl te
 	  tests/cases/slvt_heavy/expect.txt $(LAYOUT) scripts/layout_figures.tcl
 	@cp $@.log $@
 
-# layout pictures, full size in build and a small density map in runs
-picture: $(PLACE)/$(TOP)_placed.png
+# picture of the routed layout, full size in build and a small copy in runs for the README
+picture: runs/$(TOP)_routed.png
 
-$(PLACE)/$(TOP)_placed.png: $(PLACE)/8_placed.odb flow/picture.tcl
-	$(call logged,picture,$@.log, \
-	  QT_QPA_PLATFORM=offscreen DEF=$(PLACE)/$(TOP)_placed.def IMAGE=$@ SMALL_IMAGE=runs/$(TOP)_placed.png \
-	  openroad -no_init -exit flow/picture.tcl)
+runs/$(TOP)_routed.png: $(ROUTE)/$(TOP)_final.def flow/picture.py
+	$(call logged,picture of the routed layout,$(ROUTE)/$(TOP)_final.png.log, \
+	  DEF=$< IMAGE=$(ROUTE)/$(TOP)_final.png SMALL_IMAGE=$@ klayout -zz -r flow/picture.py)
 
 # pin order written down for the fabric, and a check that the committed file is the script's
 pin-order:
