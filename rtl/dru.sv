@@ -447,6 +447,31 @@ module dru
 
   assign tile_out_done = blend_done;
 
+`ifndef SYNTHESIS
+  // start the checks after a reset of three cycles
+  // A random start can leave the reset synchronizer low for two cycles, which is no reset.
+  bit [1:0] reset_cycles = 2'd0;
+  bit       reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_sync_n === 1'b0) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : reset_cycles + 2'd1;
+      reset_done <= reset_done || reset_cycles == 2'd2;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
+  // check one user per label buffer
+  // The label buffers have no reset, so the check stands here with the reset of their users.
+  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_label_check
+    assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_done)
+      $onehot0({label_wr_en && label_wr_buf == 2'(buffer), label_fit_en && label_fit_buf == 2'(buffer),
+                label_blend_en && label_blend_buf == 2'(buffer)}))
+      else $error("label buffer %0d has more than one user", buffer);
+  end
+`endif
+
   // ring node, configuration crossing and BIST status
   dru_ring u_ring (
     .ring_clk        (ring_clk),

@@ -86,15 +86,6 @@ module dru_label_buf
     .fail      (fail_south[2])
   );
 
-  // check one user per buffer
-  // The buffers have no reset, so the check uses === and ignores the unknown
-  // enables seen before the other units leave reset.
-  logic [BUFFERS-1:0] shared;
-
-  assign shared = (wr_hit & fit_hit) | (wr_hit & blend_hit) | (fit_hit & blend_hit);
-
-  assert property (@(posedge clk) !((|shared) === 1'b1));
-
   // track each read's macro
   logic                fit_pending;
   logic [BUFFERS-1:0]  fit_select;

@@ -81,14 +81,30 @@ module dru_label_store
     end
   end
 
+`ifndef SYNTHESIS
+  // start the checks after a reset of three cycles
+  // A random start can leave the reset synchronizer low for two cycles, which is no reset.
+  bit [1:0] reset_cycles = 2'd0;
+  bit       reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : reset_cycles + 2'd1;
+      reset_done <= reset_done || reset_cycles == 2'd2;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
   // check each edge label against the label written for its pixel
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_edge_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
       !(label_wr_en && (label_wr_addr == 8'(63 * 4 + segment)))
       || (edges.bottom[segment] == label_wr_data[4*8 +: 4]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
       !(label_wr_en && (label_wr_addr == 8'((16 * segment + 8) * 4 + 3)))
       || (edges.right[segment] == label_wr_data[4*15 +: 4]));
   end
+`endif
 
 endmodule

@@ -235,12 +235,6 @@ module dru_lane
 
     assign candidate_label[slot] = slot_label(slot, position[0][11], position[0][5]);
 
-    // check that the candidate lies in the window written out from the rule
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !valid[0]
-      || ((int'(candidate_label[slot][3:2]) - window_origin(position[0][11:10]) inside {[0:2]})
-          && (int'(candidate_label[slot][1:0]) - window_origin(position[0][5:4]) inside {[0:2]})));
-
     // take the absolute differences and compress the three colors to two (stage 1)
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel
       assign color_difference[channel] =
@@ -308,8 +302,32 @@ module dru_lane
 
   end
 
+`ifndef SYNTHESIS
+  // start the checks after a reset of three cycles
+  // A random start can leave the reset synchronizer low for two cycles, which is no reset.
+  bit [1:0] reset_cycles = 2'd0;
+  bit       reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : reset_cycles + 2'd1;
+      reset_done <= reset_done || reset_cycles == 2'd2;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
+  // check that each candidate lies in the window written out from the rule
+  for (genvar slot = 0; slot < CANDIDATES; slot++) begin : g_window_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_done)
+      !valid[0]
+      || ((int'(candidate_label[slot][3:2]) - window_origin(position[0][11:10]) inside {[0:2]})
+          && (int'(candidate_label[slot][1:0]) - window_origin(position[0][5:4]) inside {[0:2]})));
+  end
+
   // check that the nine candidates differ, which with the check above makes them the window
-  assert property (@(posedge clk) disable iff (!rst_n) !valid[0] || all_distinct(candidate_label));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !valid[0] || all_distinct(candidate_label));
+`endif
 
   // keep the nearest candidate of each row (stage 5)
   always_ff @(posedge gclk) begin

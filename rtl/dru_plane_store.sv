@@ -187,8 +187,24 @@ module dru_plane_store
     end
   end
 
+`ifndef SYNTHESIS
+  // start the checks after a reset of three cycles
+  // A random start can leave the reset synchronizer low for two cycles, which is no reset.
+  bit [1:0] reset_cycles = 2'd0;
+  bit       reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : reset_cycles + 2'd1;
+      reset_done <= reset_done || reset_cycles == 2'd2;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
   // check writes against held sets
-  assert property (@(posedge clk) disable iff (!rst_n) !(plane_wr_en && held[plane_wr_set]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(plane_wr_en && held[plane_wr_set]));
+`endif
 
   // place the tile from its flags
   edge_labels_t head_edges;

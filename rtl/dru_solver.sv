@@ -522,8 +522,24 @@ module dru_solver
 
   assign busy = job_active | fetch_wait | ops_active | multiplier_busy | context_valid | plane_wr_en | solved;
 
+`ifndef SYNTHESIS
+  // start the checks after a reset of three cycles
+  // A random start can leave the reset synchronizer low for two cycles, which is no reset.
+  bit [1:0] reset_cycles = 2'd0;
+  bit       reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : reset_cycles + 2'd1;
+      reset_done <= reset_done || reset_cycles == 2'd2;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
   // check the solve spacing and the det width
-  assert property (@(posedge clk) disable iff (!rst_n) (!numerator0_ready || !context_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) (!(result_valid && tag_t'(result_tag) == T_DET) || (acc_high[ACC_W/2-1:DET_W-ACC_W/2] + (ACC_W-DET_W)'(acc_carry & (&acc_high[DET_W-ACC_W/2-1:0]))) == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) (!numerator0_ready || !context_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) (!(result_valid && tag_t'(result_tag) == T_DET) || (acc_high[ACC_W/2-1:DET_W-ACC_W/2] + (ACC_W-DET_W)'(acc_carry & (&acc_high[DET_W-ACC_W/2-1:0]))) == '0));
+`endif
 
 endmodule

@@ -118,8 +118,24 @@ module dru_solver_div #(
 
   assign quotient = shifter;
 
+`ifndef SYNTHESIS
+  // start the checks after a reset of three cycles
+  // A random start can leave the reset synchronizer low for two cycles, which is no reset.
+  bit [1:0] reset_cycles = 2'd0;
+  bit       reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : reset_cycles + 2'd1;
+      reset_done <= reset_done || reset_cycles == 2'd2;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
   // check the divider inputs
-  assert property (@(posedge clk) disable iff (!rst_n) (!start || divisor != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) (!start || !busy));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) (!start || divisor != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) (!start || !busy));
+`endif
 
 endmodule
