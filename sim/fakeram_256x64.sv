@@ -11,12 +11,17 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
   logic [63:0] read_word;
-  logic [63:0] stuck_mask;
+  logic [63:0] stuck_one;
+  logic [63:0] stuck_zero;
 
   string pattern;
   string path;
   int    bit_index;
+  int    stuck_value;
   int    last;
+  bit    show_activity;
+  int    burst;
+  int    longest_burst;
 
   // clear the array
   initial begin
@@ -26,23 +31,30 @@ module fakeram_256x64 (
     read_word = '0;
   end
 
-  // Plant a stuck-at-1 read bit when the instance path contains the pattern.
-  // A bare u_m also matches every u_macro. Give the parent as well.
+  // Plant a stuck read bit when the instance path contains the pattern, at 1 unless
+  // +bist_stuck_at=0 is given. A bare u_m also matches every u_macro. Give the parent as well.
   initial begin
-    stuck_mask = '0;
+    stuck_one = '0;
+    stuck_zero = '0;
     path = $sformatf("%m");
     bit_index = 5;
+    stuck_value = 1;
     void'($value$plusargs("bist_stuck_bit=%d", bit_index));
+    void'($value$plusargs("bist_stuck_at=%d", stuck_value));
     if ($value$plusargs("bist_stuck=%s", pattern)) begin
       for (int start = 0; start + pattern.len() <= path.len(); start++) begin
         last = start + pattern.len() - 1;
         if (path.substr(start, last) == pattern) begin
-          stuck_mask[bit_index] = 1'b1;
+          if (stuck_value == 0) begin
+            stuck_zero[bit_index] = 1'b1;
+          end else begin
+            stuck_one[bit_index] = 1'b1;
+          end
         end
       end
     end
-    if (stuck_mask != '0) begin
-      $display("%m: read data bit %0d stuck at 1", bit_index);
+    if (stuck_one != '0 || stuck_zero != '0) begin
+      $display("%m: read data bit %0d stuck at %0d", bit_index, stuck_value != 0);
     end
   end
 
@@ -57,6 +69,28 @@ module fakeram_256x64 (
     end
   end
 
-  assign rd_out = read_word | stuck_mask;
+  assign rd_out = (read_word | stuck_one) & ~stuck_zero;
+
+  // count the longest run of back-to-back accesses for +macro_activity
+  initial begin
+    show_activity = $test$plusargs("macro_activity");
+    burst = 0;
+    longest_burst = 0;
+  end
+
+  always @(posedge clk) begin
+    if (show_activity) begin
+      burst = (ce_in === 1'b1) ? burst + 1 : 0;
+      if (burst > longest_burst) begin
+        longest_burst = burst;
+      end
+    end
+  end
+
+  final begin
+    if (show_activity) begin
+      $display("%m: longest access burst %0d cycles", longest_burst);
+    end
+  end
 
 endmodule

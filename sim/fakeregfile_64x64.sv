@@ -14,12 +14,21 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
   logic [63:0] read_word;
-  logic [63:0] stuck_mask;
+  logic [63:0] stuck_one;
+  logic [63:0] stuck_zero;
+  logic [5:0]  address_one;
+  logic [5:0]  address_zero;
 
   string pattern;
   string path;
   int    bit_index;
+  int    address_bit;
+  int    stuck_value;
   int    last;
+  bit    on_address;
+  bit    show_activity;
+  int    burst;
+  int    longest_burst;
 
   // clear the array
   initial begin
@@ -29,23 +38,42 @@ module fakeregfile_64x64 (
     read_word = '0;
   end
 
-  // Plant a stuck-at-1 read bit when the instance path contains the pattern.
-  // A bare u_m also matches every u_macro. Give the parent as well.
+  // Plant a stuck read bit when the instance path contains the pattern, at 1 unless
+  // +bist_stuck_at=0 is given. A bare u_m also matches every u_macro. Give the parent as well.
+  // With +bist_stuck_raddr=N the fault sits on bit N of the read address instead, so the
+  // write port and the array work and only reads through the second port go astray.
   initial begin
-    stuck_mask = '0;
+    stuck_one = '0;
+    stuck_zero = '0;
+    address_one = '0;
+    address_zero = '0;
     path = $sformatf("%m");
     bit_index = 5;
+    stuck_value = 1;
     void'($value$plusargs("bist_stuck_bit=%d", bit_index));
+    void'($value$plusargs("bist_stuck_at=%d", stuck_value));
+    on_address = $value$plusargs("bist_stuck_raddr=%d", address_bit);
     if ($value$plusargs("bist_stuck=%s", pattern)) begin
       for (int start = 0; start + pattern.len() <= path.len(); start++) begin
         last = start + pattern.len() - 1;
         if (path.substr(start, last) == pattern) begin
-          stuck_mask[bit_index] = 1'b1;
+          if (on_address && stuck_value == 0) begin
+            address_zero[address_bit] = 1'b1;
+          end else if (on_address) begin
+            address_one[address_bit] = 1'b1;
+          end else if (stuck_value == 0) begin
+            stuck_zero[bit_index] = 1'b1;
+          end else begin
+            stuck_one[bit_index] = 1'b1;
+          end
         end
       end
     end
-    if (stuck_mask != '0) begin
-      $display("%m: read data bit %0d stuck at 1", bit_index);
+    if (stuck_one != '0 || stuck_zero != '0) begin
+      $display("%m: read data bit %0d stuck at %0d", bit_index, stuck_value != 0);
+    end
+    if (address_one != '0 || address_zero != '0) begin
+      $display("%m: read address bit %0d stuck at %0d", address_bit, stuck_value != 0);
     end
   end
 
@@ -60,10 +88,32 @@ module fakeregfile_64x64 (
   // the output holds, which keeps two-state runs deterministic.
   always @(posedge rclk) begin
     if (ren_in) begin
-      read_word <= memory[raddr_in];
+      read_word <= memory[(raddr_in | address_one) & ~address_zero];
     end
   end
 
-  assign rdata_out = read_word | stuck_mask;
+  assign rdata_out = (read_word | stuck_one) & ~stuck_zero;
+
+  // count the longest run of back-to-back accesses on either port for +macro_activity
+  initial begin
+    show_activity = $test$plusargs("macro_activity");
+    burst = 0;
+    longest_burst = 0;
+  end
+
+  always @(posedge wclk) begin
+    if (show_activity) begin
+      burst = (wen_in === 1'b1 || ren_in === 1'b1) ? burst + 1 : 0;
+      if (burst > longest_burst) begin
+        longest_burst = burst;
+      end
+    end
+  end
+
+  final begin
+    if (show_activity) begin
+      $display("%m: longest access burst %0d cycles", longest_burst);
+    end
+  end
 
 endmodule
