@@ -81,16 +81,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
-      "+test=depth_lead",
-      "+test=cfgapply",
-      "+test=edges",
-      "+test=reset_clk",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=bist",
+      "+test=stalls,depth_lead",
+      "+test=cfgapply,edges,single",
+      "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=bist +macro_activity",
+      "+test=bist_fault +bist_stuck=u_depth.u_d1 +bist_stuck_bit=100 +bist_stuck_at=0",
       "+test=bist_fault +bist_stuck=u_labels.u_l1",
-      "+test=single",
+      "+test=bist_fault +bist_stuck=u_cluster.u_acc2.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1",
+      "+test=bist_fault +bist_stuck=u_fit.u_m +bist_stuck_bit=200 +bist_stuck_at=0",
       "+test=bist_fault +bist_stuck=u_macro +bist_stuck_bit=62"
     ]
   },

@@ -909,7 +909,7 @@ module dru_tb;
       fail("case workload needs at least four tiles to measure the tile period");
       return;
     end
-    watchdog_cycles = 40000 + count * 9000;
+    watchdog_cycles = cycle + 40000 + count * 9000;
     start_clean();
     set_traffic(0, 0, 1, 0, 100);
     plan_tiles(base, count, 1'b0);
@@ -942,7 +942,7 @@ module dru_tb;
       fail("case stress needs at least four tiles for its stalls");
       return;
     end
-    watchdog_cycles = 60000 + count * 14000;
+    watchdog_cycles = cycle + 60000 + count * 14000;
     start_clean();
     set_traffic(35, 45, 7, 0, 70);
 
@@ -970,7 +970,7 @@ module dru_tb;
       return;
     end
     tiles = (count < 3) ? count : 3;
-    watchdog_cycles = 60000 + tiles * 22000;
+    watchdog_cycles = cycle + 60000 + tiles * 22000;
     start_clean();
 
     // depth tile k+1 is complete before color tile k starts
@@ -1042,7 +1042,7 @@ module dru_tb;
     if (count < 1) begin
       return;
     end
-    watchdog_cycles = 50000 + count * 9000;
+    watchdog_cycles = cycle + 50000 + count * 9000;
     start_clean();
     register_tour();
 
@@ -1087,7 +1087,7 @@ module dru_tb;
     if (edges_count < 1 || narrow_count < 1) begin
       return;
     end
-    watchdog_cycles = longint'(50000 + (edges_count + narrow_count) * 9000);
+    watchdog_cycles = cycle + longint'(50000 + (edges_count + narrow_count) * 9000);
     start_clean();
     set_traffic(10, 10, 4, 0, 90);
     plan_tiles(edges_base, edges_count, 1'b0);
@@ -1104,7 +1104,7 @@ module dru_tb;
     if (count < 1) begin
       return;
     end
-    watchdog_cycles = 40000 + count * 9000;
+    watchdog_cycles = cycle + 40000 + count * 9000;
     start_clean();
     set_traffic(0, 0, 1, 0, 100);
     plan_tiles(base, count, 1'b0);
@@ -1140,7 +1140,7 @@ module dru_tb;
       fail("case cfgapply must start at the default setting and change it later");
       return;
     end
-    watchdog_cycles = longint'(60000 + (changed - base + 3) * 12000);
+    watchdog_cycles = cycle + longint'(60000 + (changed - base + 3) * 12000);
     start_random();
 
     // reset rst_n alone at every clk cycle of an apply handshake; busy must clear each time
@@ -1217,7 +1217,7 @@ module dru_tb;
       return;
     end
     tiles = (changed - base + 4 < count) ? changed - base + 4 : count;
-    watchdog_cycles = longint'(50000 + tiles * 10000);
+    watchdog_cycles = cycle + longint'(50000 + tiles * 10000);
     start_random();
 
     // every changed tile waits for two ring resets between its apply and its first word
@@ -1251,7 +1251,7 @@ module dru_tb;
     if (count < 1) begin
       return;
     end
-    watchdog_cycles = 70000 + count * 9000;
+    watchdog_cycles = cycle + 70000 + count * 9000;
     steps = 80;
     start_random();
 
@@ -1290,11 +1290,14 @@ module dru_tb;
     check_status(count, 1'b0);
   endtask
 
-  // Map a +bist_stuck pattern to its bits in {BIST_STATUS2, BIST_STATUS1, BIST_STATUS0}. The
-  // pattern names one macro, or is u_macro for every macro.
-  function automatic bit stuck_status(input string pattern, output logic [23:0] status);
+  // Map a +bist_stuck pattern to its bits in {BIST_STATUS2, BIST_STATUS1, BIST_STATUS0}, the
+  // narrowest word of its macros, and whether they are all register files. The pattern names
+  // one macro, or is u_macro for every macro.
+  function automatic bit stuck_status(input string pattern, output logic [23:0] status,
+                                      output int width, output bit register_files);
     string names [23];
     int bits [23];
+    int widths [23];
     bit found;
     names = '{"u_color.u_c0", "u_color.u_c1", "u_color.u_c2", "u_color.u_c3", "u_depth.u_d0", "u_depth.u_d1",
               "u_fit.u_m",
@@ -1303,7 +1306,12 @@ module dru_tb;
               "u_cluster.u_acc0.u_ac", "u_cluster.u_acc1.u_ac", "u_cluster.u_acc2.u_ac", "u_cluster.u_acc3.u_ac",
               "u_cluster.u_acc0.u_ap", "u_cluster.u_acc1.u_ap", "u_cluster.u_acc2.u_ap", "u_cluster.u_acc3.u_ap"};
     bits = '{0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23};
+    widths = '{COLOR_DW, COLOR_DW, COLOR_DW, COLOR_DW, DBUF_DW, DBUF_DW, MOM_DW,
+               COLOR_DW, COLOR_DW, COLOR_DW, COLOR_DW, LABEL_DW, LABEL_DW, LABEL_DW, PLINE_DW,
+               ACC_DW, ACC_DW, ACC_DW, ACC_DW, ACC_DW, ACC_DW, ACC_DW, ACC_DW};
     status = '0;
+    width = MOM_DW;
+    register_files = 1'b1;
     found = 1'b0;
     for (int index = 0; index < 23; index++) begin
 
@@ -1313,6 +1321,8 @@ module dru_tb;
       end
       if (pattern == "u_macro" || names[index] == pattern) begin
         status[bits[index]] = 1'b1;
+        width = (widths[index] < width) ? widths[index] : width;
+        register_files &= bits[index] >= 16;
         found = 1'b1;
       end
     end
@@ -1370,10 +1380,15 @@ module dru_tb;
     bist_start = 1'b0;
   endtask
 
-  // check the pins and the status registers after a run
+  // check the pins and every status register after a run
   task automatic check_bist(input int cycles, input logic [23:0] status, input string run);
     bit failed;
+    logic [7:0] expected [4];
+    logic [7:0] value [4];
+    string names [4];
     failed = status != '0;
+    expected = '{status[7:0], status[15:8], status[23:16], {6'd0, failed, 1'b1}};
+    names = '{"BIST_STATUS0", "BIST_STATUS1", "BIST_STATUS2", "BIST_RESULT"};
     if (bist_done !== 1'b1) begin
       fail($sformatf("%s: bist_done not seen within %0d cycles", run, cycles));
       return;
@@ -1386,11 +1401,16 @@ module dru_tb;
       fail($sformatf("bist_fail is %b after the %s, expected %b", bist_fail, run, failed));
     end
     ring_acquire();
-    expect_register(REG_BIST_STATUS0, status[7:0], {"BIST_STATUS0 after the ", run});
-    expect_register(REG_BIST_STATUS1, status[15:8], {"BIST_STATUS1 after the ", run});
-    expect_register(REG_BIST_STATUS2, status[23:16], {"BIST_STATUS2 after the ", run});
-    expect_register(REG_BIST_RESULT, {6'd0, failed, 1'b1}, {"BIST_RESULT after the ", run});
+    for (int index = 0; index < 4; index++) begin
+      ring_read(7'(REG_BIST_STATUS0 + index), value[index]);
+      if (value[index] !== expected[index]) begin
+        fail($sformatf("%s reads 0x%02h after the %s, expected 0x%02h", names[index], value[index], run,
+                       expected[index]));
+      end
+    end
     ring_release();
+    $display("[cycle %0d] BIST %s read: %s 0x%02h, %s 0x%02h, %s 0x%02h, %s 0x%02h", cycle, run,
+             names[0], value[0], names[1], value[1], names[2], value[2], names[3], value[3]);
   endtask
 
   // enter BIST mode under rst_n, so that no stream handshake is open while bist_mode is high
@@ -1407,7 +1427,7 @@ module dru_tb;
 
   task automatic run_bist();
     int cycles;
-    watchdog_cycles = 10 * BIST_CYCLES_MAX;
+    watchdog_cycles = cycle + 10 * BIST_CYCLES_MAX;
     bist_mode = 1'b1;
     start_clean();
 
@@ -1416,6 +1436,15 @@ module dru_tb;
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
       fail($sformatf("bist_done %b, bist_fail %b after reset", bist_done, bist_fail));
     end
+
+    // every status register reads 0 before the first run
+    ring_acquire();
+    expect_register(REG_BIST_STATUS0, 8'h00, "BIST_STATUS0 after reset");
+    expect_register(REG_BIST_STATUS1, 8'h00, "BIST_STATUS1 after reset");
+    expect_register(REG_BIST_STATUS2, 8'h00, "BIST_STATUS2 after reset");
+    expect_register(REG_BIST_RESULT, 8'h00, "BIST_RESULT after reset");
+    ring_release();
+    $display("[cycle %0d] BIST_STATUS0 to BIST_RESULT read 0x00 after reset", cycle);
 
     // run twice in a row
     bist_pass(cycles, 1'b0);
@@ -1476,15 +1505,42 @@ module dru_tb;
     int count;
     int cycles;
     int stuck_bit;
+    int stuck_value;
+    int address_bit;
+    bit on_address;
+    int width;
+    bit register_files;
     stuck_bit = 5;
+    stuck_value = 1;
     void'($value$plusargs("bist_stuck_bit=%d", stuck_bit));
-    if (!stuck_status(stuck_pattern, status)) begin
+    void'($value$plusargs("bist_stuck_at=%d", stuck_value));
+    on_address = $value$plusargs("bist_stuck_raddr=%d", address_bit);
+    if (!stuck_status(stuck_pattern, status, width, register_files)) begin
       fail($sformatf("+bist_stuck=%s names no macro of the BIST map at %0d lanes", stuck_pattern, LANES));
       return;
     end
-    if (stuck_bit < 0 || stuck_bit >= 64) begin
-      fail($sformatf("+bist_stuck_bit=%0d is beyond the narrowest macro word of 64 bits", stuck_bit));
+    if (stuck_value != 0 && stuck_value != 1) begin
+      fail($sformatf("+bist_stuck_at=%0d is neither 0 nor 1", stuck_value));
       return;
+    end
+
+    // a read address fault needs the second port of a register file
+    if (on_address && !register_files) begin
+      fail($sformatf("+bist_stuck_raddr needs register files, and %s names other macros", stuck_pattern));
+      return;
+    end
+    if (on_address && (address_bit < 0 || address_bit >= 6)) begin
+      fail($sformatf("+bist_stuck_raddr=%0d is beyond the 6-bit read address", address_bit));
+      return;
+    end
+    if (!on_address && (stuck_bit < 0 || stuck_bit >= width)) begin
+      fail($sformatf("+bist_stuck_bit=%0d is beyond the %0d-bit word of %s", stuck_bit, width, stuck_pattern));
+      return;
+    end
+    if (on_address) begin
+      $display("read address bit %0d of %s stuck at %0d", address_bit, stuck_pattern, stuck_value);
+    end else begin
+      $display("read data bit %0d of %s stuck at %0d", stuck_bit, stuck_pattern, stuck_value);
     end
 
     // with a label buffer at fault, exactly the tiles that pass through it differ from the model
@@ -1495,7 +1551,7 @@ module dru_tb;
         fail("case single needs more tiles than label buffers");
         return;
       end
-      watchdog_cycles = longint'(40000 + count * 9000 + 3 * BIST_CYCLES_MAX);
+      watchdog_cycles = cycle + longint'(40000 + count * 9000 + 3 * BIST_CYCLES_MAX);
       start_clean();
       $display("[cycle %0d] traffic with a stuck read bit in label buffer %0d", cycle, buffer);
       corrupt_buffer = buffer;
@@ -1507,7 +1563,7 @@ module dru_tb;
       corrupt_buffer = -1;
       enter_bist_mode();
     end else begin
-      watchdog_cycles = 4 * BIST_CYCLES_MAX;
+      watchdog_cycles = cycle + 4 * BIST_CYCLES_MAX;
       bist_mode = 1'b1;
       start_clean();
     end
@@ -1521,9 +1577,26 @@ module dru_tb;
     offer_idle = 1'b0;
   endtask
 
+  // put back the knobs that a test may leave set
+  task automatic clear_knobs();
+    set_traffic(0, 0, 1, 0, 100);
+    stall_plan.delete();
+    stall_remaining = 0;
+    busy_write_test = 1'b0;
+    snapshot_test_tile = -1;
+    ring_reset_before_tiles = 1'b0;
+    corrupt_buffer = -1;
+    offer_idle = 1'b0;
+    bist_mode = 1'b0;
+  endtask
+
   // main
 
+  // A comma-separated +test list runs its tests in turn in one simulation, each from its own
+  // reset, so that the bench stays within the runs that sign-off allows.
   initial begin
+    string tests [$];
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("bist_stuck=%s", stuck_pattern));
@@ -1531,20 +1604,35 @@ module dru_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.4f ns, %0d lanes", test_name, seed, clk_period_ns, LANES);
 
-    case (test_name)
-      "workload":   run_workload();
-      "stalls":     run_stalls();
-      "depth_lead": run_depth_lead();
-      "cfgapply":   run_cfgapply();
-      "edges":      run_edges();
-      "reset_clk":  run_reset_clk();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "bist":       run_bist();
-      "bist_fault": run_bist_fault();
-      "single":     run_single();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    // split the list
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        $display("[cycle %0d] next test %s", cycle, tests[index]);
+        clear_knobs();
+      end
+      case (tests[index])
+        "workload":   run_workload();
+        "stalls":     run_stalls();
+        "depth_lead": run_depth_lead();
+        "cfgapply":   run_cfgapply();
+        "edges":      run_edges();
+        "reset_clk":  run_reset_clk();
+        "reset_ring": run_reset_ring();
+        "reset_both": run_reset_both();
+        "bist":       run_bist();
+        "bist_fault": run_bist_fault();
+        "single":     run_single();
+        default:      fail($sformatf("unknown test %s", tests[index]));
+      endcase
+    end
     finish_run();
   end
 
