@@ -32,7 +32,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: ci all synth floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
-.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck layout-figures test-layout-figures
+.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions layout-figures test-layout-figures
 
 all: place
 
@@ -289,7 +289,7 @@ $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck layout-figures test-layout-figures
+own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions layout-figures test-layout-figures
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh
@@ -375,6 +375,34 @@ $(NO_RESET)/netlist/$(TOP).v: $(NO_RESET)/synth/$(TOP).v
 $(NO_RESET)/netlist/result.txt: $(NO_RESET)/netlist/$(TOP).v $(XCHECK_INPUTS) $(NO_RESET_EXPECT)
 	@echo "== reset X check of the netlist without the skid count reset"
 	$(call simulate,fail,$(NO_RESET_EXPECT),$(PACKAGE) $< tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+
+# the bench's reset runs from an unknown start, with every RTL assertion live
+ASSERTION_RUNS := reset_clk reset_ring reset_both
+
+assertions: $(foreach run,$(ASSERTION_RUNS),$(SIM)/assertions/$(run)/result.txt)
+test-assertions: $(BUILD)/tests/assert_label_buffer/result.txt
+
+BENCH_INPUTS = tb/dru_tb.sv $(wildcard tests/cases/cfgapply/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
+
+$(SIM)/assertions/%/result.txt: $(RTL_FILES) $(BENCH_INPUTS)
+	@echo "== bench run $* from an unknown start with the assertions live"
+	$(call simulate,pass,BENCH PASS,$(RTL_FILES) tb/dru_tb.sv,dru_tb +test=$*)
+
+# the same run on a copy of the RTL that writes every tile into one label buffer, which the
+# label buffer check must catch
+LABEL_BUFFER := $(BUILD)/tests/assert_label_buffer
+LABEL_BUFFER_RTL = $(addprefix $(LABEL_BUFFER)/rtl/,$(notdir $(RTL_FILES)))
+LABEL_BUFFER_EXPECT := tests/cases/assert_label_buffer/expect.txt
+
+$(LABEL_BUFFER)/patch.log: $(RTL_FILES) tests/cases/assert_label_buffer/label_buffer.patch
+	@rm -rf $(LABEL_BUFFER)/rtl
+	@mkdir -p $(LABEL_BUFFER)/rtl
+	@cp $(RTL_FILES) $(LABEL_BUFFER)/rtl/
+	patch -p1 -d $(LABEL_BUFFER) < tests/cases/assert_label_buffer/label_buffer.patch > $@
+
+$(LABEL_BUFFER)/result.txt: $(LABEL_BUFFER)/patch.log $(BENCH_INPUTS) $(LABEL_BUFFER_EXPECT)
+	@echo "== bench run reset_both on the RTL that writes every tile into label buffer L0"
+	$(call simulate,fail,$(LABEL_BUFFER_EXPECT),$(LABEL_BUFFER_RTL) tb/dru_tb.sv,dru_tb +test=reset_both)
 
 # threshold mix and utilization of the last layout, routed if it exists
 layout-figures: $(BUILD)/figures/layout.txt
