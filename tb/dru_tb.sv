@@ -1303,8 +1303,10 @@ module dru_tb;
               "u_fit.u_m",
               "u_color.u_c4", "u_color.u_c5", "u_color.u_c6", "u_color.u_c7",
               "u_labels.u_l0", "u_labels.u_l1", "u_labels.u_l2", "u_planes.u_p",
-              "u_cluster.u_acc0.u_ac", "u_cluster.u_acc1.u_ac", "u_cluster.u_acc2.u_ac", "u_cluster.u_acc3.u_ac",
-              "u_cluster.u_acc0.u_ap", "u_cluster.u_acc1.u_ap", "u_cluster.u_acc2.u_ap", "u_cluster.u_acc3.u_ap"};
+              "u_cluster.u_acc0.u_ac", "u_cluster.u_acc1.u_ac", "u_cluster.u_acc2.u_ac",
+              "u_cluster.g_lane3.u_acc3.u_ac",
+              "u_cluster.u_acc0.u_ap", "u_cluster.u_acc1.u_ap", "u_cluster.u_acc2.u_ap",
+              "u_cluster.g_lane3.u_acc3.u_ap"};
     bits = '{0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23};
     widths = '{COLOR_DW, COLOR_DW, COLOR_DW, COLOR_DW, DBUF_DW, DBUF_DW, MOM_DW,
                COLOR_DW, COLOR_DW, COLOR_DW, COLOR_DW, LABEL_DW, LABEL_DW, LABEL_DW, PLINE_DW,
