@@ -11,73 +11,315 @@ model's.
 Bench runs
 ----------
 
+The runs are listed in ``design.json``. Sign-off allows twelve, so ``+test`` takes a
+comma-separated list of tests that run in turn in one simulation, each from its own reset. You
+can still run any test alone with ``+test=NAME``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 34 66
 
-   * - Run (``+test=``)
+   * - Run (plusargs)
      - What it shows
-   * - ``workload``
+   * - ``+test=workload``
      - Twelve tiles of natural content and two striped worst-case tiles with both inputs always
        valid and the output always ready. Prints ``lanes``, ``tile_cycles`` and
        ``center_update_cycles``, and fails if ``tile_cycles * lanes`` exceeds 19,200 or the
        center update exceeds 40 cycles or reads below 16
-   * - ``stalls``
+   * - ``+test=stalls,depth_lead``
      - Random gaps on both inputs, random ``out_ready``, and stalls of 12,000, 2,000 and 3,000
-       cycles, including around plane-set swaps
-   * - ``depth_lead``
-     - Depth one tile ahead of color, then random interleaving of the two streams
-   * - ``cfgapply``
+       cycles, including around plane-set swaps. Then depth one tile ahead of color, and random
+       interleaving of the two streams
+   * - ``+test=cfgapply,edges,single``
      - Settings applied between tiles while earlier tiles are in flight, a write while busy,
-       read-back of every register, and a frame passing through with a hop count above 0
-   * - ``edges``
-     - Directed tiles: slopes across left and top edges, objects across an edge, the window
+       read-back of every register, and a frame passing through with a hop count above 0. Then
+       the directed tiles (slopes across left and top edges, objects across an edge, the window
        rule at pixel (0,0), zero confidence, threshold 0, collinear samples, a row-2 label in
-       grid row 0, saturation, and a frame one tile wide
-   * - ``reset_clk``
-     - ``rst_n`` alone at random phases, handshake outputs low at every edge while it is low,
-       defaults after it, and a word offered in the first cycle after it
-   * - ``reset_ring``
-     - ``ring_rst_n`` alone during traffic and during an apply
-   * - ``reset_both``
-     - Both resets at the minimum length, swept across a settings transfer
-   * - ``bist``
-     - A full BIST run (``bist_cycles``), two runs in a row, a restart, and a held
-       ``bist_start``
-   * - ``bist_fault`` (two runs)
-     - A stuck bit in L1 that must set exactly its status bit, and a stuck bit in every macro
-   * - ``single``
-     - Single-color tiles, including one where one label takes 4,081 pixels
+       grid row 0, saturation, a frame one tile wide), and single-color tiles, including one
+       where one label takes 4,081 pixels
+   * - ``+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3``
+     - From a random state, ``rst_n`` alone at random phases, handshake outputs low at every
+       edge while it is low, defaults after it, and a word offered in the first cycle after it
+   * - ``+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4``
+     - From a random state, ``ring_rst_n`` alone during traffic and during an apply
+   * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+10``
+     - From a random state, both resets at the minimum length (40 ns), once in each ``clk``
+       cycle of a settings transfer
+   * - ``+test=bist +macro_activity``
+     - Every status register after reset, a full BIST run (``bist_cycles``), two runs in a row,
+       a restart, a held ``bist_start``, a run after an abandoned one, and a run after
+       ``ring_rst_n``. Each macro prints the length of its BIST access burst
+   * - ``+test=bist_fault +bist_stuck=u_depth.u_d1 +bist_stuck_bit=100 +bist_stuck_at=0``
+     - North controller: read data bit 100 of D1 stuck at 0
+   * - ``+test=bist_fault +bist_stuck=u_labels.u_l1``
+     - South controller: read data bit 5 of L1 stuck at 1. Traffic first, in which exactly the
+       tiles that pass through L1 differ from the model
+   * - ``+test=bist_fault +bist_stuck=u_cluster.u_acc2.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1``
+     - Accumulator controller: bit 4 of the AP2 read address stuck at 1, so only reads through
+       the second port of the register file go astray
+   * - ``+test=bist_fault +bist_stuck=u_fit.u_m +bist_stuck_bit=200 +bist_stuck_at=0``
+     - Fitter controller: read data bit 200 of M stuck at 0
+   * - ``+test=bist_fault +bist_stuck=u_macro +bist_stuck_bit=62``
+     - Read data bit 62 stuck at 1 in every macro
 
-The 11 runs of the current build take about 9 s of simulation together.
+Every ``bist_fault`` run makes two BIST runs and checks ``bist_done``, ``bist_fail`` and all
+four status registers for their exact values. The 12 runs took 10.3 s of simulation together in
+the sign-off run of commit fa7be82.
 
-Coverage and mutants
---------------------
+The three reset runs start from a random state of every register, memory and uninitialized
+bench variable. Without ``+verilator+rand+reset+2`` the simulator starts from zeros, which is
+why no earlier run showed the assertions firing on a random state. Sign-off's gate-level runs add
+their own start options after these plusargs, and the last one given counts. Each seed is one at
+which the assertions fired before they waited for the reset (see below).
 
-The sign-off coverage check reached 100% of RTL lines and 99.4% of branches. The mutant check
-caught 26 of 30 drawn mutants and 19 of 20 in control logic. The survivors of the latest draw
-change nothing that can be seen at the ports, for these reasons:
+Macro models
+~~~~~~~~~~~~
+
+The models in ``sim/`` have the kit's pin names. Without the plusargs below they behave as plain
+memories that clear at time 0, hold their output without an access, and return the old word on
+a read of the word being written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
-   * - Survivor
-     - Why no port-level test sees it
-   * - Solver multiplier ``busy`` stuck at 1
-     - ``busy`` feeds only the solver's clock-gate enable, and every solver register loads under
-       its own enable, so a clock that never stops costs only power
-   * - ``held[0]`` inverted in ``held[!head]`` (plane store)
-     - Tiles enter the plane sets in order and ``head`` flips on each blender finish, so when both
-       sets are empty the next tile's set always equals ``head``
-   * - Test enable inverted on one plane-store clock gate
-     - The gated registers reload values that cannot change while their tile waits in that slot
-   * - Accumulator update enabled in the last iteration
-     - The extra sums go to a bank whose valid flags make it read as zero until it is written
-       again, and no center update follows the last iteration
-   * - Fit controller's checkerboard register loads only when idle
-     - The models plant stuck-at faults, and March C- reads both values of every bit under either
-       background, so both backgrounds find the same faults
+   * - Plusarg
+     - Effect
+   * - ``+bist_stuck=PATTERN``
+     - Plants a fault in every macro whose instance path contains ``PATTERN``. A bare ``u_m``
+       also matches every ``u_macro``, so give the parent (``u_fit.u_m``)
+   * - ``+bist_stuck_bit=N``
+     - The read data bit at fault (default 5)
+   * - ``+bist_stuck_at=V``
+     - The value that the bit is stuck at, 0 or 1 (default 1)
+   * - ``+bist_stuck_raddr=N``
+     - Register files only. Bit N of the read address is stuck at ``V`` instead, so writes land
+       at the right word and only reads through the second port go astray
+   * - ``+macro_activity``
+     - Each macro prints its longest run of back-to-back accesses at the end
+
+Memory BIST
+-----------
+
+Four controllers run March C- on their macros at once, with a solid and then a checkerboard
+background. Each macro has a collar that compares every word read and holds a fail flag until
+the next start. The flags cross to ``ring_clk`` behind the synchronized done and are read over
+the ring.
+
+.. list-table:: Macros, collars and status bits
+   :header-rows: 1
+
+   * - Controller
+     - Macro
+     - Kit macro
+     - Collar
+     - Status bit
+   * - north
+     - C0, C1, C2, C3
+     - ``fakeram_256x128``
+     - ``u_color.u_c0.u_collar`` to ``u_color.u_c3.u_collar``
+     - ``BIST_STATUS0`` (0x10) bits 0 to 3
+   * - north
+     - D0, D1
+     - ``fakeram_256x128``
+     - ``u_depth.u_d0.u_collar``, ``u_depth.u_d1.u_collar``
+     - ``BIST_STATUS0`` bits 4, 5
+   * - fitter
+     - M
+     - ``fakeram7_64x256``
+     - ``u_fit.u_m.u_collar``
+     - ``BIST_STATUS0`` bit 6
+   * - south
+     - C4, C5, C6, C7
+     - ``fakeram_256x128``
+     - ``u_color.u_c4.u_collar`` to ``u_color.u_c7.u_collar``
+     - ``BIST_STATUS1`` (0x11) bits 0 to 3
+   * - south
+     - L0, L1, L2
+     - ``fakeram_256x64``
+     - ``u_labels.u_l0.u_collar`` to ``u_labels.u_l2.u_collar``
+     - ``BIST_STATUS1`` bits 4 to 6
+   * - south
+     - P
+     - ``fakeram_256x64``
+     - ``u_planes.u_p.u_collar``
+     - ``BIST_STATUS1`` bit 7
+   * - accumulators
+     - AC0, AC1, AC2
+     - ``fakeregfile_64x64``
+     - ``u_cluster.u_acc0.u_ac.u_collar`` to ``u_cluster.u_acc2.u_ac.u_collar``
+     - ``BIST_STATUS2`` (0x12) bits 0 to 2
+   * - accumulators
+     - AC3 (4 lanes only)
+     - ``fakeregfile_64x64``
+     - ``u_cluster.g_lane3.u_acc3.u_ac.u_collar``
+     - ``BIST_STATUS2`` bit 3
+   * - accumulators
+     - AP0, AP1, AP2
+     - ``fakeregfile_64x64``
+     - ``u_cluster.u_acc0.u_ap.u_collar`` to ``u_cluster.u_acc2.u_ap.u_collar``
+     - ``BIST_STATUS2`` bits 4 to 6
+   * - accumulators
+     - AP3 (4 lanes only)
+     - ``fakeregfile_64x64``
+     - ``u_cluster.g_lane3.u_acc3.u_ap.u_collar``
+     - ``BIST_STATUS2`` bit 7
+
+``BIST_STATUS0`` bit 7 always reads 0, and so do ``BIST_STATUS2`` bits 3 and 7 at 3 lanes. A
+status bit is 1 when its macro failed. ``BIST_RESULT`` (0x13) holds ``bist_done`` in bit 0 and
+``bist_fail`` in bit 1. The collar of a macro is the ``u_collar`` beside the kit macro
+(``g_macro.u_macro`` in a single-port wrapper, ``u_macro`` in a register file wrapper).
+
+Each controller issues 10 operations a word for each background, one operation a cycle without
+gaps, and raises its done four cycles after it issues its last operation. The run ends with the last
+controller, so the north and south controllers set its length. The March lengths below were
+counted at every macro's pins in run ``test=bist,macro_activity``. From ``bist_start`` to
+``bist_done`` a whole run took 5,154 to 5,161 ``clk`` cycles in the six runs of that run
+(``bist_cycles`` 5,160 for the first), and 5,160 to 5,164 in the fault runs, within the 12,000
+allowed. The spread comes from the start synchronizer and the ``ring_clk`` crossing of done.
+
+.. list-table:: BIST cycles and status registers after a run
+   :header-rows: 1
+
+   * - Controller
+     - Words
+     - March cycles
+     - Run
+     - Fault
+     - 0x10
+     - 0x11
+     - 0x12
+     - 0x13
+     - ``bist_fail``
+   * - every
+     -
+     -
+     - ``test=bist,macro_activity``, after reset
+     - none
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0
+   * - every
+     -
+     -
+     - ``test=bist,macro_activity``, after each of six runs
+     - none
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0x01
+     - 0
+   * - north
+     - 256
+     - 5,120
+     - ``test=bist_fault,bist_stuck=u_depth.u_d1,bist_stuck_bit=100,bist_stuck_at=0``
+     - D1 read data bit 100 at 0
+     - 0x20
+     - 0x00
+     - 0x00
+     - 0x03
+     - 1
+   * - south
+     - 256
+     - 5,120
+     - ``test=bist_fault,bist_stuck=u_labels.u_l1``
+     - L1 read data bit 5 at 1
+     - 0x00
+     - 0x20
+     - 0x00
+     - 0x03
+     - 1
+   * - accumulators
+     - 64
+     - 1,280
+     - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
+     - AP2 read address bit 4 at 1
+     - 0x00
+     - 0x00
+     - 0x40
+     - 0x03
+     - 1
+   * - fitter
+     - 64
+     - 1,280
+     - ``test=bist_fault,bist_stuck=u_fit.u_m,bist_stuck_bit=200,bist_stuck_at=0``
+     - M read data bit 200 at 0
+     - 0x40
+     - 0x00
+     - 0x00
+     - 0x03
+     - 1
+   * - every
+     -
+     -
+     - ``test=bist_fault,bist_stuck=u_macro,bist_stuck_bit=62``
+     - read data bit 62 at 1 in all 21 macros
+     - 0x7F
+     - 0xFF
+     - 0x77
+     - 0x03
+     - 1
+
+Every value in this table was read over the ring in the sign-off run of commit fa7be82 (the
+logs print each read), and each fault run reads the same values after both of its BIST runs.
+The exact check of a single-macro run also sees a swapped status bit, which the run with every
+macro at fault cannot. This was tried once by hand on a copy of the RTL with the D0 and D1 fail
+flags swapped, where the D1 run failed with ``BIST_STATUS0`` reading 0x10 against 0x20. At 4
+lanes the run with every macro at fault reads 0xFF in ``BIST_STATUS2``, and a fault in AP3 sets
+its bit 7 (tried by hand on a 4-lane build).
+
+Assertions
+----------
+
+The RTL carries these concurrent assertions. All of them are in the ``clk`` domain; the
+``ring_clk`` domain has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Check
+   * - ``dru`` (``g_label_check``)
+     - Each label buffer has at most one user (cluster write, fitter read, blender read) in a
+       cycle
+   * - ``dru_label_store``
+     - Each captured bottom and right edge label equals the label written for its pixel
+   * - ``dru_lane``
+     - Each of the nine candidates lies in the window of the rule, and the nine differ
+   * - ``dru_plane_store``
+     - The solver never writes a plane set that the blender holds
+   * - ``dru_solver``
+     - The spacing of solves (``numerator0_ready`` never together with ``context_valid``), and
+       the width of the determinant
+   * - ``dru_solver_div``
+     - A divider never starts with a zero divisor or while busy
+
+Each assertion is disabled while the synchronized ``clk`` reset is low and until that reset
+has been low for three consecutive ``clk`` edges at least once. A flag under ``ifndef
+SYNTHESIS`` records this in each module, so the synthesized netlist is unchanged (it compared
+equal with ``cmp`` to the one of commit cf7b736). Three edges is the reset that the clk side
+needs. A random start can leave the synchronizer output low for two edges without any reset at
+the pin, and that does not count. The label buffer check stands in the top level because the
+label buffers have no reset of their own.
+
+.. list-table:: Assertion failures before the first reset
+   :header-rows: 1
+
+   * - Start
+     - Commit cf7b736
+     - With the reset qualification
+   * - Random two-state start, seeds 1 to 10 and all ones, each of ``reset_clk``,
+       ``reset_ring`` and ``reset_both`` (by hand)
+     - Fired at seeds 3, 4, 6, 10 and all ones, in ``dru_solver_div``, ``dru_plane_store``
+       and ``dru_solver``
+     - None fired
+   * - Unknown four-state start, own check ``assertions``
+     - 3,968 failures in each of the three runs, from every assertion but the label buffer
+       check and the lane's check that the candidates differ
+     - None fired
 
 Own checks
 ----------
@@ -98,16 +340,59 @@ input as well, and must fail there.
      - Four-state run from an unknown start: no control output unknown after 40 ns of reset,
        on the RTL and on the synthesized netlist
      - A stream port flop without its reset
+   * - ``assertions``
+     - The bench's ``reset_clk``, ``reset_ring`` and ``reset_both`` from an unknown four-state
+       start, with every assertion live. A failed assertion fails the check
+     - A cluster that writes every tile into label buffer L0, which must fail with
+       ``label buffer 0 has more than one user``
    * - ``layout-figures``
      - SLVT share of the cells (at most 25%) and utilization of the final layout
      - A layout with every fourth RVT cell made SLVT
 
+Coverage and mutants
+--------------------
+
+In the sign-off run of commit fa7be82 the coverage check reached 99.89% of RTL lines (1,749 of
+1,751) and 99.41% of branches (676 of 680), against 99.88% and 99.24% at commit cf7b736. The
+mutant check caught 26 of 30 drawn mutants and 19 of 20 in control logic, as before. The
+survivors of the latest draw change nothing that can be seen at the ports, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no port-level test sees it
+   * - Solver multiplier ``busy`` stuck at 1
+     - ``busy`` feeds only the solver's clock-gate enable, and every solver register loads under
+       its own enable, so a clock that never stops costs only power
+   * - ``held[0]`` inverted in ``held[!head]`` (plane store)
+     - Tiles enter the plane sets in order and ``head`` flips on each blender finish, so when both
+       sets are empty the next tile's set always equals ``head``
+   * - Test enable inverted on one plane-store clock gate
+     - The gated registers reload values that cannot change while their tile waits in that slot
+   * - Accumulator update enabled in the last iteration
+     - The extra sums go to a bank whose valid flags make it read as zero until it is written
+       again, and no center update follows the last iteration
+   * - Fit controller's checkerboard register loads only when idle
+     - The models plant faults on single read bits and read addresses, and March C- reads both
+       values of every bit under either background, so both backgrounds find the same faults
+
+What was run
+------------
+
+For commit fa7be82 these were run: ``signoff run signoff/dru.toml --only
+design,bench,coverage,mutants -j 4`` (every check passed), ``make assertions test-assertions
+xcheck test-xcheck``, ``make synth`` with ``cmp`` against the netlist of commit cf7b736
+(identical), and the model and cases steps of ``make ci``. Sign-off's gate-level simulation, the
+scan and layout own checks and the rest of sign-off were not run for this change.
+
 Known weaknesses
 ----------------
 
-The RTL's concurrent assertions are checked from the first clock edge. In a simulation that
-starts from a random state and runs traffic before the first reset, some of them can fire on
-that state. The sign-off bench starts from reset, so it is not affected.
+The macro models plant faults on one read data bit or one register-file read address bit.
+Coupling and bridging faults between neighbouring bits, which only the checkerboard background
+finds, and faults on a write port are not modelled.
 
-The macro models plant only stuck-at-1 read bits, so faults that only a checkerboard background
-finds (bridging between neighbouring bits) are not modelled.
+The macro models of a 4-lane build are checked only by hand (see Memory BIST), because the
+sign-off bench runs at ``LANES`` = 3.

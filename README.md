@@ -21,7 +21,7 @@ but routing (2 spacing markers) and IR drop (VDD 3.19% against 3%). These stand 
 | Placed timing at SS | within about 5% of the period | +4.0 ps WNS, 0 TNS | run table, commit 82a7c3b |
 | Tile rate | `tile_cycles * lanes` at most 19,200 | 5,608 x 3 = 16,824 | bench run `workload` |
 | Center update | at most 40 cycles | 30 | bench run `workload` |
-| Memory BIST | every macro within 12,000 cycles | 5,164 cycles, 21 macros | bench run `bist` |
+| Memory BIST | every macro within 12,000 cycles | 5,160 cycles, 21 macros | bench run `bist` |
 | Static IR drop | at most 3% per rail | VDD 3.19% (missed), VSS 2.52% | *First sign-off of the routed layout* |
 | Scan | 16 chains within 5% | 16 chains of 1,457 to 1,458 flops, each shifted end to end | own check `scan-sim`, routed layout |
 | SLVT share | at most 25% of cells | 7.51% of 118,681 cells, utilization 57.39% | own check `layout-figures`, routed layout |
