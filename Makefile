@@ -345,7 +345,7 @@ $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions layout-figures test-layout-figures
+own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions layout-figures test-layout-figures check-views test-view-checks
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh
