@@ -478,7 +478,7 @@ $(BUILD)/figures/layout.txt: $(FINAL_DEF) scripts/layout_figures.tcl
 
 $(BUILD)/tests/slvt_heavy/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl tests/cases/slvt_heavy/to_slvt.tcl \
   tests/cases/slvt_heavy/expect.txt
-	@echo "== layout figures of a layout with a quarter of its RVT cells made SLVT"
+	@echo "== layout figures of a layout with half of its RVT cells made SLVT"
 	@mkdir -p $(@D)
 	@tclsh tests/cases/slvt_heavy/to_slvt.tcl $< $(@D)/heavy.def
 	@LAYOUT_DEF=$(@D)/heavy.def REPORT=$(@D)/figures.txt $(LAYOUT_FIGURES) fail $@.log \

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Layout with every fourth RVT logic cell made SLVT
+# Layout with every other RVT logic cell made SLVT
 
 lassign $argv source target
 
@@ -15,7 +15,7 @@ while {[gets $in line] >= 0} {
     set inside 0
   } elseif {$inside && [regexp {^(\s*- \S+ )(\S+)_ASAP7_75t_R( .*)$} $line -> head cell tail]
             && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
-    if {[incr seen] % 4 == 0} {
+    if {[incr seen] % 2 == 0} {
       set line "$head${cell}_ASAP7_75t_SL$tail"
       incr swapped
     }
