@@ -64,3 +64,12 @@ each run that decided something is in the file named in the last column.
      - 2 (router), 0 (DRC deck)
      - 35,151 (56.3%)
      - ``r05_first_signoff.rst``
+   * - 998772d
+     - sign-off of slack, electrical, clocks, IR and routing
+     - +6.8
+     - 0.0
+     - +1.4
+     - 0
+     - 0 (router)
+     - 38,284 (57.5%, routed)
+     - ``r06_label_column_and_grid.rst``
