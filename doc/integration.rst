@@ -332,84 +332,217 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
 The table above is of the layout of the first sign-off. Run ``make scan-list`` on the released
 layout to write it again.
 
-Memory BIST map
----------------
+Memory BIST
+-----------
 
-Four March C- controllers run in parallel on ``clk``, each broadcasting to the collars of its
-macros, and each collar keeps one sticky fail flag. The ring node reads the flags into the BIST
-status registers when the run ends. This map is read from the RTL.
+Four March C- controllers in ``u_bist`` run at once on ``clk``, first with a solid and then with a
+checkerboard background. Each controller broadcasts its operations to the collars of its macros,
+and each collar compares every word read and keeps one fail flag until the next start. When the
+last controller has finished, the ring node copies the flags into the three status registers on
+``ring_clk``. The map below is read from ``rtl/dru_bist.sv``, the buffer modules and
+``rtl/dru_ring_node.sv``, and equals the one in *DRU verification*, section Memory BIST.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 26 24 24
+   :widths: 14 8 9 12 33 24
 
    * - Controller
      - Words
+     - March cycles
      - Macros
      - Collars
-     - Ring register and bits
+     - Register (address), bits
    * - ``u_bist.u_north``
      - 256
-     - C0, C1, C2, C3, D0, D1
-     - ``u_color.u_c0`` to ``u_c3``, ``u_depth.u_d0``, ``u_d1`` (each ``.u_collar``)
-     - ``BIST_STATUS0`` (0x10) bits 3:0 C0 to C3, bits 5:4 D0, D1
+     - 5,120
+     - C0, C1, C2, C3
+     - ``u_color.u_c0.u_collar`` to ``u_color.u_c3.u_collar``
+     - ``BIST_STATUS0`` (0x10), bits 0 to 3
+   * - ``u_bist.u_north``
+     - 256
+     - 5,120
+     - D0, D1
+     - ``u_depth.u_d0.u_collar``, ``u_depth.u_d1.u_collar``
+     - ``BIST_STATUS0`` (0x10), bits 4 and 5
    * - ``u_bist.u_fit``
      - 64
+     - 1,280
      - M
      - ``u_fit.u_m.u_collar``
-     - ``BIST_STATUS0`` (0x10) bit 6
+     - ``BIST_STATUS0`` (0x10), bit 6
    * - ``u_bist.u_south``
      - 256
-     - C4, C5, C6, C7, L0, L1, L2, P
-     - ``u_color.u_c4`` to ``u_c7``, ``u_labels.u_l0`` to ``u_l2``, ``u_planes.u_p`` (each
-       ``.u_collar``)
-     - ``BIST_STATUS1`` (0x11) bits 3:0 C4 to C7, bits 6:4 L0 to L2, bit 7 P
+     - 5,120
+     - C4, C5, C6, C7
+     - ``u_color.u_c4.u_collar`` to ``u_color.u_c7.u_collar``
+     - ``BIST_STATUS1`` (0x11), bits 0 to 3
+   * - ``u_bist.u_south``
+     - 256
+     - 5,120
+     - L0, L1, L2
+     - ``u_labels.u_l0.u_collar`` to ``u_labels.u_l2.u_collar``
+     - ``BIST_STATUS1`` (0x11), bits 4 to 6
+   * - ``u_bist.u_south``
+     - 256
+     - 5,120
+     - P
+     - ``u_planes.u_p.u_collar``
+     - ``BIST_STATUS1`` (0x11), bit 7
    * - ``u_bist.u_acc``
      - 64
-     - AC0 to AC2, AP0 to AP2, both ports
-     - ``u_cluster.u_acc0`` to ``u_acc2``, ``.u_ac.u_collar`` and ``.u_ap.u_collar``
-     - ``BIST_STATUS2`` (0x12) bits 2:0 AC0 to AC2, bits 6:4 AP0 to AP2
+     - 1,280
+     - AC0, AC1, AC2
+     - ``u_cluster.u_acc0.u_ac.u_collar`` to ``u_cluster.u_acc2.u_ac.u_collar``
+     - ``BIST_STATUS2`` (0x12), bits 0 to 2
+   * - ``u_bist.u_acc``
+     - 64
+     - 1,280
+     - AP0, AP1, AP2
+     - ``u_cluster.u_acc0.u_ap.u_collar`` to ``u_cluster.u_acc2.u_ap.u_collar``
+     - ``BIST_STATUS2`` (0x12), bits 4 to 6
 
-Bits 3 and 7 of ``BIST_STATUS2`` and bit 7 of ``BIST_STATUS0`` read 0 in this build.
-``BIST_RESULT`` (0x13) holds done in bit 0 and fail in bit 1. A regfile collar writes through
-the write port and reads through the read port, so both ports are tested.
+A status bit reads 1 when its macro failed. ``BIST_STATUS0`` bit 7 and ``BIST_STATUS2`` bits 3
+and 7 read 0 in this 3-lane build. The 4-lane build puts AC3 and AP3
+(``u_cluster.g_lane3.u_acc3``) there. ``BIST_RESULT`` (0x13) holds ``bist_done`` in bit 0 and
+``bist_fail``, the OR of all fail flags, in bit 1, and its other bits read 0. Each collar stands
+beside its kit macro, which is ``g_macro.u_macro`` in a single-port wrapper and ``u_macro`` in a
+register-file wrapper (``u_labels.u_l1.g_macro.u_macro``, for example). A register-file collar writes through the write port and
+reads through the read port, so both ports are tested.
+
+A controller issues one operation a cycle without gaps, 10 a word for each background, so its
+March cycles are 20 times its words, and the north and south controllers set the length of a
+run. The March cycles were counted as the longest access burst at the pins of each macro in run
+``test=bist,macro_activity`` of the sign-off run named below.
+
+Running BIST and reading the result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Enter BIST mode first, as described in Modes, and keep ``ring_rst_n`` released so that the ring
+can answer. Then follow these steps.
+
+1. Raise ``bist_start``. It passes a two-flop synchronizer on ``clk``, and a run starts on its
+   rising edge while ``bist_mode`` is high. Hold it high for at least 30 ns, as the bench does.
+   The synchronizer alone needs a little more than one ``clk`` period. A start that stays high
+   does not restart the run, so the next run needs a new rise after ``bist_start`` has been low
+   for more than one ``clk`` period. A rise while ``bist_mode`` is low is ignored, and a rise
+   during a run restarts all four controllers.
+2. Wait for ``bist_done`` to rise. A new start first clears ``bist_done`` and ``bist_fail``.
+   Both are outputs of ``ring_clk`` flops, so sample them on ``ring_clk``, or poll
+   ``BIST_RESULT`` bit 0 over the ring instead. The specification allows 12,000 ``clk`` cycles
+   (10.1 us) from the rise of ``bist_start``, so treat a run that has not ended by then as
+   failed.
+3. Read registers 0x10 to 0x13 with one read frame each. Byte 0 is the hop count that reaches 0
+   as the frame arrives at the DRU node, byte 1 is the address with bit 7 clear, and byte 2 is
+   any value. The node replaces byte 2 with the register's value and sends the frame on one
+   ``ring_clk`` cycle after byte 2 arrived. The bits are those of the map above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 12 12 18
+   :widths: 18 22 60
 
-   * - Bench run
+   * - Byte 1 of the read
+     - Register
+     - Value
+   * - 0x10
      - ``BIST_STATUS0``
+     - Fail flags of C0 to C3, D0, D1 and M
+   * - 0x11
      - ``BIST_STATUS1``
+     - Fail flags of C4 to C7, L0 to L2 and P
+   * - 0x12
      - ``BIST_STATUS2``
+     - Fail flags of AC0 to AC2 and AP0 to AP2
+   * - 0x13
      - ``BIST_RESULT``
-     - ``clk`` cycles
-   * - ``bist`` (clean macros)
+     - ``bist_done`` and ``bist_fail``
+
+The status registers are loaded only when ``bist_done`` rises. A new start clears ``bist_done``,
+``bist_fail`` and ``BIST_RESULT`` but not ``BIST_STATUS0`` to ``BIST_STATUS2``, which show the
+previous run's flags until the new run ends. Read them only while ``bist_done`` is high.
+``ring_rst_n`` clears them. If the clk side still holds a finished run, they show it again three
+``ring_clk`` cycles after the release.
+
+Results of the bench
+~~~~~~~~~~~~~~~~~~~~
+
+The bench reads all four registers over the ring after every run and requires exactly these
+values. The runs are those of *DRU verification*, section Memory BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 7 7 7 7 8
+
+   * - Controller at fault
+     - Run
+     - Fault
+     - 0x10
+     - 0x11
+     - 0x12
+     - 0x13
+     - ``bist_fail``
+   * - none
+     - ``test=bist,macro_activity``, after reset
+     - none
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0
+   * - none
+     - ``test=bist,macro_activity``, after each of six runs
+     - none
      - 0x00
      - 0x00
      - 0x00
      - 0x01
-     - 5,164
-   * - ``bist_fault +bist_stuck=u_labels.u_l1``
+     - 0
+   * - north
+     - ``test=bist_fault,bist_stuck=u_depth.u_d1,bist_stuck_bit=100,bist_stuck_at=0``
+     - D1 read data bit 100 at 0
+     - 0x20
+     - 0x00
+     - 0x00
+     - 0x03
+     - 1
+   * - south
+     - ``test=bist_fault,bist_stuck=u_labels.u_l1``
+     - L1 read data bit 5 at 1
      - 0x00
      - 0x20
      - 0x00
      - 0x03
-     - 5,164
-   * - ``bist_fault +bist_stuck=u_macro +bist_stuck_bit=62`` (every macro)
+     - 1
+   * - accumulators
+     - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
+     - AP2 read address bit 4 at 1
+     - 0x00
+     - 0x00
+     - 0x40
+     - 0x03
+     - 1
+   * - fitter
+     - ``test=bist_fault,bist_stuck=u_fit.u_m,bist_stuck_bit=200,bist_stuck_at=0``
+     - M read data bit 200 at 0
+     - 0x40
+     - 0x00
+     - 0x00
+     - 0x03
+     - 1
+   * - all four
+     - ``test=bist_fault,bist_stuck=u_macro,bist_stuck_bit=62``
+     - read data bit 62 at 1 in all 21 macros
      - 0x7F
      - 0xFF
      - 0x77
      - 0x03
-     - 5,164
+     - 1
 
-The status values are those that the bench requires after each run, and the cycle counts those
-of the first run in each, as printed by the bench in the first sign-off (RTL of commit 82a7c3b).
-Later runs of the same bench took 5,154 to 5,160 cycles.
-
-**Placeholder for the BIST table of the verification runs:** controller, macros, collars, ring
-register and bit, cycle count, and the status values after a clean and a faulty run, each with the
-bench run that measured it.
+Every value was read in the sign-off run of commit fa7be82 (``--only
+design,bench,coverage,mutants``), and each fault run read the same values after both of its BIST
+runs. In that run a whole BIST run took 5,154 to 5,161 ``clk`` cycles from the rise of
+``bist_start`` to ``bist_done`` in the six runs of ``test=bist,macro_activity`` (5,160 for the
+first, which is the ``bist_cycles`` figure), and 5,160 or 5,164 in the fault runs. The spread
+comes from the start synchronizer and the ``ring_clk`` crossing of done.
 
 Hand-off views
 --------------
