@@ -102,23 +102,34 @@ drive both clock pins from one source, because chain 8 crosses from the ring reg
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 66
+   :widths: 14 14 34 38
 
    * - Reset
      - Shortest assertion
+     - Synchronizer
      - Conditions
    * - ``rst_n``
      - 40 ns
-     - Both clocks running. Asserted asynchronously at any time, released through the block's
-       own two-flop synchronizer on ``clk``
+     - Two flops on ``clk``, in ``u_rst_sync`` for the datapath and in ``u_port_rst_sync`` for
+       the stream handshake outputs
+     - Both clocks running. Asserted asynchronously at any time
    * - ``ring_rst_n``
      - 40 ns
-     - Both clocks running. Asserted asynchronously at any time, released through the block's
-       own two-flop synchronizer on ``ring_clk``
+     - Two flops on ``ring_clk``, in ``u_ring_rst_sync``
+     - Both clocks running. Asserted asynchronously at any time
 
-The 40 ns are four ``ring_clk`` cycles and 48 ``clk`` cycles, which clear the synchronizers of
-both domains that a reset touches. The two resets may be asserted in either order. In
-``test_mode`` both synchronizers are bypassed, so the reset pins then reach the logic directly.
+The shortest assertion is the one given in *DRU interface*, section Resets. The 40 ns are four
+``ring_clk`` periods and about 47.5 ``clk`` periods. They cover the two ``ring_clk`` synchronizer
+stages with margin, and are far longer than the three ``clk`` cycles that the clk side needs. The
+two resets may be asserted in either order. In ``test_mode`` all three synchronizers are
+bypassed, so the reset pins then reach the logic directly.
+
+The bench holds every reset for exactly 40 ns. Its runs ``reset_clk``, ``reset_ring`` and
+``reset_both`` assert ``rst_n``, ``ring_rst_n`` or both from a random start, during traffic and
+during settings handshakes, and check the handshake outputs and registers after each. All three
+passed in the sign-off run of commit fa7be82. The own check ``xcheck`` releases both resets after
+40 ns and finds no control output unknown, on the RTL and on the synthesized netlist. No shorter
+reset was simulated.
 
 Modes
 -----
@@ -147,40 +158,91 @@ Modes
      - 0
      - 0
 
-The constraints hold all three mode pins at a constant value in each of the three timed modes
-(function, BIST and scan shift), so no change of a mode pin is timed. Scan capture has no
-constraints of its own. Change a mode pin only in the order below.
+The constraints hold all three mode pins at a constant value by case analysis in each of the
+three timed modes (function, BIST and scan shift), so no change of a mode pin is timed. Scan
+capture has no constraints of its own. Change a mode pin only in the order given below.
 
-Every SRAM macro sits behind a collar whose multiplexer selects, by ``bist_mode``, either the
-functional or the BIST address, data and enable. The function and BIST constraints set
-``bist_mode`` by case analysis, which is the only timing exception on the SRAM paths. Its written
-reason is that ``bist_mode`` is static while the datapath runs, so the select never switches and
-only the functional inputs of each macro are timed in function mode, and only the BIST inputs in
-BIST mode. You must therefore keep ``bist_mode`` constant while ``rst_n`` is released.
+Each macro wrapper (``rtl/dru_ram_sp.sv``, ``rtl/dru_regfile_2p.sv``) has a multiplexer that
+``bist_mode`` switches between the functional logic and the collar on the macro's address, data
+and enable inputs. The collar (``rtl/dru_collar.sv``) drives its side from flops that register
+the controller's broadcast, and compares the read data, which goes to the functional logic and to
+the collar in every mode. Each constraint file holds the select static, with this written reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 20 36
+
+   * - Mode
+     - Constraints
+     - ``bist_mode``
+     - Macro inputs timed
+     - Written reason
+   * - Function
+     - ``constraints/func.sdc``
+     - 0
+     - Functional
+     - ``bist_mode`` is static while the datapath runs, so the collar select is held
+   * - BIST
+     - ``constraints/bist.sdc``
+     - 1
+     - From the collar flops
+     - ``bist_mode`` is static for the whole BIST run, so the collar select is held
+   * - Scan shift
+     - ``constraints/shift.sdc``
+     - 0
+     - Functional, at 100 MHz
+     - BIST is off while the chains shift
+
+``test_mode`` and ``scan_en`` are held at 0 in function and BIST mode and at 1 in scan shift, which
+also fixes the reset bypass of the synchronizers and the test enable of every clock gate,
+including the gates of the collar comparators. Because no change of ``bist_mode`` is timed, you
+must change it only while ``rst_n`` is asserted. ``bist_mode`` holds ``color_ready`` and
+``depth_ready`` low, but ``out_valid`` stays low in BIST mode only because ``rst_n`` has emptied
+the datapath, and the bench enters BIST under ``rst_n`` for that reason.
 
 To enter memory BIST:
 
+1. Run ``clk`` at 1,188 MHz and ``ring_clk`` at 100 MHz, hold ``test_mode`` and ``scan_en`` low,
+   and keep ``ring_rst_n`` released.
+2. Assert ``rst_n``.
+3. Raise ``bist_mode``. The bench raises it at the same time as it asserts ``rst_n``.
+4. Release ``rst_n`` at least 40 ns after asserting it. The bench then waits 8 ``clk`` cycles
+   before it raises ``bist_start``.
+
+Then run BIST and read its result as described in Memory BIST.
+
+To leave memory BIST:
+
 1. Assert ``rst_n`` with both clocks running.
-2. Raise ``bist_mode``.
-3. Release ``rst_n`` after at least 40 ns, and wait 8 ``clk`` cycles.
-4. Raise ``bist_start`` for at least 30 ns. The run takes about 5,200 ``clk`` cycles.
-5. Wait for ``bist_done``, then read ``BIST_STATUS0`` to ``BIST_STATUS2`` and ``BIST_RESULT`` on
-   the ring.
+2. Lower ``bist_mode``.
+3. Release ``rst_n`` at least 40 ns after asserting it.
 
-To leave memory BIST, assert ``rst_n``, lower ``bist_mode``, and release ``rst_n`` after at least
-40 ns. The functional state is undefined after BIST and the settings return to their defaults, so
-apply the settings again and start the frame with a first tile of a frame.
+The functional state is undefined after BIST, and ``rst_n`` has returned the pending settings to
+their defaults. Apply the settings again and start with a first tile of a frame.
 
-To enter scan, switch both clock pins to the one 100 MHz test source, hold ``bist_mode`` low and
-``rst_n`` and ``ring_rst_n`` high, and raise ``test_mode``. Raise ``scan_en`` to shift and lower
-it to capture, with the clocks stopped or at least one 10 ns period ahead of the next edge,
-because the change is not timed. To leave scan, lower ``scan_en`` and then ``test_mode``, restore
-the function clocks, and assert both resets for at least 40 ns.
+To enter scan:
 
-The bench enters BIST in this order after functional traffic (bench run ``bist_fault`` with the L1
-fault), and the scan shift simulation (``make scan-sim``) holds ``test_mode`` and ``scan_en`` high
-and both resets released. The return from BIST to functional traffic, scan capture and the exit
-from scan were not simulated.
+1. Hold ``bist_mode`` low and ``rst_n`` and ``ring_rst_n`` high.
+2. Switch both clock pins to the one 100 MHz test source.
+3. Raise ``test_mode``.
+4. Raise ``scan_en`` to shift and lower it to capture, with the clocks stopped or at least one
+   10 ns period ahead of the next edge, because the change is not timed.
+
+To leave scan:
+
+1. Lower ``scan_en``, then ``test_mode``.
+2. Restore the function clocks.
+3. Assert ``rst_n`` and ``ring_rst_n`` for at least 40 ns with both clocks running, and apply the
+   settings again.
+
+The bench enters BIST in this order after functional traffic in run ``bist_fault`` with the L1
+fault, and after an abandoned run in run ``bist``. That run lowers ``bist_mode`` in the middle of
+a BIST run without a reset, against the order above, and judges only the run after it has entered
+BIST again. The other BIST runs raise ``bist_mode`` at the start of the simulation and then reset
+both domains. The scan shift simulation (``make scan-sim``) holds ``test_mode`` and ``scan_en``
+high, ``bist_mode`` low and both resets released, with one 100 MHz clock on both clock pins. The
+return from BIST to functional traffic, the entry into scan from function mode, scan capture and
+the exit from scan were not simulated.
 
 Power
 -----
