@@ -59,17 +59,19 @@ the block's registers. Balance the fabric's clock to that arrival.
      - 98.1 ps
      - 66.0 ps
 
-These arrivals are from the timing model sessions of ``make views`` on the layout of the first
-sign-off. Each session writes its own in ``build/views/model/MODE_CORNER.arrival``.
+These arrivals were measured by the timing model sessions of ``make views`` on the layout of the
+first sign-off (flow of commit ddb143e), before the label-and-plane column and the power grid were
+rebuilt, so they are not figures of the layout of this release. Each session writes its own in
+``build/views/model/MODE_CORNER.arrival``.
 
 Throughput
 ----------
 
-The ``workload`` bench run measures 5,608 ``clk`` cycles a tile at ``LANES`` = 3, which gives
-``tile_cycles * lanes`` = 5,608 x 3 = 16,824 against the limit of 19,200. At 1,188 MHz the block
-therefore takes 211,840 tiles a second. A 4K frame holds 2,025 tiles, so the block carries
-104.6 frames a second, which covers the 4K at 90 Hz that the 3-lane build is made for with 16%
-to spare.
+In the sign-off run of commit fa7be82 the bench run ``workload`` measured 5,608 ``clk`` cycles a
+tile at ``LANES`` = 3, which gives ``tile_cycles * lanes`` = 5,608 x 3 = 16,824 against the limit
+of 19,200. At 1,188 MHz the block therefore takes 211,840 tiles a second. A 4K frame holds 2,025
+tiles, so the block carries 104.6 frames a second, which covers the 4K at 90 Hz that the 3-lane
+build is made for with 16% to spare.
 
 4K at 120 Hz needs 4,800 cycles a tile, which only the 4-lane build reaches. That build has 23
 macros (two more accumulator regfiles) and passes the same bench, but it is not laid out or
@@ -391,8 +393,9 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
 
 .. end scan chains
 
-The table above is of the layout of the first sign-off. Run ``make scan-list`` on the released
-layout to write it again.
+The table above was written by ``make scan-list`` from the routed layout of this release, with
+the rebuilt label-and-plane column and power grid (flow of commit 998772d). Run it again after
+any change of the layout.
 
 Memory BIST
 -----------
@@ -611,8 +614,10 @@ Hand-off views
 
 ``make views`` builds every view from the final routed database (``build/route/dru_final.odb``
 and its DEF) and nothing else, then checks them. ``make test-view-checks`` runs both view checks on
-their kept bad inputs, which they must refuse. The results below are of the layout of the first
-sign-off, built with the scripts of this release.
+their kept bad inputs, which they must refuse. Except for the scan chain list, the results below
+were taken on the layout of the first sign-off (flow of commit ddb143e), before the
+label-and-plane column and the power grid were rebuilt, so they are not results of the layout of
+this release. The scan chain list is of the layout of this release.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +630,7 @@ sign-off, built with the scripts of this release.
    * - GDS
      - ``build/gds/dru.gds``
      - all
-     - Sign-off DRC and LVS of the first sign-off: 0 violations and clean
+     - Sign-off DRC and LVS of the first sign-off layout: 0 violations and clean
    * - Abstract
      - ``dru.lef``
      - all
@@ -648,9 +653,9 @@ sign-off, built with the scripts of this release.
      - ``dru.v`` (no taps or fill), ``dru_power.v`` (every cell, with supplies)
      - all
      - Written from the database that sign-off judged (equivalence, RTL match and gate-level
-       bench on its DEF, first sign-off: pass), with the 16 chains and the lockup latch. The scan
-       shift simulation runs on the stitched netlist of placement, so a shift through this
-       netlist was not run
+       bench on its DEF, first sign-off layout: pass), with the 16 chains and the lockup latch.
+       The scan shift simulation runs on the stitched netlist of placement, so a shift through
+       this netlist was not run
    * - Parasitics
      - ``dru_slow.spef``, ``dru_fast.spef``
      - ``slow`` and ``fast``
