@@ -396,3 +396,7 @@ finds, and faults on a write port are not modelled.
 
 The macro models of a 4-lane build are checked only by hand (see Memory BIST), because the
 sign-off bench runs at ``LANES`` = 3.
+
+A cluster mutant that rotates over only two of the three label buffers passed the ``reset_both``
+and ``workload`` runs with no assertion firing and no output mismatch. A probe found it during the
+work on the assertions, and no test covers it yet.
