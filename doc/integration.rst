@@ -59,17 +59,19 @@ the block's registers. Balance the fabric's clock to that arrival.
      - 98.1 ps
      - 66.0 ps
 
-These arrivals are from the timing model sessions of ``make views`` on the layout of the first
-sign-off. Each session writes its own in ``build/views/model/MODE_CORNER.arrival``.
+These arrivals were measured by the timing model sessions of ``make views`` on the layout of the
+first sign-off (flow of commit ddb143e), before the label-and-plane column and the power grid were
+rebuilt, so they are not figures of the layout of this release. Each session writes its own in
+``build/views/model/MODE_CORNER.arrival``.
 
 Throughput
 ----------
 
-The ``workload`` bench run measures 5,608 ``clk`` cycles a tile at ``LANES`` = 3, which gives
-``tile_cycles * lanes`` = 5,608 x 3 = 16,824 against the limit of 19,200. At 1,188 MHz the block
-therefore takes 211,840 tiles a second. A 4K frame holds 2,025 tiles, so the block carries
-104.6 frames a second, which covers the 4K at 90 Hz that the 3-lane build is made for with 16%
-to spare.
+In the sign-off run of commit fa7be82 the bench run ``workload`` measured 5,608 ``clk`` cycles a
+tile at ``LANES`` = 3, which gives ``tile_cycles * lanes`` = 5,608 x 3 = 16,824 against the limit
+of 19,200. At 1,188 MHz the block therefore takes 211,840 tiles a second. A 4K frame holds 2,025
+tiles, so the block carries 104.6 frames a second, which covers the 4K at 90 Hz that the 3-lane
+build is made for with 16% to spare.
 
 4K at 120 Hz needs 4,800 cycles a tile, which only the 4-lane build reaches. That build has 23
 macros (two more accumulator regfiles) and passes the same bench, but it is not laid out or
@@ -102,23 +104,34 @@ drive both clock pins from one source, because chain 8 crosses from the ring reg
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 66
+   :widths: 14 14 34 38
 
    * - Reset
      - Shortest assertion
+     - Synchronizer
      - Conditions
    * - ``rst_n``
      - 40 ns
-     - Both clocks running. Asserted asynchronously at any time, released through the block's
-       own two-flop synchronizer on ``clk``
+     - Two flops on ``clk``, in ``u_rst_sync`` for the datapath and in ``u_port_rst_sync`` for
+       the stream handshake outputs
+     - Both clocks running. Asserted asynchronously at any time
    * - ``ring_rst_n``
      - 40 ns
-     - Both clocks running. Asserted asynchronously at any time, released through the block's
-       own two-flop synchronizer on ``ring_clk``
+     - Two flops on ``ring_clk``, in ``u_ring_rst_sync``
+     - Both clocks running. Asserted asynchronously at any time
 
-The 40 ns are four ``ring_clk`` cycles and 48 ``clk`` cycles, which clear the synchronizers of
-both domains that a reset touches. The two resets may be asserted in either order. In
-``test_mode`` both synchronizers are bypassed, so the reset pins then reach the logic directly.
+The shortest assertion is the one given in *DRU interface*, section Resets. The 40 ns are four
+``ring_clk`` periods and about 47.5 ``clk`` periods. They cover the two ``ring_clk`` synchronizer
+stages with margin, and are far longer than the three ``clk`` cycles that the clk side needs. The
+two resets may be asserted in either order. In ``test_mode`` all three synchronizers are
+bypassed, so the reset pins then reach the logic directly.
+
+The bench holds every reset for exactly 40 ns. Its runs ``reset_clk``, ``reset_ring`` and
+``reset_both`` assert ``rst_n``, ``ring_rst_n`` or both from a random start, during traffic and
+during settings handshakes, and check the handshake outputs and registers after each. All three
+passed in the sign-off run of commit fa7be82. The own check ``xcheck`` releases both resets after
+40 ns and finds no control output unknown, on the RTL and on the synthesized netlist. No shorter
+reset was simulated.
 
 Modes
 -----
@@ -147,40 +160,91 @@ Modes
      - 0
      - 0
 
-The constraints hold all three mode pins at a constant value in each of the three timed modes
-(function, BIST and scan shift), so no change of a mode pin is timed. Scan capture has no
-constraints of its own. Change a mode pin only in the order below.
+The constraints hold all three mode pins at a constant value by case analysis in each of the
+three timed modes (function, BIST and scan shift), so no change of a mode pin is timed. Scan
+capture has no constraints of its own. Change a mode pin only in the order given below.
 
-Every SRAM macro sits behind a collar whose multiplexer selects, by ``bist_mode``, either the
-functional or the BIST address, data and enable. The function and BIST constraints set
-``bist_mode`` by case analysis, which is the only timing exception on the SRAM paths. Its written
-reason is that ``bist_mode`` is static while the datapath runs, so the select never switches and
-only the functional inputs of each macro are timed in function mode, and only the BIST inputs in
-BIST mode. You must therefore keep ``bist_mode`` constant while ``rst_n`` is released.
+Each macro wrapper (``rtl/dru_ram_sp.sv``, ``rtl/dru_regfile_2p.sv``) has a multiplexer that
+``bist_mode`` switches between the functional logic and the collar on the macro's address, data
+and enable inputs. The collar (``rtl/dru_collar.sv``) drives its side from flops that register
+the controller's broadcast, and compares the read data, which goes to the functional logic and to
+the collar in every mode. Each constraint file holds the select static, with this written reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 20 36
+
+   * - Mode
+     - Constraints
+     - ``bist_mode``
+     - Macro inputs timed
+     - Written reason
+   * - Function
+     - ``constraints/func.sdc``
+     - 0
+     - Functional
+     - ``bist_mode`` is static while the datapath runs, so the collar select is held
+   * - BIST
+     - ``constraints/bist.sdc``
+     - 1
+     - From the collar flops
+     - ``bist_mode`` is static for the whole BIST run, so the collar select is held
+   * - Scan shift
+     - ``constraints/shift.sdc``
+     - 0
+     - Functional, at 100 MHz
+     - BIST is off while the chains shift
+
+``test_mode`` and ``scan_en`` are held at 0 in function and BIST mode and at 1 in scan shift, which
+also fixes the reset bypass of the synchronizers and the test enable of every clock gate,
+including the gates of the collar comparators. Because no change of ``bist_mode`` is timed, you
+must change it only while ``rst_n`` is asserted. ``bist_mode`` holds ``color_ready`` and
+``depth_ready`` low, but ``out_valid`` stays low in BIST mode only because ``rst_n`` has emptied
+the datapath, and the bench enters BIST under ``rst_n`` for that reason.
 
 To enter memory BIST:
 
+1. Run ``clk`` at 1,188 MHz and ``ring_clk`` at 100 MHz, hold ``test_mode`` and ``scan_en`` low,
+   and keep ``ring_rst_n`` released.
+2. Assert ``rst_n``.
+3. Raise ``bist_mode``. The bench raises it at the same time as it asserts ``rst_n``.
+4. Release ``rst_n`` at least 40 ns after asserting it. The bench then waits 8 ``clk`` cycles
+   before it raises ``bist_start``.
+
+Then run BIST and read its result as described in Memory BIST.
+
+To leave memory BIST:
+
 1. Assert ``rst_n`` with both clocks running.
-2. Raise ``bist_mode``.
-3. Release ``rst_n`` after at least 40 ns, and wait 8 ``clk`` cycles.
-4. Raise ``bist_start`` for at least 30 ns. The run takes about 5,200 ``clk`` cycles.
-5. Wait for ``bist_done``, then read ``BIST_STATUS0`` to ``BIST_STATUS2`` and ``BIST_RESULT`` on
-   the ring.
+2. Lower ``bist_mode``.
+3. Release ``rst_n`` at least 40 ns after asserting it.
 
-To leave memory BIST, assert ``rst_n``, lower ``bist_mode``, and release ``rst_n`` after at least
-40 ns. The functional state is undefined after BIST and the settings return to their defaults, so
-apply the settings again and start the frame with a first tile of a frame.
+The functional state is undefined after BIST, and ``rst_n`` has returned the pending settings to
+their defaults. Apply the settings again and start with a first tile of a frame.
 
-To enter scan, switch both clock pins to the one 100 MHz test source, hold ``bist_mode`` low and
-``rst_n`` and ``ring_rst_n`` high, and raise ``test_mode``. Raise ``scan_en`` to shift and lower
-it to capture, with the clocks stopped or at least one 10 ns period ahead of the next edge,
-because the change is not timed. To leave scan, lower ``scan_en`` and then ``test_mode``, restore
-the function clocks, and assert both resets for at least 40 ns.
+To enter scan:
 
-The bench enters BIST in this order after functional traffic (bench run ``bist_fault`` with the L1
-fault), and the scan shift simulation (``make scan-sim``) holds ``test_mode`` and ``scan_en`` high
-and both resets released. The return from BIST to functional traffic, scan capture and the exit
-from scan were not simulated.
+1. Hold ``bist_mode`` low and ``rst_n`` and ``ring_rst_n`` high.
+2. Switch both clock pins to the one 100 MHz test source.
+3. Raise ``test_mode``.
+4. Raise ``scan_en`` to shift and lower it to capture, with the clocks stopped or at least one
+   10 ns period ahead of the next edge, because the change is not timed.
+
+To leave scan:
+
+1. Lower ``scan_en``, then ``test_mode``.
+2. Restore the function clocks.
+3. Assert ``rst_n`` and ``ring_rst_n`` for at least 40 ns with both clocks running, and apply the
+   settings again.
+
+The bench enters BIST in this order after functional traffic in run ``bist_fault`` with the L1
+fault, and after an abandoned run in run ``bist``. That run lowers ``bist_mode`` in the middle of
+a BIST run without a reset, against the order above, and judges only the run after it has entered
+BIST again. The other BIST runs raise ``bist_mode`` at the start of the simulation and then reset
+both domains. The scan shift simulation (``make scan-sim``) holds ``test_mode`` and ``scan_en``
+high, ``bist_mode`` low and both resets released, with one 100 MHz clock on both clock pins. The
+return from BIST to functional traffic, the entry into scan from function mode, scan capture and
+the exit from scan were not simulated.
 
 Power
 -----
@@ -329,95 +393,231 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
 
 .. end scan chains
 
-The table above is of the layout of the first sign-off. Run ``make scan-list`` on the released
-layout to write it again.
+The table above was written by ``make scan-list`` from the routed layout of this release, with
+the rebuilt label-and-plane column and power grid (flow of commit 998772d). Run it again after
+any change of the layout.
 
-Memory BIST map
----------------
+Memory BIST
+-----------
 
-Four March C- controllers run in parallel on ``clk``, each broadcasting to the collars of its
-macros, and each collar keeps one sticky fail flag. The ring node reads the flags into the BIST
-status registers when the run ends. This map is read from the RTL.
+Four March C- controllers in ``u_bist`` run at once on ``clk``, first with a solid and then with a
+checkerboard background. Each controller broadcasts its operations to the collars of its macros,
+and each collar compares every word read and keeps one fail flag until the next start. When the
+last controller has finished, the ring node copies the flags into the three status registers on
+``ring_clk``. The map below is read from ``rtl/dru_bist.sv``, the buffer modules and
+``rtl/dru_ring_node.sv``, and equals the one in *DRU verification*, section Memory BIST.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 26 24 24
+   :widths: 14 8 9 12 33 24
 
    * - Controller
      - Words
+     - March cycles
      - Macros
      - Collars
-     - Ring register and bits
+     - Register (address), bits
    * - ``u_bist.u_north``
      - 256
-     - C0, C1, C2, C3, D0, D1
-     - ``u_color.u_c0`` to ``u_c3``, ``u_depth.u_d0``, ``u_d1`` (each ``.u_collar``)
-     - ``BIST_STATUS0`` (0x10) bits 3:0 C0 to C3, bits 5:4 D0, D1
+     - 5,120
+     - C0, C1, C2, C3
+     - ``u_color.u_c0.u_collar`` to ``u_color.u_c3.u_collar``
+     - ``BIST_STATUS0`` (0x10), bits 0 to 3
+   * - ``u_bist.u_north``
+     - 256
+     - 5,120
+     - D0, D1
+     - ``u_depth.u_d0.u_collar``, ``u_depth.u_d1.u_collar``
+     - ``BIST_STATUS0`` (0x10), bits 4 and 5
    * - ``u_bist.u_fit``
      - 64
+     - 1,280
      - M
      - ``u_fit.u_m.u_collar``
-     - ``BIST_STATUS0`` (0x10) bit 6
+     - ``BIST_STATUS0`` (0x10), bit 6
    * - ``u_bist.u_south``
      - 256
-     - C4, C5, C6, C7, L0, L1, L2, P
-     - ``u_color.u_c4`` to ``u_c7``, ``u_labels.u_l0`` to ``u_l2``, ``u_planes.u_p`` (each
-       ``.u_collar``)
-     - ``BIST_STATUS1`` (0x11) bits 3:0 C4 to C7, bits 6:4 L0 to L2, bit 7 P
+     - 5,120
+     - C4, C5, C6, C7
+     - ``u_color.u_c4.u_collar`` to ``u_color.u_c7.u_collar``
+     - ``BIST_STATUS1`` (0x11), bits 0 to 3
+   * - ``u_bist.u_south``
+     - 256
+     - 5,120
+     - L0, L1, L2
+     - ``u_labels.u_l0.u_collar`` to ``u_labels.u_l2.u_collar``
+     - ``BIST_STATUS1`` (0x11), bits 4 to 6
+   * - ``u_bist.u_south``
+     - 256
+     - 5,120
+     - P
+     - ``u_planes.u_p.u_collar``
+     - ``BIST_STATUS1`` (0x11), bit 7
    * - ``u_bist.u_acc``
      - 64
-     - AC0 to AC2, AP0 to AP2, both ports
-     - ``u_cluster.u_acc0`` to ``u_acc2``, ``.u_ac.u_collar`` and ``.u_ap.u_collar``
-     - ``BIST_STATUS2`` (0x12) bits 2:0 AC0 to AC2, bits 6:4 AP0 to AP2
+     - 1,280
+     - AC0, AC1, AC2
+     - ``u_cluster.u_acc0.u_ac.u_collar`` to ``u_cluster.u_acc2.u_ac.u_collar``
+     - ``BIST_STATUS2`` (0x12), bits 0 to 2
+   * - ``u_bist.u_acc``
+     - 64
+     - 1,280
+     - AP0, AP1, AP2
+     - ``u_cluster.u_acc0.u_ap.u_collar`` to ``u_cluster.u_acc2.u_ap.u_collar``
+     - ``BIST_STATUS2`` (0x12), bits 4 to 6
 
-Bits 3 and 7 of ``BIST_STATUS2`` and bit 7 of ``BIST_STATUS0`` read 0 in this build.
-``BIST_RESULT`` (0x13) holds done in bit 0 and fail in bit 1. A regfile collar writes through
-the write port and reads through the read port, so both ports are tested.
+A status bit reads 1 when its macro failed. ``BIST_STATUS0`` bit 7 and ``BIST_STATUS2`` bits 3
+and 7 read 0 in this 3-lane build. The 4-lane build puts AC3 and AP3
+(``u_cluster.g_lane3.u_acc3``) there. ``BIST_RESULT`` (0x13) holds ``bist_done`` in bit 0 and
+``bist_fail``, the OR of all fail flags, in bit 1, and its other bits read 0. Each collar stands
+beside its kit macro, which is ``g_macro.u_macro`` in a single-port wrapper and ``u_macro`` in a
+register-file wrapper (``u_labels.u_l1.g_macro.u_macro``, for example). A register-file collar writes through the write port and
+reads through the read port, so both ports are tested.
+
+A controller issues one operation a cycle without gaps, 10 a word for each background, so its
+March cycles are 20 times its words, and the north and south controllers set the length of a
+run. The March cycles were counted as the longest access burst at the pins of each macro in run
+``test=bist,macro_activity`` of the sign-off run named below.
+
+Running BIST and reading the result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Enter BIST mode first, as described in Modes, and keep ``ring_rst_n`` released so that the ring
+can answer. Then follow these steps.
+
+1. Raise ``bist_start``. It passes a two-flop synchronizer on ``clk``, and a run starts on its
+   rising edge while ``bist_mode`` is high. Hold it high for at least 30 ns, as the bench does.
+   The synchronizer alone needs a little more than one ``clk`` period. A start that stays high
+   does not restart the run, so the next run needs a new rise after ``bist_start`` has been low
+   for more than one ``clk`` period. A rise while ``bist_mode`` is low is ignored, and a rise
+   during a run restarts all four controllers.
+2. Wait for ``bist_done`` to rise. A new start first clears ``bist_done`` and ``bist_fail``.
+   Both are outputs of ``ring_clk`` flops, so sample them on ``ring_clk``, or poll
+   ``BIST_RESULT`` bit 0 over the ring instead. The specification allows 12,000 ``clk`` cycles
+   (10.1 us) from the rise of ``bist_start``, so treat a run that has not ended by then as
+   failed.
+3. Read registers 0x10 to 0x13 with one read frame each. Byte 0 is the hop count that reaches 0
+   as the frame arrives at the DRU node, byte 1 is the address with bit 7 clear, and byte 2 is
+   any value. The node replaces byte 2 with the register's value and sends the frame on one
+   ``ring_clk`` cycle after byte 2 arrived. The bits are those of the map above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 12 12 18
+   :widths: 18 22 60
 
-   * - Bench run
+   * - Byte 1 of the read
+     - Register
+     - Value
+   * - 0x10
      - ``BIST_STATUS0``
+     - Fail flags of C0 to C3, D0, D1 and M
+   * - 0x11
      - ``BIST_STATUS1``
+     - Fail flags of C4 to C7, L0 to L2 and P
+   * - 0x12
      - ``BIST_STATUS2``
+     - Fail flags of AC0 to AC2 and AP0 to AP2
+   * - 0x13
      - ``BIST_RESULT``
-     - ``clk`` cycles
-   * - ``bist`` (clean macros)
+     - ``bist_done`` and ``bist_fail``
+
+The status registers are loaded only when ``bist_done`` rises. A new start clears ``bist_done``,
+``bist_fail`` and ``BIST_RESULT`` but not ``BIST_STATUS0`` to ``BIST_STATUS2``, which show the
+previous run's flags until the new run ends. Read them only while ``bist_done`` is high.
+``ring_rst_n`` clears them. If the clk side still holds a finished run, they show it again three
+``ring_clk`` cycles after the release.
+
+Results of the bench
+~~~~~~~~~~~~~~~~~~~~
+
+The bench reads all four registers over the ring after every run and requires exactly these
+values. The runs are those of *DRU verification*, section Memory BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 7 7 7 7 8
+
+   * - Controller at fault
+     - Run
+     - Fault
+     - 0x10
+     - 0x11
+     - 0x12
+     - 0x13
+     - ``bist_fail``
+   * - none
+     - ``test=bist,macro_activity``, after reset
+     - none
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0x00
+     - 0
+   * - none
+     - ``test=bist,macro_activity``, after each of six runs
+     - none
      - 0x00
      - 0x00
      - 0x00
      - 0x01
-     - 5,164
-   * - ``bist_fault +bist_stuck=u_labels.u_l1``
+     - 0
+   * - north
+     - ``test=bist_fault,bist_stuck=u_depth.u_d1,bist_stuck_bit=100,bist_stuck_at=0``
+     - D1 read data bit 100 at 0
+     - 0x20
+     - 0x00
+     - 0x00
+     - 0x03
+     - 1
+   * - south
+     - ``test=bist_fault,bist_stuck=u_labels.u_l1``
+     - L1 read data bit 5 at 1
      - 0x00
      - 0x20
      - 0x00
      - 0x03
-     - 5,164
-   * - ``bist_fault +bist_stuck=u_macro +bist_stuck_bit=62`` (every macro)
+     - 1
+   * - accumulators
+     - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
+     - AP2 read address bit 4 at 1
+     - 0x00
+     - 0x00
+     - 0x40
+     - 0x03
+     - 1
+   * - fitter
+     - ``test=bist_fault,bist_stuck=u_fit.u_m,bist_stuck_bit=200,bist_stuck_at=0``
+     - M read data bit 200 at 0
+     - 0x40
+     - 0x00
+     - 0x00
+     - 0x03
+     - 1
+   * - all four
+     - ``test=bist_fault,bist_stuck=u_macro,bist_stuck_bit=62``
+     - read data bit 62 at 1 in all 21 macros
      - 0x7F
      - 0xFF
      - 0x77
      - 0x03
-     - 5,164
+     - 1
 
-The status values are those that the bench requires after each run, and the cycle counts those
-of the first run in each, as printed by the bench in the first sign-off (RTL of commit 82a7c3b).
-Later runs of the same bench took 5,154 to 5,160 cycles.
-
-**Placeholder for the BIST table of the verification runs:** controller, macros, collars, ring
-register and bit, cycle count, and the status values after a clean and a faulty run, each with the
-bench run that measured it.
+Every value was read in the sign-off run of commit fa7be82 (``--only
+design,bench,coverage,mutants``), and each fault run read the same values after both of its BIST
+runs. In that run a whole BIST run took 5,154 to 5,161 ``clk`` cycles from the rise of
+``bist_start`` to ``bist_done`` in the six runs of ``test=bist,macro_activity`` (5,160 for the
+first, which is the ``bist_cycles`` figure), and 5,160 or 5,164 in the fault runs. The spread
+comes from the start synchronizer and the ``ring_clk`` crossing of done.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from the final routed database (``build/route/dru_final.odb``
 and its DEF) and nothing else, then checks them. ``make test-view-checks`` runs both view checks on
-their kept bad inputs, which they must refuse. The results below are of the layout of the first
-sign-off, built with the scripts of this release.
+their kept bad inputs, which they must refuse. Except for the scan chain list, the results below
+were taken on the layout of the first sign-off (flow of commit ddb143e), before the
+label-and-plane column and the power grid were rebuilt, so they are not results of the layout of
+this release. The scan chain list is of the layout of this release.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +630,7 @@ sign-off, built with the scripts of this release.
    * - GDS
      - ``build/gds/dru.gds``
      - all
-     - Sign-off DRC and LVS of the first sign-off: 0 violations and clean
+     - Sign-off DRC and LVS of the first sign-off layout: 0 violations and clean
    * - Abstract
      - ``dru.lef``
      - all
@@ -453,9 +653,9 @@ sign-off, built with the scripts of this release.
      - ``dru.v`` (no taps or fill), ``dru_power.v`` (every cell, with supplies)
      - all
      - Written from the database that sign-off judged (equivalence, RTL match and gate-level
-       bench on its DEF, first sign-off: pass), with the 16 chains and the lockup latch. The scan
-       shift simulation runs on the stitched netlist of placement, so a shift through this
-       netlist was not run
+       bench on its DEF, first sign-off layout: pass), with the 16 chains and the lockup latch.
+       The scan shift simulation runs on the stitched netlist of placement, so a shift through
+       this netlist was not run
    * - Parasitics
      - ``dru_slow.spef``, ``dru_fast.spef``
      - ``slow`` and ``fast``
