@@ -71,8 +71,9 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - clk
-     - Scan shift enable
+     - static in each mode
+     - Scan shift enable. Every timing mode holds it constant, so its change between shift and
+       capture is not timed.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -104,7 +105,8 @@ A word moves on a rising edge of ``clk`` at which both valid and ready are high.
 registers every stream bit in a flop next to its pin, and ``color_ready``, ``depth_ready`` and
 ``out_valid`` each come from a flop. Each of these three is also gated by the internal reset,
 which is asserted asynchronously, so it is low from the moment ``rst_n`` falls until the reset has
-been released. They are also low while ``bist_mode`` is high. Valid must not depend on ready.
+been released. The two readies are also low while ``bist_mode`` is high, and ``out_valid`` stays
+low then only because BIST is entered with the block in reset. Valid must not depend on ready.
 
 Color word
 ~~~~~~~~~~
@@ -320,7 +322,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
 domain. You must hold ``rst_n`` and ``ring_rst_n`` low for at least 40 ns (four ``ring_clk``
-cycles and 48 ``clk`` cycles) with both clocks running. That clears the synchronizers of both
+cycles and about 47.5 ``clk`` cycles) with both clocks running. That clears the synchronizers of both
 domains that a reset touches.
 
 .. list-table::
@@ -357,8 +359,10 @@ Hold ``bist_mode`` high for the whole run and raise ``bist_start``, which is syn
 background and then with a checkerboard, and the run ends with ``bist_done`` high. ``bist_fail``
 is high if any macro failed, and the three status registers tell which. Both outputs come from
 ``ring_clk`` flops, so you read them as you read the ring. The run takes about 5,200 ``clk``
-cycles, within the specification's 12,000. A new rising edge of ``bist_start`` clears the result
-and runs again.
+cycles, within the specification's 12,000. A new rising edge of ``bist_start`` clears
+``bist_done``, ``bist_fail`` and ``BIST_STATUS3`` and runs again. The group registers (0x10 to
+0x12) keep the previous run's flags until the new run is done, so read them only while
+``bist_done`` is high.
 
 The map from each controller to its macros and ring bits is in *DRU specification*, section
 BIST map.

@@ -33,7 +33,7 @@ Configuration
    * - Scan
      - 16 chains of 1,457 and 1,458 flops, one lockup latch on chain 8
    * - Memory BIST
-     - Four March C- controllers, 5,164 ``clk`` cycles (bench run ``bist``)
+     - Four March C- controllers, 5,160 ``clk`` cycles (bench run ``bist``)
    * - RTL
      - Frozen at commit 82a7c3b
 

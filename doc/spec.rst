@@ -258,8 +258,8 @@ comes from 1,024 samples of confidence 255, ``|u|, |v| <= 16`` and depth below 6
 can overflow. At 4 lanes a lane sees 1,024 pixels a tile, so 20-bit color sums and 16-bit
 position sums suffice. At 3 lanes a lane can see 1,366, and the sums widen to 21 and 17 bits.
 
-Every macro sits behind a wrapper whose collar adds a multiplexer, selected by ``bist_mode``, to
-its address, data and enable inputs. The read data goes straight to the functional logic. The
+Every macro sits behind a wrapper that adds a multiplexer, selected by ``bist_mode``, to its
+address, data and enable inputs, so that the collar drives the macro in BIST. The read data goes straight to the functional logic. The
 macros have only a typical timing view, so they get a 10% derate at sign-off, and every figure
 that rests on them is an estimate.
 

@@ -38,10 +38,11 @@ can still run any test alone with ``+test=NAME``.
        grid row 0, saturation, a frame one tile wide), and single-color tiles, including one
        where one label takes 4,081 pixels
    * - ``+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3``
-     - From a random state, ``rst_n`` alone at random phases, handshake outputs low at every
+     - From a random state, ``rst_n`` alone at the minimum length (40 ns) at random phases, handshake outputs low at every
        edge while it is low, defaults after it, and a word offered in the first cycle after it
    * - ``+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4``
-     - From a random state, ``ring_rst_n`` alone during traffic and during an apply
+     - From a random state, ``ring_rst_n`` alone at the minimum length (40 ns), during traffic and
+       during an apply
    * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+10``
      - From a random state, both resets at the minimum length (40 ns), once in each ``clk``
        cycle of a settings transfer
