@@ -371,7 +371,10 @@ test-scan-sim: $(BUILD)/tests/scan_swapped/result.txt
 
 $(PLACE)/scan_chains.txt: $(PLACE)/7_scan.odb ;
 
-$(SIM)/scan/$(TOP)_scan.v: $(PLACE)/$(TOP)_scan.v
+# Shift through the sign-off netlist once the layout is routed, and through the stitched one before.
+SCAN_NETLIST = $(if $(wildcard $(ROUTE)/$(TOP)_final.def),$(VIEWS)/$(TOP).v,$(PLACE)/$(TOP)_scan.v)
+
+$(SIM)/scan/$(TOP)_scan.v: $(SCAN_NETLIST)
 	$(rvt_copy)
 
 SCAN_SIM_TOP = dru_scan_tb +chains=$(PLACE)/scan_chains.txt
