@@ -36,7 +36,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 all: place
 
-# continuous integration: model, bench, coverage, mutants, flow through placement, early sign-off
+# continuous integration: model, bench, coverage, mutants, flow through scan chains, early sign-off
 ci:
 	bash scripts/ci.sh
 
@@ -256,7 +256,11 @@ $(BUILD)/tests/floorplan_moved_pin.txt: $(PLACE)/scan_check.txt tests/cases/floo
 	@grep -F -f tests/cases/floorplan_moved_pin/expect.txt $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
 	@cp $@.log $@
 
-# CI: synthesis through global placement and scan, the checks, and equivalence of the stitched netlist
+# CI: synthesis through global placement and scan, which the early sign-off run needs first
+.PHONY: ci-place
+ci-place: $(PLACE)/7_scan.odb
+
+# CI: the checks and equivalence of the stitched netlist
 ci-flow: $(BUILD)/tests/pin_order.txt $(SYNTH)/vt_mix.txt checks $(PLACE)/scan_check.txt \
   $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/equivalence/scan/report.json
 

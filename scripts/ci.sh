@@ -3,29 +3,48 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${CI_JOBS:-8}"
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+started=$SECONDS
 
-# run one step, log it, count it
+# Split the cores between the steps that run side by side. Once the layout is placed, the function
+# run, the flow checks and the early run go together, so their thread counts add up to the budget.
+cores="${CI_CORES:-14}"
+threads="${THREADS:-}"
+if ! [[ "$threads" =~ ^[1-9][0-9]*$ ]] || [ $((cores - threads)) -lt 2 ]; then
+  echo "ci: THREADS '$threads' from flow/settings.mk does not fit in $cores cores, run this through make ci"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+early_jobs=$(((cores - threads) / 2))
+function_jobs=$((cores - threads - early_jobs))
+echo "ci: $cores cores, function -j $function_jobs, flow $threads threads, early -j $early_jobs"
+
+# run one step, log it, keep its result
 step() {
   local name="$1"
   shift
-  local log="$out/$name.log"
   local start=$SECONDS
-  echo "== $name"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+  echo "   $name started"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "$out/$name.status"
+    echo "   $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    tail -n 30 "$log"
-    echo "   FAILED in $((SECONDS - start)) s, see $log"
+    echo "failed $((SECONDS - start))" > "$out/$name.status"
+    echo "   $name FAILED in $((SECONDS - start)) s"
   fi
+}
+
+# fail a step whose input step failed
+skip() {
+  echo "not run, because $2 failed" > "$out/$1.log"
+  echo "failed 0" > "$out/$1.status"
+  echo "   $1 FAILED, not run because $2 failed"
+}
+
+passed() {
+  [ "$(cut -d ' ' -f 1 "$out/$1.status" 2>/dev/null)" = passed ]
 }
 
 # accept a sign-off verdict of PASS, OPEN or PARTIAL only
@@ -39,19 +58,76 @@ signoff_step() {
   return $status
 }
 
-# check the model and regenerate its cases
-step model python3 tests/test_model.py
+# stop the steps still running when CI is stopped
+stop_tree() {
+  local child
+  for child in $(ps -o pid= --ppid "$1" 2>/dev/null); do
+    stop_tree "$child"
+  done
+  kill "$1" 2>/dev/null
+}
+lanes=()
+stop_all() {
+  trap - INT TERM
+  local lane
+  for lane in "${lanes[@]}"; do
+    stop_tree "$lane"
+  done
+  echo "ci: stopped"
+  exit 1
+}
+trap stop_all INT TERM
+
+# synthesis through global placement and scan chains
+step place make ci-place &
+place_lane=$!
+lanes+=("$place_lane")
+
+# regenerate the cases before anything reads them
 step cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # bench, coverage and mutants on the RTL
-step function signoff_step "$out/function.log" --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
+step function signoff_step "$out/function.log" --only lock,design,bench,coverage,mutants -j "$function_jobs" \
+  --out build/signoff/ci-function &
+lanes+=("$!")
 
-# synthesis through placement, flow checks, floorplan check and equivalence
-step flow make ci-flow
+# check the model against the cases
+step model python3 tests/test_model.py
 
-# constraints and taps of the placed layout
-step early signoff_step "$out/early.log" --early build/place/dru_scan.def -j "$jobs" --out build/signoff/ci-early
+# flow checks, floorplan check and equivalence, beside the constraints and taps of the placed layout
+wait "$place_lane"
+if passed place; then
+  step flow make ci-flow &
+  lanes+=("$!")
+  step early signoff_step "$out/early.log" --early build/place/dru_scan.def -j "$early_jobs" \
+    --out build/signoff/ci-early &
+  lanes+=("$!")
+else
+  skip flow place
+  skip early place
+fi
+wait
 
-echo "ci: ${failures[*]:-no step} failed"
+# report every step in a fixed order
+passed=0
+failed=0
+failures=()
+for name in model cases function place flow early; do
+  result=failed
+  time=0
+  [ -f "$out/$name.status" ] && read -r result time < "$out/$name.status"
+  echo "== $name"
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
+    echo "   passed in $time s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 30 "$out/$name.log"
+    echo "   FAILED in $time s, see $out/$name.log"
+  fi
+done
+
+echo "ci: ${failures[*]:-no step} failed, $((SECONDS - started)) s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
