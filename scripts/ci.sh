@@ -8,18 +8,25 @@ rm -rf "$out"
 mkdir -p "$out"
 started=$SECONDS
 
-# Split the cores between the steps that run side by side. Once the layout is placed, the function
-# run, the flow checks and the early run go together, so their thread counts add up to the budget.
+# Split the cores between the steps that run side by side, so that the thread counts of the steps
+# running at any one time add up to the budget at most. The early run times three modes at three
+# corners and then audits each mode, and with 6 cores its three audits run together.
 cores="${CI_CORES:-14}"
 threads="${THREADS:-}"
-if ! [[ "$threads" =~ ^[1-9][0-9]*$ ]] || [ $((cores - threads)) -lt 2 ]; then
-  echo "ci: THREADS '$threads' from flow/settings.mk does not fit in $cores cores, run this through make ci"
+if ! [[ "$threads" =~ ^[1-9][0-9]?$ ]]; then
+  echo "ci: THREADS of flow/settings.mk is not set, run this through make ci"
   echo "0 passed, 1 failed"
   exit 1
 fi
-early_jobs=$(((cores - threads) / 2))
-function_jobs=$((cores - threads - early_jobs))
-echo "ci: $cores cores, function -j $function_jobs, flow $threads threads, early -j $early_jobs"
+early_jobs=6
+function_jobs=$((cores - early_jobs))
+flow_jobs=$(((cores - early_jobs) / threads))
+if [ "$flow_jobs" -lt 1 ] || [ $((function_jobs + threads + 1)) -gt "$cores" ]; then
+  echo "ci: $threads flow threads and $early_jobs early jobs do not fit in $cores cores"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "ci: $cores cores, function -j $function_jobs, early -j $early_jobs, flow $flow_jobs x $threads threads"
 
 # run one step, log it, keep its result
 step() {
@@ -78,7 +85,7 @@ stop_all() {
 }
 trap stop_all INT TERM
 
-# synthesis through global placement and scan chains
+# synthesis through global placement and scan chains, beside the cases and the model
 step place make ci-place &
 place_lane=$!
 lanes+=("$place_lane")
@@ -89,22 +96,29 @@ step cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat --
 # bench, coverage and mutants on the RTL
 step function signoff_step "$out/function.log" --only lock,design,bench,coverage,mutants -j "$function_jobs" \
   --out build/signoff/ci-function &
-lanes+=("$!")
+function_lane=$!
+lanes+=("$function_lane")
 
 # check the model against the cases
 step model python3 tests/test_model.py
 
-# flow checks, floorplan check and equivalence, beside the constraints and taps of the placed layout
+# constraints and taps of the placed layout, beside the function run
 wait "$place_lane"
 if passed place; then
-  step flow make ci-flow &
-  lanes+=("$!")
   step early signoff_step "$out/early.log" --early build/place/dru_scan.def -j "$early_jobs" \
     --out build/signoff/ci-early &
   lanes+=("$!")
 else
-  skip flow place
   skip early place
+fi
+
+# flow checks, floorplan check and equivalence, in the cores that the function run leaves
+wait "$function_lane"
+if passed place; then
+  step flow make -j "$flow_jobs" -O ci-flow &
+  lanes+=("$!")
+else
+  skip flow place
 fi
 wait
 
