@@ -9,8 +9,9 @@ mkdir -p "$out"
 started=$SECONDS
 
 # Split the cores between the steps that run side by side, so that the thread counts of the steps
-# running at any one time add up to the budget at most. The early run times three modes at three
-# corners and then audits each mode, and with 6 cores its three audits run together.
+# running at any one time add up to the budget at most. The early run gets a core for each of its
+# nine timing runs (three modes at three corners), because it audits the modes only after all nine,
+# and with fewer than 8 cores it audits them one or two at a time.
 cores="${CI_CORES:-14}"
 threads="${THREADS:-}"
 if ! [[ "$threads" =~ ^[1-9][0-9]?$ ]]; then
@@ -18,15 +19,14 @@ if ! [[ "$threads" =~ ^[1-9][0-9]?$ ]]; then
   echo "0 passed, 1 failed"
   exit 1
 fi
-early_jobs=6
+early_jobs=9
 function_jobs=$((cores - early_jobs))
-flow_jobs=$(((cores - early_jobs) / threads))
-if [ "$flow_jobs" -lt 1 ] || [ $((function_jobs + threads + 1)) -gt "$cores" ]; then
+if [ "$function_jobs" -lt 1 ] || [ "$function_jobs" -lt "$threads" ] || [ $((function_jobs + threads + 1)) -gt "$cores" ]; then
   echo "ci: $threads flow threads and $early_jobs early jobs do not fit in $cores cores"
   echo "0 passed, 1 failed"
   exit 1
 fi
-echo "ci: $cores cores, function -j $function_jobs, early -j $early_jobs, flow $flow_jobs x $threads threads"
+echo "ci: $cores cores, function -j $function_jobs, early -j $early_jobs, flow stages of $threads threads"
 
 # run one step, log it, keep its result
 step() {
@@ -107,14 +107,20 @@ wait "$place_lane"
 if passed place; then
   step early signoff_step "$out/early.log" --early build/place/dru_scan.def -j "$early_jobs" \
     --out build/signoff/ci-early &
-  lanes+=("$!")
+  early_lane=$!
+  lanes+=("$early_lane")
 else
   skip early place
 fi
 
-# flow checks, floorplan check and equivalence, in the cores that the function run leaves
-wait "$function_lane"
+# Run the flow checks, floorplan check and equivalence as soon as the function run or the early run
+# ends, with as many stages at a time as the cores left over take.
 if passed place; then
+  wait -n "$function_lane" "$early_lane"
+  busy=0
+  [ -f "$out/function.status" ] || busy=$function_jobs
+  [ -f "$out/early.status" ] || busy=$early_jobs
+  flow_jobs=$(((cores - busy) / threads))
   step flow make -j "$flow_jobs" -O ci-flow &
   lanes+=("$!")
 else

@@ -53,9 +53,12 @@ You need the installed synthesis, layout, simulation and equivalence tools (thei
 the step that each runs are in `tools/README.rst`), the ASAP7 platform under `$FLOW_HOME`,
 Verilator, KLayout, Python 3 and the `signoff` command, which is the project's sign-off.
 
-The test command is `make ci`. It runs the model checks, the bench with coverage and mutants
-through `signoff`, the flow through detailed placement with its checks and equivalence, and the
-early sign-off run on the placed layout, and ends with a count of passed and failed steps.
+The test command is `make ci`. It regenerates the test cases and runs the model checks, the
+bench with coverage and mutants through `signoff`, the flow through scan stitching with its
+checks and equivalence, and the early sign-off run on the stitched layout. Independent steps run
+side by side within 14 threads (`CI_CORES`), and each step writes its log to `build/ci/`. The run
+ends with every step's result and time and a count of passed and failed steps, and it exits
+non-zero if any step failed.
 
 | Command | Result |
 |---|---|
