@@ -121,7 +121,7 @@ if passed place; then
   [ -f "$out/function.status" ] || busy=$function_jobs
   [ -f "$out/early.status" ] || busy=$early_jobs
   flow_jobs=$(((cores - busy) / threads))
-  step flow make -j "$flow_jobs" -O ci-flow &
+  step flow make -k -j "$flow_jobs" -O ci-flow &
   lanes+=("$!")
 else
   skip flow place
