@@ -65,21 +65,22 @@ signoff_step() {
   return $status
 }
 
-# stop the steps still running when CI is stopped
-stop_tree() {
+# stop the steps still running when CI is stopped, all processes of a lane at once
+descendants() {
   local child
   for child in $(ps -o pid= --ppid "$1" 2>/dev/null); do
-    stop_tree "$child"
+    echo "$child"
+    descendants "$child"
   done
-  kill "$1" 2>/dev/null
 }
 lanes=()
 stop_all() {
   trap - INT TERM
-  local lane
+  local lane pids=()
   for lane in "${lanes[@]}"; do
-    stop_tree "$lane"
+    pids+=("$lane" $(descendants "$lane"))
   done
+  kill "${pids[@]}" 2>/dev/null
   echo "ci: stopped"
   exit 1
 }
