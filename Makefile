@@ -260,7 +260,7 @@ $(BUILD)/tests/floorplan_moved_pin.txt: $(PLACE)/scan_check.txt tests/cases/floo
 .PHONY: ci-place
 ci-place: $(PLACE)/7_scan.odb
 
-# CI: the checks and equivalence of the stitched netlist
+# CI: flow checks, floorplan checks and equivalence of the stitched layout
 ci-flow: $(BUILD)/tests/pin_order.txt $(SYNTH)/vt_mix.txt checks $(PLACE)/scan_check.txt \
   $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/equivalence/scan/report.json
 

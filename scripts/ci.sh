@@ -9,9 +9,9 @@ mkdir -p "$out"
 started=$SECONDS
 
 # Split the cores between the steps that run side by side, so that the thread counts of the steps
-# running at any one time add up to the budget at most. The early run gets a core for each of its
-# nine timing runs (three modes at three corners), because it audits the modes only after all nine,
-# and with fewer than 8 cores it audits them one or two at a time.
+# running at any one time add up to the budget at most. The early run gets one core for each of its
+# nine timing runs (three modes at three corners), since it audits the modes only after all nine,
+# and below 8 cores it audits them one or two at a time.
 cores="${CI_CORES:-14}"
 threads="${THREADS:-}"
 if ! [[ "$threads" =~ ^[1-9][0-9]?$ ]]; then
