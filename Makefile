@@ -300,8 +300,8 @@ $(PLACE)/%_check.txt: scripts/check_floorplan.tcl flow/settings.mk constraints/p
 	  LAYOUT_DEF=$(PLACE)/$(TOP)_$*.def FLOORPLAN_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def $(CHECK_FLOORPLAN))
 	@cp $@.log $@
 
-# The check must refuse a layout with one stream pin moved out of order.
-test-floorplan-check: $(BUILD)/tests/floorplan_moved_pin.txt
+# The check must refuse a layout with one stream pin moved out of order, and one with two macros stacked without a gap.
+test-floorplan-check: $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt
 
 $(BUILD)/tests/floorplan_moved_pin.txt: $(PLACE)/scan_check.txt tests/cases/floorplan_moved_pin/move_pin.tcl tests/cases/floorplan_moved_pin/expect.txt
 	@mkdir -p $(@D)
@@ -312,13 +312,23 @@ $(BUILD)/tests/floorplan_moved_pin.txt: $(PLACE)/scan_check.txt tests/cases/floo
 	@grep -F -f tests/cases/floorplan_moved_pin/expect.txt $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
 	@cp $@.log $@
 
+$(BUILD)/tests/floorplan_stacked_macros.txt: $(PLACE)/scan_check.txt tests/cases/floorplan_stacked_macros/stack_macros.tcl \
+  tests/cases/floorplan_stacked_macros/expect.txt
+	@mkdir -p $(@D)
+	@echo "== floorplan check on a layout with L1 stacked on L0"
+	@tclsh tests/cases/floorplan_stacked_macros/stack_macros.tcl $(PLACE)/$(TOP)_scan.def $(@D)/stacked_macros.def
+	@if LAYOUT_DEF=$(@D)/stacked_macros.def FLOORPLAN_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def $(CHECK_FLOORPLAN) > $@.log 2>&1; then \
+	  echo "the floorplan check passed a layout with stacked macros"; exit 1; fi
+	@grep -F -f tests/cases/floorplan_stacked_macros/expect.txt $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
+	@cp $@.log $@
+
 # CI: synthesis through global placement and scan, which the early sign-off run needs first
 .PHONY: ci-place
 ci-place: $(PLACE)/7_scan.odb
 
 # CI: flow checks, floorplan checks and equivalence of the stitched layout
 ci-flow: $(BUILD)/tests/pin_order.txt $(SYNTH)/vt_mix.txt checks $(PLACE)/scan_check.txt \
-  $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/equivalence/scan/report.json
+  $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt $(BUILD)/equivalence/scan/report.json
 
 # netlists of the stitched layout
 $(PLACE)/$(TOP)_scan.v: $(PLACE)/7_scan.odb flow/netlist.tcl
