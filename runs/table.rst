@@ -73,3 +73,12 @@ each run that decided something is in the file named in the last column.
      - 0 (router)
      - 38,284 (57.5%, routed)
      - ``r06_label_column_and_grid.rst``
+   * - 86bc045
+     - whole sign-off from a fresh clone, SIGNOFF PASS
+     - +6.8
+     - 0.0
+     - +1.4
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 38,284 (57.5%, routed)
+     - ``r07_release_signoff.rst``
