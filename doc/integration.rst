@@ -53,15 +53,14 @@ the block's registers. Balance the fabric's clock to that arrival.
      - Mean arrival at the registers, SS
      - Mean arrival at the registers, FF
    * - ``clk``
-     - 255.7 ps
-     - 161.0 ps
+     - 255.2 ps
+     - 160.6 ps
    * - ``ring_clk``
-     - 98.1 ps
-     - 66.0 ps
+     - 93.5 ps
+     - 61.3 ps
 
-These arrivals were measured by the timing model sessions of ``make views`` on the layout of the
-first sign-off (flow of commit ddb143e), before the label-and-plane column and the power grid were
-rebuilt, so they are not figures of the layout of this release. Each session writes its own in
+These arrivals were measured by the timing model sessions of ``make views`` in the release run,
+on the layout of release 1.0. Each session writes its own in
 ``build/views/model/MODE_CORNER.arrival``.
 
 Throughput
@@ -251,8 +250,14 @@ Power
 
 The block's supply pins are its M8 and M9 straps (``VDD`` and ``VSS``). Connect the chip grid to
 them over the whole block. The static IR drop inside the block is held to the specification's
-3% per rail with 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each smaller one. The
+3% per rail with 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each smaller one added to
+their Liberty power. In the release run it was 1.39% on VDD and 1.30% on VSS. The
 drop in the chip grid above M9 comes on top of it.
+
+The release run puts the block's power at 173.7 mW at the typical corner, with the activity of the
+bench's ``workload`` run on the final netlist at 1,188 MHz (100% of 493,237 pins annotated). The
+macros take 137.4 mW of it, leakage 2.8 mW and the clock network 9.2 mW. The macros' share rests
+on their typical Liberty power and the specification's macro powers, so it is an estimate.
 
 Scan
 ----
@@ -614,10 +619,8 @@ Hand-off views
 
 ``make views`` builds every view from the final routed database (``build/route/dru_final.odb``
 and its DEF) and nothing else, then checks them. ``make test-view-checks`` runs both view checks on
-their kept bad inputs, which they must refuse. Except for the scan chain list, the results below
-were taken on the layout of the first sign-off (flow of commit ddb143e), before the
-label-and-plane column and the power grid were rebuilt, so they are not results of the layout of
-this release. The scan chain list is of the layout of this release.
+their kept bad inputs, which they must refuse. The results below are those of the release run, on
+the layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +633,7 @@ this release. The scan chain list is of the layout of this release.
    * - GDS
      - ``build/gds/dru.gds``
      - all
-     - Sign-off DRC and LVS of the first sign-off layout: 0 violations and clean
+     - Sign-off DRC and LVS in the release run: 0 violations and clean
    * - Abstract
      - ``dru.lef``
      - all
@@ -642,7 +645,7 @@ this release. The scan chain list is of the layout of this release.
      - ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), each of ``func``, ``bist``
        and ``shift``, each in a session of its own
      - ``scripts/check_liberty.py``: 564 port checks in ``func`` and ``bist`` and 596 in
-       ``shift`` at each corner, least margin 42.5 ps at SS and 17.9 ps at FF (input hold), and
+       ``shift`` at each corner, least margin 24.4 ps at SS and 10.0 ps at FF (hold of ``scan_in[8]``), and
        every late clock-to-output lower at FF than at SS. A comparison of the models with flat
        timing of the block was not run
    * - Mean clock arrival
@@ -653,9 +656,8 @@ this release. The scan chain list is of the layout of this release.
      - ``dru.v`` (no taps or fill), ``dru_power.v`` (every cell, with supplies)
      - all
      - Written from the database that sign-off judged (equivalence, RTL match and gate-level
-       bench on its DEF, first sign-off layout: pass), with the 16 chains and the lockup latch.
-       The scan shift simulation runs on the stitched netlist of placement, so a shift through
-       this netlist was not run
+       bench on its DEF in the release run: pass), with the 16 chains and the lockup latch. The
+       own check ``scan-sim`` shifts a pattern through all 16 chains of this netlist
    * - Parasitics
      - ``dru_slow.spef``, ``dru_fast.spef``
      - ``slow`` and ``fast``

@@ -1,8 +1,8 @@
 DRU release notes
 =================
 
-Release 1.0 (draft)
--------------------
+Release 1.0
+-----------
 
 DRU is the depth refinement and upsampling block of the multi-view display processor. It takes
 64x64 tiles of 10-bit YCbCr color and the matching 32x32 coarse depth from the frame-buffer
@@ -35,7 +35,8 @@ Configuration
    * - Memory BIST
      - Four March C- controllers, 5,160 ``clk`` cycles (bench run ``bist``)
    * - RTL
-     - Frozen at commit 82a7c3b
+     - Logic frozen at commit 82a7c3b; the assertions were qualified with their resets at
+       commit aa54c11, which leaves the synthesized netlist byte-identical
 
 4K at 120 Hz and the configuration with 23 macros belong to the 4-lane build. That build passes
 the same bench, but it is not laid out or signed off in this release.
@@ -43,7 +44,9 @@ the same bench, but it is not laid out or signed off in this release.
 Sign-off
 ~~~~~~~~
 
-**Sign-off verdict: to be filled from the release run of** ``signoff run signoff/dru.toml``.
+Release 1.0 is signed off. One ``make signoff`` in a fresh clone of commit 86bc045 built the
+block from its RTL and ended with ``SIGNOFF PASS dru: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``. The record of that run is *Release sign-off* in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -51,27 +54,27 @@ Sign-off
    * - Figure
      - Release run
    * - Verdict
-     - to be filled from the release run
+     - ``SIGNOFF PASS``, nothing pending
    * - Worst setup slack, SS, every mode
-     - to be filled from the release run
+     - +6.8 ps (func)
    * - Worst hold slack, SS, TT and FF, every mode
-     - to be filled from the release run
+     - +1.4 ps (bist, FF)
    * - Static IR drop, VDD and VSS
-     - to be filled from the release run
+     - 1.39% and 1.30%, against 3%
+   * - Power, workload at 1,188 MHz, TT
+     - 173.7 mW, 100% of pins annotated
    * - DRC, LVS and router markers
-     - to be filled from the release run
+     - 0 violations, LVS clean, 0 markers
    * - Die area
-     - to be filled from the release run
+     - 68,941 um2 (186.8 x 369.1 um), against at most 69,000
    * - Layout commit
-     - to be filled from the release run
+     - 86bc045
 
 Known limits
 ~~~~~~~~~~~~
 
 The SRAM macros have only a typical timing view. Sign-off times them with a 10% derate at every
-corner, and every timing, power and IR-drop figure that rests on them is an estimate. Power and IR
-drop also rest on the specification's macro powers (3 mW for each 256x128 and 64x256 macro,
-1.5 mW for each smaller one), not on a model of the macros' own.
+corner, and every timing, power and IR-drop figure that rests on them is an estimate.
 
 The mutant check caught 26 of 30 drawn mutants and 19 of 20 in control logic. No port-level test
 can see the five survivors:
@@ -93,22 +96,27 @@ can see the five survivors:
    * - Checkerboard register of the fit controller loaded only when idle
      - The macro models plant stuck-at faults, which both backgrounds find
 
-The macro models plant only stuck-at-1 read bits, so faults that only a checkerboard background
-finds (bridging between neighbouring bits) are not modelled. The RTL's concurrent assertions are
-checked from the first clock edge, so a simulation that runs traffic from a random state before
-the first reset can fire them.
+The macro models plant stuck-at-1 and stuck-at-0 bits and a read-address fault on the second
+port of a regfile, so faults that only a checkerboard background finds (bridging between
+neighbouring bits) are not modelled. A cluster mutant that uses only two of the three label
+buffers passed the ``reset_both`` and ``workload`` runs, and no test covers it yet. The RTL's
+assertions are held until their domain's reset has lasted three cycles, and the three reset runs
+start from a random state with every assertion live.
+
+The power and IR figures use the workload run's activity on the final netlist, with the macros'
+typical Liberty power at that activity plus the specification's macro powers (3 mW for each
+256x128 and 64x256 macro, 1.5 mW for each smaller one). Scan capture is not timed,
+because every timing mode holds ``scan_en`` constant.
 
 These were not checked:
 
-- a scan shift through the final netlist, since the shift simulation runs on the stitched netlist
-  of placement,
 - scan capture, and the return from BIST to functional traffic,
 - the timing models against flat timing of the block,
 - a read of the abstract by a top-level router, and a read-back of the written constraints.
 
-Every miss of the release run stands in ``signoff/pending`` with its figure. Before this release
-the list held two M4 spacing markers at the bottom pins of L0 and L2, the VDD drop of 3.19%
-against 3%, and the missing run record. The release run shows which remain.
+Nothing stands in ``signoff/pending``. Before this release the list held two M4 spacing markers
+at the label column, a VDD drop of 3.19% against 3%, and the missing run record. The new
+label-and-plane column, the derived power grid and the release run closed all three.
 
 Views
 ~~~~~

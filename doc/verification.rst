@@ -335,7 +335,8 @@ input as well, and must fail there.
      - Content
      - Bad input
    * - ``scan-sim``
-     - Shifts a pattern through all 16 chains of the stitched netlist and measures each length
+     - Shifts a pattern through all 16 chains of the sign-off netlist of the routed layout (the
+       stitched netlist before routing) and measures each length
      - Two scan connections swapped
    * - ``xcheck``
      - Four-state run from an unknown start: no control output unknown after 40 ns of reset,
@@ -348,7 +349,13 @@ input as well, and must fail there.
        ``label buffer 0 has more than one user``
    * - ``layout-figures``
      - SLVT share of the cells (at most 25%) and utilization of the final layout
-     - A layout with every fourth RVT cell made SLVT
+     - A layout with every other RVT cell made SLVT. Every fourth cell was enough on the first
+       layout (SLVT 7.51%), but on the release layout (SLVT 3.91%) it gave 24.62%, inside the
+       limit, so the bad input was made stronger
+   * - ``check-views``
+     - The abstract against the final layout and the pin order, and the timing models against
+       the sign-off port budgets
+     - ``tests/cases/lef_swapped_pins`` and ``tests/cases/liberty_late_output``
 
 Coverage and mutants
 --------------------

@@ -4,57 +4,83 @@ DRU is the depth refinement and upsampling block of a multi-view display process
 64x64 tiles of 10-bit YCbCr color and the matching 32x32 coarse depth from the frame-buffer
 fabric, splits each tile into 16 superpixels, fits a depth plane to each with an outlier refit,
 and returns 16-bit depth at full resolution, blended across superpixel boundaries. It is one flat
-ASAP7 block at 1,188 MHz with 21 SRAM macros, memory BIST and scan.
+ASAP7 block at 1,188 MHz with 21 SRAM macros, memory BIST and scan. This is release 1.0.
 
 ![Routed layout](runs/dru_routed.png)
 
-The picture shows the routed layout of the first sign-off, turned so that the west edge, which faces
-the fabric, is at the bottom. `make picture` draws it from `build/route/dru_final.def`.
+The picture shows the routed layout of release 1.0, turned so that the west edge, which faces the
+fabric, is at the bottom. `make picture` draws it from `build/route/dru_final.def`.
 
-The design is **not signed off**. The first sign-off of the routed layout passes every check
-but routing (2 spacing markers) and IR drop (VDD 3.19% against 3%). These stand in
-`signoff/pending` with their figures, and the records are in `runs/`.
+The block is **signed off**: the release run ends with `SIGNOFF PASS dru: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, and `signoff/pending` is empty.
 
 ## Targets and results
 
+The figures come from the release run, one `make signoff` from a fresh clone of commit
+86bc045 with an empty `build/` (*Release sign-off*, in `runs/`), unless the last column names
+another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, every mode | no negative setup slack at 841.7 ps | +9.9 ps | *First sign-off of the routed layout* |
-| Hold, every mode, SS, TT and FF | no negative slack | +5.1 ps | *First sign-off of the routed layout* |
-| Placed timing at SS | within about 5% of the period | +4.0 ps WNS, 0 TNS | run table, commit 82a7c3b |
+| Main clock, SS 0.63 V 100 C, 5% OCV, every mode | no negative setup slack at 841.7 ps | +6.8 ps (func, into M's write data) | release run |
+| Hold, every mode, SS, TT and FF | no negative slack | +1.4 ps (bist, FF) | release run |
 | Tile rate | `tile_cycles * lanes` at most 19,200 | 5,608 x 3 = 16,824 | bench run `workload` |
 | Center update | at most 40 cycles | 30 | bench run `workload` |
 | Memory BIST | every macro within 12,000 cycles | 5,160 cycles, 21 macros | bench run `bist` |
-| Static IR drop | at most 3% per rail | VDD 3.19% (missed), VSS 2.52% | *First sign-off of the routed layout* |
-| Scan | 16 chains within 5% | 16 chains of 1,457 to 1,458 flops, each shifted end to end | own check `scan-sim`, routed layout |
-| SLVT share | at most 25% of cells | 7.51% of 118,681 cells, utilization 57.39% | own check `layout-figures`, routed layout |
-| DRC, LVS | no marker | 0 violations, clean | *First sign-off of the routed layout* |
-| Router rules | no marker | 2 M4 spacing markers (missed) | *First sign-off of the routed layout* |
-| Start utilization | 53% | 53.01% | *First clock tree, routing and routed repair* |
-| Cell count | about 50,000 (estimate) | 104,237 at `LANES` = 3 | *Re-pipelining for the placed clock* |
+| Static IR drop | at most 3% per rail | VDD 1.39%, VSS 1.30% | release run |
+| Power, workload at 1,188 MHz | reported | 173.7 mW at TT (macros 137.4 mW), 100% of pins annotated | release run |
+| DRC, LVS | no marker | 0 violations, LVS clean | release run |
+| Router rules | no marker | 0 markers | release run |
+| Die area | at most 69,000 um2 | 68,941 um2 (186.8 x 369.1 um) | release run |
+| Scan | 16 chains within 5% | 16 chains of 1,457 to 1,458 flops, each shifted end to end through the sign-off netlist | own check `scan-sim` |
+| Four-state reset | no unknown output after the shortest reset | pass on the RTL and the netlist (14,301 samples) | own check `xcheck` |
+| SLVT share | at most 25% of cells | 3.91% of 119,109 logic cells | own check `layout-figures` |
+| Utilization | reported | 53.01% at the start, 57.52% routed | own check `layout-figures` |
+| Cell count | 104,237 planned at `LANES` = 3 | 104,237 | synthesis |
 
-`LANES` is 3, the lane count whose trial synthesis came nearest the 50,000-cell estimate, so the
-block carries 4K at 90 Hz. The 4-lane build passes the same bench. Power and IR drop rest on the
-specification's macro powers, and every figure that rests on the SRAM macros is an estimate,
-because the macros have only a typical timing view.
+The own checks ran on the layout of the release run (the same DEF, byte for byte). Clock tree
+of that layout, from `scripts/clock_report.tcl` with the routed parasitics:
 
-## RTL freeze
+| Clock | Corner | Registers | Insertion delay, mean (range) | Skew |
+|---|---|---|---|---|
+| `clk` | SS | 23,214 | 269.9 ps (258.5 to 290.4) | 31.8 ps |
+| `clk` | FF | 23,214 | 167.7 ps (157.1 to 186.0) | 28.9 ps |
+| `ring_clk` | SS | 112 | 113.6 ps (112.9 to 114.1) | 1.2 ps |
+| `ring_clk` | FF | 112 | 73.1 ps (72.5 to 73.7) | 1.3 ps |
 
-The RTL is frozen at commit 82a7c3b. A later change to `rtl/` needs a reason from a report, a
-review finding or a failing test, named in its commit. The frozen RTL gives this outline
-(first clock tree and routing run):
+The three modes (func, bist and shift) share one tree, so each mode gives the same figures.
+`LANES` is 3, so the block carries 4K at 90 Hz (104.6 frames a second at 2,025 tiles a frame).
+4K at 120 Hz and the configuration with 23 macros are the 4-lane build's, which passes the bench
+but is not laid out or signed off in this release. The SRAM macros have only a typical timing
+view, so every timing, power and IR figure that rests on them is an estimate.
 
-| Figure | Value |
-|---|---|
-| Die | 186.8 x 369.1 um, 68,940 um2 |
-| Core | 182.5 x 364.8 um, 66,560 um2 |
-| Utilization, cells and macros over the core | 53.0% at the start, 56.3% after placement |
+## What is closed and what is open
+
+Closed in this release: the two router spacing markers at the label column (the stacked macros
+now stand two keep-outs apart), the static drop (a derived grid with M5 straps over each regfile
+and M8 and M9 at 10.8 um took VDD from 3.19% to 1.39%), and the run record (`runs/signoff.csv`).
+The outline is fixed at 186.8 x 369.1 um. The records are `r06_label_column_and_grid.rst` and
+`r07_release_signoff.rst` in `runs/`.
+
+Nothing stands in `signoff/pending`. These remain open outside the sign-off, and the release notes
+list them with the surviving mutants:
+
+- The SRAM macros have only a typical timing view, so their timing, power and IR figures are
+  estimates.
+- Scan capture is not timed, since every timing mode holds `scan_en` constant, and the return
+  from BIST to functional traffic is not tested.
+- A cluster mutant that uses only two of the three label buffers passes the bench.
+- The hold margin is thin (+1.4 ps at FF in BIST), though it passes at every corner.
+
+The logic of the RTL is frozen at commit 82a7c3b. The assertions were later qualified with their
+resets (commit aa54c11), which leaves the synthesized netlist byte-identical.
 
 ## Using the repository
 
 You need the installed synthesis, layout, simulation and equivalence tools (their versions and
 the step that each runs are in `tools/README.rst`), the ASAP7 platform under `$FLOW_HOME`,
-Verilator, KLayout, Python 3 and the `signoff` command, which is the project's sign-off.
+OpenROAD, Verilator, KLayout, Python 3 and the `signoff` command, which is the project's
+sign-off.
 
 The test command is `make ci`. It regenerates the test cases and runs the model checks, the
 bench with coverage and mutants through `signoff`, the flow through scan stitching with its
@@ -67,19 +93,18 @@ non-zero if any step failed.
 |---|---|
 | `make ci` | The test command |
 | `make place` | Synthesis, floorplan, grid, scan and placement |
-| `make eco gds views` | Clock tree, routing, the routed repair round, GDS and hand-off views (LEF, Liberty, netlists, SPEF, SDC) |
-| `make own-checks` | Scan shift simulation, four-state reset check and layout figures |
-| `make signoff` | Everything to GDS, then `signoff run signoff/dru.toml` |
+| `make eco` | Clock tree, routing and the routed repair round |
+| `make views` | GDS and the hand-off views (LEF, Liberty of each mode at SS and FF, netlists, SPEF, SDC), with their checks |
+| `make own-checks` | Scan shift, four-state reset, assertions from a random start, layout figures and view checks, each with its bad input |
+| `make signoff` | Everything to the views, then the whole sign-off in one run (`RECORD=1` writes `runs/signoff.csv`) |
 
 `build/` is a plain folder or a link to a cache folder. Every result in it is rebuilt from the
 committed files.
 
 ## Documents
 
-The documents in `doc/` are *DRU specification* (pipeline, arithmetic, budgets, floorplan, BIST
-map), *DRU interface* (ports, word formats, register ring, resets), *DRU integration notes* and
-*DRU design review*. The fabric's pin order is the pin-order file in `constraints/`.
-
-## Open items
-
-Each miss stands in `signoff/pending` with its figure.
+The documents in `doc/` are *DRU specification* (pipeline, arithmetic, budgets, planned size,
+floorplan, power grid, BIST map), *DRU interface* (ports, word formats, register ring, resets),
+*DRU integration notes* (views, pin order, modes, BIST read-out, scan chains), *DRU pin order*,
+*DRU verification*, *DRU design review* and *DRU release notes*. Run records are in `runs/`,
+with the run table.
