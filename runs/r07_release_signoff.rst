@@ -118,6 +118,14 @@ The clock report of the routed layout (``build/route/clock.txt``) gives 269.9 ps
 and 31.8 ps skew on ``clk`` at SS (167.7 ps and 28.9 ps at FF), and 113.6 ps and 1.2 ps on
 ``ring_clk`` (73.1 ps and 1.3 ps at FF), the same in every mode.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a fresh clone of commit 1d93b72, with an empty ``HOME`` and the machine
+otherwise idle, ended with ``6 passed, 0 failed`` in 7.0 minutes (model 8 s, cases 5 s, function
+412 s, place 48 s, flow 90 s, early 253 s, side by side). The first CI of the project took about 27
+minutes under load and 12.5 minutes unloaded with its steps one after another.
+
 Not run
 -------
 
