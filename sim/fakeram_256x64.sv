@@ -1,5 +1,12 @@
 // Simulation model of fakeram_256x64
 
+// Writes into the label buffers, which the bench reads to check their rotation. Only instances
+// under u_labels.u_l0 to u_l2 record, so the plane store's macro of the same kind stays out.
+package label_buffer_trace;
+  int maps [$];
+  int words [3];
+endpackage
+
 module fakeram_256x64 (
   output logic [63:0]    rd_out,
   input  logic [7:0]     addr_in,
@@ -22,6 +29,7 @@ module fakeram_256x64 (
   bit    show_activity;
   int    burst;
   int    longest_burst;
+  int    label_buffer;
 
   // clear the array
   initial begin
@@ -70,6 +78,28 @@ module fakeram_256x64 (
   end
 
   assign rd_out = (read_word | stuck_one) & ~stuck_zero;
+
+  // find the label buffer of this instance
+  initial begin
+    string name;
+    name = $sformatf("%m");
+    label_buffer = -1;
+    for (int start = 0; start + 12 < name.len(); start++) begin
+      if (name.substr(start, start + 11) == "u_labels.u_l") begin
+        label_buffer = name.substr(start + 12, start + 12).atoi();
+      end
+    end
+  end
+
+  // record each write, and the start of each label map at word 0
+  always @(posedge clk) begin
+    if (label_buffer >= 0 && ce_in === 1'b1 && we_in === 1'b1) begin
+      label_buffer_trace::words[label_buffer]++;
+      if (addr_in === '0) begin
+        label_buffer_trace::maps.push_back(label_buffer);
+      end
+    end
+  end
 
   // count the longest run of back-to-back accesses for +macro_activity
   initial begin

@@ -432,10 +432,46 @@ module dru_tb;
              cycle, center_update, tiles_out);
   endtask
 
-  // check the final snapshot against the tiles seen since rst_n
+  // forget the label buffer writes made before the clk side was last reset
+  always @(posedge rst_n) begin
+    label_buffer_trace::maps.delete();
+    label_buffer_trace::words = '{default: 0};
+  end
+
+  // check that the label maps since rst_n went into L0, L1 and L2 in turn, each map whole
+  function automatic void check_label_rotation(input int tiles_since_reset);
+    int maps;
+    int expected;
+    int errors_before;
+    errors_before = errors;
+    maps = label_buffer_trace::maps.size();
+    if (maps != tiles_since_reset) begin
+      fail($sformatf("%0d label maps were written for %0d tiles", maps, tiles_since_reset));
+    end
+    for (int tile = 0; tile < maps; tile++) begin
+      if (label_buffer_trace::maps[tile] != tile % LABEL_BUFFERS) begin
+        fail($sformatf("label buffers out of rotation: tile %0d after rst_n went into L%0d, expected L%0d",
+                       tile, label_buffer_trace::maps[tile], tile % LABEL_BUFFERS));
+        return;
+      end
+    end
+    for (int buffer = 0; buffer < LABEL_BUFFERS; buffer++) begin
+      expected = (2 ** LABEL_AW) * ((tiles_since_reset + LABEL_BUFFERS - 1 - buffer) / LABEL_BUFFERS);
+      if (label_buffer_trace::words[buffer] != expected) begin
+        fail($sformatf("label buffer L%0d took %0d words, expected %0d", buffer, label_buffer_trace::words[buffer],
+                       expected));
+      end
+    end
+    if (errors == errors_before) begin
+      $display("[cycle %0d] label maps of %0d tiles went into L0, L1 and L2 in turn", cycle, maps);
+    end
+  endfunction
+
+  // check the final snapshot and the label buffers against the tiles seen since rst_n
   task automatic check_status(input int tiles_since_reset, input bit print_figure);
     logic [7:0] center_update;
     logic [7:0] tiles_out;
+    check_label_rotation(tiles_since_reset);
     snapshot(center_update, tiles_out);
     if (print_figure) begin
       $display("FIGURE center_update_cycles %0d", center_update);
@@ -985,6 +1021,7 @@ module dru_tb;
     plan_tiles(base, tiles, 1'b0);
     wait_tiles(2 * tiles);
     expect_quiet(300);
+    check_label_rotation(2 * tiles);
   endtask
 
   // read every register and check that writes to read-only and unused addresses and
