@@ -203,7 +203,7 @@ module dru_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %s", first_error);
+      $error("BENCH FAIL: %s", first_error);
     end
     $finish;
   endtask
