@@ -32,7 +32,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: ci all synth floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
-.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions layout-figures test-layout-figures
+.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation layout-figures test-layout-figures
 
 all: place
 
@@ -359,7 +359,7 @@ $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions layout-figures test-layout-figures check-views test-view-checks
+own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation layout-figures test-layout-figures check-views test-view-checks
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh
@@ -476,6 +476,21 @@ $(LABEL_BUFFER)/patch.log: $(RTL_FILES) tests/cases/assert_label_buffer/label_bu
 $(LABEL_BUFFER)/result.txt: $(LABEL_BUFFER)/patch.log $(BENCH_INPUTS) $(LABEL_BUFFER_EXPECT)
 	@echo "== bench run reset_both on the RTL that writes every tile into label buffer L0"
 	$(call simulate,fail,$(LABEL_BUFFER_EXPECT),$(LABEL_BUFFER_RTL) tb/dru_tb.sv,dru_tb +test=reset_both)
+
+# the same run on a copy of the RTL whose cluster rotates over L0 and L1 alone, which the bench's
+# label rotation check must catch
+LABEL_ROTATION := $(BUILD)/tests/label_rotation
+test-label-rotation: $(LABEL_ROTATION)/result.txt
+
+$(LABEL_ROTATION)/patch.log: $(RTL_FILES) tests/cases/label_rotation/two_buffers.patch
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -d $(@D) < tests/cases/label_rotation/two_buffers.patch > $@
+
+$(LABEL_ROTATION)/result.txt: $(LABEL_ROTATION)/patch.log $(BENCH_INPUTS) tests/cases/label_rotation/expect.txt
+	@echo "== bench run reset_both on the RTL whose cluster uses only label buffers L0 and L1"
+	$(call simulate,fail,tests/cases/label_rotation/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=reset_both)
 
 # threshold mix and utilization of the last layout, routed if it exists
 layout-figures: $(BUILD)/figures/layout.txt
