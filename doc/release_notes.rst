@@ -99,9 +99,11 @@ can see the five survivors:
 The macro models plant stuck-at-1 and stuck-at-0 bits and a read-address fault on the second
 port of a regfile, so faults that only a checkerboard background finds (bridging between
 neighbouring bits) are not modelled. A cluster mutant that uses only two of the three label
-buffers passed the ``reset_both`` and ``workload`` runs, and no test covers it yet. The RTL's
-assertions are held until their domain's reset has lasted three cycles, and the three reset runs
-start from a random state with every assertion live.
+buffers passed the ``reset_both`` and ``workload`` runs, and of the twelve runs only the one with
+L1 at fault caught it, through an output mismatch. A check of the label buffer rotation, added to
+the bench after the release sign-off, now catches it in every run that streams tiles. The release
+sign-off ran on the earlier bench. The RTL's assertions are held until their domain's reset has
+lasted three cycles, and the three reset runs start from a random state with every assertion live.
 
 The power and IR figures use the workload run's activity on the final netlist, with the macros'
 typical Liberty power at that activity plus the specification's macro powers (3 mW for each

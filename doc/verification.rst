@@ -78,7 +78,8 @@ Macro models
 
 The models in ``sim/`` have the kit's pin names. Without the plusargs below they behave as plain
 memories that clear at time 0, hold their output without an access, and return the old word on
-a read of the word being written.
+a read of the word being written. The model of ``fakeram_256x64`` also records the writes into
+the label buffers for the rotation check below, which changes nothing at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +99,34 @@ a read of the word being written.
        at the right word and only reads through the second port go astray
    * - ``+macro_activity``
      - Each macro prints its longest run of back-to-back accesses at the end
+
+Label buffer rotation
+~~~~~~~~~~~~~~~~~~~~~
+
+The three label buffers are taken by the tiles in turn, so tile k after ``rst_n`` has its label
+map in L(k mod 3), the order that the run with L1 at fault expects as well. Each instance of the
+``fakeram_256x64`` model under ``u_labels`` records the buffer of every label map as its word 0
+is written, and the number of words written into each buffer, in the package
+``label_buffer_trace``. The bench clears the record when ``rst_n`` rises.
+
+After the traffic of each test that streams tiles (every run except ``bist`` and the four
+``bist_fault`` runs without L1 at fault), the bench checks that there is one map for each tile,
+that the maps went into L0, L1, L2, L0 and so on, and that each buffer took 256 words for each of
+its tiles. A break in the order fails the run with a message such as ``label buffers out of
+rotation: tile 2 after rst_n went into L0, expected L2``. The bench raises its ``BENCH FAIL``
+line as an error, so a failed run also ends with a non-zero status, which the own checks need.
+
+A cluster whose ``LABEL_BUFFERS`` is 2 rotates over L0 and L1 alone and holds at most two tiles,
+so every output word still matches the model. On the bench of commit cb5e8fb, which is the bench
+of the release run, it passed 11 of the 12 runs, ``workload`` and ``reset_both`` among them, with
+no assertion firing. Only the run with L1 at fault failed (``output of single tile 3 differs
+from the model``), because other tiles passed through L1 than the run expected. Its
+``tile_cycles`` rose from 5,608 to 6,276, which is still within the bound (18,828 against
+19,200). With the rotation check seven runs fail on it. Six of them fail with the message above,
+and the run with L1 at fault fails with its mismatch first. The own check
+``test-label-rotation`` keeps this cluster as a bad input (``tests/cases/label_rotation``). These
+runs were the bench check of ``signoff run signoff/dru.toml`` on a copy of the RTL with that
+patch.
 
 Memory BIST
 -----------
@@ -347,6 +376,11 @@ input as well, and must fail there.
        start, with every assertion live. A failed assertion fails the check
      - A cluster that writes every tile into label buffer L0, which must fail with
        ``label buffer 0 has more than one user``
+   * - ``test-label-rotation``
+     - The bench's label buffer rotation check, which sign-off runs in every bench run with
+       traffic, here in run ``reset_both`` from an unknown four-state start
+     - ``tests/cases/label_rotation``, a cluster with ``LABEL_BUFFERS`` set to 2, which must fail
+       with ``label buffers out of rotation: tile 2 after rst_n went into L0, expected L2``
    * - ``layout-figures``
      - SLVT share of the cells (at most 25%) and utilization of the final layout
      - A layout with every other RVT cell made SLVT. Every fourth cell was enough on the first
@@ -395,6 +429,15 @@ xcheck test-xcheck``, ``make synth`` with ``cmp`` against the netlist of commit 
 (identical), and the model and cases steps of ``make ci``. Sign-off's gate-level simulation, the
 scan and layout own checks and the rest of sign-off were not run for this change.
 
+For the label buffer rotation check (commit 66b88b0) these were run: ``signoff run
+signoff/dru.toml --only design,bench,coverage,mutants -j 4``, in which every check passed with
+the same figures as before (``tile_cycles`` 5,608, center update 30 cycles, ``bist_cycles``
+5,160, 99.89% of lines, 99.41% of branches, 26 of 30 mutants and 19 of 20 in control logic, with
+the same five survivors), ``make test-label-rotation assertions test-assertions``, the RTL half
+of ``xcheck``, and the two runs on the copy with two label buffers described above. Gate-level
+simulation and the rest of sign-off were not run for this change, so the check has not yet run
+on a netlist.
+
 Known weaknesses
 ----------------
 
@@ -404,7 +447,3 @@ finds, and faults on a write port are not modelled.
 
 The macro models of a 4-lane build are checked only by hand (see Memory BIST), because the
 sign-off bench runs at ``LANES`` = 3.
-
-A cluster mutant that rotates over only two of the three label buffers passed the ``reset_both``
-and ``workload`` runs with no assertion firing and no output mismatch. A probe found it during the
-work on the assertions, and no test covers it yet.

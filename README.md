@@ -69,8 +69,12 @@ list them with the surviving mutants:
   estimates.
 - Scan capture is not timed, since every timing mode holds `scan_en` constant, and the return
   from BIST to functional traffic is not tested.
-- A cluster mutant that uses only two of the three label buffers passes the bench.
 - The hold margin is thin (+1.4 ps at FF in BIST), though it passes at every corner.
+
+A cluster mutant that uses only two of the three label buffers passed the release bench except
+its run with L1 at fault. A label buffer rotation check, added to the bench after the release
+sign-off, now catches it in every run that streams tiles. The release sign-off ran on the earlier
+bench.
 
 The logic of the RTL is frozen at commit 82a7c3b. The assertions were later qualified with their
 resets (commit aa54c11), which leaves the synthesized netlist byte-identical.
@@ -95,7 +99,7 @@ non-zero if any step failed.
 | `make place` | Synthesis, floorplan, grid, scan and placement |
 | `make eco` | Clock tree, routing and the routed repair round |
 | `make views` | GDS and the hand-off views (LEF, Liberty of each mode at SS and FF, netlists, SPEF, SDC), with their checks |
-| `make own-checks` | Scan shift, four-state reset, assertions from a random start, layout figures and view checks, each with its bad input |
+| `make own-checks` | Scan shift, four-state reset, assertions from a random start, the label rotation check's bad input, layout figures and view checks, each with its bad input |
 | `make signoff` | Everything to the views, then the whole sign-off in one run (`RECORD=1` writes `runs/signoff.csv`) |
 
 `build/` is a plain folder or a link to a cache folder. Every result in it is rebuilt from the
