@@ -118,6 +118,19 @@ The clock report of the routed layout (``build/route/clock.txt``) gives 269.9 ps
 and 31.8 ps skew on ``clk`` at SS (167.7 ps and 28.9 ps at FF), and 113.6 ps and 1.2 ps on
 ``ring_clk`` (73.1 ps and 1.3 ps at FF), the same in every mode.
 
+Repeat on the tagged commit
+---------------------------
+
+A second ``make signoff``, without ``RECORD``, ran in a fresh clone of the tagged commit cb5e8fb
+(``v1.0``) with an empty ``build/`` and ``HOME``, from 22:22:11 to 23:46:58 UTC (85 minutes). It
+compared its figures with ``runs/signoff.csv`` and ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the first run, with the same setup and hold slacks, so the
+release commit rebuilds the signed-off layout and views and reproduces the verdict.
+
 Continuous integration
 ----------------------
 

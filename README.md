@@ -12,7 +12,8 @@ The picture shows the routed layout of release 1.0, turned so that the west edge
 fabric, is at the bottom. `make picture` draws it from `build/route/dru_final.def`.
 
 The block is **signed off**: the release run ends with `SIGNOFF PASS dru: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, and `signoff/pending` is empty.
+applicable: frozen, antenna, rebuilt, levels, faults, record`, and `signoff/pending` is empty. A second `make signoff` in a fresh clone of the tag `v1.0`
+(commit cb5e8fb) passed too, with the record check matching `runs/signoff.csv`.
 
 ## Targets and results
 
