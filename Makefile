@@ -27,7 +27,7 @@ export PORT_ZONE_WIDTH EAST_ZONE_WIDTH ACC_COLUMN ACC_LANE_WIDTH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL TAP_DISTANCE
 export SCAN_ENABLE SYNC_FIRST_STAGE SCAN_CHAINS SCAN_BALANCE_PCT SCAN_RING_CHAIN LOCKUP_LATCH SCAN_OUT_BUFFER
 export LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED FAST_LIBS CLOCK_WIRE_LAYER
-export CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER PORT_BUFFER HOLD_MARGIN MODE_PORTS SIGNAL_LAYERS FILL_CELLS
+export CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER PORT_BUFFER HOLD_MARGIN ROUTED_HOLD_MARGIN MODE_PORTS SIGNAL_LAYERS FILL_CELLS
 export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
@@ -168,28 +168,40 @@ $(ROUTE)/10_global.odb: $(STAMPS)/global_route
 	$(call logged,global route,$(ROUTE)/10_global.log,INPUT_DB=$(CTS)/9_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(ROUTE) $(TIMED) flow/global_route.tcl)
 
 $(STAMPS)/detail_route: $(ROUTE)/10_global.odb flow/detail_route.tcl $(LAYOUT_SCRIPTS) FORCE
-	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS) $(EXTRACT_OPTIONS))
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS))
 
 $(ROUTE)/11_routed.odb: $(STAMPS)/detail_route
 	$(call logged,detailed route,$(ROUTE)/11_routed.log, \
-	  INPUT_DB=$(ROUTE)/10_global.odb OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_routed.def OUTPUT_SPEF=$(ROUTE)/$(TOP)_routed.spef \
+	  INPUT_DB=$(ROUTE)/10_global.odb OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_routed.def \
 	  REPORT_DIR=$(ROUTE) THREADS=$(ROUTE_THREADS) $(TIMED) flow/detail_route.tcl)
 
-# timing repair on the routed layout, which gives the final layout, and its clock report
-eco: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/clock.txt
+$(ROUTE)/$(TOP)_routed.def: $(ROUTE)/11_routed.odb ;
 
-$(STAMPS)/eco: $(ROUTE)/11_routed.odb flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
-	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS) $(HOLD_MARGIN) $(MODE_PORTS) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS) $(EXTRACT_OPTIONS))
+# Extract in OpenROAD, whose extraction takes the kit's via resistance, which the layout tool's leaves out.
+EXTRACT = openroad -no_init -exit -threads $(THREADS)
+
+$(ROUTE)/$(TOP)_%.spef: $(ROUTE)/$(TOP)_%.def flow/extract.tcl
+	$(call logged,extraction of the $* layout,$(ROUTE)/$*_extraction.log,LAYOUT_DEF=$< OUTPUT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
+
+# timing repair on the routed layout, which gives the final layout, its timing and its clock report
+eco: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/final.txt $(ROUTE)/clock.txt
+
+$(STAMPS)/eco: $(ROUTE)/11_routed.odb $(ROUTE)/$(TOP)_routed.spef flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS) $(ROUTED_HOLD_MARGIN) $(MODE_PORTS) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS))
 
 $(ROUTE)/$(TOP)_final.odb: $(STAMPS)/eco
 	$(call logged,routed timing repair,$(ROUTE)/eco.log, \
 	  INPUT_DB=$(ROUTE)/11_routed.odb INPUT_SPEF=$(ROUTE)/$(TOP)_routed.spef \
-	  OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_final.def OUTPUT_SPEF=$(ROUTE)/$(TOP)_final.spef \
+	  OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_final.def \
 	  REPORT_DIR=$(ROUTE) THREADS=$(ROUTE_THREADS) $(TIMED) flow/eco.tcl)
 
-$(ROUTE)/$(TOP)_final.def $(ROUTE)/$(TOP)_final.spef: $(ROUTE)/$(TOP)_final.odb ;
+$(ROUTE)/$(TOP)_final.def: $(ROUTE)/$(TOP)_final.odb ;
 
-$(ROUTE)/clock.txt: $(ROUTE)/$(TOP)_final.odb scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
+$(ROUTE)/final.txt: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/$(TOP)_final.spef flow/routed_timing.tcl $(LAYOUT_SCRIPTS)
+	$(call logged,final timing,$@.log, \
+	  INPUT_DB=$< INPUT_SPEF=$(ROUTE)/$(TOP)_final.spef OUTPUT_REPORT=$@ $(TIMED) flow/routed_timing.tcl)
+
+$(ROUTE)/clock.txt: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/$(TOP)_final.spef scripts/clock_report.tcl $(LAYOUT_SCRIPTS)
 	$(call logged,routed clock report,$@.log, \
 	  INPUT_DB=$< SPEF_FILE=$(ROUTE)/$(TOP)_final.spef OUTPUT_REPORT=$@ $(TIMED) scripts/clock_report.tcl)
 
@@ -200,14 +212,20 @@ $(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
 	$(call logged,GDS merge,$@.log,DEF=$< GDS=$@ CELL_GDS="$(CELL_GDS)" MACROS="$(MACROS)" klayout -zz -r flow/gds.py)
 
 # hand-off views: GDS, abstract, netlists, constraints, parasitics, and Liberty of each mode at each corner
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.spef))
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc))
+VIEW_PARASITICS := $(CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
 VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
-views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_MODELS) $(VIEWS)/scan_chains.rst check-views
+views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_PARASITICS) $(VIEW_MODELS) $(VIEWS)/scan_chains.rst check-views
 .PHONY: check-views test-view-checks scan-list
 
 $(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
-	$(call logged,abstract netlists constraints and parasitics,$(VIEWS)/views.log, \
+	$(call logged,abstract netlists and constraints,$(VIEWS)/views.log, \
 	  INPUT_DB=$< VIEW_DIR=$(VIEWS) $(TIMED) flow/views.tcl)
+
+# ASAP7 has one set of extraction rules, so each corner's parasitics are the final extraction.
+$(VIEW_PARASITICS): $(ROUTE)/$(TOP)_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # A timing model would count the ports' driving cell into every arc, so the model's constraints leave it out.
 $(VIEWS)/model/common.sdc: constraints/common.sdc

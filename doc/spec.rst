@@ -334,6 +334,12 @@ of logic. A macro output arrives about 240 ps into the cycle (218 ps plus the 10
    * - BIST broadcast
      - One register stage at each collar, a registered compare of each 16-bit group in the read cycle, and the sticky flag a cycle later
 
+Hold is repaired twice. The clock tree stage pads paths to 5 ps on estimated wires, and the
+routed repair pads every path under 8 ps at the fast corner on extracted wires. When the block is
+timed flat inside the chip, hold within it can read up to 6 ps worse than the block alone (the
+chip's clock tree and its reconvergence credit differ), so the block keeps about 7 ps at
+sign-off, and the 1 ps between the aim and the result is what routing the new buffers costs.
+
 Planned size
 ------------
 

@@ -26,21 +26,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Save before extraction, which drops the router's patches.
+# save the layout and the violation count
 save_layout $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 
-# time both corners on extracted wires
-# Faults of the wiring are left to sign-off here, so that the report comes out whatever the router left.
-extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUTPUT_SPEF)
-read_spef $::env(OUTPUT_SPEF)
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max
-report_checks -path_delay min
-report_design_area
-write_timing_figures $::env(REPORT_DIR)/route.txt
-set report [open $::env(REPORT_DIR)/route.txt a]
+set report [open $::env(REPORT_DIR)/route.txt w]
 puts $report "router_violations $violations"
 close $report

@@ -42,7 +42,7 @@ load_constraints
 
 # Repair timing on the failing ends only, a few cells at a time, so that the round stays small.
 repair_timing -setup {*}$::env(ECO_SETUP_OPTIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 
 # Lock the cells that kept their master and place, so that legalizing moves only the new and resized ones.
 set locked {}
@@ -112,22 +112,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Save before extraction, which drops the router's patches.
+# save the layout and the size of the repair
 save_layout $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 
-# time both corners on extracted wires
-# Faults of the wiring are left to sign-off here, so that the report comes out whatever the router left.
-extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUTPUT_SPEF)
-read_spef $::env(OUTPUT_SPEF)
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max
-report_checks -path_delay min
-report_design_area
-write_timing_figures $::env(REPORT_DIR)/eco.txt
-set report [open $::env(REPORT_DIR)/eco.txt a]
+set report [open $::env(REPORT_DIR)/eco.txt w]
 puts $report "touched_nets [dict size $touched]"
 puts $report "router_violations $violations"
 close $report

@@ -101,5 +101,8 @@ SIGNAL_LAYERS := M2-M7
 ROUTE_THREADS := 6
 FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 
+# Repair routed hold to 8 ps. Timed flat inside a chip, hold within a block reads up to 6 ps worse than the block alone, so the block keeps that much at sign-off.
+ROUTED_HOLD_MARGIN := 8
+
 # GDS of the kit's cells
 CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)

@@ -18,10 +18,3 @@ foreach sdc $::mode_sdcs {
   write_sdc -mode $mode $views/$::env(TOP)_$mode.sdc
   puts "wrote $::env(TOP)_$mode.sdc"
 }
-
-# ASAP7 has one set of extraction rules, so every corner gets the same parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $::corners {
-  write_spef $views/$::env(TOP)_$corner.spef
-  puts "wrote $::env(TOP)_$corner.spef"
-}
