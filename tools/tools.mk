@@ -47,7 +47,4 @@ CTS_LIMITS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
 ECO_SETUP_OPTIONS := -few_cells
 ECO_HOLD_OPTIONS := -hold_missed_only
 
-# The stage reports extract past wiring faults, which sign-off judges.
-EXTRACT_OPTIONS := -allow_connection_faults
-
-export CTS_LIMITS ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS EXTRACT_OPTIONS
+export CTS_LIMITS ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS
