@@ -226,8 +226,8 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/$(1).sdc
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
-# checks of the abstract against the layout and the pin order, and of the models against the port budgets
-check-views: $(VIEWS)/checks/lef.txt $(VIEWS)/checks/liberty.txt
+# checks of the abstract against the layout and the pin order, and of the models against the port budgets and flat timing
+check-views: $(VIEWS)/checks/lef.txt $(VIEWS)/checks/liberty.txt $(VIEWS)/checks/model_timing.txt
 test-view-checks: $(BUILD)/tests/lef_swapped_pins/result.txt $(BUILD)/tests/liberty_late_output/result.txt
 
 SUPPLY_PIN_LAYERS := M8 M9
@@ -260,6 +260,47 @@ $(BUILD)/tests/liberty_late_output/result.txt: $(VIEW_MODELS) scripts/check_libe
 	@rm -rf $(@D) && mkdir -p $(@D)/views/model
 	@python3 tests/cases/liberty_late_output/delay_output.py $(VIEWS) $(@D)/views
 	@$(RUN_CHECK) fail $@.log tests/cases/liberty_late_output/expect.txt $(CHECK_LIBERTY) --views $(@D)/views
+	@cp $@.log $@
+
+# Time the block in a parent that wires each port out under its own name, once with each model and
+# once flat with the netlist and parasitics, in a session for each mode, corner and view.
+PARENT := $(TOP)_parent
+PARENT_INSTANCE := u_$(TOP)
+MODEL_TIMING := $(VIEWS)/model_timing
+MODEL_TIMING_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach view,model flat,$(MODEL_TIMING)/$(mode)_$(corner).$(view))))
+PARENT_TIMING = PARENT=$(PARENT) INSTANCE=$(PARENT_INSTANCE) PARENT_NETLIST=$(MODEL_TIMING)/$(PARENT).v $(LAYOUT) scripts/model_timing.tcl
+
+# The parent's clock and data are ideal, so the models' setup and hold tables are read at their first
+# point and agree with flat to 0.1 ps. Outputs are read between load points, where linear lookup and
+# the lumped port net left them up to 0.6 ps early on the release views, so a model may be 3 ps (five
+# times that) more optimistic than flat before it fails.
+MODEL_TOLERANCE := 3
+COMPARE_MODEL_TIMING = python3 scripts/compare_model_timing.py --modes $(MODES) --corners $(CORNERS) --tolerance $(MODEL_TOLERANCE)
+
+$(MODEL_TIMING)/$(PARENT).v: $(VIEWS)/$(TOP).v scripts/parent_netlist.py
+	@mkdir -p $(@D)
+	@python3 scripts/parent_netlist.py --netlist $< --top $(TOP) --parent $(PARENT) --instance $(PARENT_INSTANCE) --output $@
+
+$(MODEL_TIMING)/$(PARENT)_%.spef: $(VIEWS)/$(TOP)_%.spef scripts/parent_spef.py
+	@mkdir -p $(@D)
+	@python3 scripts/parent_spef.py --spef $< --parent $(PARENT) --instance $(PARENT_INSTANCE) --output $@
+
+define parent_timing
+$(MODEL_TIMING)/$(1)_$(2).model: $(VIEWS)/$(TOP)_$(1)_$(2).lib $(MODEL_TIMING)/$(PARENT).v $(VIEWS)/model/$(1).sdc scripts/model_timing.tcl
+	$$(call logged,parent timing of the $(1) model at the $(2) corner,$$@.log, \
+	  VIEW=model MODE=$(1) CORNER=$(2) MODEL_LIB=$$< SDC_FILE=$(VIEWS)/model/$(1).sdc OUTPUT=$$@ $$(PARENT_TIMING))
+
+$(MODEL_TIMING)/$(1)_$(2).flat: $(VIEWS)/$(TOP).v $(MODEL_TIMING)/$(PARENT).v $(MODEL_TIMING)/$(PARENT)_$(2).spef \
+  $(VIEWS)/$(TOP)_$(2).spef $(VIEWS)/model/$(1).sdc scripts/model_timing.tcl
+	$$(call logged,flat parent timing in $(1) mode at the $(2) corner,$$@.log, \
+	  VIEW=flat MODE=$(1) CORNER=$(2) BLOCK_NETLIST=$$< PARENT_SPEF=$(MODEL_TIMING)/$(PARENT)_$(2).spef \
+	  BLOCK_SPEF=$(VIEWS)/$(TOP)_$(2).spef SDC_FILE=$(VIEWS)/model/$(1).sdc OUTPUT=$$@ $$(PARENT_TIMING))
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call parent_timing,$(mode),$(corner)))))
+
+$(VIEWS)/checks/model_timing.txt: $(MODEL_TIMING_RESULTS) scripts/compare_model_timing.py
+	@echo "== timing models against flat timing in a parent"
+	@$(RUN_CHECK) pass $@.log "PASS: timing models within" $(COMPARE_MODEL_TIMING) --results $(MODEL_TIMING)
 	@cp $@.log $@
 
 # scan chains of the final layout, and the same list written into the integration notes
