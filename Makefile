@@ -228,7 +228,8 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(
 
 # checks of the abstract against the layout and the pin order, and of the models against the port budgets and flat timing
 check-views: $(VIEWS)/checks/lef.txt $(VIEWS)/checks/liberty.txt $(VIEWS)/checks/model_timing.txt
-test-view-checks: $(BUILD)/tests/lef_swapped_pins/result.txt $(BUILD)/tests/liberty_late_output/result.txt
+test-view-checks: $(BUILD)/tests/lef_swapped_pins/result.txt $(BUILD)/tests/liberty_late_output/result.txt \
+  $(BUILD)/tests/model_early_output/result.txt
 
 SUPPLY_PIN_LAYERS := M8 M9
 CHECK_LEF = python3 scripts/check_lef.py --pin-order constraints/pin_order.txt --pin-layers $(PIN_LAYERS) --supply-layers $(SUPPLY_PIN_LAYERS)
@@ -301,6 +302,25 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call parent_timing,
 $(VIEWS)/checks/model_timing.txt: $(MODEL_TIMING_RESULTS) scripts/compare_model_timing.py
 	@echo "== timing models against flat timing in a parent"
 	@$(RUN_CHECK) pass $@.log "PASS: timing models within" $(COMPARE_MODEL_TIMING) --results $(MODEL_TIMING)
+	@cp $@.log $@
+
+# the same comparison with a func model at SS whose late clock-to-output of one port is 20 ps early
+EARLY_OUTPUT := $(BUILD)/tests/model_early_output
+
+$(EARLY_OUTPUT)/$(TOP)_func_slow.lib: $(VIEWS)/$(TOP)_func_slow.lib tests/cases/model_early_output/early_output.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/model_early_output/early_output.py $< $@
+
+$(EARLY_OUTPUT)/func_slow.model: $(EARLY_OUTPUT)/$(TOP)_func_slow.lib $(MODEL_TIMING)/$(PARENT).v $(VIEWS)/model/func.sdc scripts/model_timing.tcl
+	$(call logged,parent timing of the func model with an early output,$@.log, \
+	  VIEW=model MODE=func CORNER=slow MODEL_LIB=$< SDC_FILE=$(VIEWS)/model/func.sdc OUTPUT=$@ $(PARENT_TIMING))
+
+$(EARLY_OUTPUT)/result.txt: $(EARLY_OUTPUT)/func_slow.model $(MODEL_TIMING)/func_slow.flat scripts/compare_model_timing.py \
+  tests/cases/model_early_output/expect.txt
+	@echo "== model timing check of a model with one early output"
+	@cp $(MODEL_TIMING)/func_slow.flat $(@D)/
+	@$(RUN_CHECK) fail $@.log tests/cases/model_early_output/expect.txt \
+	  python3 scripts/compare_model_timing.py --modes func --corners slow --tolerance $(MODEL_TOLERANCE) --results $(@D)
 	@cp $@.log $@
 
 # scan chains of the final layout, and the same list written into the integration notes
