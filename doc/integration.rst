@@ -618,9 +618,10 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the final routed database (``build/route/dru_final.odb``
-and its DEF) and nothing else, then checks them. ``make test-view-checks`` runs both view checks on
-their kept bad inputs, which they must refuse. The results below are those of the release run, on
-the layout of release 1.0.
+and its DEF) and nothing else, then checks them. ``make test-view-checks`` runs each view check on
+its kept bad input, which it must refuse. The results below are those of the release run, on the
+layout of release 1.0, except for the comparison with flat timing, which is described after the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +647,8 @@ the layout of release 1.0.
        and ``shift``, each in a session of its own
      - ``scripts/check_liberty.py``: 564 port checks in ``func`` and ``bist`` and 596 in
        ``shift`` at each corner, least margin 24.4 ps at SS and 10.0 ps at FF (hold of ``scan_in[8]``), and
-       every late clock-to-output lower at FF than at SS. A comparison of the models with flat
-       timing of the block was not run
+       every late clock-to-output lower at FF than at SS. Compared with flat timing of the block
+       in a parent, see below
    * - Mean clock arrival
      - ``model/MODE_CORNER.arrival``
      - each model's
@@ -657,12 +658,13 @@ the layout of release 1.0.
      - all
      - Written from the database that sign-off judged (equivalence, RTL match and gate-level
        bench on its DEF in the release run: pass), with the 16 chains and the lockup latch. The
-       own check ``scan-sim`` shifts a pattern through all 16 chains of this netlist
+       own check ``scan-sim`` shifts a pattern through all 16 chains of this netlist, and the flat
+       timing check times it in a parent
    * - Parasitics
      - ``dru_slow.spef``, ``dru_fast.spef``
      - ``slow`` and ``fast``
-     - One extraction, since ASAP7 has one set of extraction rules. Read by the model sessions.
-       No other check
+     - One extraction, since ASAP7 has one set of extraction rules. Read by the model sessions
+       and by the flat timing check
    * - Constraints
      - ``dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``
      - every corner, one file a mode
@@ -678,3 +680,63 @@ The files are under ``build/views/`` except the GDS. The timing models leave out
 of each port, which would otherwise count into every arc, and carry the 5% derate and the 10%
 derate of the SRAM macros from the constraints. The SRAM macros have only a typical timing view,
 so every figure that rests on them is an estimate.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing check (``scripts/compare_model_timing.py``, in ``make check-views``) times the
+block in a parent, ``dru_parent``, that holds one instance ``u_dru`` with every port wired to a
+parent port of the same name. For each mode at each corner, one session reads the model ``dru_MODE_CORNER.lib`` and
+another reads ``dru.v`` with the corner's parasitics renamed into the parent. Both read the
+corner's cell views and apply ``model/MODE.sdc`` at the parent with propagated clocks. For every
+port the check takes the worst setup and hold slack of the paths from an input or to an output, in
+both sessions, and fails where the model is more than 3 ps more optimistic than flat or where a port
+is timed in one session alone. The port delays count from the clock edge at the parent's port in
+both sessions, because the model has no clock tree for the constraints to measure. The slacks are
+therefore not the sign-off figures, and only their difference is judged.
+
+You can run the check alone with ``make build/views/checks/model_timing.txt``. It writes a table
+for each mode and corner, with buses at their worst bit, to ``build/views/checks/model_timing.txt``,
+and the results of the 12 sessions to ``build/views/model_timing/``. Its bad input,
+``tests/cases/model_early_output``, moves the late clock-to-output of ``out_data[5]`` in the
+``func`` model at SS 20 ps earlier. On the views of commit f2de314 the check reported that port as
+20.9 ps optimistic.
+
+On the views of commit f2de314 the check fails. Every data port agrees with flat timing within the
+tolerance, but three asynchronous inputs do not. For setup these inputs are bounded only by
+``set_max_delay -ignore_clock_latency``, and each model arc into a register already has the
+block's clock insertion taken off, so the model gives these inputs the insertion as extra setup
+slack. This failure stays listed until the models or the constraints of these inputs change. Until
+then, take the bounds of ``bist_start``, ``rst_n`` and ``ring_rst_n`` from flat timing of the
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Largest model minus flat, setup, other ports
+     - Largest model minus flat, hold
+     - Ports over the tolerance, setup
+   * - ``func`` and ``bist``, SS
+     - 0.5 ps (``out_data[0]``)
+     - 0.0 ps
+     - ``bist_start`` 238.0 ps, ``ring_rst_n`` 137.5 ps
+   * - ``func`` and ``bist``, FF
+     - 0.6 ps (``out_data[0]``)
+     - 0.0 ps
+     - ``bist_start`` 147.3 ps, ``ring_rst_n`` 79.7 ps
+   * - ``shift``, SS
+     - 0.5 ps (``out_data[0]``)
+     - 0.0 ps
+     - ``bist_start`` 238.0 ps, ``rst_n`` 228.4 ps, ``ring_rst_n`` 86.1 ps
+   * - ``shift``, FF
+     - 0.6 ps (``out_data[0]``)
+     - 0.0 ps
+     - ``bist_start`` 147.3 ps, ``ring_rst_n`` 56.5 ps
+
+In the same run the models were up to 0.5 ps pessimistic in setup and 1.1 ps in hold. Each model
+session took under 1 s and each flat session 7 to 9 s at 4 threads, and the whole check about one
+minute. The flat sessions also give the hold slack between the block's registers, which is the same
+in the parent as in the block alone with the sign-off constraints: 15.9 ps at SS and 5.1 ps at FF in
+every mode. In the block alone the least hold slack at FF is 0.3 ps in every mode, on a path from
+a port (``depth_data[32]`` in ``func`` mode).
