@@ -276,7 +276,13 @@ PARENT_TIMING = PARENT=$(PARENT) INSTANCE=$(PARENT_INSTANCE) PARENT_NETLIST=$(MO
 # the lumped port net left them up to 0.6 ps early on the release views, so a model may be 3 ps (five
 # times that) more optimistic than flat before it fails.
 MODEL_TOLERANCE := 3
-COMPARE_MODEL_TIMING = python3 scripts/compare_model_timing.py --modes $(MODES) --corners $(CORNERS) --tolerance $(MODEL_TOLERANCE)
+
+# Asynchronous inputs are bounded by a maximum delay that ignores clock latency. A model can give
+# them only a setup arc against its clock pin, less the block's insertion, so their setup is judged
+# flat alone, and the integration notes give the bound to apply in the chip.
+LATENCY_FREE_PORTS := $(shell sed -n 's/^set_max_delay .* -from \[get_ports \([A-Za-z_]*\)\] -ignore_clock_latency$$/\1/p' constraints/common.sdc)
+COMPARE_MODEL_TIMING = python3 scripts/compare_model_timing.py --modes $(MODES) --corners $(CORNERS) --tolerance $(MODEL_TOLERANCE) \
+  --latency-free-ports $(LATENCY_FREE_PORTS)
 
 $(MODEL_TIMING)/$(PARENT).v: $(VIEWS)/$(TOP).v scripts/parent_netlist.py
 	@mkdir -p $(@D)

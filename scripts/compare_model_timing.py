@@ -11,6 +11,8 @@ parser.add_argument("--results", required=True, help="folder of the MODE_CORNER.
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--tolerance", type=float, required=True, help="ps that a model may be more optimistic than flat")
+parser.add_argument("--latency-free-ports", nargs="*", default=[],
+                    help="inputs whose setup is bounded only by a maximum delay that ignores clock latency")
 args = parser.parse_args()
 
 failures = 0
@@ -76,6 +78,7 @@ for mode in args.modes:
             fail(f"{scene}: port {port} is in the {'model' if port in model else 'flat'} session alone")
 
         # compare each bit, and gather the worst of each bus
+        latency_free_seen = set()
         groups = {}
         compared = 0
         worst = {"setup": None, "hold": None}
@@ -95,6 +98,15 @@ for mode in args.modes:
                          f" (model {shown[0]}, flat {shown[1]})")
                     continue
                 if ours is None:
+                    continue
+
+                # A model arc counts the block's clock insertion, which a latency-free bound leaves out, so only the flat bound is judged.
+                if check == "setup" and port in args.latency_free_ports:
+                    print(f"{scene}: {port} setup not compared, bounded without clock latency: "
+                          f"model {ours:.1f} ps, flat {theirs:.1f} ps")
+                    latency_free_seen.add(port)
+                    if theirs < 0:
+                        fail(f"{scene}: {port} misses its latency-free bound flat by {-theirs:.1f} ps")
                     continue
                 compared += 1
                 difference = ours - theirs
@@ -124,6 +136,8 @@ for mode in args.modes:
             print(f"{scene}: hold between registers {flat_other['internal_hold parent']:.1f} ps in the parent, "
                   f"{flat_other.get('internal_hold block', float('nan')):.1f} ps in the block alone "
                   f"(worst hold of the block alone {flat_other.get('hold block', float('nan')):.1f} ps), for information")
+        for port in sorted(set(args.latency_free_ports) - latency_free_seen):
+            fail(f"{scene}: latency-free port {port} has no setup slack in both sessions")
         if compared == 0:
             fail(f"{scene}: no port is timed in either session")
             continue
