@@ -344,7 +344,8 @@ $(EARLY_OUTPUT)/result.txt: $(EARLY_OUTPUT)/func_slow.model $(MODEL_TIMING)/func
 	@echo "== model timing check of a model with one early output"
 	@cp $(MODEL_TIMING)/func_slow.flat $(@D)/
 	@$(RUN_CHECK) fail $@.log tests/cases/model_early_output/expect.txt \
-	  python3 scripts/compare_model_timing.py --modes func --corners slow --tolerance $(MODEL_TOLERANCE) --results $(@D)
+	  python3 scripts/compare_model_timing.py --modes func --corners slow --tolerance $(MODEL_TOLERANCE) \
+	    --latency-free-ports $(LATENCY_FREE_PORTS) --results $(@D)
 	@cp $@.log $@
 
 # scan chains of the final layout, and the same list written into the integration notes
