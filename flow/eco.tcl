@@ -41,7 +41,7 @@ repair_design
 load_constraints
 
 # Repair timing on the failing ends only, a few cells at a time, so that the round stays small.
-repair_timing -setup {*}$::env(ECO_SETUP_OPTIONS)
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 
 # Lock the cells that kept their master and place, so that legalizing moves only the new and resized ones.

@@ -101,6 +101,9 @@ SIGNAL_LAYERS := M2-M7
 ROUTE_THREADS := 6
 FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 
+# Repair routed setup to 8 ps, about 1% of the period, so that the hold buffers placed after it and later ECOs leave the last paths above zero.
+ROUTED_SETUP_MARGIN := 8
+
 # Repair routed hold to 8 ps. Timed flat inside a chip, hold within a block reads up to 6 ps worse than the block alone, so the block keeps that much at sign-off.
 ROUTED_HOLD_MARGIN := 8
 
