@@ -82,3 +82,21 @@ each run that decided something is in the file named in the last column.
      - 0 (router), 0 (DRC deck)
      - 38,284 (57.5%, routed)
      - ``r07_release_signoff.rst``
+   * - fac3aef
+     - routed repair with the vias counted, hold to 8 ps; sign-off of slack, electrical, clocks
+     - +3.1
+     - 0.0
+     - +8.1
+     - 0
+     - 0 (router)
+     - not recorded (same cells but one)
+     - ``r08_via_resistance_and_margins.rst``
+   * - 400b9c1
+     - routed repair with setup and hold to 8 ps; sign-off of slack, electrical, clocks
+     - +8.3
+     - 0.0
+     - +8.1
+     - 0
+     - 0 (router)
+     - 38,631 (57.5%, routed)
+     - ``r08_via_resistance_and_margins.rst``
