@@ -589,6 +589,15 @@ module dru_tb;
     end
   end
 
+  // no output word may appear while a test waits for its first tile
+  bit expect_no_output = 1'b0;
+
+  always @(posedge clk) begin
+    if (expect_no_output && out_valid !== 1'b0) begin
+      fail($sformatf("out_valid is %b before the first tile was offered", out_valid));
+    end
+  end
+
   // output checker
 
   int          out_word = 0;
@@ -1464,6 +1473,18 @@ module dru_tb;
     repeat (8) @(posedge clk);
   endtask
 
+  // leave BIST mode under rst_n with the ring left running
+  task automatic leave_bist_mode();
+    @(posedge clk);
+    random_phase();
+    rst_n = 1'b0;
+    note_clk_reset();
+    #(10ns);
+    bist_mode = 1'b0;
+    #(30ns);
+    rst_n = 1'b1;
+  endtask
+
   task automatic run_bist();
     int cycles;
     watchdog_cycles = cycle + 10 * BIST_CYCLES_MAX;
@@ -1616,6 +1637,124 @@ module dru_tb;
     offer_idle = 1'b0;
   endtask
 
+  // Return from BIST to traffic as integration must, without resetting the ring and without
+  // clearing the macros, which keep the last March C- patterns.
+  task automatic run_bist_return();
+    string names [4];
+    logic [7:0] after_return [4];
+    logic [7:0] after_traffic [4];
+    logic [7:0] center_update;
+    logic [7:0] tiles_out;
+    int base;
+    int count;
+    int cycles;
+    int waited;
+    bit ready_seen;
+    cfg_t first_settings;
+    names = '{"BIST_STATUS0", "BIST_STATUS1", "BIST_STATUS2", "BIST_RESULT"};
+
+    // three tiles, so that every label buffer is written after BIST
+    load_case("stress", base, count);
+    if (count < 1) begin
+      return;
+    end
+    if (count < LABEL_BUFFERS) begin
+      fail("case stress needs a tile for each label buffer");
+      return;
+    end
+    first_settings = tile_settings[base];
+    if (first_settings === CFG_DEFAULT) begin
+      fail("case stress must start at a non-default setting");
+      return;
+    end
+    watchdog_cycles = cycle + 3 * BIST_CYCLES_MAX + 40000 + LABEL_BUFFERS * 14000;
+
+    // enter BIST as run bist does and make one clean run
+    bist_mode = 1'b1;
+    start_clean();
+    offer_idle = 1'b1;
+    bist_pass(cycles, 1'b0);
+    check_bist(cycles, '0, "run before the return");
+    offer_idle = 1'b0;
+
+    // leave BIST with ring_rst_n released throughout
+    leave_bist_mode();
+    expect_no_output = 1'b1;
+    $display("[cycle %0d] BIST mode left under a 40 ns rst_n, ring_rst_n held released", cycle);
+
+    // BIST_STATUS0 to 2 load only when bist_done rises, and the last run was clean
+    ring_acquire();
+    for (int index = 0; index < 4; index++) begin
+      ring_read(7'(REG_BIST_STATUS0 + index), after_return[index]);
+    end
+    ring_release();
+    for (int index = 0; index < 3; index++) begin
+      if (after_return[index] !== 8'h00) begin
+        fail($sformatf("%s reads 0x%02h after leaving BIST, expected 0x00", names[index], after_return[index]));
+      end
+    end
+
+    // rst_n is not documented to touch the BIST result, so only its fixed bits are judged
+    if (after_return[3][7:1] !== 7'd0) begin
+      fail($sformatf("BIST_RESULT reads 0x%02h after leaving a clean run, bits 7:1 must read 0", after_return[3]));
+    end
+    if (after_return[3][0] !== bist_done || bist_fail !== 1'b0) begin
+      fail($sformatf("BIST_RESULT reads 0x%02h against bist_done %b, bist_fail %b", after_return[3], bist_done,
+                     bist_fail));
+    end
+    $display("[cycle %0d] after leaving BIST: %s 0x%02h, %s 0x%02h, %s 0x%02h, %s 0x%02h, bist_done %b", cycle,
+             names[0], after_return[0], names[1], after_return[1], names[2], after_return[2], names[3],
+             after_return[3], bist_done);
+
+    // rst_n clears CU_MAX and TILES_OUT
+    snapshot(center_update, tiles_out);
+    if (center_update !== 8'h00 || tiles_out !== 8'h00) begin
+      fail($sformatf("CU_MAX %0d, TILES_OUT %0d after leaving BIST, expected 0 and 0", center_update, tiles_out));
+    end
+
+    // apply the first tile's setting again; the shadow set kept the default since start_clean
+    apply_settings(first_settings);
+    ring_acquire();
+    expect_shadow(first_settings, "after the apply that follows BIST");
+    ring_release();
+    $display("[cycle %0d] setting of %s applied after BIST", cycle, tile_label[base]);
+
+    // stream a frame from its first tile
+    ready_seen = color_ready === 1'b1 && depth_ready === 1'b1;
+    expect_no_output = 1'b0;
+    set_traffic(0, 0, 1, 0, 100);
+    plan_tiles(base, LABEL_BUFFERS, 1'b0);
+    waited = 0;
+    while (color_tiles_accepted < 1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (color_tiles_accepted < 1) begin
+      fail($sformatf("no color word taken within %0d cycles after BIST was left (color_ready %b, depth_ready %b)",
+                     waited, color_ready, depth_ready));
+      return;
+    end
+    $display("[cycle %0d] first color word taken, readies %s high before it", cycle, ready_seen ? "were" : "were not");
+    wait_tiles(LABEL_BUFFERS);
+    expect_quiet(300);
+    check_status(LABEL_BUFFERS, 1'b0);
+
+    // functional traffic must not reload the status or touch the result
+    ring_acquire();
+    for (int index = 0; index < 4; index++) begin
+      ring_read(7'(REG_BIST_STATUS0 + index), after_traffic[index]);
+      if (after_traffic[index] !== after_return[index]) begin
+        fail($sformatf("%s reads 0x%02h after traffic, 0x%02h before it", names[index], after_traffic[index],
+                       after_return[index]));
+      end
+    end
+    ring_release();
+    if (bist_done !== after_return[3][0] || bist_fail !== 1'b0) begin
+      fail($sformatf("bist_done %b, bist_fail %b after traffic", bist_done, bist_fail));
+    end
+    $display("[cycle %0d] BIST registers unchanged by traffic", cycle);
+  endtask
+
   // put back the knobs that a test may leave set
   task automatic clear_knobs();
     set_traffic(0, 0, 1, 0, 100);
@@ -1626,6 +1765,7 @@ module dru_tb;
     ring_reset_before_tiles = 1'b0;
     corrupt_buffer = -1;
     offer_idle = 1'b0;
+    expect_no_output = 1'b0;
     bist_mode = 1'b0;
   endtask
 
@@ -1658,18 +1798,19 @@ module dru_tb;
         clear_knobs();
       end
       case (tests[index])
-        "workload":   run_workload();
-        "stalls":     run_stalls();
-        "depth_lead": run_depth_lead();
-        "cfgapply":   run_cfgapply();
-        "edges":      run_edges();
-        "reset_clk":  run_reset_clk();
-        "reset_ring": run_reset_ring();
-        "reset_both": run_reset_both();
-        "bist":       run_bist();
-        "bist_fault": run_bist_fault();
-        "single":     run_single();
-        default:      fail($sformatf("unknown test %s", tests[index]));
+        "workload":    run_workload();
+        "stalls":      run_stalls();
+        "depth_lead":  run_depth_lead();
+        "cfgapply":    run_cfgapply();
+        "edges":       run_edges();
+        "reset_clk":   run_reset_clk();
+        "reset_ring":  run_reset_ring();
+        "reset_both":  run_reset_both();
+        "bist":        run_bist();
+        "bist_fault":  run_bist_fault();
+        "single":      run_single();
+        "bist_return": run_bist_return();
+        default:       fail($sformatf("unknown test %s", tests[index]));
       endcase
     end
     finish_run();
