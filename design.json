@@ -82,7 +82,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls,depth_lead",
-      "+test=cfgapply,edges,single",
+      "+test=cfgapply,edges,single,bist_return",
       "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+10",
