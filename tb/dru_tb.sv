@@ -1669,9 +1669,15 @@ module dru_tb;
     end
     watchdog_cycles = cycle + 3 * BIST_CYCLES_MAX + 40000 + LABEL_BUFFERS * 14000;
 
-    // enter BIST as run bist does and make one clean run
+    // Enter BIST under both resets as start_clean gives them, and raise bist_mode with them,
+    // because a test before this one in the run may have left the readies high.
+    @(posedge clk);
+    random_phase();
     bist_mode = 1'b1;
-    start_clean();
+    both_reset(0, 0);
+    repeat (8) @(posedge clk);
+
+    // make one clean run
     offer_idle = 1'b1;
     bist_pass(cycles, 1'b0);
     check_bist(cycles, '0, "run before the return");
@@ -1734,7 +1740,11 @@ module dru_tb;
                      waited, color_ready, depth_ready));
       return;
     end
-    $display("[cycle %0d] first color word taken, readies %s high before it", cycle, ready_seen ? "were" : "were not");
+    if (ready_seen) begin
+      $display("[cycle %0d] first color word taken, both readies were high before it", cycle);
+    end else begin
+      $display("[cycle %0d] first color word taken, a ready was low before it", cycle);
+    end
     wait_tiles(LABEL_BUFFERS);
     expect_quiet(300);
     check_status(LABEL_BUFFERS, 1'b0);
