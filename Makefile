@@ -32,7 +32,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: ci all synth floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
-.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation layout-figures test-layout-figures
+.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures
 
 all: place
 
@@ -445,7 +445,7 @@ $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation layout-figures test-layout-figures check-views test-view-checks
+own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh
@@ -577,6 +577,22 @@ $(LABEL_ROTATION)/patch.log: $(RTL_FILES) tests/cases/label_rotation/two_buffers
 $(LABEL_ROTATION)/result.txt: $(LABEL_ROTATION)/patch.log $(BENCH_INPUTS) tests/cases/label_rotation/expect.txt
 	@echo "== bench run reset_both on the RTL whose cluster uses only label buffers L0 and L1"
 	$(call simulate,fail,tests/cases/label_rotation/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=reset_both)
+
+# the return from BIST on a copy of the RTL whose color macros stay on their collars until
+# ring_rst_n, which the bench's bist_return test must catch
+BIST_RETURN := $(BUILD)/tests/bist_sticky_select
+test-bist-return: $(BIST_RETURN)/result.txt
+
+$(BIST_RETURN)/patch.log: $(RTL_FILES) tests/cases/bist_sticky_select/sticky_select.patch
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -d $(@D) < tests/cases/bist_sticky_select/sticky_select.patch > $@
+
+$(BIST_RETURN)/result.txt: $(BIST_RETURN)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/stress/*.hex) \
+  tests/cases/bist_sticky_select/expect.txt
+	@echo "== bench run bist_return on the RTL whose color macros stay on their collars after BIST"
+	$(call simulate,fail,tests/cases/bist_sticky_select/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=bist_return)
 
 # threshold mix and utilization of the last layout, routed if it exists
 layout-figures: $(BUILD)/figures/layout.txt
