@@ -241,9 +241,17 @@ fault, and after an abandoned run in run ``bist``. That run lowers ``bist_mode``
 a BIST run without a reset, against the order above, and judges only the run after it has entered
 BIST again. The other BIST runs raise ``bist_mode`` at the start of the simulation and then reset
 both domains. The scan shift simulation (``make scan-sim``) holds ``test_mode`` and ``scan_en``
-high, ``bist_mode`` low and both resets released, with one 100 MHz clock on both clock pins. The
-return from BIST to functional traffic, the entry into scan from function mode, scan capture and
-the exit from scan were not simulated.
+high, ``bist_mode`` low and both resets released, with one 100 MHz clock on both clock pins.
+
+The bench leaves BIST in the order above in test ``bist_return``, after one clean BIST run. It
+holds ``rst_n`` low for 40 ns, lowers ``bist_mode`` 10 ns into that reset and keeps
+``ring_rst_n`` released throughout, so the ring and the macros keep what BIST left. It then
+applies the first tile's setting of case ``stress`` and streams three tiles from the first tile of
+that frame, one through each label buffer. Every output word matched the model, ``out_valid``
+stayed low until the first tile was offered, and ``CU_MAX`` and ``TILES_OUT`` read 0. This passed
+in the bench run ``+test=cfgapply,edges,single,bist_return`` of the sign-off bench check at commit
+af62d9d. The entry into scan from function mode, scan capture and the exit from scan were not
+simulated.
 
 Power
 -----
@@ -531,6 +539,12 @@ The status registers are loaded only when ``bist_done`` rises. A new start clear
 previous run's flags until the new run ends. Read them only while ``bist_done`` is high.
 ``ring_rst_n`` clears them. If the clk side still holds a finished run, they show it again three
 ``ring_clk`` cycles after the release.
+
+What ``rst_n`` does to the held result is not specified. When the bench leaves BIST after a clean
+run (test ``bist_return``), ``BIST_RESULT`` reads 0x00 and ``bist_done`` is low about 150 ``clk``
+cycles after the release of ``rst_n``, and neither changes during the functional traffic that
+follows. ``BIST_STATUS0`` to ``BIST_STATUS2`` read 0x00 then, which a clean run gives whether
+``rst_n`` clears them or not. Read the result before you leave BIST.
 
 Results of the bench
 ~~~~~~~~~~~~~~~~~~~~

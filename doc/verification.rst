@@ -30,13 +30,14 @@ can still run any test alone with ``+test=NAME``.
      - Random gaps on both inputs, random ``out_ready``, and stalls of 12,000, 2,000 and 3,000
        cycles, including around plane-set swaps. Then depth one tile ahead of color, and random
        interleaving of the two streams
-   * - ``+test=cfgapply,edges,single``
+   * - ``+test=cfgapply,edges,single,bist_return``
      - Settings applied between tiles while earlier tiles are in flight, a write while busy,
        read-back of every register, and a frame passing through with a hop count above 0. Then
        the directed tiles (slopes across left and top edges, objects across an edge, the window
        rule at pixel (0,0), zero confidence, threshold 0, collinear samples, a row-2 label in
        grid row 0, saturation, a frame one tile wide), and single-color tiles, including one
-       where one label takes 4,081 pixels
+       where one label takes 4,081 pixels. Last, a clean BIST run and the return to traffic
+       (see Return from BIST)
    * - ``+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3``
      - From a random state, ``rst_n`` alone at the minimum length (40 ns) at random phases, handshake outputs low at every
        edge while it is low, defaults after it, and a word offered in the first cycle after it
@@ -300,6 +301,42 @@ flags swapped, where the D1 run failed with ``BIST_STATUS0`` reading 0x10 agains
 lanes the run with every macro at fault reads 0xFF in ``BIST_STATUS2``, and a fault in AP3 sets
 its bit 7 (tried by hand on a 4-lane build).
 
+Return from BIST
+~~~~~~~~~~~~~~~~
+
+Test ``bist_return`` enters BIST under both resets, makes one BIST run and requires the clean
+result of every other BIST run. It then leaves BIST in the order of *DRU integration notes*,
+section Modes: ``rst_n`` low for the minimum 40 ns, ``bist_mode`` lowered 10 ns into it, and
+``ring_rst_n`` released throughout. Neither domain is reset again, so the ring keeps its state and
+every macro still holds the last March C- background when traffic starts. The test then checks:
+
+- ``out_valid`` stays low from the release of ``rst_n`` until the first tile is offered
+- ``BIST_STATUS0`` to ``BIST_STATUS2`` read 0x00, ``BIST_RESULT`` bits 7:1 read 0, its bit 0
+  equals ``bist_done`` and ``bist_fail`` is low
+- a snapshot reads ``CU_MAX`` and ``TILES_OUT`` as 0
+- the first tile's setting of case ``stress`` (``wc`` 0, ``ws`` 0, ``T`` 65,535, ``W`` 6, ``B``
+  255) is applied over the ring and read back from the shadow registers
+- the first color word is taken within 2,000 cycles
+- three tiles of ``stress`` from the first tile of its frame match the model bit for bit, and
+  their label maps go into L0, L1 and L2 in turn
+- after the traffic the four BIST registers read as they did before it, and ``bist_done`` and
+  ``bist_fail`` are unchanged
+
+The interface guide does not say what ``rst_n`` does to the held BIST result, so the test
+compares it only with the pins and with itself after the traffic. In the sign-off bench check at
+commit af62d9d ``BIST_RESULT`` read 0x01 before the return and 0x00 after it, with ``bist_done``
+low, and all three tiles matched. The test also passed in the simulator from an unknown
+four-state start (``make build/sim/assertions/bist_return/result.txt``).
+
+The kept bad input ``tests/cases/bist_sticky_select`` holds the color macros on their collars
+from BIST mode until ``ring_rst_n``. On that copy the test fails with ``output of stress tile 1
+differs from the model`` (1,024 and 1,015 words of tiles 1 and 2 differ), while the runs
+``cfgapply,edges,single``, ``stalls,depth_lead``, ``bist`` and ``bist_fault`` with L1 at fault
+pass, because they reset both domains before their traffic. The bench binary of the sign-off
+check, built on that copy, fails the run ``cfgapply,edges,single,bist_return`` with the same
+message and passes ``cfgapply,edges,single``. Tile 0 matches there, because its color weight is 0. A copy whose stream readies stay low until ``ring_rst_n`` was tried once by
+hand and failed with ``no color word taken within 2000 cycles after BIST was left``.
+
 Assertions
 ----------
 
@@ -381,6 +418,12 @@ input as well, and must fail there.
        traffic, here in run ``reset_both`` from an unknown four-state start
      - ``tests/cases/label_rotation``, a cluster with ``LABEL_BUFFERS`` set to 2, which must fail
        with ``label buffers out of rotation: tile 2 after rst_n went into L0, expected L2``
+   * - ``test-bist-return``
+     - The bench's ``bist_return`` test, which sign-off runs in the bench run with ``cfgapply``,
+       here alone from an unknown four-state start
+     - ``tests/cases/bist_sticky_select``, color macros that stay on their collars after BIST
+       until ``ring_rst_n``, which must fail with ``output of stress tile 1 differs from the
+       model``
    * - ``layout-figures``
      - SLVT share of the cells (at most 25%) and utilization of the final layout
      - A layout with every other RVT cell made SLVT. Every fourth cell was enough on the first
@@ -438,6 +481,14 @@ of ``xcheck``, and the two runs on the copy with two label buffers described abo
 signoff/dru.toml --only gatesim,bench -j 2`` on the release layout passed (24 of 24 gate-level
 items and 16 of 16 bench items), so the check also holds on the routed netlist. The rest of
 sign-off was not rerun for this change, which touches only the bench and a macro model.
+
+For the return from BIST (commit af62d9d) these were run: ``signoff run signoff/dru.toml --only
+bench -j 4``, which passed 16 of 16 items with the same figures as before (``tile_cycles`` 5,608,
+center update 30 cycles, ``bist_cycles`` 5,160), and ``make build/sim/assertions/bist_return/result.txt
+test-bist-return``. The twelve runs took 12.0 s of simulation together against the 40 s allowed.
+``bist_return`` adds 31,223 ``clk`` cycles to its run (247,937 in all) and took 0.4 to 0.6 s alone
+on a loaded machine. Coverage, mutants and gate-level simulation were not rerun for this change,
+which touches only the bench and the list of runs.
 
 Known weaknesses
 ----------------
