@@ -1718,7 +1718,7 @@ module dru_tb;
       fail($sformatf("CU_MAX %0d, TILES_OUT %0d after leaving BIST, expected 0 and 0", center_update, tiles_out));
     end
 
-    // apply the first tile's setting again; the shadow set kept the default since start_clean
+    // apply the first tile's setting; the shadow set still holds the defaults of the ring reset at entry
     apply_settings(first_settings);
     ring_acquire();
     expect_shadow(first_settings, "after the apply that follows BIST");
