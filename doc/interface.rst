@@ -360,7 +360,7 @@ background and then with a checkerboard, and the run ends with ``bist_done`` hig
 is high if any macro failed, and the three status registers tell which. Both outputs come from
 ``ring_clk`` flops, so you read them as you read the ring. The run takes about 5,200 ``clk``
 cycles, within the specification's 12,000. A new rising edge of ``bist_start`` clears
-``bist_done``, ``bist_fail`` and ``BIST_STATUS3`` and runs again. The group registers (0x10 to
+``bist_done``, ``bist_fail`` and ``BIST_RESULT`` and runs again. The group registers (0x10 to
 0x12) keep the previous run's flags until the new run is done, so read them only while
 ``bist_done`` is high.
 

@@ -337,8 +337,9 @@ of logic. A macro output arrives about 240 ps into the cycle (218 ps plus the 10
 Hold is repaired twice. The clock tree stage pads paths to 5 ps on estimated wires, and the
 routed repair pads every path under 8 ps at the fast corner on extracted wires. When the block is
 timed flat inside the chip, hold within it can read up to 6 ps worse than the block alone (the
-chip's clock tree and its reconvergence credit differ), so the block keeps about 7 ps at
-sign-off, and the 1 ps between the aim and the result is what routing the new buffers costs.
+chip's clock tree and its reconvergence credit differ), so the block keeps about 8 ps at
+sign-off. The routed repair also aims setup at 8 ps, about 1% of the period, so that the hold
+buffers placed after it and any later ECO leave the last paths above zero.
 
 Planned size
 ------------
