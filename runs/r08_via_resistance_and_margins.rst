@@ -91,7 +91,7 @@ Results
      - +8.1 ps
 
 Both sign-off runs passed slack (63 of 63 items), electrical (19 of 19) and clocks (24 of 24).
-Each took about 33 minutes. The other checks were not run on these layouts here. They ran in the
+They took 33 and 44 minutes. The other checks were not run on these layouts here. They ran in the
 whole sign-off of the release, recorded in ``r09_release_signoff.rst``.
 
 The routed clock report now reads the same tree with the vias counted. The skew of ``clk`` at SS
