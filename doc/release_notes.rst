@@ -44,9 +44,16 @@ the same bench, but it is not laid out or signed off in this release.
 Sign-off
 ~~~~~~~~
 
-Release 1.0 is signed off. One ``make signoff`` in a fresh clone of commit 86bc045 built the
+Release 1.0 is signed off. One ``make signoff`` in a fresh clone of commit 9c6c75a built the
 block from its RTL and ended with ``SIGNOFF PASS dru: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record``. The record of that run is *Release sign-off* in ``runs/``.
+rebuilt, levels, faults, record``. The record of that run is *Release sign-off, rebuilt* in
+``runs/``.
+
+It replaces the first build of the release (commit 86bc045, record *Release sign-off*). That build
+also passed, but the flow's extraction gave vias no resistance. Its flow read hold 3.8 ps better
+than sign-off, so it kept only +1.4 ps at FF, and its hand-off parasitics left the vias out. The
+rebuilt release extracts with the platform's via resistances and repairs the routed layout to
+8 ps of setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -56,19 +63,19 @@ rebuilt, levels, faults, record``. The record of that run is *Release sign-off* 
    * - Verdict
      - ``SIGNOFF PASS``, nothing pending
    * - Worst setup slack, SS, every mode
-     - +6.8 ps (func)
+     - +8.3 ps (func)
    * - Worst hold slack, SS, TT and FF, every mode
-     - +1.4 ps (bist, FF)
+     - +8.1 ps (FF)
    * - Static IR drop, VDD and VSS
      - 1.39% and 1.30%, against 3%
    * - Power, workload at 1,188 MHz, TT
-     - 173.7 mW, 100% of pins annotated
+     - 173.8 mW, 100% of pins annotated
    * - DRC, LVS and router markers
      - 0 violations, LVS clean, 0 markers
    * - Die area
      - 68,941 um2 (186.8 x 369.1 um), against at most 69,000
    * - Layout commit
-     - 86bc045
+     - 9c6c75a
 
 Known limits
 ~~~~~~~~~~~~
@@ -99,10 +106,9 @@ can see the five survivors:
 The macro models plant stuck-at-1 and stuck-at-0 bits and a read-address fault on the second
 port of a regfile, so faults that only a checkerboard background finds (bridging between
 neighbouring bits) are not modelled. A cluster mutant that uses only two of the three label
-buffers passed the ``reset_both`` and ``workload`` runs, and of the twelve runs only the one with
-L1 at fault caught it, through an output mismatch. A check of the label buffer rotation, added to
-the bench after the release sign-off, now catches it in every run that streams tiles. The release
-sign-off ran on the earlier bench. The RTL's assertions are held until their domain's reset has
+buffers passed the ``reset_both`` and ``workload`` runs of the first bench, and of the twelve runs
+only the one with L1 at fault caught it, through an output mismatch. The bench's check of the
+label buffer rotation now catches it in every run that streams tiles. The RTL's assertions are held until their domain's reset has
 lasted three cycles, and the three reset runs start from a random state with every assertion live.
 
 The power and IR figures use the workload run's activity on the final netlist, with the macros'
@@ -110,10 +116,16 @@ typical Liberty power at that activity plus the specification's macro powers (3 
 256x128 and 64x256 macro, 1.5 mW for each smaller one). Scan capture is not timed,
 because every timing mode holds ``scan_en`` constant.
 
+The timing models agree with flat timing of the netlist in a parent within 0.8 ps for every data
+port. They give the three asynchronous inputs (``rst_n``, ``ring_rst_n`` and ``bist_start``) a
+setup arc against the clock pin, less the block's insertion, which their latency-free bound in the
+constraints does not have, so the chip must apply that bound itself, as the integration notes
+describe. The bench now leaves BIST in the order that the integration notes give and then streams
+a frame (test ``bist_return``).
+
 These were not checked:
 
-- scan capture, and the return from BIST to functional traffic,
-- the timing models against flat timing of the block,
+- scan capture, the entry into scan from function mode and the exit from scan,
 - a read of the abstract by a top-level router, and a read-back of the written constraints.
 
 Nothing stands in ``signoff/pending``. Before this release the list held two M4 spacing markers
@@ -139,7 +151,7 @@ integration notes list each view with its corner, mode and check.
      - ``build/views/dru_MODE_slow.lib``, ``build/views/dru_MODE_fast.lib``
    * - Scan-inserted netlist
      - ``build/views/dru.v``, and ``build/views/dru_power.v`` with supplies
-   * - Parasitics, SS and FF
+   * - Parasitics, SS and FF, with the platform's via resistances
      - ``build/views/dru_slow.spef``, ``build/views/dru_fast.spef``
    * - Constraints of each mode
      - ``build/views/dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``

@@ -119,7 +119,7 @@ line as an error, so a failed run also ends with a non-zero status, which the ow
 
 A cluster whose ``LABEL_BUFFERS`` is 2 rotates over L0 and L1 alone and holds at most two tiles,
 so every output word still matches the model. On the bench of commit cb5e8fb, which is the bench
-of the release run, it passed 11 of the 12 runs, ``workload`` and ``reset_both`` among them, with
+of the first build of the release, it passed 11 of the 12 runs, ``workload`` and ``reset_both`` among them, with
 no assertion firing. Only the run with L1 at fault failed (``output of single tile 3 differs
 from the model``), because other tiles passed through L1 than the run expected. Its
 ``tile_cycles`` rose from 5,608 to 6,276, which is still within the bound (18,828 against
@@ -487,8 +487,10 @@ bench -j 4``, which passed 16 of 16 items with the same figures as before (``til
 center update 30 cycles, ``bist_cycles`` 5,160), and ``make build/sim/assertions/bist_return/result.txt
 test-bist-return``. The twelve runs took 12.0 s of simulation together against the 40 s allowed.
 ``bist_return`` adds 31,223 ``clk`` cycles to its run (247,937 in all) and took 0.4 to 0.6 s alone
-on a loaded machine. Coverage, mutants and gate-level simulation were not rerun for this change,
-which touches only the bench and the list of runs.
+on a loaded machine. Coverage, mutants and gate-level simulation were not rerun for this change
+alone. The rebuilt release sign-off (commit 9c6c75a) then ran every check on this bench and
+passed, with coverage and mutants unchanged (99.89% of lines, 99.41% of branches, 26 of 30 and
+19 of 20 mutants) and ``bist_return`` passing in all eight of its gate-level runs.
 
 Known weaknesses
 ----------------

@@ -100,3 +100,12 @@ each run that decided something is in the file named in the last column.
      - 0 (router)
      - 38,631 (57.5%, routed)
      - ``r08_via_resistance_and_margins.rst``
+   * - 9c6c75a
+     - whole sign-off from a fresh clone, SIGNOFF PASS
+     - +8.3
+     - 0.0
+     - +8.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 38,631 (57.5%, routed)
+     - ``r09_release_signoff.rst``
