@@ -179,12 +179,27 @@ mode:
      - 69.3 ps (68.6 to 70.1)
      - 1.5 ps
 
+Repeat on the tagged commit
+---------------------------
+
+A second ``make signoff``, without ``RECORD``, ran in a fresh clone of the tagged commit 3f24026
+(``v1.0``) with an empty ``build/`` and ``HOME``, from 03:42:28 to 05:25:18 UTC (103 minutes). It
+compared its figures with ``runs/signoff.csv`` and ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the first run, with the same setup and hold slacks (+8.3 ps and
++8.1 ps), so the release commit rebuilds the signed-off layout and views and reproduces the
+verdict.
+
 Continuous integration
 ----------------------
 
 ``bash .ci/run`` on a fresh clone of commit bfeac97, which differs from 9c6c75a only in documents
 and records, with an empty ``HOME``, ended with ``6 passed, 0 failed`` in 7.1 minutes (425 s of
-steps side by side). The run of the bench with ``bist_return`` is part of its function step.
+steps side by side), and so did a fresh clone of the tagged commit 3f24026 (7.1 minutes). The
+run of the bench with ``bist_return`` is part of the function step.
 
 Not run
 -------

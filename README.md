@@ -13,7 +13,9 @@ fabric, is at the bottom. `make picture` draws it from `build/route/dru_final.de
 
 The block is **signed off**: the release run ends with `SIGNOFF PASS dru: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, and `signoff/pending` is empty.
-The commits after the release run change only documents and records.
+The commits after the release run change only documents and records. A second `make signoff`
+in a fresh clone of the tag `v1.0` (commit 3f24026) passed too, with the record check matching
+`runs/signoff.csv`.
 
 ## Targets and results
 
