@@ -19,7 +19,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(TOP) $::env(RTL_FILES)
+# define the configuration's macros, such as the lane count
+set defines {}
+foreach define $::env(DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $::env(TOP) {*}$defines $::env(RTL_FILES)
 link_design $::env(TOP)
 
 read_sdc -read_dir /opt/signoff $::env(SDC)

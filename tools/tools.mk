@@ -1,8 +1,11 @@
 # Tool commands of the DRU flow
 
+# macros of the configuration's design file, as the synthesis reference and the simulator take them
+DEFINE_FLAGS = $(foreach define,$(DEFINES),-D $(define))
+
 # synthesis, with the gate-level stages kept for equivalence
 SYNTHESIZE = gatesyn tools/synth.tcl
-SYNTH_REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib))
+SYNTH_REFERENCE = gatesyn ref --top $(TOP) $(DEFINE_FLAGS) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib))
 
 # layout, one stage script a run
 LAYOUT = laypnr -exit
@@ -35,7 +38,7 @@ define equivalence_job
 endef
 
 # simulation in four states from an unknown start, with the cells' timing paths and checks off
-SIMULATE = poppy sim --threads $(THREADS) -timescale 1ns/1ps -nospecify
+SIMULATE = poppy sim --threads $(THREADS) -timescale 1ns/1ps -nospecify $(DEFINE_FLAGS)
 
 # tool versions for the run records
 TOOL_VERSIONS = { gatesyn --version | head -n 1; laypnr -version | head -n 1; eqcheck --version; poppy --version; }
