@@ -1,10 +1,21 @@
 # DRU build
 
+# Pick the configuration: dru (three lanes) or dru_4k120 (four lanes). Each has its own build folder.
+CONFIG ?= dru
+BUILD := build
 include flow/settings.mk
+ifneq ($(CONFIG),dru)
+ifeq ($(wildcard flow/$(CONFIG).mk),)
+$(error no settings for configuration $(CONFIG), expected flow/$(CONFIG).mk)
+endif
+include flow/$(CONFIG).mk
+endif
 include tools/tools.mk
 
-BUILD := build
-MODES := func bist shift
+# sources and defines of the configuration's design file
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
+SETTINGS_FILES := flow/settings.mk $(filter-out flow/dru.mk,flow/$(CONFIG).mk)
 STAMPS := $(BUILD)/stamps
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
@@ -21,7 +32,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-export TOP THREADS PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export CONFIG LANES SETTINGS_FILES DEFINES TOP THREADS PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export SITE CORE_SITES CORE_ROWS CORE_MARGIN MACRO_HALO CHANNEL_WIDTH
 export PORT_ZONE_WIDTH EAST_ZONE_WIDTH ACC_COLUMN ACC_LANE_WIDTH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL TAP_DISTANCE
@@ -59,7 +70,7 @@ endef
 synth: $(SYNTH)/$(TOP).v $(SYNTH)/vt_mix.txt
 
 $(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(SYNTH_SDC) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
+	$(call stamp,$(SYNTH_SDC) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS)$(if $(DEFINES), $(DEFINES)))
 
 # Synthesize a copy of the RTL, which the equivalence reference reads too, so that both see the same text.
 SYNTH_RTL = $(addprefix $(SYNTH)/rtl/,$(notdir $(RTL_FILES)))
@@ -80,7 +91,7 @@ $(SYNTH)/vt_mix.txt: $(SYNTH)/$(TOP).v scripts/vt_mix.tcl
 floorplan: $(FLOORPLAN)/5_scan_swap.odb
 
 $(STAMPS)/floorplan: $(SYNTH)/$(TOP).v $(SYNTH)/vt_mix.txt flow/floorplan.tcl $(LAYOUT_SCRIPTS) FORCE
-	$(call stamp,$(LAYOUT_COMMON) $(CORE_SITES) $(CORE_ROWS) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_WIDTH) $(PORT_ZONE_WIDTH) $(EAST_ZONE_WIDTH) $(ACC_COLUMN) $(ACC_LANE_WIDTH))
+	$(call stamp,$(LAYOUT_COMMON) $(LANES) $(CORE_SITES) $(CORE_ROWS) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_WIDTH) $(PORT_ZONE_WIDTH) $(EAST_ZONE_WIDTH) $(ACC_COLUMN) $(ACC_LANE_WIDTH))
 
 $(FLOORPLAN)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(call logged,floorplan,$(FLOORPLAN)/1_floorplan.log, \
@@ -253,14 +264,14 @@ SUPPLY_PIN_LAYERS := M8 M9
 CHECK_LEF = python3 scripts/check_lef.py --pin-order constraints/pin_order.txt --pin-layers $(PIN_LAYERS) --supply-layers $(SUPPLY_PIN_LAYERS)
 # The models are read at 20 ps transitions on clock and data, about what a BUFx2 gives into one port at SS.
 PORT_SLEW := 20
-CHECK_LIBERTY = python3 scripts/check_liberty.py --config signoff/dru.toml --top $(TOP) --modes $(MODES) --corners $(CORNERS) --slew $(PORT_SLEW)
+CHECK_LIBERTY = python3 scripts/check_liberty.py --config $(SIGNOFF_CONFIG) --top $(TOP) --modes $(MODES) --corners $(CORNERS) --slew $(PORT_SLEW)
 
 $(VIEWS)/checks/lef.txt: $(VIEWS)/$(TOP).lef $(ROUTE)/$(TOP)_final.def constraints/pin_order.txt flow/settings.mk scripts/check_lef.py
 	@echo "== abstract against the layout and the pin order"
 	@$(RUN_CHECK) pass $@.log "PASS: abstract" $(CHECK_LEF) --lef $< --def $(ROUTE)/$(TOP)_final.def
 	@cp $@.log $@
 
-$(VIEWS)/checks/liberty.txt: $(VIEW_MODELS) $(VIEWS)/$(TOP)_func.sdc signoff/dru.toml signoff/dru.limits.toml scripts/check_liberty.py
+$(VIEWS)/checks/liberty.txt: $(VIEW_MODELS) $(VIEWS)/$(TOP)_func.sdc $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) scripts/check_liberty.py
 	@echo "== timing models against the port budgets"
 	@$(RUN_CHECK) pass $@.log "PASS: timing models" $(CHECK_LIBERTY) --views $(VIEWS)
 	@cp $@.log $@
@@ -361,11 +372,11 @@ SCAN_LIST = openroad -no_init -exit -threads $(THREADS) scripts/scan_chains.tcl
 # Sign off the whole block in one run, alone on the machine, since a run at four jobs takes about 36 GB.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
-	signoff run signoff/dru.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
 # timing, electrical and clock checks of the final layout, between layouts
 signoff-timing: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.def
-	signoff run signoff/dru.toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
 # constraint, macro and supply checks after scan, once for each mode
 checks: $(foreach mode,$(MODES),$(PLACE)/checks_$(mode).txt)
@@ -408,13 +419,29 @@ $(BUILD)/tests/floorplan_stacked_macros.txt: $(PLACE)/scan_check.txt tests/cases
 	@grep -F -f tests/cases/floorplan_stacked_macros/expect.txt $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
 	@cp $@.log $@
 
+# The check must also refuse the stitched layout of the other configuration, whose lane count differs.
+# Its expected failure names both macro counts.
+OTHER_LANES := $(BUILD)/tests/floorplan_other_lanes.txt
+OTHER_LANES_EXPECT := tests/cases/floorplan_other_lanes/$(CONFIG).txt
+test-floorplan-check: $(OTHER_LANES)
+
+$(OTHER_LANES): $(PLACE)/scan_check.txt $(OTHER_LANES_EXPECT) FORCE
+	@mkdir -p $(@D)
+	@echo "== floorplan check on the stitched layout of $(OTHER_CONFIG)"
+	@$(MAKE) --no-print-directory CONFIG=$(OTHER_CONFIG) ci-place > $@.build.log 2>&1 || { tail -n 20 $@.build.log; exit 1; }
+	@if LAYOUT_DEF=$(OTHER_BUILD)/place/$(TOP)_scan.def FLOORPLAN_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def $(CHECK_FLOORPLAN) > $@.log 2>&1; then \
+	  echo "the floorplan check passed the layout of $(OTHER_CONFIG)"; exit 1; fi
+	@grep -F -f $(OTHER_LANES_EXPECT) $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
+	@cp $@.log $@
+
 # CI: synthesis through global placement and scan, which the early sign-off run needs first
 .PHONY: ci-place
 ci-place: $(PLACE)/7_scan.odb
 
 # CI: flow checks, floorplan checks and equivalence of the stitched layout
 ci-flow: $(BUILD)/tests/pin_order.txt $(SYNTH)/vt_mix.txt checks $(PLACE)/scan_check.txt \
-  $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt $(BUILD)/equivalence/scan/report.json
+  $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt $(OTHER_LANES) \
+  $(BUILD)/equivalence/scan/report.json
 
 # netlists of the stitched layout
 $(PLACE)/$(TOP)_scan.v: $(PLACE)/7_scan.odb flow/netlist.tcl
@@ -620,9 +647,9 @@ $(BUILD)/tests/slvt_heavy/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl te
 	@cp $@.log $@
 
 # picture of the routed layout, full size in build and a small copy in runs for the README
-picture: runs/$(TOP)_routed.png
+picture: runs/$(CONFIG)_routed.png
 
-runs/$(TOP)_routed.png: $(ROUTE)/$(TOP)_final.def flow/picture.py
+runs/$(CONFIG)_routed.png: $(ROUTE)/$(TOP)_final.def flow/picture.py
 	$(call logged,picture of the routed layout,$(ROUTE)/$(TOP)_final.png.log, \
 	  DEF=$< IMAGE=$(ROUTE)/$(TOP)_final.png SMALL_IMAGE=$@ klayout -zz -r flow/picture.py)
 

@@ -66,8 +66,11 @@ foreach inst [$block getInsts] {
     error "macro [$inst getName] ($master) has no place in the floorplan"
   }
 }
-# one accumulator pair for each lane, three or four
+# one accumulator pair for each lane, as many as the configuration has
 set lanes [llength [array names macro AC*]]
+if {$lanes != $::env(LANES)} {
+  error "the netlist has $lanes accumulator pairs, and the configuration $::env(CONFIG) has $::env(LANES) lanes"
+}
 set expected {C0 C1 C2 C3 C4 C5 C6 C7 D0 D1 L0 L1 L2 P M}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend expected AC$lane AP$lane

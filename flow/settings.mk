@@ -1,9 +1,15 @@
 # DRU flow settings
 
-# design
+# design, with three lanes
 TOP := dru
 THREADS := 4
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE := design.json
+LANES := 3
+MODES := func bist shift
+SIGNOFF_CONFIG := signoff/dru.toml
+SIGNOFF_LIMITS := signoff/dru.limits.toml
+OTHER_CONFIG := dru_4k120
+OTHER_BUILD := build/dru_4k120
 
 # kit, slow corner
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -11,14 +11,17 @@ proc check {ok text} {
   }
 }
 
-# read the flow settings
-set file [open flow/settings.mk]
-while {[gets $file line] >= 0} {
-  if {[regexp {^([A-Z_]+) := (.*)$} $line -> name value] && ![string match {*$(*} $value]} {
-    set setting($name) [string trim $value]
+# read the flow settings, the configuration's own after the shared ones
+foreach path $::env(SETTINGS_FILES) {
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^([A-Z_]+) := (.*)$} $line -> name value] && ![string match {*$(*} $value]} {
+      set setting($name) [string trim $value]
+    }
   }
+  close $file
 }
-close $file
+puts "NOTE: configuration $::env(CONFIG), $setting(LANES) lanes"
 
 check [expr {$setting(MIN_ROUTING_LAYER) eq "M1" && $setting(MAX_ROUTING_LAYER) eq "M7"}] \
   "signal routing on $setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER), expected M1 to M7"
@@ -90,8 +93,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set lanes [expr {([llength $macros] - 15) / 2}]
-check [expr {$lanes == 3 || $lanes == 4}] "[llength $macros] macros, for $lanes accumulator pairs"
+set expected_macros [expr {15 + 2 * $setting(LANES)}]
+check [expr {[llength $macros] == $expected_macros}] \
+  "[llength $macros] macros, expected $expected_macros for $setting(LANES) accumulator pairs"
 
 proc pin_side {master} {
   set sides {}
