@@ -42,7 +42,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER PORT_BUFFER HOLD_MARGIN RO
 export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all synth floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
+.PHONY: ci all synth unit-area floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
 .PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures
 
 all: place
@@ -82,6 +82,13 @@ $(SYNTH)/$(TOP).v: $(STAMPS)/synth
 	$(call logged,synthesis,$(SYNTH)/synth.log, \
 	  SYNTH_DIR=$(SYNTH) SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(SYNTH_RTL)" SDC=$(SYNTH_SDC) \
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) DONT_USE="$(DONT_USE)" $(SYNTHESIZE))
+
+# logic area of the synthesized netlist by unit, for the run records
+unit-area: $(SYNTH)/unit_area.txt
+
+$(SYNTH)/unit_area.txt: $(SYNTH)/$(TOP).v scripts/unit_area.py
+	$(call logged,logic area by unit,$@.log,python3 scripts/unit_area.py --netlist $< --lefs $(CELL_LEFS) $(MACRO_LEFS) > $@.new)
+	@mv $@.new $@
 
 $(SYNTH)/vt_mix.txt: $(SYNTH)/$(TOP).v scripts/vt_mix.tcl
 	$(call logged,threshold mix,$@.log,tclsh scripts/vt_mix.tcl $< $(SLVT_MAX_PCT))
