@@ -154,3 +154,72 @@ A second reading of the plan found five more cases. Each held for the plan as wr
      - ``rst_n`` returns the pending set to its defaults, and software must apply again.
      - ``reset_clk`` (non-default settings applied, ``rst_n`` alone, frame checked at defaults,
        then re-applied).
+
+Speed grade
+-----------
+
+The section of the specification on the 4K120 speed grade was reviewed in the same way, against
+the requirements and the release 1.0 records, before its layout. The outline arithmetic held
+(core about 70,100 um2, die about 72,600 um2 at the release's width). Each finding changed the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - ``DRU_LANES=4`` set only in the speed grade's design file never reached synthesis, which
+       read the package without the define and built 3 lanes. The floorplan check took 3 or 4
+       accumulator pairs, so a 21-macro layout passed it, and sign-off would then fail
+       equivalence and the gate-level runs against a 4-lane RTL. CI built only the 3-lane
+       configuration.
+     - high
+     - The configuration is one make variable, ``CONFIG``. It selects the design file, whose
+       defines reach synthesis, the equivalence reference and every simulation, the differing
+       settings, the sign-off configuration and a build folder of its own. The floorplan stage
+       and its check hold the macro count to the configuration's lanes.
+     - The 4-lane floorplan reports 23 macros and 4 accumulator pairs. ``make CONFIG=dru_4k120
+       ci-flow`` shows the floorplan check failing on the 3-lane stitched layout, and the
+       3-lane one on the 4-lane layout. CI runs the bench at ``FIGURE lanes 3`` and ``FIGURE
+       lanes 4`` and both configurations through scan stitching.
+   * - 18
+     - The crossing entry for the collar fail flags matched ``u_cluster.u_acc*``, but the fourth
+       accumulator lies under the generate scope ``g_lane3``, so its two fail flags would cross
+       into the ring domain unlisted. At 3 lanes they are tied off, so the release never
+       exercised the entry.
+     - medium
+     - ``signoff/dru_4k120.toml`` adds ``u_cluster.g_lane3.u_acc3.u_a*.u_collar.fail``, and every
+       instance pattern of that configuration is checked against the 4-lane netlist.
+     - The crossings check of ``dru_4k120`` lists both ``g_lane3`` fail flags as qualified, with
+       no unlisted crossing.
+   * - 19
+     - The plan kept the 3-lane RTL byte-identical but said nothing of the flow. A 4-lane
+       floorplan, grid or outline change in a shared script would lay the 3-lane release out
+       again, with margins of 8.3 ps setup and 8.1 ps hold, so its record would no longer hold.
+     - medium
+     - Every layout choice of the speed grade is a setting of its configuration. A shared change
+       that moves the 3-lane layout is followed by a whole 3-lane sign-off with a new record.
+     - After the speed grade's last flow change, the 3-lane flow is rebuilt and its routed DEF
+       compared with the release record's hash.
+   * - 20
+     - The release gate for the speed grade named the sign-off run alone, so SLVT share, scan
+       chain balance and shift, the four-state reset and the view checks would never be measured
+       on the 4-lane layout.
+     - medium
+     - The gate is the whole sign-off run plus the project's own checks on the same layout.
+     - ``make CONFIG=dru_4k120 own-checks`` on the 4-lane routed layout, with its figures in the
+       README.
+   * - 21
+     - A die ceiling of 73,500 um2 left 476 um2 for the fourth lane's logic above the estimate,
+       taken from a trial synthesis before the re-pipelining. A larger lane could not meet both
+       the 53% start and the ceiling.
+     - medium
+     - The ceiling is 74,000 um2, and the 4-lane netlist is synthesized and its tile period
+       measured before any layout. The outline comes from 53%, not from the ceiling.
+     - The 4-lane synthesis record: 16,967.5 um2 of logic, 53.02% start, a die of 72,723 um2,
+       and 4,384 cycles a tile.

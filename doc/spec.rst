@@ -364,8 +364,49 @@ the lanes, the fitter and the blender.
    * - Loader, buffers, collars, BIST, ring and ports
      - the rest, about 16,000
 
-The 4-lane build synthesizes to about 100,000 cells before re-pipelining. Neither build is
-padded or cut to meet the estimate.
+Neither build is padded or cut to meet the estimate.
+
+The 4K120 speed grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade is the same block at ``LANES`` = 4, the configuration ``dru_4k120``. Its RTL
+differs only by the define ``DRU_LANES=4``. It synthesizes to 113,877 cells (113,854 of them
+logic), with 25,379 registers, 16,967.5 um2 of logic and 20,282.5 um2 of macros, as the run
+record of the 4-lane synthesis gives. The fourth lane and its accumulator logic take
+1,599.6 um2, a little more than the plan's 1,400 um2, and the 3-lane gearbox goes, so the logic
+grows by 1,499.4 um2 in all. The 3-lane synthesized netlist is unchanged by the configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic area at 3 lanes (um2)
+     - Logic area at 4 lanes (um2)
+   * - Plane fitter and solver
+     - 3,391.3
+     - 3,413.2
+   * - Blender
+     - 2,317.4
+     - 2,302.8
+   * - Cluster control, color read, center update, label store
+     - 1,689.4
+     - 1,671.5
+   * - Lanes, each
+     - 1,438.7 to 1,464.9
+     - 1,411.0 to 1,440.0
+   * - Accumulator logic, each pair
+     - 193.9 to 195.9
+     - 187.7 to 189.2
+   * - Plane store
+     - 1,068.4
+     - 1,061.9
+   * - Loader, buffers, ports, ring, BIST and the rest
+     - 2,073.9
+     - 2,085.2
+
+At 4 lanes the workload run measures 4,384 cycles a tile, so ``tile_cycles * lanes`` is 17,536
+against 19,200, and at 1,188 MHz a 4K frame of 2,025 tiles takes 7.47 ms, 133.8 frames a second
+against 4K at 120 Hz.
 
 Floorplan
 ---------
@@ -378,6 +419,13 @@ follow later netlists, so a netlist change cannot move it, and the die must stay
 69,000 um2. The 21 macros of the 3-lane build are eight 256x128 for color and two more for
 depth at 1,404 um2 each, four 256x64 at 702, six regfiles at 234 and M at 1,556. The 4-lane
 build adds two regfiles.
+
+The speed grade's outline is derived the same way from its own synthesized netlist. Its
+37,250.0 um2 of cells and macros at 53% need a core of 70,283 um2, or 1,426.6 rows at the
+release's width. The outline is fixed at 3,379 sites by 1,426 rows (182.466 x 385.020 um), so
+the die is 186.786 x 389.340 um (72,723 um2), within the speed grade's ceiling of 74,000 um2,
+and the start is 53.02%. The tiers are as at 3 lanes, so the middle band is 20.25 um taller
+(94.3 to 299.2 um) and holds the fourth accumulator pair.
 
 The 84 um tall macros form a tier along the north edge (C0 to C3, D0, D1) and one along the
 south edge (C4 to C7, then the label and plane column), as pairs whose pin faces look at each
@@ -395,13 +443,17 @@ macro starts on the first row above the keep-outs of the one below it, so the co
 tall and the middle band starts 4.2 um higher than above a single 84 um macro.
 
 The middle band holds all logic, with the regfiles and M placed among the units that use them,
-so that the accumulator loop and the center update stay local. The regfiles and M start on a
-row boundary, so that no cell row ends under a macro edge.
+so that the accumulator loop and the center update stay local. The accumulator pairs stand in
+one column, at a third of the core width, one pair per lane spaced evenly over the band's height,
+with each lane's logic between its pair's pin faces. The placer puts the center update among
+them. The regfiles and M start on a row boundary, so that no cell row ends under a macro edge.
 
 The 262 stream pins alternate along the west edge in groups of four (two color bits, one depth
 bit, one output bit) in the fabric's order, with the valid and ready pins of each stream and
 ``clk`` and ``rst_n`` at the middle. They are on M4 and M6 alternately. Ring, scan and BIST pins
-are on the east edge. Signals route on M1 to M7. M8 and M9 carry the chip's grid.
+are on the east edge. Each edge's pins are spread evenly over the core's height, so the pitch
+follows the outline: 1.382 um on the west edge and 6.289 um on the east edge at 3 lanes, and
+1.458 and 6.638 um at 4 lanes. Signals route on M1 to M7. M8 and M9 carry the chip's grid.
 
 Power grid
 ~~~~~~~~~~
