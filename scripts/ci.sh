@@ -8,25 +8,44 @@ rm -rf "$out"
 mkdir -p "$out"
 started=$SECONDS
 
-# Split the cores between the steps that run side by side, so that the thread counts of the steps
-# running at any one time add up to the budget at most. The early run gets one core for each of its
-# nine timing runs (three modes at three corners), since it audits the modes only after all nine,
-# and below 8 cores it audits them one or two at a time.
-cores="${CI_CORES:-14}"
 threads="${THREADS:-}"
 if ! [[ "$threads" =~ ^[1-9][0-9]?$ ]]; then
   echo "ci: THREADS of flow/settings.mk is not set, run this through make ci"
   echo "0 passed, 1 failed"
   exit 1
 fi
-early_jobs=9
-function_jobs=$((cores - early_jobs))
-if [ "$function_jobs" -lt 1 ] || [ "$function_jobs" -lt "$threads" ] || [ $((function_jobs + threads + 1)) -gt "$cores" ]; then
-  echo "ci: $threads flow threads and $early_jobs early jobs do not fit in $cores cores"
+
+# ask make for a configuration's settings
+settings() {
+  make --no-print-directory -s CONFIG="$1" \
+    --eval 'ci-settings: ; @echo $(SIGNOFF_CONFIG) $(PLACE)/$(TOP)_scan.def $(LANES) $(words $(MODES))' ci-settings
+}
+if ! read -r config layout lane_count mode_count < <(settings dru) ||
+   ! read -r config_4k120 layout_4k120 lane_count_4k120 mode_count_4k120 < <(settings dru_4k120); then
+  echo "ci: make gives no settings for dru or dru_4k120"
   echo "0 passed, 1 failed"
   exit 1
 fi
-echo "ci: $cores cores, function -j $function_jobs, early -j $early_jobs, flow stages of $threads threads"
+
+# Split the cores between the steps that run side by side, so that the thread counts of the steps
+# running at any one time add up to the budget at most. An early run gets one core for each of its
+# timing runs (every mode at three corners), since it audits the modes only after all of them, and
+# below 8 cores it audits them one or two at a time. The dru function run shares the cores with the
+# two places and then with the dru early run, and the dru_4k120 one with the dru_4k120 early run.
+cores="${CI_CORES:-14}"
+early_jobs=$((mode_count * 3))
+early_4k120_jobs=$((mode_count_4k120 * 3))
+function_jobs=$((cores - early_jobs))
+function_4k120_jobs=$((cores - early_4k120_jobs))
+flow_jobs=$((cores / threads))
+if [ "$function_jobs" -lt 1 ] || [ "$function_4k120_jobs" -lt 1 ] || [ "$function_4k120_jobs" -gt "$function_jobs" ] ||
+   [ $((function_jobs + 2 * threads + 1)) -gt "$cores" ]; then
+  echo "ci: two places of $threads threads and early runs of $early_jobs and $early_4k120_jobs jobs do not fit in $cores cores"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "ci: $cores cores, function -j $function_jobs and -j $function_4k120_jobs," \
+  "early -j $early_jobs and -j $early_4k120_jobs, flow $flow_jobs stages of $threads threads"
 
 # run one step, log it, keep its result
 step() {
@@ -54,15 +73,26 @@ passed() {
   [ "$(cut -d ' ' -f 1 "$out/$1.status" 2>/dev/null)" = passed ]
 }
 
-# accept a sign-off verdict of PASS, OPEN or PARTIAL only
+# accept a sign-off verdict of PASS, OPEN or PARTIAL only, on the given configuration
 signoff_step() {
-  local log="$1"
-  shift
-  signoff run signoff/dru.toml "$@" > "$log.verdict" 2>&1
+  local log="$1" config="$2"
+  shift 2
+  signoff run "$config" "$@" > "$log.verdict" 2>&1
   local status=$?
   cat "$log.verdict"
-  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' "$log.verdict" || return 1
+  grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) $(basename "$config" .toml) " "$log.verdict" || return 1
   return $status
+}
+
+# check the bench's lane count too
+function_step() {
+  local log="$1" config="$2" lane_count="$3"
+  shift 3
+  signoff_step "$log" "$config" "$@" || return 1
+  grep -Eq "^figures:.* bench_lanes=$lane_count( |$)" "$log.verdict" || {
+    echo "ci: the bench did not report $lane_count lanes"
+    return 1
+  }
 }
 
 # stop the steps still running when CI is stopped, all processes of a lane at once
@@ -86,46 +116,72 @@ stop_all() {
 }
 trap stop_all INT TERM
 
-# synthesis through global placement and scan chains, beside the cases and the model
+# synthesis through global placement and scan chains of both configurations, beside the cases
 step place make ci-place &
 place_lane=$!
 lanes+=("$place_lane")
+step place-4k120 make CONFIG=dru_4k120 ci-place &
+place_4k120_lane=$!
+lanes+=("$place_4k120_lane")
 
 # regenerate the cases before anything reads them
 step cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# bench, coverage and mutants on the RTL
-step function signoff_step "$out/function.log" --only lock,design,bench,coverage,mutants -j "$function_jobs" \
-  --out build/signoff/ci-function &
+# bench, coverage and mutants of dru, the longest step
+step function function_step "$out/function.log" "$config" "$lane_count" --only lock,design,bench,coverage,mutants \
+  -j "$function_jobs" --out build/signoff/ci-function &
 function_lane=$!
 lanes+=("$function_lane")
 
 # check the model against the cases
 step model python3 tests/test_model.py
 
-# constraints and taps of the placed layout, beside the function run
-wait "$place_lane"
+# constraints and taps of the dru layout, beside the function run
+wait "$place_lane" "$place_4k120_lane"
+early_lane=
 if passed place; then
-  step early signoff_step "$out/early.log" --early build/place/dru_scan.def -j "$early_jobs" \
-    --out build/signoff/ci-early &
+  step early signoff_step "$out/early.log" "$config" --early "$layout" -j "$early_jobs" --out build/signoff/ci-early &
   early_lane=$!
   lanes+=("$early_lane")
 else
   skip early place
 fi
 
-# Run the flow checks, floorplan check and equivalence as soon as the function run or the early run
-# ends, with as many stages at a time as the cores left over take.
-if passed place; then
-  wait -n "$function_lane" "$early_lane"
-  busy=0
-  [ -f "$out/function.status" ] || busy=$function_jobs
-  [ -f "$out/early.status" ] || busy=$early_jobs
-  flow_jobs=$(((cores - busy) / threads))
-  step flow make -k -j "$flow_jobs" -O ci-flow &
+# bench of dru_4k120 in the cores of the dru function run
+wait "$function_lane"
+step function-4k120 function_step "$out/function-4k120.log" "$config_4k120" "$lane_count_4k120" --only lock,design,bench \
+  -j "$function_4k120_jobs" --out build/signoff/ci-function-4k120 &
+function_4k120_lane=$!
+lanes+=("$function_4k120_lane")
+
+# constraints and taps of the dru_4k120 layout, once both dru runs end
+[ -n "$early_lane" ] && wait "$early_lane"
+early_4k120_lane=
+if passed place-4k120; then
+  step early-4k120 signoff_step "$out/early-4k120.log" "$config_4k120" --early "$layout_4k120" -j "$early_4k120_jobs" \
+    --out build/signoff/ci-early-4k120 &
+  early_4k120_lane=$!
+  lanes+=("$early_4k120_lane")
+else
+  skip early-4k120 place-4k120
+fi
+
+# Run the flow checks, floorplan checks and equivalence of each configuration with all cores, one
+# configuration after the other. The floorplan check on the other configuration's layout makes its
+# ci-place again, and two makes at once in one build folder could both rewrite a stamp.
+wait "$function_4k120_lane" $early_4k120_lane
+if passed place && passed place-4k120; then
+  {
+    step flow make -k -j "$flow_jobs" -O ci-flow
+    step flow-4k120 make -k -j "$flow_jobs" -O CONFIG=dru_4k120 ci-flow
+  } &
   lanes+=("$!")
 else
-  skip flow place
+  reason=place
+  passed place && reason=place-4k120
+  passed place || passed place-4k120 || reason="place and place-4k120"
+  skip flow "$reason"
+  skip flow-4k120 "$reason"
 fi
 wait
 
@@ -133,7 +189,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model cases function place flow early; do
+for name in model cases function function-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
   result=failed
   time=0
   [ -f "$out/$name.status" ] && read -r result time < "$out/$name.status"
