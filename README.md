@@ -93,12 +93,13 @@ the step that each runs are in `tools/README.rst`), the ASAP7 platform under `$F
 OpenROAD, Verilator, KLayout, Python 3 and the `signoff` command, which is the project's
 sign-off.
 
-The test command is `make ci`. It regenerates the test cases and runs the model checks, the
-bench with coverage and mutants through `signoff`, the flow through scan stitching with its
-checks and equivalence, and the early sign-off run on the stitched layout. Independent steps run
-side by side within 14 threads (`CI_CORES`), and each step writes its log to `build/ci/`. The run
-ends with every step's result and time and a count of passed and failed steps, and it exits
-non-zero if any step failed.
+The test command is `make ci`. It regenerates the test cases and runs the model checks, and for
+both configurations (dru, and dru_4k120 with `CONFIG=dru_4k120`) the bench through `signoff`, the
+flow through scan stitching with its checks and equivalence, and the early sign-off run on the
+stitched layout. Coverage and mutants run on dru alone. Independent steps run side by side within
+14 threads (`CI_CORES`), and each step writes its log to `build/ci/`. The run takes about 15
+minutes. It ends with every step's result and time and a count of passed and failed steps, and it
+exits non-zero if any step failed.
 
 | Command | Result |
 |---|---|
