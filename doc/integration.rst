@@ -277,7 +277,7 @@ number of inversions returns the pattern inverted. The ring registers head chain
 ``ring_clk``, and a lockup latch hands that chain on to the ``clk`` registers. The asynchronous
 reset flops of the reset synchronizers have no scan twin and are not on any chain.
 
-.. begin scan chains
+.. begin scan chains of dru
 
 The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``make scan-list``).
 
@@ -404,7 +404,7 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
      - none
      - inverted
 
-.. end scan chains
+.. end scan chains of dru
 
 The table above was written by ``make scan-list`` from the routed layout of this release, with
 the rebuilt label-and-plane column and power grid (flow of commit 998772d). Run it again after

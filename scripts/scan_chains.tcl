@@ -130,10 +130,10 @@ if {[info exists ::env(DOCUMENT)]} {
   set file [open $::env(DOCUMENT)]
   set lines [split [read -nonewline $file] "\n"]
   close $file
-  set begin [lsearch -exact $lines ".. begin scan chains"]
-  set end [lsearch -exact $lines ".. end scan chains"]
+  set begin [lsearch -exact $lines ".. begin scan chains of $::env(CONFIG)"]
+  set end [lsearch -exact $lines ".. end scan chains of $::env(CONFIG)"]
   if {$begin < 0 || $end < $begin} {
-    puts "FAIL: no scan chain markers in $::env(DOCUMENT)"
+    puts "FAIL: no scan chain markers of $::env(CONFIG) in $::env(DOCUMENT)"
     exit 1
   }
   set lines [concat [lrange $lines 0 $begin] [list ""] $table [list ""] [lrange $lines $end end]]
