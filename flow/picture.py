@@ -7,11 +7,13 @@ import pya
 
 lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
 
-# read the routed layout, with the cells as their abstracts
+# read the routed layout, with the cells as their abstracts and the supply straps apart
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.instance_property_name = "NAME"
+options.lefdef_config.special_routing_suffix = ".STRAP"
+options.lefdef_config.special_routing_datatype = 6
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
 top = layout.top_cell()
@@ -64,6 +66,24 @@ top.shapes(outline).clear()
 macro_layer = layer_named("macros")
 label_layer = layer_named("names")
 
+# Draw each supply strap as its centre line. The M8 and M9 straps are 1.6 um wide and would
+# otherwise cover about half of the block, macros included.
+metals = ["M5", "M6", "M7", "M8", "M9"]
+count = 0
+for metal in metals:
+    straps = top.shapes(layer_named(metal + ".STRAP"))
+    boxes = [shape.bbox() for shape in straps.each()]
+    straps.clear()
+    for box in boxes:
+        middle = box.center()
+        if box.width() > box.height():
+            ends = [pya.Point(box.left, middle.y), pya.Point(box.right, middle.y)]
+        else:
+            ends = [pya.Point(middle.x, box.bottom), pya.Point(middle.x, box.top)]
+        straps.insert(pya.Path(ends, 0))
+    count += len(boxes)
+print(f"drew {count} supply straps of {metals[0]} to {metals[-1]} as lines")
+
 # Fill each macro and write its short name across it.
 generator = pya.TextGenerator.default_generator()
 
@@ -88,24 +108,34 @@ edge_text = [("west edge: streams, clk, rst_n", die.bottom - 2 * text_height), (
 for text, y in edge_text:
     write(text, pya.Box(die.left, y, die.right, y), text_height)
 styles = [
-    ("M5", "M5", "#30486c", 1),
-    ("M6", "M6", "#7c3c5c", 1),
     ("cells", "OUTLINE", "#68727c", 3),
-    ("M7", "M7", "#a08c40", 1),
-    ("macros", "macros", "#b86a30", 0),
-    ("M8", "M8", "#50c070", 2),
-    ("M9", "M9", "#40c8d0", 2),
+    ("M5", "M5.STRAP", "#4c7cd0", 1),
+    ("M6", "M6.STRAP", "#c060a0", 1),
+    ("M7", "M7.STRAP", "#c8a840", 1),
+    ("macros", "macros", "#a05a28", 0),
+    ("M8", "M8.STRAP", "#50c878", 1),
+    ("M9", "M9.STRAP", "#40d0e0", 1),
     ("die", "die", "#a0a0a0", 1),
     ("names", "names", "#ffffff", 0),
 ]
 x = die.left
 y = die.bottom - 5 * text_height
-for name, source, _, _ in styles[:7]:
-    top.shapes(layer_named(source)).insert(pya.Box(x, y, x + text_height, y + text_height))
-    x += 2 * text_height
+middle = y + text_height // 2
+sources = {name: source for name, source, _, _ in styles}
+for name in ["cells", "macros"] + metals:
+    source = sources[name]
+    if name == metals[0]:
+        x += write("supply straps", pya.Box(x, y, x, y + text_height), text_height, centered=False) + 2 * text_height
+    if name in metals:
+        top.shapes(layer_named(source)).insert(pya.Path([pya.Point(x, middle), pya.Point(x + 2 * text_height, middle)], 0))
+        x += 3 * text_height
+    else:
+        top.shapes(layer_named(source)).insert(pya.Box(x, y, x + text_height, y + text_height))
+        x += 2 * text_height
     x += write(name, pya.Box(x, y, x, y + text_height), text_height, centered=False) + 3 * text_height
 
-# Draw the lower layers first, and the supply straps hatched over the rest.
+# Draw the M5 to M7 straps under the macros, as they run densely over the register files,
+# and the sparse M8 and M9 straps and the names on top.
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.max_hier()
