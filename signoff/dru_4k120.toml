@@ -84,6 +84,13 @@ what = "unread_input"
 names = ["depth_data[48]", "depth_data[49]", "depth_data[50]", "depth_data[51]", "depth_data[52]", "depth_data[53]", "depth_data[54]", "depth_data[55]", "depth_data[56]", "depth_data[57]", "depth_data[58]", "depth_data[59]", "depth_data[60]", "depth_data[61]", "depth_data[62]", "depth_data[63]"]
 reason = "bits 63:48 of a depth word are reserved and ignored, as the interface guide states"
 
+# In the capture mode test_mode bypasses the reset synchronizers, so the tester drives the registers' resets from the pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in scan capture test_mode bypasses the reset synchronizers, and the tester holds rst_n and ring_rst_n steady around each capture pulse, so every register's synchronous reset comes straight from its pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
