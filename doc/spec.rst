@@ -305,9 +305,23 @@ longer than the three ``clk`` cycles that the clk side needs.
      - 0
      - 10 ns
      - 10 ns
+   * - capture (speed grade)
+     - 1
+     - 0
+     - 0
+     - 10 ns
+     - 10 ns
 
 In shift the tester drives both clocks from one 100 MHz source, so the two clocks are timed
 together there. Uncertainty is 25 ps for setup and 10 ps for hold on every clock, with 5% OCV.
+
+The speed grade also signs off scan capture, the cycle between two shifts in which every flop
+takes its functional input. The tester pulses both clocks from the same 100 MHz source as in
+shift, so the two clocks are timed together and each path between them has a setup and a hold
+check. Because ``test_mode`` bypasses the reset synchronizers, the tester drives every
+register's reset from ``rst_n`` and ``ring_rst_n``, and holds them steady around each pulse.
+``scan_in`` is not captured and ``scan_out`` is not read in this mode, so their 4 ns budgets
+apply only in shift. The 3-lane release times capture in none of its modes.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -537,6 +551,17 @@ The denser M5 lies only over the regfiles, where the signal layers below M5 are 
 and M8 and M9 carry no signals. So the change takes no signal tracks outside the regfiles'
 footprints. A denser M7 (5.4 um) would take 10% more of the top signal layer for 0.2% less
 drop, so M7 keeps its pitch.
+
+The speed grade keeps these rules. Its band is 20 um taller and holds eight regfiles, and the
+workload power of its first layout (sign-off power check, 197 mW in all at TT) puts 110 mW, or
+158 mA, in the band: 64 mW in the eight regfiles, 40 mW in the cells and 6.4 mW in M. The band's
+current grows by about half over the 3-lane figure above, but it enters through more of the same
+straps, because the M8 and M9 straps and their pins run over the whole height. The densest load
+is still one regfile at 8.0 mW (11.4 mA) in its own footprint, under its own eight M5 straps of
+each rail, so each leg of the budget above carries the same current as at 3 lanes. The sign-off
+analysis of that layout reads 1.22% on VDD, against 1.39% at 3 lanes. The taller grid has more
+M9 pins, and the worst regfile lies elsewhere in the band, but which of the two lowers the figure
+was not analysed.
 
 Clock tree
 ~~~~~~~~~~
