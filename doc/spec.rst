@@ -560,8 +560,7 @@ straps, because the M8 and M9 straps and their pins run over the whole height. T
 is still one regfile at 8.0 mW (11.4 mA) in its own footprint, under its own eight M5 straps of
 each rail, so each leg of the budget above carries the same current as at 3 lanes. The sign-off
 analysis of that layout reads 1.22% on VDD, against 1.39% at 3 lanes. The taller grid has more
-M9 pins, and the worst regfile lies elsewhere in the band, but which of the two lowers the figure
-was not analysed.
+M9 pins for the same loads, but what lowers the figure was not analysed.
 
 Clock tree
 ~~~~~~~~~~
