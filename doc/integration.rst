@@ -6,6 +6,63 @@ frame-buffer fabric. This page tells you what the block expects from the chip ar
 you receive with it. The ports, register map and resets are described in *DRU interface*, and the
 design in *DRU specification*.
 
+Configurations
+--------------
+
+The block comes in two configurations of the same RTL, which differ in the number of assignment
+lanes (``LANES``). The speed grade ``dru_4k120`` sets it to 4 with the define ``DRU_LANES=4``,
+and the fourth lane adds an accumulator pair of two register-file macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``dru``
+     - ``dru_4k120`` (4K120 speed grade)
+   * - ``LANES``
+     - 3
+     - 4
+   * - SRAM macros
+     - 21
+     - 23 (AC3 and AP3 added)
+   * - Die
+     - 186.786 x 369.090 um (68,941 um2)
+     - 186.786 x 389.340 um (72,723 um2)
+   * - Frame rate at 4K
+     - 90 Hz
+     - 120 Hz
+   * - Release
+     - 1.0
+     - 1.1
+   * - Timed modes
+     - Function, BIST, scan shift
+     - Function, BIST, scan shift, scan capture
+   * - Build folder
+     - ``build/``
+     - ``build/dru_4k120/``
+   * - Hand-off views
+     - ``build/views/`` and ``build/gds/dru.gds``
+     - ``build/dru_4k120/views/`` and ``build/dru_4k120/gds/dru.gds``
+   * - Built by
+     - ``make views``
+     - ``make CONFIG=dru_4k120 views``
+
+The make variable ``CONFIG`` selects the configuration, and ``dru`` is the default. Each
+configuration has its own design file (``design.json``, ``designs/dru_4k120.json``), settings
+(``flow/settings.mk``, with ``flow/dru_4k120.mk`` on top for the speed grade) and sign-off
+configuration (``signoff/dru.toml``, ``signoff/dru_4k120.toml``).
+
+Both configurations have the top module and cell name ``dru``, the same ports and the same pin
+order, so the file and cell names of their views are the same too. Only the folder tells them
+apart. Take every view of an instance from the folder of the configuration that you place, and
+never mix views of the two.
+
+A figure on this page is of ``dru`` unless it is given for the speed grade. The speed grade's
+layout figures and views are those of its first layout, laid out at commit f22d654 (record
+*4K120 speed grade: first layout*). Its release sign-off will be recorded as *4K120 speed grade:
+release sign-off*, and no result of that run is given here.
+
 Placement and pins
 ------------------
 
@@ -13,6 +70,26 @@ The outline is a rectangle about twice as tall as it is wide. Place it with its 
 facing the fabric. The west edge carries the three streams, ``clk`` and ``rst_n``. The east edge
 carries the ring, scan and BIST pins. Signal pins are on M4 and M6. The abstract blocks every
 metal layer over the whole outline, so no chip wire can cross the block.
+
+The pins of each edge are spread evenly over the core's height, so their pitch follows the
+outline. The speed grade is 20.25 um taller, and its pins stand farther apart in the same order
+and on the same layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Die height
+     - West pin pitch
+     - East pin pitch
+   * - ``dru``
+     - 369.090 um
+     - 1.382 um
+     - 6.289 um
+   * - ``dru_4k120``
+     - 389.340 um
+     - 1.458 um
+     - 6.638 um
 
 The stream pins follow the fabric's interleaved order, in groups of four (two color bits, one
 depth bit, one output bit), with the valid and ready pins of each stream and ``clk`` and
@@ -32,8 +109,10 @@ bad input.
      - What it compares
      - Bad input that it must refuse
    * - Floorplan check, ``make check-floorplan``, in CI
-     - Pins of the stitched and the placed layout against the pin-order file: edge, layer and order
-     - ``tests/cases/floorplan_moved_pin``, ``color_data[10]`` moved 20 um north
+     - Pins of the stitched and the placed layout against the pin-order file (edge, layer and
+       order), and the number of macros against the configuration's lanes
+     - ``tests/cases/floorplan_moved_pin``, ``color_data[10]`` moved 20 um north, and the stitched
+       layout of the other configuration, refused for its macro count
        (``make test-floorplan-check``, in CI)
    * - Abstract check, ``scripts/check_lef.py``, in ``make views``
      - Pins of the abstract against the final layout (shape, layer, direction) and against the
@@ -44,24 +123,34 @@ bad input.
 Every stream bit is registered next to its pin, so the fabric sees one flop of clock-to-output
 on each output and one setup on each input. The budgets are 340 ps of the 841.7 ps period
 outside the block for an input and 380 ps for an output, counted from the mean clock arrival at
-the block's registers. Balance the fabric's clock to that arrival.
+the block's registers. The budgets are the same in both configurations, but the arrival is not,
+so balance the fabric's clock to the arrival of the configuration that you place.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Mean arrival at the registers, SS
-     - Mean arrival at the registers, FF
+     - ``dru``, SS
+     - ``dru``, FF
+     - ``dru_4k120``, SS
+     - ``dru_4k120``, FF
    * - ``clk``
      - 255.2 ps
      - 160.6 ps
+     - 295.9 ps
+     - 185.7 ps
    * - ``ring_clk``
      - 93.5 ps
      - 61.3 ps
+     - 96.7 ps
+     - 64.3 ps
 
-These arrivals were measured by the timing model sessions of ``make views`` in the release run,
-on the layout of release 1.0. Each session writes its own in
-``build/views/model/MODE_CORNER.arrival``.
+The table gives the mean clock arrival at the registers. The arrivals of ``dru`` were measured
+by the timing model sessions of ``make views`` in the release run, on the layout of release 1.0.
+Those of the speed grade were measured by the sessions of ``make CONFIG=dru_4k120 views`` on its
+first layout, and are the same in all four of its modes. Each session writes its own in
+``model/MODE_CORNER.arrival`` under the configuration's views folder. The ``clk`` tree of the
+speed grade is longer because its middle band is taller.
 
 Throughput
 ----------
@@ -72,10 +161,12 @@ of 19,200. At 1,188 MHz the block therefore takes 211,840 tiles a second. A 4K f
 tiles, so the block carries 104.6 frames a second, which covers the 4K at 90 Hz that the 3-lane
 build is made for with 16% to spare.
 
-4K at 120 Hz needs 4,800 cycles a tile, which only the 4-lane build reaches. That build has 23
-macros (two more accumulator regfiles) and passes the same bench, but it is not laid out or
-signed off in this release. Every layout figure and view on this page is of the 3-lane build with
-21 macros.
+4K at 120 Hz needs 4,800 cycles a tile, which only the speed grade reaches. In the run
+``signoff run signoff/dru_4k120.toml --only lock,design,bench`` of commit a1f888e (record *4K120
+speed grade: synthesis and workload at four lanes*) the same bench run measured 4,384 cycles a
+tile at ``LANES`` = 4, which gives 4,384 x 4 = 17,536 against 19,200. At 1,188 MHz the speed grade
+therefore takes 270,985 tiles a second, or 133.8 frames of 4K, which covers 4K at 120 Hz with
+about 11% to spare.
 
 Clocks and resets
 -----------------
@@ -87,19 +178,23 @@ Clocks and resets
      - Function mode
      - BIST mode
      - Scan shift
+     - Scan capture
    * - ``clk``
      - 1,188 MHz
      - 1,188 MHz
+     - 100 MHz
      - 100 MHz
    * - ``ring_clk``
      - 100 MHz, asynchronous
      - 100 MHz, asynchronous
      - 100 MHz, same source as ``clk``
+     - 100 MHz, same source as ``clk``
 
 Drive ``clk`` from the chip's pixel clock tree at the middle of the west edge. The block's own
-tree starts at that pin. Drive ``ring_clk`` from the ring's clock. In scan shift the tester must
-drive both clock pins from one source, because chain 8 crosses from the ring registers to the
-``clk`` registers through a lockup latch.
+tree starts at that pin. Drive ``ring_clk`` from the ring's clock. In scan shift and scan capture
+the tester must drive both clock pins from one source, because chain 8 crosses from the ring
+registers to the ``clk`` registers through a lockup latch. The speed grade also times capture
+with the two clocks together.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +223,10 @@ bypassed, so the reset pins then reach the logic directly.
 The bench holds every reset for exactly 40 ns. Its runs ``reset_clk``, ``reset_ring`` and
 ``reset_both`` assert ``rst_n``, ``ring_rst_n`` or both from a random start, during traffic and
 during settings handshakes, and check the handshake outputs and registers after each. All three
-passed in the sign-off run of commit fa7be82. The own check ``xcheck`` releases both resets after
-40 ns and finds no control output unknown, on the RTL and on the synthesized netlist. No shorter
-reset was simulated.
+passed in the sign-off run of commit fa7be82, and at 4 lanes in the speed grade's run of commit
+a1f888e. The own check ``xcheck`` releases both resets after 40 ns and finds no control output
+unknown, on the RTL and on the synthesized netlist, in both configurations. No shorter reset was
+simulated.
 
 Modes
 -----
@@ -159,9 +255,10 @@ Modes
      - 0
      - 0
 
-The constraints hold all three mode pins at a constant value by case analysis in each of the
-three timed modes (function, BIST and scan shift), so no change of a mode pin is timed. Scan
-capture has no constraints of its own. Change a mode pin only in the order given below.
+The constraints hold all three mode pins at a constant value by case analysis in each timed
+mode, so no change of a mode pin is timed. ``dru`` times three modes (function, BIST and scan
+shift), and scan capture has no constraints of its own there. The speed grade times scan capture
+as a fourth mode. Change a mode pin only in the order given below.
 
 Each macro wrapper (``rtl/dru_ram_sp.sv``, ``rtl/dru_regfile_2p.sv``) has a multiplexer that
 ``bist_mode`` switches between the functional logic and the collar on the macro's address, data
@@ -193,13 +290,28 @@ the collar in every mode. Each constraint file holds the select static, with thi
      - 0
      - Functional, at 100 MHz
      - BIST is off while the chains shift
+   * - Scan capture (speed grade)
+     - ``constraints/capture.sdc``
+     - 0
+     - Functional, at 100 MHz
+     - BIST is off during scan test
 
-``test_mode`` and ``scan_en`` are held at 0 in function and BIST mode and at 1 in scan shift, which
-also fixes the reset bypass of the synchronizers and the test enable of every clock gate,
-including the gates of the collar comparators. Because no change of ``bist_mode`` is timed, you
-must change it only while ``rst_n`` is asserted. ``bist_mode`` holds ``color_ready`` and
-``depth_ready`` low, but ``out_valid`` stays low in BIST mode only because ``rst_n`` has emptied
-the datapath, and the bench enters BIST under ``rst_n`` for that reason.
+``test_mode`` and ``scan_en`` are held at 0 in function and BIST mode and at 1 in scan shift, and
+in scan capture ``test_mode`` is held at 1 and ``scan_en`` at 0. This also fixes the reset bypass
+of the synchronizers and the test enable of every clock gate, including the gates of the collar
+comparators. Because no change of ``bist_mode`` is timed, you must change it only while ``rst_n``
+is asserted. ``bist_mode`` holds ``color_ready`` and ``depth_ready`` low, but ``out_valid`` stays
+low in BIST mode only because ``rst_n`` has emptied the datapath, and the bench enters BIST under
+``rst_n`` for that reason.
+
+In scan capture every flop takes its functional input on one pulse of the tester's clocks,
+between two shifts. The tester pulses ``clk`` and ``ring_clk`` at 10 ns from the same source as in
+shift, and the speed grade times the two clocks together, with a setup and a hold check on every
+path between them. Because ``test_mode`` bypasses the reset synchronizers, the registers' resets
+come straight from ``rst_n`` and ``ring_rst_n`` in capture. Hold both pins steady around each
+capture pulse. The sign-off configuration of the speed grade lists these two resets as a crossing
+of their own, in the capture mode alone. ``scan_in`` is not captured and ``scan_out`` is not read
+in capture, so the scan port budgets apply in shift alone.
 
 To enter memory BIST:
 
@@ -250,8 +362,8 @@ applies the first tile's setting of case ``stress`` and streams three tiles from
 that frame, one through each label buffer. Every output word matched the model, ``out_valid``
 stayed low until the first tile was offered, and ``CU_MAX`` and ``TILES_OUT`` read 0. This passed
 in the bench run ``+test=cfgapply,edges,single,bist_return`` of the sign-off bench check at commit
-af62d9d. The entry into scan from function mode, scan capture and the exit from scan were not
-simulated.
+af62d9d, and at 4 lanes in the speed grade's run of commit a1f888e. The entry into scan from
+function mode, scan capture and the exit from scan were not simulated in either configuration.
 
 Power
 -----
@@ -267,15 +379,22 @@ bench's ``workload`` run on the final netlist at 1,188 MHz (100% of 493,237 pins
 macros take 137.4 mW of it, leakage 2.8 mW and the clock network 9.2 mW. The macros' share rests
 on their typical Liberty power and the specification's macro powers, so it is an estimate.
 
+These figures are of ``dru``. The static drop and power of the speed grade are measured by its
+release sign-off and are not given here.
+
 Scan
 ----
 
-Scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Hold ``test_mode`` high in every scan
-mode, and ``scan_en`` high while shifting. ``test_mode`` bypasses the reset synchronizers and
-enables every clock gate. Every scan flop passes its inverted output on, so a chain with an odd
-number of inversions returns the pattern inverted. The ring registers head chain 8 on
-``ring_clk``, and a lockup latch hands that chain on to the ``clk`` registers. The asynchronous
-reset flops of the reset synchronizers have no scan twin and are not on any chain.
+Scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]`` in both configurations. Hold
+``test_mode`` high in every scan mode, and ``scan_en`` high while shifting. ``test_mode`` bypasses
+the reset synchronizers and enables every clock gate. Every scan flop passes its inverted output
+on, so a chain with an odd number of inversions returns the pattern inverted. The ring registers
+head chain 8 on ``ring_clk``, and a lockup latch hands that chain on to the ``clk`` registers.
+The asynchronous reset flops of the reset synchronizers have no scan twin and are not on any
+chain.
+
+Chains of dru
+~~~~~~~~~~~~~
 
 .. begin scan chains of dru
 
@@ -410,6 +529,144 @@ The table above was written by ``make scan-list`` from the routed layout of this
 the rebuilt label-and-plane column and power grid (flow of commit 998772d). Run it again after
 any change of the layout.
 
+Chains of dru_4k120
+~~~~~~~~~~~~~~~~~~~
+
+At 4 lanes the 16 chains hold 1,585 and 1,586 flops (0.06% apart).
+
+.. begin scan chains of dru_4k120
+
+The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``make scan-list``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Clocks
+     - Lockup latch
+     - Output
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1586
+     - clk
+     - none
+     - as shifted in
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 1586
+     - ring_clk then clk
+     - after flop 108 (``scan_lockup_8``)
+     - as shifted in
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 1585
+     - clk
+     - none
+     - inverted
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 1585
+     - clk
+     - none
+     - inverted
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 1585
+     - clk
+     - none
+     - inverted
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 1585
+     - clk
+     - none
+     - inverted
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 1585
+     - clk
+     - none
+     - inverted
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 1585
+     - clk
+     - none
+     - inverted
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 1585
+     - clk
+     - none
+     - inverted
+
+.. end scan chains of dru_4k120
+
+The table above was written by ``make CONFIG=dru_4k120 scan-list`` from the routed DEF of the
+speed grade's first layout (``build/dru_4k120/route/dru_final.def``). Run it again after any
+change of that layout, and on the layout of the release.
+
 Memory BIST
 -----------
 
@@ -475,14 +732,26 @@ last controller has finished, the ring node copies the flags into the three stat
    * - ``u_bist.u_acc``
      - 64
      - 1,280
+     - AC3 (speed grade)
+     - ``u_cluster.g_lane3.u_acc3.u_ac.u_collar``
+     - ``BIST_STATUS2`` (0x12), bit 3
+   * - ``u_bist.u_acc``
+     - 64
+     - 1,280
      - AP0, AP1, AP2
      - ``u_cluster.u_acc0.u_ap.u_collar`` to ``u_cluster.u_acc2.u_ap.u_collar``
      - ``BIST_STATUS2`` (0x12), bits 4 to 6
+   * - ``u_bist.u_acc``
+     - 64
+     - 1,280
+     - AP3 (speed grade)
+     - ``u_cluster.g_lane3.u_acc3.u_ap.u_collar``
+     - ``BIST_STATUS2`` (0x12), bit 7
 
-A status bit reads 1 when its macro failed. ``BIST_STATUS0`` bit 7 and ``BIST_STATUS2`` bits 3
-and 7 read 0 in this 3-lane build. The 4-lane build puts AC3 and AP3
-(``u_cluster.g_lane3.u_acc3``) there. ``BIST_RESULT`` (0x13) holds ``bist_done`` in bit 0 and
-``bist_fail``, the OR of all fail flags, in bit 1, and its other bits read 0. Each collar stands
+A status bit reads 1 when its macro failed. ``BIST_STATUS0`` bit 7 always reads 0. In ``dru``
+``BIST_STATUS2`` bits 3 and 7 read 0 as well, and in the speed grade they hold the fail flags of
+AC3 and AP3. ``BIST_RESULT`` (0x13) holds ``bist_done`` in bit 0 and ``bist_fail``, the OR of all
+fail flags, in bit 1, and its other bits read 0. Each collar stands
 beside its kit macro, which is ``g_macro.u_macro`` in a single-port wrapper and ``u_macro`` in a
 register-file wrapper (``u_labels.u_l1.g_macro.u_macro``, for example). A register-file collar writes through the write port and
 reads through the read port, so both ports are tested.
@@ -529,7 +798,8 @@ can answer. Then follow these steps.
      - Fail flags of C4 to C7, L0 to L2 and P
    * - 0x12
      - ``BIST_STATUS2``
-     - Fail flags of AC0 to AC2 and AP0 to AP2
+     - Fail flags of AC0 to AC2 (bits 0 to 2) and AP0 to AP2 (bits 4 to 6). In the speed grade,
+       of AC0 to AC3 (bits 0 to 3) and AP0 to AP3 (bits 4 to 7)
    * - 0x13
      - ``BIST_RESULT``
      - ``bist_done`` and ``bist_fail``
@@ -550,7 +820,8 @@ Results of the bench
 ~~~~~~~~~~~~~~~~~~~~
 
 The bench reads all four registers over the ring after every run and requires exactly these
-values. The runs are those of *DRU verification*, section Memory BIST.
+values. The runs are those of *DRU verification*, section Memory BIST. A row that names no
+configuration holds for both.
 
 .. list-table::
    :header-rows: 1
@@ -596,12 +867,20 @@ values. The runs are those of *DRU verification*, section Memory BIST.
      - 0x00
      - 0x03
      - 1
-   * - accumulators
+   * - accumulators (``dru``)
      - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
      - AP2 read address bit 4 at 1
      - 0x00
      - 0x00
      - 0x40
+     - 0x03
+     - 1
+   * - accumulators (``dru_4k120``)
+     - ``test=bist_fault,bist_stuck=u_cluster.g_lane3.u_acc3.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
+     - AP3 read address bit 4 at 1
+     - 0x00
+     - 0x00
+     - 0x80
      - 0x03
      - 1
    * - fitter
@@ -612,7 +891,7 @@ values. The runs are those of *DRU verification*, section Memory BIST.
      - 0x00
      - 0x03
      - 1
-   * - all four
+   * - all four (``dru``)
      - ``test=bist_fault,bist_stuck=u_macro,bist_stuck_bit=62``
      - read data bit 62 at 1 in all 21 macros
      - 0x7F
@@ -620,21 +899,36 @@ values. The runs are those of *DRU verification*, section Memory BIST.
      - 0x77
      - 0x03
      - 1
+   * - all four (``dru_4k120``)
+     - ``test=bist_fault,bist_stuck=u_macro,bist_stuck_bit=62``
+     - read data bit 62 at 1 in all 23 macros
+     - 0x7F
+     - 0xFF
+     - 0xFF
+     - 0x03
+     - 1
 
-Every value was read in the sign-off run of commit fa7be82 (``--only
+Every value of ``dru`` was read in the sign-off run of commit fa7be82 (``--only
 design,bench,coverage,mutants``), and each fault run read the same values after both of its BIST
 runs. In that run a whole BIST run took 5,154 to 5,161 ``clk`` cycles from the rise of
 ``bist_start`` to ``bist_done`` in the six runs of ``test=bist,macro_activity`` (5,160 for the
 first, which is the ``bist_cycles`` figure), and 5,160 or 5,164 in the fault runs. The spread
 comes from the start synchronizer and the ``ring_clk`` crossing of done.
 
+Every value of the speed grade was read at 4 lanes in its run of commit a1f888e (``--only
+lock,design,bench``), in which every run passed, and there too each fault run read the same
+values after both of its BIST runs. A BIST run of all 23 macros took 5,160 cycles
+(``bist_cycles``), as at 3 lanes, because the two added macros belong to the accumulator
+controller, which does not set the length of a run.
+
 Hand-off views
 --------------
 
 ``make views`` builds every view from the final routed database (``build/route/dru_final.odb``
-and its DEF) and nothing else, then checks them. ``make test-view-checks`` runs each view check on
-its kept bad input, which it must refuse. The results below are those of the release run, on the
-layout of release 1.0.
+and its DEF) and nothing else, then checks them. ``make CONFIG=dru_4k120 views`` does the same for
+the speed grade from ``build/dru_4k120/route/dru_final.odb``. ``make test-view-checks`` runs each
+view check on its kept bad input, which it must refuse. The results below are those of the
+release run of ``dru``, on the layout of release 1.0. Those of the speed grade follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +951,7 @@ layout of release 1.0.
    * - Timing models
      - ``dru_MODE_CORNER.lib``
      - ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), each of ``func``, ``bist``
-       and ``shift``, each in a session of its own
+       and ``shift``, and ``capture`` in the speed grade, each in a session of its own
      - ``scripts/check_liberty.py``: 564 port checks in ``func`` and ``bist`` and 596 in
        ``shift`` at each corner, least margin 24.8 ps at SS and 10.5 ps at FF (hold of
        ``scan_in[8]``), and every late clock-to-output lower at FF than at SS. Compared with
@@ -680,20 +974,27 @@ layout of release 1.0.
        extraction rules. Sign-off's own extraction of the same layout gives the same parasitics.
        Read by the model sessions and by the flat timing check
    * - Constraints
-     - ``dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``
+     - ``dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``, and ``dru_capture.sdc`` in the
+       speed grade
      - every corner, one file a mode
      - Written by the layout tool from ``constraints/*.sdc`` as sign-off read them after the
        clock tree, with port delays against the register nearest the mean arrival. Sign-off reads
        the constraints in ``constraints/``, so these files were not read back
    * - Scan chain list
-     - ``scan_chains.rst``, and the table above
+     - ``scan_chains.rst``, and the tables in Scan
      - scan shift
      - Traced from ``scan_in`` to ``scan_out`` on the final DEF: 16 chains
 
-The files are under ``build/views/`` except the GDS. The timing models leave out the driving cell
-of each port, which would otherwise count into every arc, and carry the 5% derate and the 10%
-derate of the SRAM macros from the constraints. The SRAM macros have only a typical timing view,
-so every figure that rests on them is an estimate.
+The files are under the configuration's views folder (``build/views/`` or
+``build/dru_4k120/views/``) except the GDS. The timing models leave out the driving cell of each
+port, which would otherwise count into every arc, and carry the 5% derate and the 10% derate of
+the SRAM macros from the constraints. The SRAM macros have only a typical timing view, so every
+figure that rests on them is an estimate.
+
+The speed grade's views were built by ``make CONFIG=dru_4k120 views`` on its first layout. The
+abstract check and the port budget checks passed, and the timing models agreed with flat timing
+as given below. Sign-off DRC and LVS of its GDS, and the equivalence and gate-level bench of its
+netlist, are results of its release sign-off and are not given here.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -714,11 +1015,16 @@ You can run the check alone with ``make build/views/checks/model_timing.txt``. I
 for each mode and corner, with buses at their worst bit, and the results of the 12 sessions go to
 ``build/views/model_timing/``. Its bad input, ``tests/cases/model_early_output``, moves the late
 clock-to-output of ``out_data[5]`` in the ``func`` model at SS 20 ps earlier, and the check
-reports that port, and only that port, as 21.0 ps optimistic.
+reports that port, and only that port, as 21.0 ps optimistic. The speed grade's check
+(``make CONFIG=dru_4k120 build/dru_4k120/views/checks/model_timing.txt``) has 16 sessions, two
+for each of its four modes at each corner, and writes them to
+``build/dru_4k120/views/model_timing/``.
 
 In the release run every data port of every mode agreed with flat timing within 0.8 ps in setup
 (``out_data[0]`` at FF, the model being the more optimistic) and 0.0 ps in hold. Each model session
-took under 1 s and each flat session 8 to 9 s at 4 threads.
+took under 1 s and each flat session 8 to 9 s at 4 threads. On the speed grade's first layout the
+models agreed with flat timing within 0.5 ps in setup and 0.0 ps in hold in every mode, capture
+included.
 
 Three asynchronous inputs, ``rst_n``, ``ring_rst_n`` and ``bist_start``, are bounded for setup
 only by ``set_max_delay`` of one period with ``-ignore_clock_latency``. A model can give such an

@@ -11,9 +11,15 @@ model's.
 Bench runs
 ----------
 
-The runs are listed in ``design.json``. Sign-off allows twelve, so ``+test`` takes a
+The runs are listed in the configuration's design file, ``design.json`` for ``dru`` and
+``designs/dru_4k120.json`` for the 4K120 speed grade. Sign-off allows twelve, so ``+test`` takes a
 comma-separated list of tests that run in turn in one simulation, each from its own reset. You
 can still run any test alone with ``+test=NAME``.
+
+Both configurations run the same locked bench, which takes ``LANES`` from the define of the
+design file and prints it (``FIGURE lanes 3`` or ``FIGURE lanes 4``). Their lists differ in one
+run. The accumulator fault is planted in AP2 at 3 lanes and in AP3 at 4 lanes. Sign-off and CI
+(``make ci``) run the bench of each configuration with its own list.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +63,12 @@ can still run any test alone with ``+test=NAME``.
      - South controller: read data bit 5 of L1 stuck at 1. Traffic first, in which exactly the
        tiles that pass through L1 differ from the model
    * - ``+test=bist_fault +bist_stuck=u_cluster.u_acc2.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1``
+       (``dru``)
      - Accumulator controller: bit 4 of the AP2 read address stuck at 1, so only reads through
        the second port of the register file go astray
+   * - ``+test=bist_fault +bist_stuck=u_cluster.g_lane3.u_acc3.u_ap +bist_stuck_raddr=4
+       +bist_stuck_at=1`` (``dru_4k120``)
+     - Accumulator controller at 4 lanes: bit 4 of the AP3 read address stuck at 1
    * - ``+test=bist_fault +bist_stuck=u_fit.u_m +bist_stuck_bit=200 +bist_stuck_at=0``
      - Fitter controller: read data bit 200 of M stuck at 0
    * - ``+test=bist_fault +bist_stuck=u_macro +bist_stuck_bit=62``
@@ -262,7 +272,7 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 0x00
      - 0x03
      - 1
-   * - accumulators
+   * - accumulators (``dru``)
      - 64
      - 1,280
      - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
@@ -270,6 +280,16 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 0x00
      - 0x00
      - 0x40
+     - 0x03
+     - 1
+   * - accumulators (``dru_4k120``)
+     - 64
+     - 1,280
+     - ``test=bist_fault,bist_stuck=u_cluster.g_lane3.u_acc3.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
+     - AP3 read address bit 4 at 1
+     - 0x00
+     - 0x00
+     - 0x80
      - 0x03
      - 1
    * - fitter
@@ -282,7 +302,7 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 0x00
      - 0x03
      - 1
-   * - every
+   * - every (``dru``)
      -
      -
      - ``test=bist_fault,bist_stuck=u_macro,bist_stuck_bit=62``
@@ -292,14 +312,31 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 0x77
      - 0x03
      - 1
+   * - every (``dru_4k120``)
+     -
+     -
+     - ``test=bist_fault,bist_stuck=u_macro,bist_stuck_bit=62``
+     - read data bit 62 at 1 in all 23 macros
+     - 0x7F
+     - 0xFF
+     - 0xFF
+     - 0x03
+     - 1
 
-Every value in this table was read over the ring in the sign-off run of commit fa7be82 (the
-logs print each read), and each fault run reads the same values after both of its BIST runs.
-The exact check of a single-macro run also sees a swapped status bit, which the run with every
-macro at fault cannot. This was tried once by hand on a copy of the RTL with the D0 and D1 fail
-flags swapped, where the D1 run failed with ``BIST_STATUS0`` reading 0x10 against 0x20. At 4
-lanes the run with every macro at fault reads 0xFF in ``BIST_STATUS2``, and a fault in AP3 sets
-its bit 7 (tried by hand on a 4-lane build).
+A row that names no configuration holds for both. Every value of ``dru`` in this table was read
+over the ring in the sign-off run of commit fa7be82 (the logs print each read), and each fault
+run reads the same values after both of its BIST runs. The exact check of a single-macro run
+also sees a swapped status bit, which the run with every macro at fault cannot. This was tried
+once by hand on a copy of the RTL with the D0 and D1 fail flags swapped, where the D1 run failed
+with ``BIST_STATUS0`` reading 0x10 against 0x20.
+
+The values of the speed grade were read at 4 lanes in the bench check of ``signoff run
+signoff/dru_4k120.toml --only lock,design,bench`` at commit a1f888e (record *4K120 speed grade:
+synthesis and workload at four lanes*), in which every run passed. The run with AP3 at fault read
+``BIST_STATUS0`` 0x00, ``BIST_STATUS1`` 0x00, ``BIST_STATUS2`` 0x80 and ``BIST_RESULT`` 0x03
+after both of its BIST runs, so the fail flag of AP3 reaches bit 7 of ``BIST_STATUS2`` and
+``bist_fail``. A whole BIST run of the 23 macros took 5,160 cycles (``bist_cycles``), as at 3
+lanes.
 
 Return from BIST
 ~~~~~~~~~~~~~~~~
@@ -437,6 +474,10 @@ input as well, and must fail there.
 Coverage and mutants
 --------------------
 
+Coverage and mutants are run on ``dru`` alone in CI and in the sign-off of ``dru``. The whole
+sign-off of the speed grade runs them at 4 lanes as well, and its record, *4K120 speed grade:
+release sign-off*, will give those results. The figures below are of ``dru``.
+
 In the sign-off run of commit fa7be82 the coverage check reached 99.89% of RTL lines (1,749 of
 1,751) and 99.41% of branches (676 of 680), against 99.88% and 99.24% at commit cf7b736. The
 mutant check caught 26 of 30 drawn mutants and 19 of 20 in control logic, as before. The
@@ -492,6 +533,34 @@ alone. The rebuilt release sign-off (commit 9c6c75a) then ran every check on thi
 passed, with coverage and mutants unchanged (99.89% of lines, 99.41% of branches, 26 of 30 and
 19 of 20 mutants) and ``bist_return`` passing in all eight of its gate-level runs.
 
+For the 4K120 speed grade these were run at 4 lanes. ``signoff run signoff/dru_4k120.toml --only
+lock,design,bench`` at commit a1f888e passed every item (3 of 3 lock, 14 of 14 design and 16 of 16
+bench items), with ``tile_cycles`` 4,384, center update 30 cycles and ``bist_cycles`` 5,160. Its
+record is *4K120 speed grade: synthesis and workload at four lanes*. On the routed layout of the
+record *4K120 speed grade: first layout* (commit f22d654), every check of
+``make CONFIG=dru_4k120 own-checks`` passed, and each bad input failed as expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Own check at 4 lanes
+     - Result
+   * - ``scan-sim``
+     - A pattern shifted through all 16 chains
+   * - ``xcheck``
+     - No output unknown after the reset, on the RTL and on the synthesized netlist (12,818
+       samples)
+   * - ``assertions``
+     - ``reset_clk``, ``reset_ring`` and ``reset_both`` passed with every assertion live
+   * - ``layout-figures``
+     - SLVT 4.34% of 133,248 logic cells, utilization 58.03% after routing
+   * - ``check-views``
+     - Passed
+
+Coverage, mutants and the gate-level simulation of sign-off were not run at 4 lanes in these
+runs.
+
 Known weaknesses
 ----------------
 
@@ -499,5 +568,10 @@ The macro models plant faults on one read data bit or one register-file read add
 Coupling and bridging faults between neighbouring bits, which only the checkerboard background
 finds, and faults on a write port are not modelled.
 
-The macro models of a 4-lane build are checked only by hand (see Memory BIST), because the
-sign-off bench runs at ``LANES`` = 3.
+At 4 lanes the bench runs in the speed grade's sign-off and in CI, so the collars of AC3 and AP3
+are checked there (see Memory BIST). The AP2 run is not in the speed grade's list, and at 4
+lanes AP2 is tested for a fault only by the run with every macro at fault, which sets a read data
+bit rather than the read address.
+
+The bench is locked and the same for both configurations, so a mutant that survives at 4 lanes
+cannot be caught by a better bench and will stay a listed miss of the speed grade.
