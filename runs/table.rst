@@ -109,3 +109,30 @@ each run that decided something is in the file named in the last column.
      - 0 (router), 0 (DRC deck)
      - 38,631 (57.5%, routed)
      - ``r09_release_signoff.rst``
+   * - f22d654
+     - 4-lane synthesis and workload, ``dru_4k120``
+     - -312 est.
+     - -24.8 est.
+     - n/a
+     - n/a
+     - n/a
+     - 37,250 (53.02%)
+     - ``r10_speed_grade_synthesis.rst``
+   * - f22d654
+     - 4-lane detailed placement, ``dru_4k120``
+     - -51.5
+     - -0.4
+     - -7.7
+     - not run
+     - not run
+     - 39,709 (56.5%)
+     - ``r11_speed_grade_first_layout.rst``
+   * - f22d654
+     - 4-lane routed repair, ``dru_4k120``
+     - +26.1
+     - 0.0
+     - +7.0 (FF)
+     - 0
+     - 0 (router)
+     - 41,130 (59%, routed)
+     - ``r11_speed_grade_first_layout.rst``
