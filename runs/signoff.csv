@@ -17,3 +17,21 @@ dru,synth_cells,104216
 dru,tile_lane_cycles,16824
 dru,timed_endpoints,147036
 dru,wire_length_um,995829
+dru_4k120,bench_bist_cycles,5160
+dru_4k120,bench_center_update_cycles,30
+dru_4k120,bench_lanes,4
+dru_4k120,bench_tile_cycles,4384
+dru_4k120,cell_area_um2,20485.6
+dru_4k120,core_area_um2,70253.1
+dru_4k120,die_area_um2,72723.3
+dru_4k120,excepted_endpoints,3040
+dru_4k120,exceptions,28
+dru_4k120,hold_slack_ns,0.00813
+dru_4k120,max_delays_ns,10.8417
+dru_4k120,period_ns,0.8417
+dru_4k120,power_mw,196.945
+dru_4k120,setup_slack_ns,0.023462
+dru_4k120,synth_cells,113854
+dru_4k120,tile_lane_cycles,17536
+dru_4k120,timed_endpoints,212788
+dru_4k120,wire_length_um,1.1111e+06
