@@ -59,9 +59,10 @@ apart. Take every view of an instance from the folder of the configuration that 
 never mix views of the two.
 
 A figure on this page is of ``dru`` unless it is given for the speed grade. The speed grade's
-layout figures and views are those of its first layout, laid out at commit f22d654 (record
-*4K120 speed grade: first layout*). Its release sign-off will be recorded as *4K120 speed grade:
-release sign-off*, and no result of that run is given here.
+layout figures, views and sign-off results are those of its release run, one ``make
+CONFIG=dru_4k120 signoff`` in a fresh clone of commit b0fdd38 (record *4K120 speed grade: release
+sign-off*), whose routed layout is byte for byte that of its first layout at commit f22d654
+(record *4K120 speed grade: first layout*).
 
 Placement and pins
 ------------------
@@ -147,8 +148,8 @@ so balance the fabric's clock to the arrival of the configuration that you place
 
 The table gives the mean clock arrival at the registers. The arrivals of ``dru`` were measured
 by the timing model sessions of ``make views`` in the release run, on the layout of release 1.0.
-Those of the speed grade were measured by the sessions of ``make CONFIG=dru_4k120 views`` on its
-first layout, and are the same in all four of its modes. Each session writes its own in
+Those of the speed grade were measured by the sessions of ``make CONFIG=dru_4k120 views`` in its
+release run, and are the same in all four of its modes. Each session writes its own in
 ``model/MODE_CORNER.arrival`` under the configuration's views folder. The ``clk`` tree of the
 speed grade is longer because its middle band is taller.
 
@@ -379,8 +380,10 @@ bench's ``workload`` run on the final netlist at 1,188 MHz (100% of 493,237 pins
 macros take 137.4 mW of it, leakage 2.8 mW and the clock network 9.2 mW. The macros' share rests
 on their typical Liberty power and the specification's macro powers, so it is an estimate.
 
-These figures are of ``dru``. The static drop and power of the speed grade are measured by its
-release sign-off and are not given here.
+In the speed grade's release run the static drop was 1.22% on VDD and 1.04% on VSS, and the power
+196.9 mW at the typical corner with the same activity (100% of 547,897 pins annotated). The macros
+take 153.4 mW of it, leakage 3.1 mW and the clock network 11.4 mW, and the macros' share is an
+estimate in the same way.
 
 Scan
 ----
@@ -664,8 +667,9 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
 .. end scan chains of dru_4k120
 
 The table above was written by ``make CONFIG=dru_4k120 scan-list`` from the routed DEF of the
-speed grade's first layout (``build/dru_4k120/route/dru_final.def``). Run it again after any
-change of that layout, and on the layout of the release.
+speed grade's first layout (``build/dru_4k120/route/dru_final.def``), which is byte for byte the
+DEF of its release run, so the table holds for release 1.1. Run it again after any change of that
+layout.
 
 Memory BIST
 -----------
@@ -991,10 +995,11 @@ port, which would otherwise count into every arc, and carry the 5% derate and th
 the SRAM macros from the constraints. The SRAM macros have only a typical timing view, so every
 figure that rests on them is an estimate.
 
-The speed grade's views were built by ``make CONFIG=dru_4k120 views`` on its first layout. The
-abstract check and the port budget checks passed, and the timing models agreed with flat timing
-as given below. Sign-off DRC and LVS of its GDS, and the equivalence and gate-level bench of its
-netlist, are results of its release sign-off and are not given here.
+The speed grade's views were built by ``make CONFIG=dru_4k120 views`` in its release run (commit
+b0fdd38). The abstract check and the port budget checks passed (least margin 35.1 ps at SS and
+14.6 ps at FF), and the timing models agreed with flat timing as given below. In the same run
+sign-off passed DRC and LVS of its GDS, and the equivalence of its final netlist with the
+synthesized one and the gate-level bench on both.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1022,7 +1027,7 @@ for each of its four modes at each corner, and writes them to
 
 In the release run every data port of every mode agreed with flat timing within 0.8 ps in setup
 (``out_data[0]`` at FF, the model being the more optimistic) and 0.0 ps in hold. Each model session
-took under 1 s and each flat session 8 to 9 s at 4 threads. On the speed grade's first layout the
+took under 1 s and each flat session 8 to 9 s at 4 threads. In the speed grade's release run the
 models agreed with flat timing within 0.5 ps in setup and 0.0 ps in hold in every mode, capture
 included.
 

@@ -332,7 +332,10 @@ with ``BIST_STATUS0`` reading 0x10 against 0x20.
 
 The values of the speed grade were read at 4 lanes in the bench check of ``signoff run
 signoff/dru_4k120.toml --only lock,design,bench`` at commit a1f888e (record *4K120 speed grade:
-synthesis and workload at four lanes*), in which every run passed. The run with AP3 at fault read
+synthesis and workload at four lanes*), in which every run passed, and again in the speed
+grade's release sign-off of commit b0fdd38 (record *4K120 speed grade: release sign-off*), where
+the twelve runs passed on the RTL and, from four start states each, on the synthesized and the
+final netlist (24 of 24 gate-level items). The run with AP3 at fault read
 ``BIST_STATUS0`` 0x00, ``BIST_STATUS1`` 0x00, ``BIST_STATUS2`` 0x80 and ``BIST_RESULT`` 0x03
 after both of its BIST runs, so the fail flag of AP3 reaches bit 7 of ``BIST_STATUS2`` and
 ``bist_fail``. A whole BIST run of the 23 macros took 5,160 cycles (``bist_cycles``), as at 3
@@ -475,8 +478,13 @@ Coverage and mutants
 --------------------
 
 Coverage and mutants are run on ``dru`` alone in CI and in the sign-off of ``dru``. The whole
-sign-off of the speed grade runs them at 4 lanes as well, and its record, *4K120 speed grade:
-release sign-off*, will give those results. The figures below are of ``dru``.
+sign-off of the speed grade runs them at 4 lanes as well. In its release run (commit b0fdd38,
+record *4K120 speed grade: release sign-off*) the coverage check reached 99.89% of RTL lines (1,747
+of 1,749) and 99.26% of branches (675 of 680), and the mutant check caught 27 of 30 drawn mutants
+(one more proved equivalent) and 19 of 20 in control logic. Its survivors are the multiplier's
+``busy``, ``held[0]`` in the plane store, the test enable of a clock gate and the fit
+controller's checkerboard register, four of the five below. The other figures below are of
+``dru``.
 
 In the sign-off run of commit fa7be82 the coverage check reached 99.89% of RTL lines (1,749 of
 1,751) and 99.41% of branches (676 of 680), against 99.88% and 99.24% at commit cf7b736. The
@@ -538,7 +546,11 @@ lock,design,bench`` at commit a1f888e passed every item (3 of 3 lock, 14 of 14 d
 bench items), with ``tile_cycles`` 4,384, center update 30 cycles and ``bist_cycles`` 5,160. Its
 record is *4K120 speed grade: synthesis and workload at four lanes*. On the routed layout of the
 record *4K120 speed grade: first layout* (commit f22d654), every check of
-``make CONFIG=dru_4k120 own-checks`` passed, and each bad input failed as expected.
+``make CONFIG=dru_4k120 own-checks`` passed, and each bad input failed as expected. The release
+run of the speed grade (commit b0fdd38, record *4K120 speed grade: release sign-off*) rebuilt
+that layout byte for byte, ran the whole sign-off on it, gate-level simulation, coverage and
+mutants included, and ended with ``SIGNOFF PASS``, and ``make CONFIG=dru_4k120 own-checks`` in
+its clone gave the same results as below.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +570,8 @@ record *4K120 speed grade: first layout* (commit f22d654), every check of
    * - ``check-views``
      - Passed
 
-Coverage, mutants and the gate-level simulation of sign-off were not run at 4 lanes in these
-runs.
+Coverage, mutants and the gate-level simulation of sign-off ran at 4 lanes in the release run
+only; their figures are under Coverage and mutants and in its record.
 
 Known weaknesses
 ----------------

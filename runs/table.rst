@@ -136,3 +136,12 @@ each run that decided something is in the file named in the last column.
      - 0 (router)
      - 41,130 (59%, routed)
      - ``r11_speed_grade_first_layout.rst``
+   * - b0fdd38
+     - whole sign-off of ``dru_4k120`` from a fresh clone, SIGNOFF PASS
+     - +23.5
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 41,131 (58.5%, routed)
+     - ``r12_speed_grade_release_signoff.rst``
