@@ -381,6 +381,29 @@ SCAN_LIST = openroad -no_init -exit -threads $(THREADS) scripts/scan_chains.tcl
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
+# Every instance pattern of the configuration's crossing entries must match a crossing that the
+# whole sign-off run found in this configuration's netlist, so that no entry lists a register that
+# the netlist lacks. It reads that run's crossings table, and fails if the run has not been made.
+SIGNOFF_OUT := build/signoff/$(CONFIG)
+CROSSING_PATTERNS = python3 scripts/crossing_patterns.py --crossings $(SIGNOFF_OUT)/crossings/crossings.tsv
+crossing-patterns: $(BUILD)/checks/crossing_patterns.txt
+test-crossing-patterns: $(BUILD)/tests/crossing_pattern_missing/result.txt
+.PHONY: crossing-patterns test-crossing-patterns
+
+$(BUILD)/checks/crossing_patterns.txt: $(SIGNOFF_CONFIG) scripts/crossing_patterns.py FORCE
+	@echo "== crossing patterns of $(SIGNOFF_CONFIG) against the sign-off run's crossings"
+	@$(RUN_CHECK) pass $@.log "PASS: all" $(CROSSING_PATTERNS) --config $(SIGNOFF_CONFIG)
+	@cp $@.log $@
+
+# The bad input names a fifth accumulator, which no netlist has, in place of the fourth.
+$(BUILD)/tests/crossing_pattern_missing/result.txt: $(SIGNOFF_CONFIG) scripts/crossing_patterns.py \
+  tests/cases/crossing_pattern_missing/expect.txt FORCE
+	@echo "== crossing patterns of a configuration with an entry that names no register"
+	@mkdir -p $(@D)
+	@sed 's/"u_cluster\.u_acc\*\.u_a\*\.u_collar\.fail"/"u_cluster.g_lane4.u_acc4.u_a*.u_collar.fail"/' $(SIGNOFF_CONFIG) > $(@D)/config.toml
+	@$(RUN_CHECK) fail $@.log tests/cases/crossing_pattern_missing/expect.txt $(CROSSING_PATTERNS) --config $(@D)/config.toml
+	@cp $@.log $@
+
 # timing, electrical and clock checks of the final layout, between layouts
 signoff-timing: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.def
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/timing
