@@ -196,7 +196,8 @@ plan.
      - ``signoff/dru_4k120.toml`` adds ``u_cluster.g_lane3.u_acc3.u_a*.u_collar.fail``, and every
        instance pattern of that configuration is checked against the 4-lane netlist.
      - The crossings check of ``dru_4k120`` lists both ``g_lane3`` fail flags as qualified, with
-       no unlisted crossing.
+       no unlisted crossing, and ``make CONFIG=dru_4k120 crossing-patterns`` finds every
+       pattern of the configuration's crossing entries among the crossings of its sign-off run.
    * - 19
      - The plan kept the 3-lane RTL byte-identical but said nothing of the flow. A 4-lane
        floorplan, grid or outline change in a shared script would lay the 3-lane release out

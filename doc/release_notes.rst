@@ -1,6 +1,166 @@
 DRU release notes
 =================
 
+Each release is one configuration of the block, named by the commit whose fresh clone, with an
+empty ``build/``, reproduces it with the make command given. The repository carries no tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 12 30 32
+
+   * - Release
+     - Configuration
+     - Commit
+     - Command
+     - Record in ``runs/``
+   * - 1.1
+     - ``dru_4k120``, 4 lanes, 23 macros, 4K at 120 Hz
+     - b0fdd38
+     - ``make CONFIG=dru_4k120 signoff``
+     - *4K120 speed grade: release sign-off*
+   * - 1.0
+     - ``dru``, 3 lanes, 21 macros, 4K at 90 Hz
+     - 9c6c75a
+     - ``make signoff``
+     - *Release sign-off, rebuilt*
+
+Commit b0fdd38 also builds release 1.0: its ``make signoff`` rebuilds the 3-lane layout byte for
+byte and passes with the record check matching (*4K120 speed grade: release sign-off*, section
+on the 3-lane repeat).
+
+Release 1.1
+-----------
+
+Release 1.1 is the 4K120 speed grade of DRU, ``dru_4k120``: the same RTL as release 1.0 built
+with four assignment lanes (``DRU_LANES=4``), so that the block carries 4K at 120 Hz. The fourth
+lane adds the accumulator pair AC3 and AP3, two 64x64 register files. The block is laid out in an
+outline of its own, 20.25 um taller than release 1.0, with the same pins in the same order.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Assignment lanes (``LANES``)
+     - 4
+   * - SRAM macros
+     - 23: those of release 1.0 and AC3, AP3 (64x64 regfiles)
+   * - Main clock ``clk``
+     - 1,188 MHz (841.7 ps) at SS, 0.63 V, 100 C
+   * - Ring clock ``ring_clk``
+     - 100 MHz, asynchronous
+   * - Timed modes
+     - ``func``, ``bist``, ``shift``, and ``capture`` (``test_mode`` 1, ``scan_en`` 0, both
+       clocks at 10 ns from the tester)
+   * - Throughput
+     - 4,384 cycles a tile (bench run ``workload``), 4,384 x 4 = 17,536 against 19,200, or 133.8
+       frames a second of 4K at 2,025 tiles a frame, for 4K at 120 Hz
+   * - Die
+     - 186.786 x 389.340 um (72,723 um2), against at most 74,000 um2; 53.02% at the start
+   * - Scan
+     - 16 chains of 1,585 and 1,586 flops, one lockup latch on chain 8
+   * - Memory BIST
+     - Four March C- controllers, 5,160 ``clk`` cycles for 23 macros (bench run ``bist``), both
+       ports of the eight regfiles
+   * - Build
+     - ``make CONFIG=dru_4k120``; every result in ``build/dru_4k120/``
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 is signed off. One ``make CONFIG=dru_4k120 signoff RECORD=1`` in a fresh clone of
+commit b0fdd38 built the block from its RTL and ended with ``SIGNOFF PASS dru_4k120: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record``. The own checks passed on the
+same layout. The record is *4K120 speed grade: release sign-off*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+   * - Verdict
+     - ``SIGNOFF PASS``, nothing pending
+   * - Worst setup slack, SS
+     - +23.5 ps (``func`` and ``bist``)
+   * - Worst hold slack, SS, TT and FF, every mode
+     - +8.1 ps (FF, every mode, ``capture`` included)
+   * - Static IR drop, VDD and VSS
+     - 1.22% and 1.04%, against 3%
+   * - Power, workload at 1,188 MHz, TT
+     - 196.9 mW (macros 153.4 mW), 100% of pins annotated
+   * - DRC, LVS and router markers
+     - 0 violations, LVS clean, 0 markers
+   * - Cells counted by sign-off
+     - 113,854 synthesized logic cells, 133,248 placed
+   * - Coverage and mutants at 4 lanes
+     - lines 99.89%, branches 99.26%; 27 of 30 mutants and 19 of 20 in control logic caught
+   * - Own checks
+     - scan shift through all 16 chains, the four-state reset (12,818 samples), SLVT 4.34%,
+       utilization 58.03% routed, and the view checks (models within 0.5 ps of flat timing)
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The configuration is one make variable, ``CONFIG``, which selects the design file, the
+  settings, the sign-off configuration and the build folder. The 3-lane synthesized netlist and
+  routed layout are byte for byte those of release 1.0.
+- The speed grade times scan capture as a fourth mode, with hold met at every corner, and its
+  reset bypass is a crossing entry of its own.
+- The crossing entry of the collar fail flags covers the fourth accumulator under ``g_lane3``.
+- The power grid was derived again for the taller band (VDD 1.22% at 196.9 mW).
+- The layout pictures draw the supply straps as thin lines, so the macros and their names read.
+- CI runs both configurations.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.0 hold, except that capture is now timed in the speed grade. In addition:
+
+- The placed timing of the speed grade missed by 51.5 ps (6.1% of the period) before routing,
+  against about 5% that the plan asks. The path is a lane's own carry chain, which the fourth
+  lane does not create; the repair after the clock tree closed it.
+- The mutant survivors at 4 lanes are the solver multiplier's ``busy``, ``held[0]`` in the plane
+  store, the test enable of the shared clock gate, and the fit controller's checkerboard register
+  (the ``running`` condition), for the reasons given under release 1.0. The bench is the
+  released one, so a better test for them would be a bench change.
+- The entry into scan from function mode, scan capture and the exit from scan are not simulated.
+- The abstract was not read by a top-level router, and the written constraints were not read
+  back.
+
+Views
+~~~~~
+
+``make CONFIG=dru_4k120 views`` builds the hand-off views from the final routed database of the
+speed grade and checks them. Its views carry the cell name ``dru``, like those of release 1.0, so
+take every view of an instance from one folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - GDS
+     - ``build/dru_4k120/gds/dru.gds``
+   * - Abstract
+     - ``build/dru_4k120/views/dru.lef``
+   * - Timing models, SS and FF, each of ``func``, ``bist``, ``shift`` and ``capture``
+     - ``build/dru_4k120/views/dru_MODE_slow.lib``, ``build/dru_4k120/views/dru_MODE_fast.lib``
+   * - Scan-inserted netlist
+     - ``build/dru_4k120/views/dru.v``, and ``dru_power.v`` with supplies
+   * - Parasitics, SS and FF
+     - ``build/dru_4k120/views/dru_slow.spef``, ``dru_fast.spef``
+   * - Constraints of each mode
+     - ``build/dru_4k120/views/dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``,
+       ``dru_capture.sdc``
+   * - Pin order
+     - ``constraints/pin_order.txt``, the same as release 1.0
+   * - Scan chain list
+     - ``build/dru_4k120/views/scan_chains.rst``, and the speed grade's table of the integration
+       notes
+
 Release 1.0
 -----------
 

@@ -119,7 +119,8 @@ Figures
    * - Crossings
      - 14 of 14 items in ``func``, ``bist`` and ``capture``, no unlisted crossing. The fail flags
        of AC3 and AP3 (``u_cluster.g_lane3.u_acc3.u_ac`` and ``u_ap``) are listed as qualified
-       into ``bist_fail`` and status bits 18 and 22, and the reset bypass of ``capture`` (631
+       into ``bist_fail`` and ``u_ring.u_bist_status.status[18]`` and ``[22]`` (``BIST_STATUS2``
+       bits 3 and 7), and the reset bypass of ``capture`` (631
        crossings from ``rst_n``) under its own entry
    * - Coverage
      - lines 99.89% (1,747 of 1,749), branches 99.26% (675 of 680)
@@ -239,8 +240,43 @@ tree in each of the four modes:
      - 71.3 ps (70.2 to 71.9)
      - 1.7 ps
 
+Crossing patterns
+~~~~~~~~~~~~~~~~~
+
+``make CONFIG=dru_4k120 crossing-patterns`` (``scripts/crossing_patterns.py``, commit 50f2cf2)
+then read the crossings table of this run and matched every instance pattern of the crossing
+entries of ``signoff/dru_4k120.toml`` against it: all 31 patterns match crossings of the 4-lane
+netlist, ``u_cluster.g_lane3.u_acc3.u_a*.u_collar.fail`` with 12 (the fail flags of AC3 and AP3
+into ``bist_fail`` and their status bits, in ``func``, ``bist`` and ``capture``). Its bad input,
+the configuration with the accumulators' pattern renamed to a fifth accumulator
+(``make CONFIG=dru_4k120 test-crossing-patterns``), fails on that pattern alone.
+
+Clock macro pins
+~~~~~~~~~~~~~~~~
+
 The 23 macro clock pins arrive 3.6 ps before to 27.7 ps after the register mean at SS, and 0.6
 ps before to 24.3 ps after at FF.
+
+Repeat of ``dru`` on the same commit
+-----------------------------------
+
+A second fresh clone of commit b0fdd38, with an empty ``build/`` and ``HOME``, built the 3-lane
+configuration with ``make views`` from 10:32:10 UTC, beside the speed grade's flow, and its
+routed DEF has the SHA-256 4b60191f11c778b9..., byte for byte the release record's (*Release
+sign-off, rebuilt*). Once the speed grade's run had ended, ``make signoff`` (without ``RECORD``)
+ran in that clone from 12:33:18 to 13:45:01 UTC, the sign-off run alone, and compared its
+figures with the ``dru`` rows of ``runs/signoff.csv``::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed with the release's figures: setup +8.3 ps, hold +8.1 ps, VDD 1.39%,
+173.8 mW, 104,216 synthesized logic cells, coverage 99.89% and 99.41%, and 26 of 30 and 19 of 20
+mutants. So commit b0fdd38 reproduces release 1.0 as well as release 1.1.
+
+``scripts/crossing_patterns.py`` on this run's crossings table finds all 28 patterns of
+``signoff/dru.toml``. Given the speed grade's configuration, it names the three patterns that the
+3-lane netlist lacks: the ``g_lane3`` fail flags and the two reset pins of the capture entry.
 
 Not run
 -------
