@@ -258,7 +258,7 @@ The 23 macro clock pins arrive 3.6 ps before to 27.7 ps after the register mean 
 ps before to 24.3 ps after at FF.
 
 Repeat of ``dru`` on the same commit
------------------------------------
+------------------------------------
 
 A second fresh clone of commit b0fdd38, with an empty ``build/`` and ``HOME``, built the 3-lane
 configuration with ``make views`` from 10:32:10 UTC, beside the speed grade's flow, and its
