@@ -278,6 +278,16 @@ mutants. So commit b0fdd38 reproduces release 1.0 as well as release 1.1.
 ``signoff/dru.toml``. Given the speed grade's configuration, it names the three patterns that the
 3-lane netlist lacks: the ``g_lane3`` fail flags and the two reset pins of the capture entry.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a fresh clone of commit 45e2332, which differs from b0fdd38 in the documents,
+the records and the new ``crossing-patterns`` targets, with an empty ``HOME``, ended with ``10
+passed, 0 failed`` in 929 s: the bench of both configurations (``function`` with coverage and
+mutants of ``dru`` in 408 s, ``function-4k120`` in 61 s), both through scan stitching with their
+floorplan checks and equivalence (``flow`` 108 s, ``flow-4k120`` 96 s), and the early sign-off
+runs of both stitched layouts (261 s and 307 s).
+
 Not run
 -------
 
