@@ -305,7 +305,7 @@ longer than the three ``clk`` cycles that the clk side needs.
      - 0
      - 10 ns
      - 10 ns
-   * - capture (speed grade)
+   * - capture
      - 1
      - 0
      - 0
@@ -315,13 +315,14 @@ longer than the three ``clk`` cycles that the clk side needs.
 In shift the tester drives both clocks from one 100 MHz source, so the two clocks are timed
 together there. Uncertainty is 25 ps for setup and 10 ps for hold on every clock, with 5% OCV.
 
-The speed grade also signs off scan capture, the cycle between two shifts in which every flop
+Both configurations also sign off scan capture, the cycle between two shifts in which every flop
 takes its functional input. The tester pulses both clocks from the same 100 MHz source as in
 shift, so the two clocks are timed together and each path between them has a setup and a hold
 check. Because ``test_mode`` bypasses the reset synchronizers, the tester drives every
 register's reset from ``rst_n`` and ``ring_rst_n``, and holds them steady around each pulse.
 ``scan_in`` is not captured and ``scan_out`` is not read in this mode, so their 4 ns budgets
-apply only in shift. The 3-lane release times capture in none of its modes.
+apply only in shift. Release 1.0 of ``dru`` timed no capture mode, and release 1.2 adds it with
+the speed grade's constraints, clock entries and reset crossing.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -354,6 +355,13 @@ timed flat inside the chip, hold within it can read up to 6 ps worse than the bl
 chip's clock tree and its reconvergence credit differ), so the block keeps about 8 ps at
 sign-off. The routed repair also aims setup at 8 ps, about 1% of the period, so that the hold
 buffers placed after it and any later ECO leave the last paths above zero.
+
+The worst hold path of every mode can end at a scan input (``SI``), also in the function and
+capture modes, which hold ``scan_en`` low. The kit's scan flop gives ``SI`` one setup and one hold
+check without a condition, beside the checks that are conditioned on ``SE``, and case analysis
+cannot switch off a check that has no condition. The path is the same wire from the neighbour's
+``QN`` with the same clock edges in every mode, and shift must meet its hold anyway, so timing it
+in the other modes adds no buffer. It is therefore left timed, and no exception is written for it.
 
 Planned size
 ------------

@@ -34,6 +34,23 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The tester pulses both clocks from one 100 MHz source between shifts, as in shift, with the same margins.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
 # The BIST result is driven from ring_clk flops and read like the ring, so it has the ring's budget.
 [[timing.port]]
 name = "bist_*"
@@ -78,6 +95,13 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
 reason = "ring_rst_n is asserted asynchronously and released through a two-flop synchronizer in the ring_clk domain"
+
+# In the capture mode test_mode bypasses the reset synchronizers, so the tester drives the registers' resets from the pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in scan capture test_mode bypasses the reset synchronizers, and the tester holds rst_n and ring_rst_n steady around each capture pulse, so every register's synchronous reset comes straight from its pin"
 
 [[crossing]]
 scheme = "synchroniser"
