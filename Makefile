@@ -167,7 +167,7 @@ TIMED = CORNERS="$(CORNERS)" MODE_SDCS="$(MODE_SDCS)" $(LAYOUT)
 # clock tree and timing repair, with a clock report
 cts: $(CTS)/9_cts.odb $(CTS)/clock.txt
 
-$(STAMPS)/cts: $(PLACE)/8_placed.odb flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/cts: $(PLACE)/8_placed.odb flow/cts.tcl flow/hold_classes.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LIMITS) $(MACRO_CLOCK_BUFFER) $(PORT_BUFFER) $(HOLD_MARGIN))
 
 $(CTS)/9_cts.odb: $(STAMPS)/cts

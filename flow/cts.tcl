@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source flow/load.tcl
+source flow/hold_classes.tcl
 load_layout $::env(INPUT_DB)
 
 set block [ord::get_db_block]
@@ -109,6 +110,32 @@ foreach pair $macro_pins {
   $buffer setPlacementStatus PLACED
   incr index
 }
+
+# Delay ring_clk at its root until its registers are clocked with the clk registers at the slow corner.
+# Shift and capture drive both clocks from one tester source, and the 200 ps by which the short ring
+# tree led the clk tree cost hold buffers on every path between the two clocks in those modes.
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+set scene [lindex $::scene_names 0]
+set target [mean_clock_arrival clk $scene]
+set ring_net [[[$block findBTerm ring_clk] getNet] getName]
+set delay_buffers 0
+set arrival [mean_clock_arrival ring_clk $scene]
+set step 0.0
+while {$target - $arrival > $step / 2 && $delay_buffers < 40} {
+  lassign [[$block findBTerm ring_clk] getFirstPinLocation] found x y
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net $ring_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ring_clock_delay -net_name ring_clock_delay_net
+  incr delay_buffers
+  estimate_parasitics -placement
+  set previous $arrival
+  set arrival [mean_clock_arrival ring_clk $scene]
+  set step [expr {$arrival - $previous}]
+}
+puts [format "delayed ring_clk by %d buffers to %.1f ps against %.1f ps of clk" $delay_buffers $arrival $target]
+
 global_connect
 detailed_placement
 puts "hung $index macro clock pins on the register tree"
@@ -123,8 +150,10 @@ write_timing_figures $::env(REPORT_DIR)/cts_before_repair.txt
 
 # repair setup and hold at both corners
 repair_timing -setup
+record_hold_misses $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+write_hold_classes $::env(REPORT_DIR)/hold_classes.txt
 check_placement -verbose
 
 # report timing at both corners
