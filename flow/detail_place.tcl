@@ -7,6 +7,10 @@ load_layout $::env(INPUT_DB)
 estimate_parasitics -placement
 repair_design -case_ports
 
+# Size the long cell chains before the tree, so that placed timing is judged after the repair that the tree stage would make anyway.
+# A lane's color distance carry chain missed by 51.5 ps at four lanes with its full adders left at RVT.
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
