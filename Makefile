@@ -38,11 +38,12 @@ export PORT_ZONE_WIDTH EAST_ZONE_WIDTH ACC_COLUMN ACC_LANE_WIDTH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_CELL TAP_DISTANCE
 export SCAN_ENABLE SYNC_FIRST_STAGE SCAN_CHAINS SCAN_BALANCE_PCT SCAN_RING_CHAIN LOCKUP_LATCH SCAN_OUT_BUFFER
 export LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED FAST_LIBS CLOCK_WIRE_LAYER
-export CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER PORT_BUFFER HOLD_MARGIN ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN MODE_PORTS SIGNAL_LAYERS FILL_CELLS
+export SPARE_KINDS SPARE_TIE SPARE_CLOCK SPARE_REGIONS SPARE_CORE_PITCH SPARE_CLEARANCE SPARE_PIN_FACE_DEPTH
+export CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER PORT_BUFFER HOLD_MARGIN ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN MODE_PORTS SIGNAL_LAYERS FILL_CELLS DECAP_CELLS
 export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all synth unit-area floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
+.PHONY: ci all synth unit-area floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan equivalence-spares picture pin-order tool-versions clean FORCE
 .PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures
 
 all: place
@@ -144,6 +145,18 @@ $(PLACE)/7_scan.odb: $(STAMPS)/scan
 	$(call logged,scan chains,$(PLACE)/7_scan.log, \
 	  INPUT_DB=$(PLACE)/6_global.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_scan.def REPORT_DIR=$(PLACE) $(LAYOUT) flow/scan_stitch.tcl)
 
+# spare cell clusters, placed before detailed placement legalizes them with the rest
+SPARE_SETTINGS = $(SPARE_KINDS) $(SPARE_TIE) $(SPARE_CLOCK) $(SPARE_REGIONS) $(SPARE_CORE_PITCH) $(SPARE_CLEARANCE) $(SPARE_PIN_FACE_DEPTH)
+
+$(STAMPS)/spares: $(PLACE)/7_scan.odb flow/spares.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(MACRO_HALO) $(SPARE_SETTINGS))
+
+$(PLACE)/7_spares.odb: $(STAMPS)/spares
+	$(call logged,spare cells,$(PLACE)/7_spares.log, \
+	  INPUT_DB=$(PLACE)/7_scan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_spares.def REPORT_DIR=$(PLACE) $(LAYOUT) flow/spares.tcl)
+
+$(PLACE)/$(TOP)_spares.def $(PLACE)/spares.txt: $(PLACE)/7_spares.odb ;
+
 # detailed placement, with timing in every mode
 place: $(PLACE)/8_placed.odb $(PLACE)/placed_check.txt $(foreach mode,$(MODES),$(PLACE)/timing_$(mode).txt)
 
@@ -152,12 +165,12 @@ $(FLOORPLAN)/floorplan.txt: $(FLOORPLAN)/1_floorplan.odb ;
 $(PLACE)/timing_%.txt: $(PLACE)/8_placed.odb flow/timing.tcl $(LAYOUT_SCRIPTS)
 	$(call logged,timing in $* mode,$@.log,INPUT_DB=$< SDC_FILE=constraints/$*.sdc OUTPUT_REPORT=$@ $(LAYOUT) flow/timing.tcl)
 
-$(STAMPS)/detail: $(PLACE)/7_scan.odb $(FLOORPLAN)/floorplan.txt flow/detail_place.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/detail: $(PLACE)/7_spares.odb $(FLOORPLAN)/floorplan.txt flow/detail_place.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp,$(LAYOUT_COMMON))
 
 $(PLACE)/8_placed.odb: $(STAMPS)/detail
 	$(call logged,detailed placement,$(PLACE)/8_placed.log, \
-	  INPUT_DB=$(PLACE)/7_scan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_placed.def REPORT_DIR=$(PLACE) \
+	  INPUT_DB=$(PLACE)/7_spares.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_placed.def REPORT_DIR=$(PLACE) \
 	  FLOORPLAN_REPORT=$(FLOORPLAN)/floorplan.txt $(LAYOUT) flow/detail_place.tcl)
 
 # From the clock tree on, every stage times each mode at the slow and the fast corner.
@@ -186,7 +199,7 @@ $(ROUTE)/10_global.odb: $(STAMPS)/global_route
 	$(call logged,global route,$(ROUTE)/10_global.log,INPUT_DB=$(CTS)/9_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(ROUTE) $(TIMED) flow/global_route.tcl)
 
 $(STAMPS)/detail_route: $(ROUTE)/10_global.odb flow/detail_route.tcl $(LAYOUT_SCRIPTS) FORCE
-	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS))
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(DECAP_CELLS) $(FILL_CELLS))
 
 $(ROUTE)/11_routed.odb: $(STAMPS)/detail_route
 	$(call logged,detailed route,$(ROUTE)/11_routed.log, \
@@ -205,7 +218,7 @@ $(ROUTE)/$(TOP)_%.spef: $(ROUTE)/$(TOP)_%.def flow/extract.tcl
 eco: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/final.txt $(ROUTE)/clock.txt
 
 $(STAMPS)/eco: $(ROUTE)/11_routed.odb $(ROUTE)/$(TOP)_routed.spef flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
-	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(FILL_CELLS) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(MODE_PORTS) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS))
+	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(DECAP_CELLS) $(FILL_CELLS) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(MODE_PORTS) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS))
 
 $(ROUTE)/$(TOP)_final.odb: $(STAMPS)/eco
 	$(call logged,routed timing repair,$(ROUTE)/eco.log, \
@@ -468,19 +481,25 @@ $(OTHER_LANES): $(PLACE)/scan_check.txt $(OTHER_LANES_EXPECT) FORCE
 .PHONY: ci-place
 ci-place: $(PLACE)/7_scan.odb
 
-# CI: flow checks, floorplan checks and equivalence of the stitched layout
+# CI: flow checks, floorplan checks and equivalence of the stitched layout and of the one with spares
 ci-flow: $(BUILD)/tests/pin_order.txt $(SYNTH)/vt_mix.txt checks $(PLACE)/scan_check.txt \
   $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt $(OTHER_LANES) \
-  $(BUILD)/equivalence/scan/report.json
+  $(BUILD)/equivalence/scan/report.json $(BUILD)/equivalence/spares/report.json
 
 # netlists of the stitched layout
 $(PLACE)/$(TOP)_scan.v: $(PLACE)/7_scan.odb flow/netlist.tcl
 	$(call logged,scan netlist,$@.log, \
 	  INPUT_DB=$< OUTPUT_NETLIST=$@ FUNCTIONAL_NETLIST=$(PLACE)/$(TOP)_functional.v $(LAYOUT) flow/netlist.tcl)
 
-# equivalence with the RTL, of the synthesized netlist and of the stitched one with scan held off
+# netlists of the layout with its spare cells
+$(PLACE)/$(TOP)_spares.v: $(PLACE)/7_spares.odb flow/netlist.tcl
+	$(call logged,spares netlist,$@.log, \
+	  INPUT_DB=$< OUTPUT_NETLIST=$@ FUNCTIONAL_NETLIST=$(PLACE)/$(TOP)_spares_functional.v $(LAYOUT) flow/netlist.tcl)
+
+# equivalence with the RTL, of the synthesized netlist, and of the stitched one and the one with spares with scan held off
 equivalence: $(BUILD)/equivalence/synth/report.json
 equivalence-scan: $(BUILD)/equivalence/scan/report.json
+equivalence-spares: $(BUILD)/equivalence/spares/report.json
 
 $(BUILD)/equivalence/synth/job.yaml: $(SYNTH)/$(TOP).v tools/tools.mk
 	@rm -rf $(@D) && mkdir -p $(@D)/in
@@ -497,6 +516,14 @@ $(BUILD)/equivalence/scan/job.yaml: $(PLACE)/$(TOP)_scan.v tools/tools.mk
 	@cp $(PLACE)/$(TOP)_functional.v $(@D)/in/
 	@cp -r $(SYNTH)/stages $(@D)/in/stages
 	@$(call equivalence_job,constants: {$(SCAN_ENABLE): 0},$(TOP)_functional.v)
+
+$(BUILD)/equivalence/spares/job.yaml: $(PLACE)/$(TOP)_spares.v tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call logged,equivalence reference without scan outputs,$(@D)/in/ref.log, \
+	  $(SYNTH_REFERENCE) --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SYNTH_RTL))
+	@cp $(PLACE)/$(TOP)_spares_functional.v $(@D)/in/
+	@cp -r $(SYNTH)/stages $(@D)/in/stages
+	@$(call equivalence_job,constants: {$(SCAN_ENABLE): 0},$(TOP)_spares_functional.v)
 
 $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
@@ -651,9 +678,9 @@ $(BIST_RETURN)/result.txt: $(BIST_RETURN)/patch.log $(BENCH_INPUTS) $(wildcard t
 	@echo "== bench run bist_return on the RTL whose color macros stay on their collars after BIST"
 	$(call simulate,fail,tests/cases/bist_sticky_select/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=bist_return)
 
-# threshold mix and utilization of the last layout, routed if it exists
+# threshold mix, utilization, spare and decoupling cells of the last layout, routed if it exists
 layout-figures: $(BUILD)/figures/layout.txt
-test-layout-figures: $(BUILD)/tests/slvt_heavy/result.txt
+test-layout-figures: $(BUILD)/tests/slvt_heavy/result.txt $(BUILD)/tests/no_spares/result.txt
 
 ROUTED_DEF := $(BUILD)/route/$(TOP)_final.def
 FINAL_DEF = $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACE)/$(TOP)_placed.def)
@@ -674,6 +701,15 @@ $(BUILD)/tests/slvt_heavy/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl te
 	@tclsh tests/cases/slvt_heavy/to_slvt.tcl $< $(@D)/heavy.def
 	@LAYOUT_DEF=$(@D)/heavy.def REPORT=$(@D)/figures.txt $(LAYOUT_FIGURES) fail $@.log \
 	  tests/cases/slvt_heavy/expect.txt $(LAYOUT) scripts/layout_figures.tcl
+	@cp $@.log $@
+
+$(BUILD)/tests/no_spares/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl tests/cases/no_spares/strip.tcl \
+  tests/cases/no_spares/expect.txt
+	@echo "== layout figures of a layout without its spare and decoupling cells"
+	@mkdir -p $(@D)
+	@tclsh tests/cases/no_spares/strip.tcl $< $(@D)/stripped.def
+	@LAYOUT_DEF=$(@D)/stripped.def REPORT=$(@D)/figures.txt $(LAYOUT_FIGURES) fail $@.log \
+	  tests/cases/no_spares/expect.txt $(LAYOUT) scripts/layout_figures.tcl
 	@cp $@.log $@
 
 # picture of the routed layout, full size in build and a small copy in runs for the README

@@ -385,6 +385,109 @@ In the speed grade's release run the static drop was 1.22% on VDD and 1.04% on V
 take 153.4 mW of it, leakage 3.1 mW and the clock network 11.4 mW, and the macros' share is an
 estimate in the same way.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells for a fix in the metal layers, and decoupling cells in
+the gaps of its rows. *DRU specification*, section Spare cells, derives their number and kinds.
+Each cluster holds one ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AOI21x1``, ``OAI21x1``,
+``AO22x1``, ``XOR2x1`` and ``DFFHQNx1``, all RVT, and a ``TIELOx1`` whose net
+``spare_REGION_N_low`` holds every input low. The outputs are open. The spare flop is clocked
+from the ``clk`` tree. A spare is named ``spare_REGION_N_KIND``, such as ``spare_lane_12_xor2``.
+To use one, take its inputs off the tie net and connect its pins in metal.
+
+The table gives the lower-left corners of the clusters in each region. ``make layout-figures``
+lists the corner of every cluster in ``build/figures/layout.txt`` (written by
+``scripts/layout_figures.tcl``), and fails if a cluster has lost a cell or if a cell has changed
+its size or threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Region
+     - Clusters
+     - Corners, x (um)
+     - Corners, y (um)
+   * - ``dru``
+     - ``lane``
+     - 55, ``spare_lane_0`` to ``spare_lane_54``
+     - 11.9 to 97.0
+     - 116.6 to 257.0
+   * - ``dru``
+     - ``fit``
+     - 23, ``spare_fit_0`` to ``spare_fit_22``
+     - 127.2 to 169.8
+     - 169.3 to 309.7
+   * - ``dru``
+     - ``blend``
+     - 26, ``spare_blend_0`` to ``spare_blend_25``
+     - 94.0 to 164.6
+     - 44.5 to 143.4
+   * - ``dru``
+     - ``ring``
+     - 4, ``spare_ring_0`` to ``spare_ring_3``
+     - 106.0 to 112.3
+     - 184.9 to 191.2
+   * - ``dru``
+     - ``core``
+     - 15, ``spare_core_0`` to ``spare_core_14``
+     - 21.7 to 162.1
+     - 16.2 to 352.1
+   * - ``dru_4k120``
+     - ``lane``
+     - 56, ``spare_lane_0`` to ``spare_lane_55``
+     - 17.4 to 102.8
+     - 112.3 to 272.2
+   * - ``dru_4k120``
+     - ``fit``
+     - 29, ``spare_fit_0`` to ``spare_fit_28``
+     - 126.9 to 170.3
+     - 171.7 to 311.0
+   * - ``dru_4k120``
+     - ``blend``
+     - 24, ``spare_blend_0`` to ``spare_blend_23``
+     - 108.4 to 165.1
+     - 41.3 to 139.6
+   * - ``dru_4k120``
+     - ``ring``
+     - 6, ``spare_ring_0`` to ``spare_ring_5``
+     - 105.4 to 111.6
+     - 192.8 to 204.9
+   * - ``dru_4k120``
+     - ``core``
+     - 3, ``spare_core_0`` to ``spare_core_2``
+     - 161.9 to 162.1
+     - 26.5 to 362.3
+
+The corners of ``dru`` are those of its routed layout. The speed grade was laid out through
+global route only, so its corners are those of that layout, and the routed repair can still move
+a cell by a few sites.
+
+The filler puts the kit's decoupling cells (``DECAPx1`` to ``DECAPx10``) into every gap of four
+sites or more, with the threshold of the cells beside them, and plain fill into the rest. They have
+no Liberty view and no Verilog model, so ``dru.v`` leaves them out like the fill and the taps, and
+only ``dru_power.v`` lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Decoupling cells
+     - Area
+     - Share of the core
+     - Layout
+   * - ``dru``
+     - 97,354
+     - 20,137.1 um2
+     - 30.25%
+     - routed
+   * - ``dru_4k120``
+     - 103,363
+     - 20,912.2 um2
+     - 29.77%
+     - global route, filled as the detailed route stage fills it
+
 Scan
 ----
 

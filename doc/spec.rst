@@ -577,6 +577,138 @@ Scan has 16 chains of lengths within 5% of each other, stitched by location afte
 placement. A chain changes clock at most once, through a lockup latch, and never ends on the
 first stage of a synchronizer.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a late fix can be made in the metal layers alone. They
+stand in clusters of nine cells, one of each kind below, with a ``TIELOx1`` tie cell of the
+cluster's own that holds every input low. Their outputs are left open. All are RVT cells that the
+layout's dont-use list allows, which bars the ``xp`` sizes. The kit has no two-input multiplexer,
+so ``AO22x1`` stands in for one.
+
+The spare flop's clock pin is on ``clk``, so that the flop hangs on the clock tree from the start.
+A metal-only fix can connect its data pins, but it cannot add a clock buffer. The data input is
+tied low and the output is open, so the flop starts and ends no timed path.
+
+The kinds are the families that a fix most often needs, and the synthesized netlists
+(``build/synth/cells.txt``) use all of them. Flops and inverters are each about a fifth of the
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Synthesized cells of the family, ``dru``
+     - Synthesized cells of the family, ``dru_4k120``
+   * - ``dff``
+     - ``DFFHQNx1``
+     - 23,320
+     - 25,373
+   * - ``inv``
+     - ``INVx1``
+     - 21,764
+     - 23,872
+   * - ``nand2``
+     - ``NAND2x1``
+     - 3,488
+     - 3,581
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2,061
+     - 2,472
+   * - ``xor2``
+     - ``XOR2x1``
+     - 2,825 (XOR2 and XNOR2)
+     - 2,835
+   * - ``aoi21``
+     - ``AOI21x1``
+     - 743
+     - 795
+   * - ``oai21``
+     - ``OAI21x1``
+     - 781
+     - 789
+   * - ``ao22``
+     - ``AO22x1``
+     - 418
+     - 330
+   * - ``buf``
+     - ``BUFx2``
+     - 152
+     - 196
+
+The spares come to about 1% of the synthesized logic cells. That is 1,042 of the 104,216 cells of
+``dru``, or 116 clusters of nine, and 1,139 of the 113,854 cells of ``dru_4k120``, or 127
+clusters. The clusters stand on square grids, which are denser over the lanes and beside the
+fitter, the blender and the ring node, where a fix is most likely. Both configurations take the
+pitches in ``flow/settings.mk``, which give the following clusters, so the spares come to 1.06% of
+the synthesized cells of ``dru`` and 0.93% of those of ``dru_4k120``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Follows the cells of
+     - Grid pitch
+     - Clusters, ``dru``
+     - Clusters, ``dru_4k120``
+     - Cells per cluster
+     - Kinds
+   * - ``ring``
+     - ``u_ring.*``
+     - 6 um
+     - 4
+     - 6
+     - 9 and a tie
+     - all nine
+   * - ``fit``
+     - ``u_fit.*``
+     - 14 um
+     - 23
+     - 29
+     - 9 and a tie
+     - all nine
+   * - ``blend``
+     - ``u_blend*``
+     - 14 um
+     - 26
+     - 24
+     - 9 and a tie
+     - all nine
+   * - ``lane``
+     - ``u_cluster.*``
+     - 14 um
+     - 55
+     - 56
+     - 9 and a tie
+     - all nine
+   * - ``core``
+     - the rest of the core
+     - 28 um
+     - 15
+     - 3
+     - 9 and a tie
+     - all nine
+   * - All
+     -
+     -
+     - 123 (1,107 cells, 1.06%)
+     - 118 (1,062 cells, 0.93%)
+     -
+     -
+
+Each unit's grid spans the middle 90% of that unit's cells, in x and in y, after the first global
+placement. A point belongs to the first region in the table whose grid holds it, and the core's
+grid takes the points outside all of them. A cluster is left out where it would come within 1 um
+of a macro's keep-out or of a channel, or within 5 um of the pin face of a macro, so that the
+wires into the macros keep their room. Detailed placement then legalizes the clusters with the
+other cells.
+
+The tie cells, the spare gates and the tie nets are marked dont_touch, so that no repair removes,
+resizes or buffers them. The spare flops are not marked, because the clock tree builder must be
+free to drive them. No path passes through a spare, so the timing repairs leave the flops alone.
+
 BIST map
 --------
 

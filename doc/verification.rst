@@ -465,10 +465,14 @@ input as well, and must fail there.
        until ``ring_rst_n``, which must fail with ``output of stress tile 1 differs from the
        model``
    * - ``layout-figures``
-     - SLVT share of the cells (at most 25%) and utilization of the final layout
+     - SLVT share of the cells (at most 25%) and utilization of the final layout, and its spare
+       cells by region and kind and its decoupling cells. It fails if the layout has no spare
+       or no decoupling cell, or if a spare cluster lacks a kind or holds another cell
      - A layout with every other RVT cell made SLVT. Every fourth cell was enough on the first
        layout (SLVT 7.51%), but on the release layout (SLVT 3.91%) it gave 24.62%, inside the
-       limit, so the bad input was made stronger
+       limit, so the bad input was made stronger. And ``tests/cases/no_spares``, the final layout
+       with its spare and decoupling cells taken out, which must fail with ``no spare cells`` and
+       ``no decoupling cells``
    * - ``check-views``
      - The abstract against the final layout and the pin order, and the timing models against
        the sign-off port budgets

@@ -21,8 +21,9 @@ if {[file exists $drc_report]} {
 }
 puts "router violations $violations"
 
-# Fill every gap in the rows. Fill cells carry only the rails, so they cannot break the routed wires.
-filler_placement $::env(FILL_CELLS)
+# Fill every gap in the rows, with decoupling cells wherever they fit and plain fill in the rest.
+# Fill cells carry only the rails, and the decoupling cells add M1 inside their own outline, where the router laid no wire.
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 check_placement -verbose
 

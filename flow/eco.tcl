@@ -107,8 +107,8 @@ if {[file exists $drc_report]} {
 }
 puts "router violations $violations"
 
-# fill the rows again
-filler_placement $::env(FILL_CELLS)
+# fill the rows again, decoupling cells first
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 check_placement -verbose
 

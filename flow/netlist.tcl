@@ -1,7 +1,10 @@
 # Netlists of a placed design
 
 read_db $::env(INPUT_DB)
-write_verilog -remove_cells $::env(TAP_CELL) $::env(OUTPUT_NETLIST)
+
+# Leave out the cells without logic, which have no Verilog model.
+set physical [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+write_verilog -remove_cells $physical $::env(OUTPUT_NETLIST)
 
 # Take the scan outputs off a copy, for the equivalence check of the functional ports.
 set block [ord::get_db_block]
@@ -10,4 +13,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells $::env(TAP_CELL) $::env(FUNCTIONAL_NETLIST)
+write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)

@@ -42,8 +42,8 @@ if len(macros) != len(placed):
     raise SystemExit(f"named {len(macros)} of {len(placed)} macros")
 print(f"named {len(macros)} macros: {' '.join(sorted(macros))}")
 
-# Leave out the fill cells, so that the cells show where the logic is.
-fill = [instance for instance in top.each_inst() if instance.cell.name.startswith("FILLER")]
+# Leave out the fill and decoupling cells, so that the cells show where the logic is.
+fill = [instance for instance in top.each_inst() if instance.cell.name.startswith(("FILLER", "DECAP"))]
 for instance in fill:
     instance.delete()
 print(f"left out {len(fill)} fill cells")

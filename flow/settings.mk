@@ -69,6 +69,17 @@ SCAN_RING_CHAIN := 8
 LOCKUP_LATCH := DLLx1_ASAP7_75t_R
 SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_R
 
+# Spare cells: clusters of one cell of each kind with a tie cell of their own, on a grid over the cells of each
+# unit that an ECO is most likely to touch, and on a coarser grid over the rest of the core.
+SPARE_KINDS := nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R \
+  aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R
+SPARE_TIE := TIELOx1_ASAP7_75t_R
+SPARE_CLOCK := clk
+SPARE_REGIONS := ring u_ring.* 6 fit u_fit.* 14 blend u_blend* 14 lane u_cluster.* 14
+SPARE_CORE_PITCH := 28
+SPARE_CLEARANCE := 1.0
+SPARE_PIN_FACE_DEPTH := 5.0
+
 # placement
 LAYOUT_SDC := constraints/func.sdc
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL*
@@ -106,6 +117,9 @@ MODE_PORTS := test_mode $(SCAN_ENABLE) bist_mode
 SIGNAL_LAYERS := M2-M7
 ROUTE_THREADS := 6
 FILL_CELLS := $(foreach flavor,L R SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
+
+# Decoupling cells go into the gaps before the fill. They have no Liberty view and no Verilog model, so the netlists leave them out like the fill.
+DECAP_CELLS := $(foreach flavor,L R SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(flavor)))
 
 # Repair routed setup to 8 ps, about 1% of the period, so that the hold buffers placed after it and later ECOs leave the last paths above zero.
 ROUTED_SETUP_MARGIN := 8

@@ -1,4 +1,4 @@
-# Threshold mix and utilization of a layout
+# Threshold mix, utilization, spare and decoupling cells of a layout
 
 puts "reading $::env(LAYOUT_DEF)"
 read_lef $::env(TECH_LEF)
@@ -51,6 +51,71 @@ if {$total == 0} {
   exit 1
 }
 
+# count the spare cells by region and kind, and note where each cluster lies
+set kind_master [dict create tie $::env(SPARE_TIE) {*}$::env(SPARE_KINDS)]
+set failures {}
+set spares [dict create]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z]+)_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> region number kind]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $kind_master $kind]} {
+    lappend failures "spare [$inst getName] is of no known kind"
+    continue
+  }
+  if {$master ne [dict get $kind_master $kind]} {
+    lappend failures "spare [$inst getName] is $master, not [dict get $kind_master $kind]"
+  }
+  set box [$inst getBBox]
+  dict lappend clusters ${region}_$number [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$kind ne "tie"} {
+    dict incr spares $region
+    dict incr spares $kind
+  }
+}
+
+# Every cluster must still hold one cell of each kind, so that no repair has taken one out.
+set kinds [dict keys $kind_master]
+set corner [dict create]
+set spread 0.0
+dict for {cluster cells} $clusters {
+  set present [lsort [lmap cell $cells {lindex $cell 0}]]
+  if {$present ne [lsort $kinds]} {
+    lappend failures "spare cluster spare_$cluster holds [join $present {, }], expected [join [lsort $kinds] {, }]"
+  }
+  set x1 [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 1}]]
+  set y1 [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 2}]]
+  set x2 [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 3}]]
+  set y2 [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 4}]]
+  dict set corner $cluster [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  set spread [expr {max($spread, double(max($x2 - $x1, $y2 - $y1)) / $dbu)}]
+}
+set spare_cells 0
+foreach kind $kinds {
+  if {$kind ne "tie" && [dict exists $spares $kind]} {
+    incr spare_cells [dict get $spares $kind]
+  }
+}
+if {$spare_cells == 0} {
+  lappend failures "no spare cells in $::env(LAYOUT_DEF)"
+}
+
+# add up the decoupling cells
+set decap_cells 0
+set decap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $::env(DECAP_CELLS)} {
+    incr decap_cells
+    set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+if {$decap_cells == 0} {
+  lappend failures "no decoupling cells in $::env(LAYOUT_DEF)"
+}
+
 # report the figures
 set report [open $::env(REPORT) w]
 proc figure {name value} {
@@ -67,7 +132,30 @@ figure macros $macros
 set share [expr {100.0 * [dict get $counts SL] / $total}]
 figure slvt_share_pct [format %.2f $share]
 figure utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+figure spare_cells $spare_cells
+figure spare_clusters [dict size $clusters]
+foreach region [lsort -unique [lmap cluster [dict keys $clusters] {regsub {_[0-9]+$} $cluster {}}]] {
+  figure spare_cells_$region [expr {[dict exists $spares $region] ? [dict get $spares $region] : 0}]
+}
+foreach kind $kinds {
+  if {$kind ne "tie"} {
+    figure spare_${kind}_cells [expr {[dict exists $spares $kind] ? [dict get $spares $kind] : 0}]
+  }
+}
+figure spare_cluster_spread_um [format %.2f $spread]
+figure decap_cells $decap_cells
+figure decap_area_um2 [format %.1f $decap_area]
+figure decap_share_of_core_pct [format %.2f [expr {100 * $decap_area / $core_area}]]
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+  puts $report [format "spare_cluster spare_%s %.3f %.3f" $cluster {*}[dict get $corner $cluster]]
+}
 close $report
+foreach failure [lrange $failures 0 19] {
+  puts "FAIL: $failure"
+}
+if {[llength $failures] > 20} {
+  puts "FAIL: [expr {[llength $failures] - 20}] more faults of the spare and decoupling cells"
+}
 
 # hold SLVT to its limit
 set limit $::env(SLVT_MAX_PCT)
@@ -75,4 +163,9 @@ if {$share > $limit} {
   puts [format "FAIL: SLVT cells are %.2f%% of %d logic cells, over the limit of %s%%" $share $total $limit]
   exit 1
 }
+if {[llength $failures]} {
+  exit 1
+}
+puts [format "PASS: spare cells %d in %d clusters, decoupling cells %d (%.1f um2)" \
+  $spare_cells [dict size $clusters] $decap_cells $decap_area]
 puts [format "PASS: SLVT cells are %.2f%% of %d logic cells, within %s%%" $share $total $limit]

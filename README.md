@@ -124,7 +124,7 @@ builds in its own folder, `build/` and `build/dru_4k120/`.
 | Command | Result |
 |---|---|
 | `make ci` | The test command, for both configurations |
-| `make place`, `make CONFIG=dru_4k120 place` | Synthesis, floorplan, grid, scan and placement |
+| `make place`, `make CONFIG=dru_4k120 place` | Synthesis, floorplan, grid, scan, spare cells and placement |
 | `make eco`, `make CONFIG=dru_4k120 eco` | Clock tree, routing and the routed repair round |
 | `make views`, `make CONFIG=dru_4k120 views` | GDS and the hand-off views (LEF, Liberty of each mode at SS and FF, netlists, SPEF, SDC), with their checks |
 | `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures and view checks (abstract, port budgets, flat timing), each with its bad input |
@@ -133,7 +133,7 @@ builds in its own folder, `build/` and `build/dru_4k120/`.
 
 `make ci` regenerates the test cases and runs the model checks, and for both configurations the
 bench through `signoff` (at `FIGURE lanes 3` and `FIGURE lanes 4`), the flow through scan
-stitching with its floorplan checks and equivalence, and the early sign-off run on the stitched
+stitching and the spare cells with its floorplan checks and equivalence, and the early sign-off run on the stitched
 layout. Coverage and mutants run on `dru` alone. Independent steps run side by side within 14
 threads (`CI_CORES`), and each step writes its log to `build/ci/`. The run takes about 15
 minutes. It ends with every step's result and time and a count of passed and failed steps, and it
