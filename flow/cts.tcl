@@ -150,7 +150,8 @@ write_timing_figures $::env(REPORT_DIR)/cts_before_repair.txt
 
 # repair setup and hold at both corners
 repair_timing -setup
-record_hold_misses $::env(HOLD_MARGIN)
+# Classify every end that the hold repair may pad. It pads ends well above its margin, so the record reaches 50 ps.
+record_hold_misses 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 write_hold_classes $::env(REPORT_DIR)/hold_classes.txt

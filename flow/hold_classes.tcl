@@ -22,7 +22,7 @@ proc hold_class {path} {
   return function
 }
 
-# Record every endpoint inside the repair's hold margin, with its class and the modes that miss it.
+# Record every endpoint whose hold slack lies under the margin, with its class and the modes in which it does.
 proc record_hold_misses {margin} {
   set ::hold_misses [dict create]
   foreach scene $::scene_names {
@@ -40,7 +40,7 @@ proc record_hold_misses {margin} {
       }
     }
   }
-  puts "recorded [dict size $::hold_misses] endpoints within $margin ps of a hold miss"
+  puts "recorded [dict size $::hold_misses] endpoints with less than $margin ps of hold slack"
   if {[info exists ::env(REPORT_DIR)]} {
     set file [open $::env(REPORT_DIR)/hold_endpoints.txt w]
     dict for {endpoint entry} $::hold_misses {
@@ -67,7 +67,7 @@ proc write_hold_classes {path} {
         continue
       }
       set output [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      foreach load [get_fanout -from $output -endpoints_only] {
+      foreach load [get_fanout -from $output -endpoints_only -trace_arcs all] {
         set name [get_full_name $load]
         if {[dict exists $::hold_misses $name]} {
           lappend classes [dict get $::hold_misses $name class]
