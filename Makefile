@@ -43,7 +43,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: ci all synth unit-area floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
-.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures
+.PHONY: own-checks scan-sim test-scan-sim scan-test test-scan-test ci-scan-test equivalence-capture xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures
 
 all: place
 
@@ -498,11 +498,25 @@ $(BUILD)/equivalence/scan/job.yaml: $(PLACE)/$(TOP)_scan.v tools/tools.mk
 	@cp -r $(SYNTH)/stages $(@D)/in/stages
 	@$(call equivalence_job,constants: {$(SCAN_ENABLE): 0},$(TOP)_functional.v)
 
+# The final netlist against the synthesized one with test_mode high and scan_en low, which proves the capture logic.
+equivalence-capture: $(BUILD)/equivalence/capture/report.json
+
+$(BUILD)/equivalence/capture/job.yaml: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.odb flow/netlist.tcl tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call logged,equivalence reference of the synthesized netlist without scan outputs,$(@D)/in/ref.log, \
+	  $(SYNTH_REFERENCE) --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SYNTH)/$(TOP).v)
+	$(call logged,final netlist without scan outputs,$(@D)/in/netlist.log, \
+	  INPUT_DB=$(ROUTE)/$(TOP)_final.odb OUTPUT_NETLIST=$(@D)/final.v FUNCTIONAL_NETLIST=$(@D)/in/$(TOP)_functional.v \
+	  $(LAYOUT) flow/netlist.tcl)
+	@rm -f $(@D)/final.v
+	@cp -r $(SYNTH)/stages $(@D)/in/stages
+	@$(call equivalence_job,constants: {test_mode: 1$(comma) $(SCAN_ENABLE): 0},$(TOP)_functional.v)
+
 $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks
+own-checks: scan-sim test-scan-sim scan-test test-scan-test xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh
@@ -546,6 +560,89 @@ $(BUILD)/tests/scan_swapped/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_
 	@mkdir -p $(@D)
 	@tclsh tests/cases/scan_swapped/swap_scan.tcl $< $(@D)/$(TOP)_scan.v
 	$(call simulate,fail,tests/cases/scan_swapped/expect.txt,$(@D)/$(TOP)_scan.v tb/dru_scan_tb.sv,$(SCAN_SIM_TOP))
+
+# Scan capture test: entry from function mode with a tile in flight, patterns captured and judged against the
+# synthesized netlist, then exit and one tile. A run of the final netlist records each pattern, and a run of
+# the synthesized netlist twice loads the record, captures in both clock orders and judges the captured bits.
+CAPTURE := $(SIM)/capture
+CAPTURE_SHORT := $(SIM)/capture_stitched
+CAPTURE_SWAPPED := $(BUILD)/tests/scan_capture_swapped
+CAPTURE_GATE := $(BUILD)/tests/scan_capture_gate
+scan-test: $(CAPTURE)/result.txt
+test-scan-test: $(CAPTURE_SWAPPED)/result.txt $(CAPTURE_GATE)/result.txt
+ci-scan-test: $(CAPTURE_SHORT)/result.txt
+
+CAPTURE_BENCH = python3 scripts/scan_capture_bench.py --top $(TOP) --macros $(MACROS) --reference-top $(TOP)_reference
+CAPTURE_INPUTS = tb/dru_capture_tb.sv tb/dru_capture_check_tb.sv tb/capture_flops.sv $(wildcard $(SCAN_TEST_CASE)/*.hex) \
+  $(CELL_MODELS) $(MACRO_MODELS)
+
+# chain elements in order, of the final layout and of the stitched one
+$(CAPTURE)/scan_elements.txt: $(ROUTE)/$(TOP)_final.def scripts/scan_chains.tcl
+	$(call logged,scan chain elements of the final layout,$@.log,LAYOUT_DEF=$< OUTPUT=$(@D)/scan_chains.rst ELEMENT_LIST=$@ $(SCAN_LIST))
+
+$(CAPTURE_SHORT)/scan_elements.txt: $(PLACE)/7_scan.odb scripts/scan_chains.tcl
+	$(call logged,scan chain elements of the stitched layout,$@.log, \
+	  LAYOUT_DEF=$(PLACE)/$(TOP)_scan.def OUTPUT=$(@D)/scan_chains.rst ELEMENT_LIST=$@ $(SCAN_LIST))
+
+$(CAPTURE)/$(TOP).v: $(VIEWS)/$(TOP).v
+	$(rvt_copy)
+
+$(CAPTURE_SHORT)/$(TOP).v: $(PLACE)/$(TOP)_scan.v
+	$(rvt_copy)
+
+# bench files of a folder that holds a netlist and its chain elements
+%/capture_sizes.svh %/capture_record.svh %/capture_check.svh %/reference.v: %/scan_elements.txt %/$(TOP).v $(SYNTH)/$(TOP).v \
+  scripts/scan_capture_bench.py
+	@$(CAPTURE_BENCH) --elements $*/scan_elements.txt --netlist $*/$(TOP).v --reference $(SYNTH)/$(TOP).v \
+	  --reference-output $*/reference.v --sizes-output $*/capture_sizes.svh --record-output $*/capture_record.svh \
+	  --check-output $*/capture_check.svh > $*/bench.log || { cat $*/bench.log; exit 1; }
+	@cat $*/bench.log
+
+# Record the final netlist's run, then judge it in the references' run, which must pass or fail as given.
+define scan_capture
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(PACKAGE) +incdir+$(@D) $(@D)/$(TOP).v tb/dru_capture_tb.sv > $(@D)/record.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) +incdir+$(@D) $(@D)/reference.v tb/capture_flops.sv \
+	  tb/dru_capture_check_tb.sv > $(@D)/check.f
+	@$(RUN_CHECK) pass $(@D)/record.log "SCAN CAPTURE RECORDED" $(SIMULATE) -f $(@D)/record.f --top dru_capture_tb \
+	  +elements=$(@D)/scan_elements.txt +patterns=$(1) +seed=$(SCAN_TEST_SEED) +case=$(SCAN_TEST_CASE) +record=$(@D)/record.txt
+	@$(RUN_CHECK) $(2) $(@D)/check.log '$(3)' $(SIMULATE) -f $(@D)/check.f --top dru_capture_check_tb \
+	  +record=$(@D)/record.txt +patterns=$(1) +mask_limit=$(SCAN_MASK_LIMIT_PCT)
+	@cat $(@D)/record.log $(@D)/check.log > $@
+endef
+
+$(CAPTURE)/result.txt: $(CAPTURE)/capture_sizes.svh $(CAPTURE_INPUTS)
+	@echo "== scan capture test of the final netlist, $(SCAN_TEST_PATTERNS) patterns"
+	$(call scan_capture,$(SCAN_TEST_PATTERNS),pass,SCAN CAPTURE PASS)
+
+$(CAPTURE_SHORT)/result.txt: $(CAPTURE_SHORT)/capture_sizes.svh $(CAPTURE_INPUTS)
+	@echo "== scan capture test of the stitched netlist, $(SCAN_TEST_SHORT_PATTERNS) patterns"
+	$(call scan_capture,$(SCAN_TEST_SHORT_PATTERNS),pass,SCAN CAPTURE PASS)
+
+# the same test with two neighbouring flops of chain 0 swapped in the chain list
+$(CAPTURE_SWAPPED)/scan_elements.txt: $(CAPTURE)/scan_elements.txt tests/cases/scan_capture_swapped/swap_flops.py
+	@mkdir -p $(@D)
+	python3 tests/cases/scan_capture_swapped/swap_flops.py $< $@
+
+$(CAPTURE_SWAPPED)/$(TOP).v: $(CAPTURE)/$(TOP).v
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(CAPTURE_SWAPPED)/result.txt: $(CAPTURE_SWAPPED)/capture_sizes.svh $(CAPTURE_INPUTS) tests/cases/scan_capture_swapped/expect.txt
+	@echo "== scan capture test with two neighbouring flops swapped in the chain list"
+	$(call scan_capture,$(SCAN_TEST_SHORT_PATTERNS),fail,tests/cases/scan_capture_swapped/expect.txt)
+
+# the same test on a netlist whose first clock gate has its test enable tied low
+$(CAPTURE_GATE)/scan_elements.txt: $(CAPTURE)/scan_elements.txt
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(CAPTURE_GATE)/$(TOP).v: $(CAPTURE)/$(TOP).v tests/cases/scan_capture_gate/tie_gate.py
+	@mkdir -p $(@D)
+	python3 tests/cases/scan_capture_gate/tie_gate.py $< $@
+
+$(CAPTURE_GATE)/result.txt: $(CAPTURE_GATE)/capture_sizes.svh $(CAPTURE_INPUTS) tests/cases/scan_capture_gate/expect.txt
+	@echo "== scan capture test of a netlist with one clock gate's test enable tied low"
+	$(call scan_capture,$(SCAN_TEST_SHORT_PATTERNS),fail,tests/cases/scan_capture_gate/expect.txt)
 
 # outputs after the shortest reset from an unknown start, on the RTL and the synthesized netlist
 xcheck: $(SIM)/xcheck_rtl/result.txt $(SIM)/xcheck_netlist/result.txt

@@ -363,8 +363,14 @@ applies the first tile's setting of case ``stress`` and streams three tiles from
 that frame, one through each label buffer. Every output word matched the model, ``out_valid``
 stayed low until the first tile was offered, and ``CU_MAX`` and ``TILES_OUT`` read 0. This passed
 in the bench run ``+test=cfgapply,edges,single,bist_return`` of the sign-off bench check at commit
-af62d9d, and at 4 lanes in the speed grade's run of commit a1f888e. The entry into scan from
-function mode, scan capture and the exit from scan were not simulated in either configuration.
+af62d9d, and at 4 lanes in the speed grade's run of commit a1f888e.
+
+The own check ``scan-test`` enters scan from function mode with a tile in flight, captures 32
+patterns and leaves scan in the orders given above, on the final netlist of each configuration,
+and then passes one tile that matches the model. It holds both resets low together for 40 ns to
+leave scan. The ring node's settings request is cleared by ``ring_rst_n`` alone, so after
+``rst_n`` alone the node keeps whatever request the last shift left in it. *DRU verification*,
+section Scan capture test, gives its results on the released layouts.
 
 Power
 -----
@@ -395,6 +401,15 @@ on, so a chain with an odd number of inversions returns the pattern inverted. Th
 head chain 8 on ``ring_clk``, and a lockup latch hands that chain on to the ``clk`` registers.
 The asynchronous reset flops of the reset synchronizers have no scan twin and are not on any
 chain.
+
+The own check ``scan-test`` compares every captured bit with the synthesized netlist and masks a
+bit whose expected value is unknown. At most 0.5% of the captured bits may be masked, and a larger
+share fails the check. The masked bits come from macro read registers that hold unknown bits at a
+capture edge. The simulation starts every register unknown, and the datapath registers without a
+reset still hold unknown values in function mode, so the first load of the chains leaves a few
+unknown words in some color, depth and fitter macros. In 32 patterns 0.017% of the bits of ``dru``
+and 0.034% of those of ``dru_4k120`` were masked. The first capture holds most of them, so the
+4 patterns of the short form in CI mask up to 0.26%.
 
 Chains of dru
 ~~~~~~~~~~~~~

@@ -444,6 +444,13 @@ input as well, and must fail there.
      - Shifts a pattern through all 16 chains of the sign-off netlist of the routed layout (the
        stitched netlist before routing) and measures each length
      - Two scan connections swapped
+   * - ``scan-test``
+     - Enters scan from function mode with a tile in flight, captures 32 patterns in all 16 chains
+       of the final netlist, judges every captured bit against the synthesized netlist, leaves
+       scan and passes one tile (see Scan capture test)
+     - ``tests/cases/scan_capture_swapped``, two neighbouring flops of chain 0 swapped in the
+       chain list, and ``tests/cases/scan_capture_gate``, the first clock gate of the netlist with
+       its test enable tied low (``make test-scan-test``)
    * - ``xcheck``
      - Four-state run from an unknown start: no control output unknown after 40 ns of reset,
        on the RTL and on the synthesized netlist
@@ -473,6 +480,157 @@ input as well, and must fail there.
      - The abstract against the final layout and the pin order, and the timing models against
        the sign-off port budgets
      - ``tests/cases/lef_swapped_pins`` and ``tests/cases/liberty_late_output``
+
+Scan capture test
+-----------------
+
+The own check ``scan-test`` drives the final netlist (``dru.v`` of the configuration's views) at
+zero delay through the order of *DRU integration notes*, section Modes. It resets both domains,
+applies the default settings over the ring, and sends half of the color words and all depth words
+of the first tile of case ``single``. With that tile in flight it stops the function clocks,
+switches both clock pins to one 10 ns tester source, and raises ``test_mode`` and then ``scan_en``
+with the clocks stopped.
+
+Each of 32 patterns shifts into all 16 chains over the longest chain while the capture of the
+pattern before it shifts out. The first pattern loads every chain flop with 0, the second with 1,
+and the others at random from a fixed seed. The bench then lowers ``scan_en`` with the clocks
+stopped, sets the data inputs (all 0, all 1 or random), and gives one pulse on both clock pins,
+as the capture mode in ``constraints/capture.sdc`` defines it. To leave scan it lowers ``scan_en``
+and then ``test_mode``, restores the function clocks, holds ``rst_n`` and ``ring_rst_n`` low
+together for 40 ns, applies the settings again, and sends the whole first tile. Every one of its
+1,024 output words must match the model bit for bit, and an unknown bit counts as a mismatch.
+
+The expectation comes from the synthesized netlist (``build/synth/dru.v``), the netlist that
+sign-off proves equal to the final one in function mode. The check runs in two simulations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Simulation
+     - What it does
+   * - Record (``tb/dru_capture_tb.sv``)
+     - Runs the final netlist. Before each capture edge it records the state loaded into the
+       chain flops, the state of the flops outside the chains (the first stages of the
+       synchronizers and the reset synchronizer flops), the data inputs, and each macro's array
+       and read register. It maps every bit shifted out to its flop through the chain list and
+       records the captured state
+   * - Judge (``tb/dru_capture_check_tb.sv``)
+     - Loads two copies of the synthesized netlist with the recorded state, gives each one
+       capture edge, and compares every captured bit with them
+
+The chain list is the element list that ``scripts/scan_chains.tcl`` traces from the layout's DEF,
+in chain order with the inverters on the way into each flop, so the mapping follows the inverted
+outputs of the scan flops and the buffers and inverters that repair added. Chain 8 starts with
+the ``ring_clk`` flops, and its lockup latch is open while the one tester clock is low, so it adds
+no bit. The collars select on ``bist_mode`` alone, so the macros read and write on every shift
+clock, which is why their arrays and read registers are copied at each capture edge. The copies
+of the synthesized netlist use the bench flop models of ``tb/capture_flops.sv``, with the
+function of the kit's flops, so that the bench can load them. Loading flops in the same
+simulation as the shift made the shift about 50 times slower, which is why the check runs twice.
+``scripts/scan_capture_bench.py`` pairs the flops and macros of both netlists by name and writes
+the bench files. It stops if a chain flop, a flop of the synthesized netlist or a macro has no
+twin in the other netlist. Flops of the final netlist that the synthesized one lacks, such as
+spare flops, are counted and left alone.
+
+An expected bit that is unknown is masked, and the judge counts the masked bits by register and
+names each macro whose read register held unknown bits at a capture edge. A masked share above
+the limit in *DRU integration notes*, section Scan (0.5%), fails the check. The masked bits come
+from the four-state start, because the datapath registers without a reset are unknown in function
+mode and reach a few macro arrays during the first load.
+
+The registers that cross between ``ring_clk`` and ``clk`` depend on the order of events at zero
+delay. One copy of the synthesized netlist therefore takes the capture edge of ``clk`` 1 ns before
+that of ``ring_clk``, and the other the reverse. Where both copies agree, the captured bit must
+equal them. Where they differ, the bit passes if it equals either, and the judge counts it under
+its register as captured as timed (each flop taking the other domain's value from before the
+edge) or in the other order. A bit that equals neither fails.
+
+``make test-scan-test`` runs 4 patterns on each bad input, and both must fail with ``SCAN CAPTURE
+FAIL`` and a captured bit that differs. With the two flops swapped in the chain list, the record
+passes and the judge finds the two flops wrong in the random patterns (4 bits in ``dru`` and 2 in
+``dru_4k120``). With the test enable of ``u_bist.u_acc.u_gate.u_icg`` tied low, the gated flops
+shift only while the gate's own enable is high, and 6,660 bits (``dru``) and 8,806 bits
+(``dru_4k120``) differ.
+
+On the released layouts of commit b0fdd38 the check gave these figures. The times are of one
+``make THREADS=3 scan-test`` from an empty ``build/sim/capture``, with the element list traced
+from the routed DEF (about half of it), on a machine shared with other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dru``
+     - ``dru_4k120``
+   * - Chain flops, flops outside the chains, macros
+     - 23,316, 10, 21
+     - 25,369, 10, 23
+   * - Bits judged in 32 patterns
+     - 746,112
+     - 811,808
+   * - Bits that differ
+     - 0
+     - 0
+   * - Masked bits
+     - 128 (0.017%), in ``u_color.g_read[0].data`` and the C0 collar, from the read register
+       of C0 at the first capture
+     - 274 (0.034%), in ``u_color.g_read[2].data``, ``u_color.g_read[5].data`` and the C2 and D0
+       collars, from the read registers of C2, C5 and D0 in the first five captures
+   * - Crossing bits, all captured as timed
+     - 61, in ``u_ring.u_bist_status.status``, ``u_ring.u_node.cu_max`` and
+       ``u_ring.u_node.tiles_out``
+     - 95, in the same three registers
+   * - Tile after scan
+     - 1,024 words match
+     - 1,024 words match
+   * - Time of the record and the judge of 32 patterns, at 3 threads
+     - 12.9 s and 8.4 s
+     - 13.3 s and 8.0 s
+   * - Time of ``make scan-test``
+     - 51 s
+     - 62 s
+
+CI runs a short form, ``make ci-scan-test``, with 4 patterns (all 0, all 1 and two random ones) on
+the stitched netlist of each configuration (``build/place/dru_scan.v``) and the element list of
+the stitched DEF, beside the bench. At one thread it took 67 s for ``dru`` and 82 s for
+``dru_4k120``, netlist and element list included, and passed with 128 and 264 masked bits.
+
+Capture equivalence
+~~~~~~~~~~~~~~~~~~~
+
+``make equivalence-capture`` proves the final netlist equal to the synthesized one with
+``test_mode`` held at 1 and ``scan_en`` at 0, the capture mode, with the scan outputs taken off
+both sides. The final netlist is written again from the routed database without scan outputs,
+taps and fill (``flow/netlist.tcl``). Both released layouts proved equal at 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru``
+     - ``dru_4k120``
+   * - Result
+     - Equal
+     - Equal
+   * - Compare points
+     - 49,843
+     - 54,246
+   * - Macro pins compared
+     - 2,819
+     - 3,107
+   * - Registers, synthesized and final
+     - 23,420 and 23,421
+     - 25,476 and 25,477
+   * - Time of the proof
+     - 171 s
+     - 157 s
+
+The one register more in each final netlist is the lockup latch. The same job on the ``dru``
+netlist with the test enable of ``u_bist.u_acc.u_gate.u_icg`` tied low, run once by hand, did not
+pass but ended without an answer when its 600 s were spent, so this proof has no kept bad input
+that it is seen to refuse.
 
 Coverage and mutants
 --------------------

@@ -1,7 +1,7 @@
-# Netlists of a placed design
+# Netlists of a placed or routed design
 
 read_db $::env(INPUT_DB)
-write_verilog -remove_cells $::env(TAP_CELL) $::env(OUTPUT_NETLIST)
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $::env(OUTPUT_NETLIST)
 
 # Take the scan outputs off a copy, for the equivalence check of the functional ports.
 set block [ord::get_db_block]
@@ -10,4 +10,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells $::env(TAP_CELL) $::env(FUNCTIONAL_NETLIST)
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $::env(FUNCTIONAL_NETLIST)

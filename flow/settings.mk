@@ -83,6 +83,15 @@ MACRO_MODELS := $(foreach macro,$(MACROS),sim/$(macro).sv)
 XCHECK_CASE := tests/cases/single
 RESET_NS := 40
 
+# scan capture test, 32 patterns on the final netlist and a short form on the stitched one
+SCAN_TEST_PATTERNS := 32
+SCAN_TEST_SHORT_PATTERNS := 4
+SCAN_TEST_SEED := 1
+SCAN_TEST_CASE := tests/cases/single
+
+# The integration notes, section Scan, allow this share of the captured bits to be masked as unknown.
+SCAN_MASK_LIMIT_PCT := 0.5
+
 # sign-off jobs that fit the machine's 48 GB
 SIGNOFF_JOBS := 4
 

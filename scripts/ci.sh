@@ -31,21 +31,25 @@ fi
 # running at any one time add up to the budget at most. An early run gets one core for each of its
 # timing runs (every mode at three corners), since it audits the modes only after all of them, and
 # below 8 cores it audits them one or two at a time. The dru function run shares the cores with the
-# two places and then with the dru early run, and the dru_4k120 one with the dru_4k120 early run.
+# two places and then with the dru early run and the scan capture tests, and the dru_4k120 one with
+# the dru_4k120 early run once the scan capture tests have ended.
 cores="${CI_CORES:-14}"
+scan_threads=1
 early_jobs=$((mode_count * 3))
 early_4k120_jobs=$((mode_count_4k120 * 3))
-function_jobs=$((cores - early_jobs))
+function_jobs=$((cores - early_jobs - scan_threads))
 function_4k120_jobs=$((cores - early_4k120_jobs))
 flow_jobs=$((cores / threads))
 if [ "$function_jobs" -lt 1 ] || [ "$function_4k120_jobs" -lt 1 ] || [ "$function_4k120_jobs" -gt "$function_jobs" ] ||
    [ $((function_jobs + 2 * threads + 1)) -gt "$cores" ]; then
-  echo "ci: two places of $threads threads and early runs of $early_jobs and $early_4k120_jobs jobs do not fit in $cores cores"
+  echo "ci: two places of $threads threads, early runs of $early_jobs and $early_4k120_jobs jobs and scan tests of" \
+    "$scan_threads thread do not fit in $cores cores"
   echo "0 passed, 1 failed"
   exit 1
 fi
 echo "ci: $cores cores, function -j $function_jobs and -j $function_4k120_jobs," \
-  "early -j $early_jobs and -j $early_4k120_jobs, flow $flow_jobs stages of $threads threads"
+  "early -j $early_jobs and -j $early_4k120_jobs, scan tests of $scan_threads thread," \
+  "flow $flow_jobs stages of $threads threads"
 
 # run one step, log it, keep its result
 step() {
@@ -147,8 +151,22 @@ else
   skip early place
 fi
 
+# Test scan capture on the stitched netlist of each configuration, one after the other, beside the bench.
+scan_lane=
+if passed place && passed place-4k120; then
+  {
+    step scan-test make THREADS="$scan_threads" ci-scan-test
+    step scan-test-4k120 make THREADS="$scan_threads" CONFIG=dru_4k120 ci-scan-test
+  } &
+  scan_lane=$!
+  lanes+=("$scan_lane")
+else
+  skip scan-test "place or place-4k120"
+  skip scan-test-4k120 "place or place-4k120"
+fi
+
 # bench of dru_4k120 in the cores of the dru function run
-wait "$function_lane"
+wait "$function_lane" $scan_lane
 step function-4k120 function_step "$out/function-4k120.log" "$config_4k120" "$lane_count_4k120" --only lock,design,bench \
   -j "$function_4k120_jobs" --out build/signoff/ci-function-4k120 &
 function_4k120_lane=$!
@@ -189,7 +207,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model cases function function-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
+for name in model cases function function-4k120 scan-test scan-test-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
   result=failed
   time=0
   [ -f "$out/$name.status" ] && read -r result time < "$out/$name.status"

@@ -64,6 +64,7 @@ proc next_element {net} {
 # trace every chain from its scan input
 set rows {}
 set faults 0
+set elements {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -82,14 +83,18 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     incr inversions $inverted
     if {$kind eq "port"} {
       set end $element
+      lappend elements [list end $chain $length $inverted - $element]
       break
     }
+    set clock [clock_root [[$element findITerm CLK] getNet]]
+    set name [string map {\\ {}} [$element getName]]
     if {$kind eq "latch"} {
       set latch "after flop $length ([$element getName])"
+      lappend elements [list latch $chain $length $inverted $clock $name]
       set net [[$element findITerm Q] getNet]
       continue
     }
-    set clock [clock_root [[$element findITerm CLK] getNet]]
+    lappend elements [list flop $chain $length $inverted $clock $name]
     if {[lindex $clocks end] ne $clock} {
       lappend clocks $clock
     }
@@ -108,6 +113,17 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 if {$faults || ![llength $rows]} {
   puts "FAIL: $faults chain faults in [llength $rows] chains"
   exit 1
+}
+
+# List every element in chain order, with the inverters on the path into it, for the capture test.
+if {[info exists ::env(ELEMENT_LIST)]} {
+  set file [open $::env(ELEMENT_LIST) w]
+  puts $file "# kind chain position inverted clock name, written by scripts/scan_chains.tcl from [file tail $::env(LAYOUT_DEF)]"
+  foreach element $elements {
+    puts $file [join $element " "]
+  }
+  close $file
+  puts "wrote [llength $elements] chain elements to $::env(ELEMENT_LIST)"
 }
 
 # write the table, and put it into the document between its markers

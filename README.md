@@ -101,7 +101,8 @@ list them with the surviving mutants:
   estimates, in both configurations.
 - `dru` times no capture mode, as released: its constraints and sign-off configuration are those
   of release 1.0. The entry into scan from function mode, capture and the exit from scan are
-  simulated in neither configuration.
+  simulated at zero delay by the own check `scan-test` in both configurations (see *DRU
+  verification*, section Scan capture test), and sign-off does not run that check.
 - The speed grade's placed timing missed by 51.5 ps, 6.1% of the period, before routing, against
   about 5% that the plan asks; the path is a lane's own carry chain, which met at 3 lanes and
   closes after the clock tree's repair (`r11_speed_grade_first_layout.rst`).
@@ -127,16 +128,17 @@ builds in its own folder, `build/` and `build/dru_4k120/`.
 | `make place`, `make CONFIG=dru_4k120 place` | Synthesis, floorplan, grid, scan and placement |
 | `make eco`, `make CONFIG=dru_4k120 eco` | Clock tree, routing and the routed repair round |
 | `make views`, `make CONFIG=dru_4k120 views` | GDS and the hand-off views (LEF, Liberty of each mode at SS and FF, netlists, SPEF, SDC), with their checks |
-| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures and view checks (abstract, port budgets, flat timing), each with its bad input |
+| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, scan capture from function mode and back, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures and view checks (abstract, port budgets, flat timing), each with its bad input |
 | `make signoff`, `make CONFIG=dru_4k120 signoff` | Everything to the views, then the whole sign-off in one run (`RECORD=1` writes the configuration's rows of `runs/signoff.csv`) |
+| `make equivalence-capture`, `make CONFIG=dru_4k120 equivalence-capture` | The final netlist against the synthesized one in the scan capture mode |
 | `make crossing-patterns`, `make CONFIG=dru_4k120 crossing-patterns` | After a whole sign-off run: every instance pattern of the configuration's crossing entries against the crossings that the run found (`test-crossing-patterns` gives it a bad input) |
 
 `make ci` regenerates the test cases and runs the model checks, and for both configurations the
 bench through `signoff` (at `FIGURE lanes 3` and `FIGURE lanes 4`), the flow through scan
-stitching with its floorplan checks and equivalence, and the early sign-off run on the stitched
-layout. Coverage and mutants run on `dru` alone. Independent steps run side by side within 14
-threads (`CI_CORES`), and each step writes its log to `build/ci/`. The run takes about 15
-minutes. It ends with every step's result and time and a count of passed and failed steps, and it
+stitching with its floorplan checks and equivalence, a short scan capture test on the stitched
+netlist beside the bench, and the early sign-off run on the stitched layout. Coverage and mutants
+run on `dru` alone. Independent steps run side by side within 14 threads (`CI_CORES`), and each
+step writes its log to `build/ci/`. The run takes about 15 minutes. It ends with every step's result and time and a count of passed and failed steps, and it
 exits non-zero if any step failed.
 
 Run one whole sign-off at a time, since it takes most of the machine's memory at four jobs.
