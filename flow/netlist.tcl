@@ -1,4 +1,4 @@
-# Netlists of a placed design
+# Netlists of a placed or routed design
 
 read_db $::env(INPUT_DB)
 
