@@ -36,7 +36,7 @@ and the fourth lane adds an accumulator pair of two register-file macros.
      - 1.0
      - 1.1
    * - Timed modes
-     - Function, BIST, scan shift
+     - Function, BIST, scan shift, scan capture
      - Function, BIST, scan shift, scan capture
    * - Build folder
      - ``build/``
@@ -194,7 +194,7 @@ Clocks and resets
 Drive ``clk`` from the chip's pixel clock tree at the middle of the west edge. The block's own
 tree starts at that pin. Drive ``ring_clk`` from the ring's clock. In scan shift and scan capture
 the tester must drive both clock pins from one source, because chain 8 crosses from the ring
-registers to the ``clk`` registers through a lockup latch. The speed grade also times capture
+registers to the ``clk`` registers through a lockup latch. Both configurations also time capture
 with the two clocks together.
 
 .. list-table::
@@ -257,9 +257,8 @@ Modes
      - 0
 
 The constraints hold all three mode pins at a constant value by case analysis in each timed
-mode, so no change of a mode pin is timed. ``dru`` times three modes (function, BIST and scan
-shift), and scan capture has no constraints of its own there. The speed grade times scan capture
-as a fourth mode. Change a mode pin only in the order given below.
+mode, so no change of a mode pin is timed. Both configurations time four modes (function, BIST,
+scan shift and scan capture). Release 1.0 of ``dru`` timed the first three only. Change a mode pin only in the order given below.
 
 Each macro wrapper (``rtl/dru_ram_sp.sv``, ``rtl/dru_regfile_2p.sv``) has a multiplexer that
 ``bist_mode`` switches between the functional logic and the collar on the macro's address, data
@@ -291,7 +290,7 @@ the collar in every mode. Each constraint file holds the select static, with thi
      - 0
      - Functional, at 100 MHz
      - BIST is off while the chains shift
-   * - Scan capture (speed grade)
+   * - Scan capture
      - ``constraints/capture.sdc``
      - 0
      - Functional, at 100 MHz
@@ -310,8 +309,8 @@ between two shifts. The tester pulses ``clk`` and ``ring_clk`` at 10 ns from the
 shift, and the speed grade times the two clocks together, with a setup and a hold check on every
 path between them. Because ``test_mode`` bypasses the reset synchronizers, the registers' resets
 come straight from ``rst_n`` and ``ring_rst_n`` in capture. Hold both pins steady around each
-capture pulse. The sign-off configuration of the speed grade lists these two resets as a crossing
-of their own, in the capture mode alone. ``scan_in`` is not captured and ``scan_out`` is not read
+capture pulse. The sign-off configurations list these two resets as a crossing of their own, in
+the capture mode alone. ``scan_in`` is not captured and ``scan_out`` is not read
 in capture, so the scan port budgets apply in shift alone.
 
 To enter memory BIST:
