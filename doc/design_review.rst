@@ -224,3 +224,60 @@ plan.
        measured before any layout. The outline comes from 53%, not from the ceiling.
      - The 4-lane synthesis record: 16,967.5 um2 of logic, 53.02% start, a die of 72,723 um2,
        and 4,384 cycles a tile.
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (scan test, spare and decoupling cells, committed views and read-back in
+both configurations) was reviewed in the same way, against the requirements and the release 1.1
+records. The outlines stay fixed with 59 and 1,277 um2 under their ceilings, about 1% of spare
+cells adds 0.1% to 0.3% of utilization, and the static drop and SLVT share barely move. Each
+finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - The collars select on ``bist_mode`` alone, so during shift every macro reads, and writes
+       wherever the half-shifted state sets its write enable, with addresses from the shifting
+       flops. The capture pulse then loads the channel read registers from the read made at the
+       last shift clock. An expectation loaded with the register state and with the macro arrays
+       taken once at scan entry has those read registers (about 2,200 bits at 3 lanes, 2,304 at 4)
+       unknown or stale, and the arrays wrong from the second pattern on, so either every macro
+       read path is masked or a correct netlist fails.
+     - high
+     - For each pattern, each macro's array and read register are copied from the simulation of
+       the final netlist at the capture edge into the expectation, and the masked bits are
+       reported by register and macro.
+     - The scan test simulation of each configuration (``make scan-test``), with its masked-bit
+       report, and its two bad inputs failing it (``make test-scan-test``).
+   * - 23
+     - The views were written with the constraint writer's date stamp, so every clean build
+       would differ from a committed copy in its header line. ``rebuilt`` allows a tolerance only
+       for Liberty figures, so it would fail on every run. The abstract and model headers carried
+       library paths too.
+     - high
+     - Every view is written with no date, path, user or tool name in it, and two builds are
+       compared byte for byte before the views are committed.
+     - Two builds of the views compared byte for byte, and ``rebuilt`` passing in the whole
+       sign-off run of each configuration.
+
+Lesser points taken into the plan:
+
+* The exit from scan resets both domains in the order of the integration notes, because after
+  ``rst_n`` alone the ring node keeps a scanned request that the ``clk`` side takes as an apply.
+* Sign-off's ``equiv`` holds ``test_mode`` at 0, so a separate equivalence run at ``test_mode`` 1
+  and ``scan_en`` 0 proves the capture logic, and the registers that cross between ``ring_clk`` and
+  ``clk`` are judged apart at zero delay.
+* The kit has no two-input multiplexer, so the spare clusters use AO22.
+* The decoupling cells have no Liberty view and no model of their own, so they leave the written
+  netlists like the filler.
+* Mutants are drawn without assertions and the bench sees only the ports, so a survivor is caught
+  at the ports or through the project's own macro models.
+* The short scan test in CI runs beside the bench steps, not after the flow steps.
