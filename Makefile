@@ -43,7 +43,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: ci all synth unit-area floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan picture pin-order tool-versions clean FORCE
-.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures
+.PHONY: own-checks scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-bist-coupling layout-figures test-layout-figures
 
 all: place
 
@@ -502,7 +502,7 @@ $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks
+own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-bist-coupling layout-figures test-layout-figures check-views test-view-checks
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh
@@ -650,6 +650,54 @@ $(BIST_RETURN)/result.txt: $(BIST_RETURN)/patch.log $(BENCH_INPUTS) $(wildcard t
   tests/cases/bist_sticky_select/expect.txt
 	@echo "== bench run bist_return on the RTL whose color macros stay on their collars after BIST"
 	$(call simulate,fail,tests/cases/bist_sticky_select/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=bist_return)
+
+# a copy of the RTL whose lane 1 updates its accumulators in the last iteration, which the bench's
+# count of accumulator writes must catch
+ACCUMULATOR_WRITES := $(BUILD)/tests/accumulator_last_iteration
+test-accumulator-writes: $(ACCUMULATOR_WRITES)/result.txt
+
+$(ACCUMULATOR_WRITES)/patch.log: $(RTL_FILES) tests/cases/accumulator_last_iteration/last_iteration.patch
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -d $(@D) < tests/cases/accumulator_last_iteration/last_iteration.patch > $@
+
+$(ACCUMULATOR_WRITES)/result.txt: $(ACCUMULATOR_WRITES)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/single/*.hex) \
+  tests/cases/accumulator_last_iteration/expect.txt
+	@echo "== bench run single on the RTL whose lane 1 accumulates in the last iteration"
+	$(call simulate,fail,tests/cases/accumulator_last_iteration/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=single)
+
+# Two copies of the RTL whose fit controller runs one background twice, which the coupling faults
+# in M of the two 3-lane runs that carry them must catch. The controller that keeps its
+# checkerboard flag through a run is caught by the fault that only the solid background finds, and
+# the one that never raises it by the fault that only the checkerboard finds.
+BIST_IDLE := $(BUILD)/tests/bist_checkerboard_idle
+BIST_SOLID := $(BUILD)/tests/bist_solid_only
+BIST_IDLE_RUN := +test=bist_fault +bist_stuck=u_cluster.u_acc2.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1 \
+  +bist_coupling=u_fit.u_m +bist_coupling_bit=171 +bist_coupling_at=0
+BIST_SOLID_RUN := +test=bist_fault +bist_stuck=u_depth.u_d1 +bist_stuck_bit=100 +bist_stuck_at=0 \
+  +bist_coupling=u_fit.u_m +bist_coupling_bit=40 +bist_coupling_at=1
+test-bist-coupling: $(BIST_IDLE)/result.txt $(BIST_SOLID)/result.txt
+
+$(BIST_IDLE)/patch.log: $(RTL_FILES) tests/cases/bist_checkerboard_idle/checkerboard_idle.patch
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -d $(@D) < tests/cases/bist_checkerboard_idle/checkerboard_idle.patch > $@
+
+$(BIST_IDLE)/result.txt: $(BIST_IDLE)/patch.log $(BENCH_INPUTS) tests/cases/bist_checkerboard_idle/expect.txt
+	@echo "== bench run with a solid-background coupling fault in M on the RTL whose fit controller keeps its checkerboard flag through a run"
+	$(call simulate,fail,tests/cases/bist_checkerboard_idle/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb $(BIST_IDLE_RUN))
+
+$(BIST_SOLID)/patch.log: $(RTL_FILES) tests/cases/bist_solid_only/solid_only.patch
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -d $(@D) < tests/cases/bist_solid_only/solid_only.patch > $@
+
+$(BIST_SOLID)/result.txt: $(BIST_SOLID)/patch.log $(BENCH_INPUTS) tests/cases/bist_solid_only/expect.txt
+	@echo "== bench run with a checkerboard coupling fault in M on the RTL whose fit controller never raises its checkerboard flag"
+	$(call simulate,fail,tests/cases/bist_solid_only/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb $(BIST_SOLID_RUN))
 
 # threshold mix and utilization of the last layout, routed if it exists
 layout-figures: $(BUILD)/figures/layout.txt

@@ -87,9 +87,9 @@
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+10",
       "+test=bist +macro_activity",
-      "+test=bist_fault +bist_stuck=u_depth.u_d1 +bist_stuck_bit=100 +bist_stuck_at=0",
+      "+test=bist_fault +bist_stuck=u_depth.u_d1 +bist_stuck_bit=100 +bist_stuck_at=0 +bist_coupling=u_fit.u_m +bist_coupling_bit=40 +bist_coupling_at=1",
       "+test=bist_fault +bist_stuck=u_labels.u_l1",
-      "+test=bist_fault +bist_stuck=u_cluster.g_lane3.u_acc3.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1",
+      "+test=bist_fault +bist_stuck=u_cluster.g_lane3.u_acc3.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1 +bist_coupling=u_fit.u_m +bist_coupling_bit=171 +bist_coupling_at=0",
       "+test=bist_fault +bist_stuck=u_fit.u_m +bist_stuck_bit=200 +bist_stuck_at=0",
       "+test=bist_fault +bist_stuck=u_macro +bist_stuck_bit=62"
     ],

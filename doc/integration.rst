@@ -855,10 +855,11 @@ configuration holds for both.
      - 0x00
      - 0x01
      - 0
-   * - north
-     - ``test=bist_fault,bist_stuck=u_depth.u_d1,bist_stuck_bit=100,bist_stuck_at=0``
-     - D1 read data bit 100 at 0
-     - 0x20
+   * - north, fitter
+     - ``test=bist_fault,bist_stuck=u_depth.u_d1,bist_stuck_bit=100,bist_stuck_at=0,``
+       ``bist_coupling=u_fit.u_m,bist_coupling_bit=40,bist_coupling_at=1``
+     - D1 read data bit 100 at 0, M bit 41 reads 1 while bit 40 holds 1
+     - 0x60
      - 0x00
      - 0x00
      - 0x03
@@ -871,18 +872,20 @@ configuration holds for both.
      - 0x00
      - 0x03
      - 1
-   * - accumulators (``dru``)
-     - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
-     - AP2 read address bit 4 at 1
-     - 0x00
+   * - accumulators, fitter (``dru``)
+     - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1,``
+       ``bist_coupling=u_fit.u_m,bist_coupling_bit=171,bist_coupling_at=0``
+     - AP2 read address bit 4 at 1, M bit 172 reads 0 while bit 171 holds 1
+     - 0x40
      - 0x00
      - 0x40
      - 0x03
      - 1
-   * - accumulators (``dru_4k120``)
-     - ``test=bist_fault,bist_stuck=u_cluster.g_lane3.u_acc3.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
-     - AP3 read address bit 4 at 1
-     - 0x00
+   * - accumulators, fitter (``dru_4k120``)
+     - ``test=bist_fault,bist_stuck=u_cluster.g_lane3.u_acc3.u_ap,bist_stuck_raddr=4,bist_stuck_at=1,``
+       ``bist_coupling=u_fit.u_m,bist_coupling_bit=171,bist_coupling_at=0``
+     - AP3 read address bit 4 at 1, M bit 172 reads 0 while bit 171 holds 1
+     - 0x40
      - 0x00
      - 0x80
      - 0x03
@@ -917,7 +920,9 @@ design,bench,coverage,mutants``), and each fault run read the same values after 
 runs. In that run a whole BIST run took 5,154 to 5,161 ``clk`` cycles from the rise of
 ``bist_start`` to ``bist_done`` in the six runs of ``test=bist,macro_activity`` (5,160 for the
 first, which is the ``bist_cycles`` figure), and 5,160 or 5,164 in the fault runs. The spread
-comes from the start synchronizer and the ``ring_clk`` crossing of done.
+comes from the start synchronizer and the ``ring_clk`` crossing of done. The two rows with a
+coupling fault in M were read at both lane counts in the bench checks of commit b7ed77f with the
+change that added the fault, which *DRU verification* describes in section Coupling faults.
 
 Every value of the speed grade was read at 4 lanes in its run of commit a1f888e (``--only
 lock,design,bench``), in which every run passed, and there too each fault run read the same

@@ -16,7 +16,7 @@ The runs are listed in the configuration's design file, ``design.json`` for ``dr
 comma-separated list of tests that run in turn in one simulation, each from its own reset. You
 can still run any test alone with ``+test=NAME``.
 
-Both configurations run the same locked bench, which takes ``LANES`` from the define of the
+Both configurations run the same bench, which takes ``LANES`` from the define of the
 design file and prints it (``FIGURE lanes 3`` or ``FIGURE lanes 4``). Their lists differ in one
 run. The accumulator fault is planted in AP2 at 3 lanes and in AP3 at 4 lanes. Sign-off and CI
 (``make ci``) run the bench of each configuration with its own list.
@@ -57,18 +57,23 @@ run. The accumulator fault is planted in AP2 at 3 lanes and in AP3 at 4 lanes. S
      - Every status register after reset, a full BIST run (``bist_cycles``), two runs in a row,
        a restart, a held ``bist_start``, a run after an abandoned one, and a run after
        ``ring_rst_n``. Each macro prints the length of its BIST access burst
-   * - ``+test=bist_fault +bist_stuck=u_depth.u_d1 +bist_stuck_bit=100 +bist_stuck_at=0``
-     - North controller: read data bit 100 of D1 stuck at 0
+   * - ``+test=bist_fault +bist_stuck=u_depth.u_d1 +bist_stuck_bit=100 +bist_stuck_at=0
+       +bist_coupling=u_fit.u_m +bist_coupling_bit=40 +bist_coupling_at=1``
+     - North controller: read data bit 100 of D1 stuck at 0. Fitter controller: bit 41 of M reads
+       1 while bit 40 holds 1, which only the checkerboard background finds
    * - ``+test=bist_fault +bist_stuck=u_labels.u_l1``
      - South controller: read data bit 5 of L1 stuck at 1. Traffic first, in which exactly the
        tiles that pass through L1 differ from the model
-   * - ``+test=bist_fault +bist_stuck=u_cluster.u_acc2.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1``
-       (``dru``)
+   * - ``+test=bist_fault +bist_stuck=u_cluster.u_acc2.u_ap +bist_stuck_raddr=4 +bist_stuck_at=1
+       +bist_coupling=u_fit.u_m +bist_coupling_bit=171 +bist_coupling_at=0`` (``dru``)
      - Accumulator controller: bit 4 of the AP2 read address stuck at 1, so only reads through
-       the second port of the register file go astray
+       the second port of the register file go astray. Fitter controller: bit 172 of M reads 0
+       while bit 171 holds 1, which only the solid background finds
    * - ``+test=bist_fault +bist_stuck=u_cluster.g_lane3.u_acc3.u_ap +bist_stuck_raddr=4
-       +bist_stuck_at=1`` (``dru_4k120``)
-     - Accumulator controller at 4 lanes: bit 4 of the AP3 read address stuck at 1
+       +bist_stuck_at=1 +bist_coupling=u_fit.u_m +bist_coupling_bit=171 +bist_coupling_at=0``
+       (``dru_4k120``)
+     - Accumulator controller at 4 lanes: bit 4 of the AP3 read address stuck at 1. Fitter
+       controller: the same fault in M as at 3 lanes
    * - ``+test=bist_fault +bist_stuck=u_fit.u_m +bist_stuck_bit=200 +bist_stuck_at=0``
      - Fitter controller: read data bit 200 of M stuck at 0
    * - ``+test=bist_fault +bist_stuck=u_macro +bist_stuck_bit=62``
@@ -90,7 +95,9 @@ Macro models
 The models in ``sim/`` have the kit's pin names. Without the plusargs below they behave as plain
 memories that clear at time 0, hold their output without an access, and return the old word on
 a read of the word being written. The model of ``fakeram_256x64`` also records the writes into
-the label buffers for the rotation check below, which changes nothing at its pins.
+the label buffers for the rotation check below, and the model of ``fakeregfile_64x64`` counts
+the writes into the accumulators for the check after it. Neither record changes anything at the
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +115,14 @@ the label buffers for the rotation check below, which changes nothing at its pin
    * - ``+bist_stuck_raddr=N``
      - Register files only. Bit N of the read address is stuck at ``V`` instead, so writes land
        at the right word and only reads through the second port go astray
+   * - ``+bist_coupling=PATTERN``
+     - Plants a coupling fault in every macro whose instance path contains ``PATTERN``, beside
+       any stuck fault. The bench adds the status bits of these macros to the expected values,
+       and refuses the plusarg in a run with traffic
+   * - ``+bist_coupling_bit=N``
+     - The aggressor bit (default 5). While read data bit N holds 1, bit N+1 reads ``V``
+   * - ``+bist_coupling_at=V``
+     - The value that bit N+1 reads, 0 or 1 (default 1)
    * - ``+macro_activity``
      - Each macro prints its longest run of back-to-back accesses at the end
 
@@ -138,6 +153,46 @@ and the run with L1 at fault fails with its mismatch first. The own check
 ``test-label-rotation`` keeps this cluster as a bad input (``tests/cases/label_rotation``). These
 runs were the bench check of ``signoff run signoff/dru.toml`` on a copy of the RTL with that
 patch.
+
+Accumulator writes
+~~~~~~~~~~~~~~~~~~
+
+Each lane writes one sum into its AC and AP register files for every pixel it labels in
+iterations 0, 1 and 2, and writes nothing in iteration 3, which only labels. Each instance of the
+``fakeregfile_64x64`` model under ``u_cluster`` counts its writes by lane and sum in the package
+``accumulator_trace``, and the bench clears the count when ``rst_n`` rises.
+
+Wherever the bench checks the label buffer rotation, it also checks that each register file took
+three writes for each pixel of its lane in every tile since ``rst_n``. Lane i labels the pixels
+``LANES * k + i`` of a tile, so the counts a tile are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - AC0 and AP0
+     - AC1 and AP1
+     - AC2 and AP2
+     - AC3 and AP3
+   * - ``dru``
+     - 4,098
+     - 4,095
+     - 4,095
+     -
+   * - ``dru_4k120``
+     - 3,072
+     - 3,072
+     - 3,072
+     - 3,072
+
+A miss fails the run with a message such as ``accumulator AC1 took 21840 writes in 4 tiles,
+expected 16380``. The extra sums of a lane that also accumulates in iteration 3 go to a bank whose
+valid flags make it read as zero until it is written again, so no output word shows them. The own
+check ``test-accumulator-writes`` keeps such a cluster as a bad input
+(``tests/cases/accumulator_last_iteration``, lane 1 updating in every iteration), on which run
+``single`` fails with the message above. The bench built on that copy with the options of
+sign-off's bench check, and started from all ones as sign-off's mutant check starts it, failed
+the seven runs that stream tiles at both 3 and 4 lanes and passed the five runs without traffic.
 
 Memory BIST
 -----------
@@ -252,12 +307,13 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 0x00
      - 0x01
      - 0
-   * - north
+   * - north, fitter
      - 256
      - 5,120
-     - ``test=bist_fault,bist_stuck=u_depth.u_d1,bist_stuck_bit=100,bist_stuck_at=0``
-     - D1 read data bit 100 at 0
-     - 0x20
+     - ``test=bist_fault,bist_stuck=u_depth.u_d1,bist_stuck_bit=100,bist_stuck_at=0,``
+       ``bist_coupling=u_fit.u_m,bist_coupling_bit=40,bist_coupling_at=1``
+     - D1 read data bit 100 at 0, M bit 41 reads 1 while bit 40 holds 1
+     - 0x60
      - 0x00
      - 0x00
      - 0x03
@@ -272,22 +328,24 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 0x00
      - 0x03
      - 1
-   * - accumulators (``dru``)
+   * - accumulators, fitter (``dru``)
      - 64
      - 1,280
-     - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
-     - AP2 read address bit 4 at 1
-     - 0x00
+     - ``test=bist_fault,bist_stuck=u_cluster.u_acc2.u_ap,bist_stuck_raddr=4,bist_stuck_at=1,``
+       ``bist_coupling=u_fit.u_m,bist_coupling_bit=171,bist_coupling_at=0``
+     - AP2 read address bit 4 at 1, M bit 172 reads 0 while bit 171 holds 1
+     - 0x40
      - 0x00
      - 0x40
      - 0x03
      - 1
-   * - accumulators (``dru_4k120``)
+   * - accumulators, fitter (``dru_4k120``)
      - 64
      - 1,280
-     - ``test=bist_fault,bist_stuck=u_cluster.g_lane3.u_acc3.u_ap,bist_stuck_raddr=4,bist_stuck_at=1``
-     - AP3 read address bit 4 at 1
-     - 0x00
+     - ``test=bist_fault,bist_stuck=u_cluster.g_lane3.u_acc3.u_ap,bist_stuck_raddr=4,bist_stuck_at=1,``
+       ``bist_coupling=u_fit.u_m,bist_coupling_bit=171,bist_coupling_at=0``
+     - AP3 read address bit 4 at 1, M bit 172 reads 0 while bit 171 holds 1
+     - 0x40
      - 0x00
      - 0x80
      - 0x03
@@ -324,22 +382,62 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 1
 
 A row that names no configuration holds for both. Every value of ``dru`` in this table was read
-over the ring in the sign-off run of commit fa7be82 (the logs print each read), and each fault
-run reads the same values after both of its BIST runs. The exact check of a single-macro run
-also sees a swapped status bit, which the run with every macro at fault cannot. This was tried
-once by hand on a copy of the RTL with the D0 and D1 fail flags swapped, where the D1 run failed
-with ``BIST_STATUS0`` reading 0x10 against 0x20.
+over the ring in the sign-off run of commit fa7be82 (the logs print each read), and each fault run
+reads the same values after both of its BIST runs. The two runs with a coupling fault in M were
+read in the bench checks of both configurations on commit b7ed77f with the change that added the
+fault (see What was run), and they too read the same values after both BIST runs. The exact check
+of a single-macro run also sees a swapped status bit, which the run with every macro at fault
+cannot. This was tried once by hand on a copy of the RTL with the D0 and D1 fail flags swapped,
+where the D1 run failed with ``BIST_STATUS0`` reading 0x10 against 0x20.
 
 The values of the speed grade were read at 4 lanes in the bench check of ``signoff run
 signoff/dru_4k120.toml --only lock,design,bench`` at commit a1f888e (record *4K120 speed grade:
-synthesis and workload at four lanes*), in which every run passed, and again in the speed
-grade's release sign-off of commit b0fdd38 (record *4K120 speed grade: release sign-off*), where
-the twelve runs passed on the RTL and, from four start states each, on the synthesized and the
-final netlist (24 of 24 gate-level items). The run with AP3 at fault read
-``BIST_STATUS0`` 0x00, ``BIST_STATUS1`` 0x00, ``BIST_STATUS2`` 0x80 and ``BIST_RESULT`` 0x03
-after both of its BIST runs, so the fail flag of AP3 reaches bit 7 of ``BIST_STATUS2`` and
-``bist_fail``. A whole BIST run of the 23 macros took 5,160 cycles (``bist_cycles``), as at 3
-lanes.
+synthesis and workload at four lanes*), in which every run passed, and again in the speed grade's
+release sign-off of commit b0fdd38 (record *4K120 speed grade: release sign-off*), where the twelve
+runs passed on the RTL and, from four start states each, on the synthesized and the final netlist
+(24 of 24 gate-level items). The run with AP3 at fault read ``BIST_STATUS0`` 0x00, ``BIST_STATUS1``
+0x00, ``BIST_STATUS2`` 0x80 and ``BIST_RESULT`` 0x03 after both of its BIST runs, so the fail flag
+of AP3 reaches bit 7 of ``BIST_STATUS2`` and ``bist_fail``. With the coupling fault in M added, the
+same run reads ``BIST_STATUS0`` 0x40 and the other three registers as before. A whole BIST run of
+the 23 macros took 5,160 cycles (``bist_cycles``), as at 3 lanes.
+
+Coupling faults
+~~~~~~~~~~~~~~~
+
+A stuck read bit shows under either background, because March C- reads every bit as 0 and as 1
+under each. The models therefore also plant a coupling fault between two neighbouring bits, which
+shows under one background only. The collar writes the even bits with the background value and
+the odd bits with its complement when the checkerboard flag is set, so neighbours hold the same
+value under the solid background and opposite values under the checkerboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault in M
+     - Run
+     - Found by
+   * - Bit 41 reads 1 while bit 40 holds 1
+     - North controller's run with D1 at fault
+     - Checkerboard background only, where bit 41 should read 0 whenever bit 40 holds 1
+   * - Bit 172 reads 0 while bit 171 holds 1
+     - Accumulator controller's run with AP2 (AP3 at 4 lanes) at fault
+     - Solid background only, where bit 172 should read 1 whenever bit 171 holds 1
+
+A fit controller that runs one background twice thus leaves M clean in one of the two runs, and
+``BIST_STATUS0`` then reads without bit 6. The own check ``test-bist-coupling`` keeps two such
+controllers as bad inputs. ``tests/cases/bist_checkerboard_idle`` loads the checkerboard flag only
+while the controller drains after a run, so that every run after the first repeats the
+checkerboard background. It fails the accumulator run with ``BIST_STATUS0 reads 0x00 after the run
+1, expected 0x40``. ``tests/cases/bist_solid_only`` never raises the flag, and fails the north run
+with ``BIST_STATUS0 reads 0x20 after the run 0, expected 0x60``.
+
+The first of them is the survivor that the mutant check drew in the fit controller. Its flag has
+no reset and is set after every run, so every run after the first uses the checkerboard background
+twice, and the first uses the start value of the flag twice. The accumulator run therefore fails
+on it from any start, in its second BIST run. The north run fails on it only from a start with the
+flag at 0, and passes from all ones, the start of sign-off's mutant check. This was seen with the
+bench built on that copy, from starts of zeros, all ones and random values.
 
 Return from BIST
 ~~~~~~~~~~~~~~~~
@@ -464,6 +562,19 @@ input as well, and must fail there.
      - ``tests/cases/bist_sticky_select``, color macros that stay on their collars after BIST
        until ``ring_rst_n``, which must fail with ``output of stress tile 1 differs from the
        model``
+   * - ``test-accumulator-writes``
+     - The bench's count of accumulator writes, which sign-off runs wherever it checks the label
+       buffer rotation, here in run ``single`` from an unknown four-state start
+     - ``tests/cases/accumulator_last_iteration``, a cluster whose lane 1 also accumulates in the
+       last iteration, which must fail with ``accumulator AC1 took`` and ``accumulator AP1 took``
+       more writes than expected
+   * - ``test-bist-coupling``
+     - The coupling faults in M of the two runs that carry them, each from an unknown four-state
+       start
+     - ``tests/cases/bist_checkerboard_idle``, a fit controller that loads its checkerboard flag
+       only after a run, which must fail with ``BIST_STATUS0 reads 0x00 after the run 1, expected
+       0x40``, and ``tests/cases/bist_solid_only``, one that never raises it, which must fail with
+       ``BIST_STATUS0 reads 0x20 after the run 0, expected 0x60``
    * - ``layout-figures``
      - SLVT share of the cells (at most 25%) and utilization of the final layout
      - A layout with every other RVT cell made SLVT. Every fourth cell was enough on the first
@@ -478,42 +589,128 @@ Coverage and mutants
 --------------------
 
 Coverage and mutants are run on ``dru`` alone in CI and in the sign-off of ``dru``. The whole
-sign-off of the speed grade runs them at 4 lanes as well. In its release run (commit b0fdd38,
-record *4K120 speed grade: release sign-off*) the coverage check reached 99.89% of RTL lines (1,747
-of 1,749) and 99.26% of branches (675 of 680), and the mutant check caught 27 of 30 drawn mutants
-(one more proved equivalent) and 19 of 20 in control logic. Its survivors are the multiplier's
-``busy``, ``held[0]`` in the plane store, the test enable of a clock gate and the fit
-controller's checkerboard register, four of the five below. The other figures below are of
-``dru``.
+sign-off of the speed grade runs them at 4 lanes as well.
 
-In the sign-off run of commit fa7be82 the coverage check reached 99.89% of RTL lines (1,749 of
-1,751) and 99.41% of branches (676 of 680), against 99.88% and 99.24% at commit cf7b736. The
-mutant check caught 26 of 30 drawn mutants and 19 of 20 in control logic, as before. The
-survivors of the latest draw change nothing that can be seen at the ports, for these reasons:
+The figures below come from ``signoff run signoff/dru.toml --only design,bench,coverage,mutants
+-j 3`` and the same run of ``signoff/dru_4k120.toml``, each made twice. The runs before were made
+on commit b7ed77f. The runs after were made on commit b7ed77f with the changes of the sections
+Accumulator writes and Coupling faults applied and not yet committed. Both have the RTL of the
+releases (commit b0fdd38), so they drew the same mutants as the release runs, and each ended with
+every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru`` before
+     - ``dru`` after
+     - ``dru_4k120`` before
+     - ``dru_4k120`` after
+   * - RTL lines
+     - 99.89% (1,749 of 1,751)
+     - 99.89% (1,749 of 1,751)
+     - 99.89% (1,747 of 1,749)
+     - 99.89% (1,747 of 1,749)
+   * - Branches
+     - 99.41% (676 of 680)
+     - 99.41% (676 of 680)
+     - 99.26% (675 of 680)
+     - 99.26% (675 of 680)
+   * - Mutants caught of 30
+     - 26
+     - 27
+     - 27, and one more proved equivalent
+     - 27, and one more proved equivalent
+   * - Mutants caught of 20 in control logic
+     - 19
+     - 20
+     - 19
+     - 20
+   * - Simulation time of the 12 bench runs
+     - 15.0 s
+     - 16.9 s
+     - 15.5 s
+     - 11.7 s
+
+The simulation times were measured on a machine shared with other jobs, so they move with its
+load, against the 40 s that sign-off allows. The other figures of the bench stayed as they were
+(``tile_cycles`` 5,608 at 3 lanes and 4,384 at 4 lanes, center update 30 cycles, ``bist_cycles``
+5,160).
+
+The draws before the change left five survivors in ``dru`` and four in ``dru_4k120``, one of each
+in the draw of control logic. Two kinds are now caught. The accumulator mutant was drawn in
+``dru`` alone, so the figure of 30 rises in ``dru`` only. The mutant check names the first run
+that failed on each.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Survivor
-     - Why no port-level test sees it
+     - Test that catches it
+   * - Accumulator update of lane 1 enabled in the last iteration (``dru`` only)
+     - The count of accumulator writes (see Accumulator writes), in every run that streams tiles.
+       The mutant check stopped at run ``bist_fault`` with L1 at fault, where AC1 and AP1 took
+       5,460 writes a tile against 4,095
+   * - Fit controller's checkerboard register loaded only while it drains
+     - The coupling fault in M that only the solid background finds (see Coupling faults), in the
+       accumulator controller's run of each configuration, where ``BIST_STATUS0`` read 0x00
+       against 0x40
+
+The other three survive in both configurations. Nothing that the ports or the macro models show
+can tell them from the RTL, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why nothing the bench sees shows it
    * - Solver multiplier ``busy`` stuck at 1
-     - ``busy`` feeds only the solver's clock-gate enable, and every solver register loads under
-       its own enable, so a clock that never stops costs only power
+     - ``busy`` feeds only the enable of the solver's clock gate, so the solver's clock never
+       stops. The clock stops only after the last plane of a job is written, and by then every
+       solver register holds the value that it loads next. The multiplier's pipeline and the
+       registers that follow it have drained, and every other register loads under an enable or
+       a reset that is off. A clock that runs on therefore changes only power
    * - ``held[0]`` inverted in ``held[!head]`` (plane store)
-     - Tiles enter the plane sets in order and ``head`` flips on each blender finish, so when both
-       sets are empty the next tile's set always equals ``head``
-   * - Test enable inverted on one plane-store clock gate
-     - The gated registers reload values that cannot change while their tile waits in that slot
-   * - Accumulator update enabled in the last iteration
-     - The extra sums go to a bank whose valid flags make it read as zero until it is written
-       again, and no center update follows the last iteration
-   * - Fit controller's checkerboard register loads only when idle
-     - The models plant faults on single read bits and read addresses, and March C- reads both
-       values of every bit under either background, so both backgrounds find the same faults
+     - It changes the head only when both plane sets are empty, ``head`` is 1 and a tile arrives
+       for set 0. Tiles take the sets in turn from ``rst_n`` and ``head`` flips on each blender
+       finish, so a tile that arrives while both sets are empty always has the set of ``head``
+   * - Test enable inverted on the clock gate of plane-store slot 0
+     - In function mode the slot then loads the fitter's output registers in every cycle. These
+       change only when the fitter releases the next tile, which cannot happen while a tile waits
+       in the slot to be taken by the blender. The cluster starts the next tile only when the
+       fitter takes the waiting one, so the next release comes at least one clustering (about
+       4,300 cycles at 4 lanes) and one fit (at least about 2,400) after the waiting tile's fit
+       started. The waiting tile reaches the slot 5,200 cycles after that start, and the blender
+       takes it within about 15 cycles once the other set is free. While the other set is held,
+       the next tile cannot start its fit at all. In every run of the bench that streams tiles,
+       no release came while a tile waited in a slot, and the smallest gap from the blender
+       taking a tile to the next release was 2,549 cycles at 3 lanes and 1,221 at 4 lanes
 
 What was run
 ------------
+
+For the count of accumulator writes and the coupling faults in M, these were run on commit b7ed77f
+with the change applied and not yet committed. ``signoff run signoff/dru.toml --only
+design,bench,coverage,mutants -j 3`` and the same run of ``signoff/dru_4k120.toml`` passed every
+check, with the figures under Coverage and mutants. Their bench checks passed 16 of 16 items each
+and read the BIST values of Memory BIST. ``make test-accumulator-writes test-bist-coupling`` passed
+at both lane counts, each bad input failing with its message. At 3 lanes ``make assertions
+test-assertions test-label-rotation test-bist-return`` passed as well, with the reset runs and
+``bist_return`` passing from an unknown start and each older bad input failing as before. The runs
+``single`` and both runs with a coupling fault also passed on the synthesized netlist of the
+release in the simulator, from an unknown four-state start, with the same BIST values and write
+counts as on the RTL. Each of the bench's new checks of its plusargs (a coupling pattern that names
+no macro, a bit without a neighbour, a value other than 0 or 1, and a coupling fault in the run
+with traffic) was given its bad plusarg once by hand and failed the run. ``signoff run
+signoff/dru.toml --only gatesim -j 3`` on the release layout passed 24 of 24 items. Every run
+passed on the synthesized and the final netlist from three random starts and from all ones, the two
+runs with a coupling fault read the values of the RTL, and every run that streams tiles met its
+count of accumulator writes. The same check of ``signoff/dru_4k120.toml`` on the layout of release
+1.1 passed 24 of 24 items as well. After the last edits, ``signoff run signoff/dru.toml --only
+bench -j 3`` and the same run of ``signoff/dru_4k120.toml`` passed 16 of 16 items each, with 18.7 s
+and 12.9 s of simulation for the twelve runs.
 
 For commit fa7be82 these were run: ``signoff run signoff/dru.toml --only
 design,bench,coverage,mutants -j 4`` (every check passed), ``make assertions test-assertions
@@ -576,14 +773,23 @@ only; their figures are under Coverage and mutants and in its record.
 Known weaknesses
 ----------------
 
-The macro models plant faults on one read data bit or one register-file read address bit.
-Coupling and bridging faults between neighbouring bits, which only the checkerboard background
-finds, and faults on a write port are not modelled.
+The macro models plant a stuck read data bit, a stuck register-file read address bit and a
+coupling fault between two neighbouring read data bits. Each acts on the word read, so a fault
+that a write of one cell leaves in another, and faults on a write port, are not modelled.
+
+The bench plants its coupling faults in M alone. The checkerboard flags of the north, south and
+accumulator controllers are therefore checked only through stuck faults, which both backgrounds
+find, and a fault like the drawn survivor of the fit controller in one of them would pass the
+bench.
+
+The count of accumulator writes checks how many sums each register file takes, not their
+addresses. A sum written to the wrong bank or label shows only where it changes an output word.
 
 At 4 lanes the bench runs in the speed grade's sign-off and in CI, so the collars of AC3 and AP3
 are checked there (see Memory BIST). The AP2 run is not in the speed grade's list, and at 4
 lanes AP2 is tested for a fault only by the run with every macro at fault, which sets a read data
 bit rather than the read address.
 
-The bench is locked and the same for both configurations, so a mutant that survives at 4 lanes
-cannot be caught by a better bench and will stay a listed miss of the speed grade.
+Three survivors of each draw change nothing that the ports or the macro models show (see Coverage
+and mutants), so no test of the bench can catch them, and they stay listed misses of both
+configurations.

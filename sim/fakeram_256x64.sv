@@ -20,12 +20,17 @@ module fakeram_256x64 (
   logic [63:0] read_word;
   logic [63:0] stuck_one;
   logic [63:0] stuck_zero;
+  logic [63:0] coupled_word;
 
   string pattern;
   string path;
   int    bit_index;
   int    stuck_value;
   int    last;
+  string coupling_pattern;
+  int    coupling_bit;
+  int    coupling_value;
+  bit    coupled;
   bit    show_activity;
   int    burst;
   int    longest_burst;
@@ -77,7 +82,40 @@ module fakeram_256x64 (
     end
   end
 
-  assign rd_out = (read_word | stuck_one) & ~stuck_zero;
+  // Plant a coupling fault when the instance path contains the +bist_coupling pattern. While
+  // read data bit N (+bist_coupling_bit=N, default 5) holds 1, bit N+1 reads V instead
+  // (+bist_coupling_at=V, default 1). Neighbouring bits differ only under the checkerboard
+  // background, so a V of 1 shows only there and a V of 0 only under the solid background.
+  initial begin
+    string name;
+    coupled = 1'b0;
+    coupling_bit = 5;
+    coupling_value = 1;
+    name = $sformatf("%m");
+    void'($value$plusargs("bist_coupling_bit=%d", coupling_bit));
+    void'($value$plusargs("bist_coupling_at=%d", coupling_value));
+    if ($value$plusargs("bist_coupling=%s", coupling_pattern) && coupling_bit >= 0 && coupling_bit < 63) begin
+      for (int start = 0; start + coupling_pattern.len() <= name.len(); start++) begin
+        if (name.substr(start, start + coupling_pattern.len() - 1) == coupling_pattern) begin
+          coupled = 1'b1;
+        end
+      end
+    end
+    if (coupled) begin
+      $display("%m: read data bit %0d reads %0d while bit %0d holds 1", coupling_bit + 1, coupling_value != 0,
+               coupling_bit);
+    end
+  end
+
+  // couple the bits of the word read
+  always_comb begin
+    coupled_word = read_word;
+    if (coupled && read_word[coupling_bit] === 1'b1) begin
+      coupled_word[coupling_bit + 1] = coupling_value != 0;
+    end
+  end
+
+  assign rd_out = (coupled_word | stuck_one) & ~stuck_zero;
 
   // find the label buffer of this instance
   initial begin

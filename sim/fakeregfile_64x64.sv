@@ -1,5 +1,11 @@
 // Simulation model of fakeregfile_64x64
 
+// Writes into the accumulator register files, by sum (0 for AC, 1 for AP) and lane, which the
+// bench counts against the pixels of the iterations that accumulate.
+package accumulator_trace;
+  int writes [2][4];
+endpackage
+
 module fakeregfile_64x64 (
   output logic [63:0] rdata_out,
   input  logic [5:0]  raddr_in,
@@ -16,6 +22,7 @@ module fakeregfile_64x64 (
   logic [63:0] read_word;
   logic [63:0] stuck_one;
   logic [63:0] stuck_zero;
+  logic [63:0] coupled_word;
   logic [5:0]  address_one;
   logic [5:0]  address_zero;
 
@@ -26,6 +33,12 @@ module fakeregfile_64x64 (
   int    stuck_value;
   int    last;
   bit    on_address;
+  string coupling_pattern;
+  int    coupling_bit;
+  int    coupling_value;
+  bit    coupled;
+  int    accumulator_lane;
+  int    accumulator_sum;
   bit    show_activity;
   int    burst;
   int    longest_burst;
@@ -92,7 +105,61 @@ module fakeregfile_64x64 (
     end
   end
 
-  assign rdata_out = (read_word | stuck_one) & ~stuck_zero;
+  // Plant a coupling fault when the instance path contains the +bist_coupling pattern. While
+  // read data bit N (+bist_coupling_bit=N, default 5) holds 1, bit N+1 reads V instead
+  // (+bist_coupling_at=V, default 1). Neighbouring bits differ only under the checkerboard
+  // background, so a V of 1 shows only there and a V of 0 only under the solid background.
+  initial begin
+    string name;
+    coupled = 1'b0;
+    coupling_bit = 5;
+    coupling_value = 1;
+    name = $sformatf("%m");
+    void'($value$plusargs("bist_coupling_bit=%d", coupling_bit));
+    void'($value$plusargs("bist_coupling_at=%d", coupling_value));
+    if ($value$plusargs("bist_coupling=%s", coupling_pattern) && coupling_bit >= 0 && coupling_bit < 63) begin
+      for (int start = 0; start + coupling_pattern.len() <= name.len(); start++) begin
+        if (name.substr(start, start + coupling_pattern.len() - 1) == coupling_pattern) begin
+          coupled = 1'b1;
+        end
+      end
+    end
+    if (coupled) begin
+      $display("%m: read data bit %0d reads %0d while bit %0d holds 1", coupling_bit + 1, coupling_value != 0,
+               coupling_bit);
+    end
+  end
+
+  // couple the bits of the word read
+  always_comb begin
+    coupled_word = read_word;
+    if (coupled && read_word[coupling_bit] === 1'b1) begin
+      coupled_word[coupling_bit + 1] = coupling_value != 0;
+    end
+  end
+
+  assign rdata_out = (coupled_word | stuck_one) & ~stuck_zero;
+
+  // find the lane and sum of this instance
+  initial begin
+    string name;
+    name = $sformatf("%m");
+    accumulator_lane = -1;
+    accumulator_sum = 0;
+    for (int start = 0; start + 10 < name.len(); start++) begin
+      if (name.substr(start, start + 4) == "u_acc" && name.substr(start + 6, start + 9) == ".u_a") begin
+        accumulator_lane = name.substr(start + 5, start + 5).atoi();
+        accumulator_sum = (name.substr(start + 10, start + 10) == "p") ? 1 : 0;
+      end
+    end
+  end
+
+  // record each write
+  always @(posedge wclk) begin
+    if (accumulator_lane >= 0 && wen_in === 1'b1) begin
+      accumulator_trace::writes[accumulator_sum][accumulator_lane]++;
+    end
+  end
 
   // count the longest run of back-to-back accesses on either port for +macro_activity
   initial begin

@@ -432,10 +432,11 @@ module dru_tb;
              cycle, center_update, tiles_out);
   endtask
 
-  // forget the label buffer writes made before the clk side was last reset
+  // forget the label buffer and accumulator writes made before the clk side was last reset
   always @(posedge rst_n) begin
     label_buffer_trace::maps.delete();
     label_buffer_trace::words = '{default: 0};
+    accumulator_trace::writes = '{default: '{default: 0}};
   end
 
   // check that the label maps since rst_n went into L0, L1 and L2 in turn, each map whole
@@ -467,11 +468,37 @@ module dru_tb;
     end
   endfunction
 
-  // check the final snapshot and the label buffers against the tiles seen since rst_n
+  // Check that each accumulator register file took one write for each pixel of its lane in
+  // iterations 0 to 2 of every tile since rst_n, and none in the last iteration, which only labels.
+  function automatic void check_accumulator_writes(input int tiles_since_reset);
+    string sums [2];
+    int pixels;
+    int expected;
+    int errors_before;
+    sums = '{"AC", "AP"};
+    errors_before = errors;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pixels = (TILE * TILE - lane + LANES - 1) / LANES;
+      expected = tiles_since_reset * pixels * (ITERATIONS - 1);
+      for (int sum = 0; sum < 2; sum++) begin
+        if (accumulator_trace::writes[sum][lane] != expected) begin
+          fail($sformatf("accumulator %s%0d took %0d writes in %0d tiles, expected %0d", sums[sum], lane,
+                         accumulator_trace::writes[sum][lane], tiles_since_reset, expected));
+        end
+      end
+    end
+    if (errors == errors_before) begin
+      $display("[cycle %0d] accumulators of %0d lanes took %0d writes a tile in iterations 0 to %0d", cycle, LANES,
+               2 * TILE * TILE * (ITERATIONS - 1), ITERATIONS - 2);
+    end
+  endfunction
+
+  // check the final snapshot, the label buffers and the accumulators against the tiles seen since rst_n
   task automatic check_status(input int tiles_since_reset, input bit print_figure);
     logic [7:0] center_update;
     logic [7:0] tiles_out;
     check_label_rotation(tiles_since_reset);
+    check_accumulator_writes(tiles_since_reset);
     snapshot(center_update, tiles_out);
     if (print_figure) begin
       $display("FIGURE center_update_cycles %0d", center_update);
@@ -1031,6 +1058,7 @@ module dru_tb;
     wait_tiles(2 * tiles);
     expect_quiet(300);
     check_label_rotation(2 * tiles);
+    check_accumulator_writes(2 * tiles);
   endtask
 
   // read every register and check that writes to read-only and unused addresses and
@@ -1570,6 +1598,12 @@ module dru_tb;
     bit on_address;
     int width;
     bit register_files;
+    string coupling_pattern;
+    logic [23:0] coupling_status;
+    int coupling_width;
+    bit coupling_files;
+    int coupling_bit;
+    int coupling_value;
     stuck_bit = 5;
     stuck_value = 1;
     void'($value$plusargs("bist_stuck_bit=%d", stuck_bit));
@@ -1601,6 +1635,38 @@ module dru_tb;
       $display("read address bit %0d of %s stuck at %0d", address_bit, stuck_pattern, stuck_value);
     end else begin
       $display("read data bit %0d of %s stuck at %0d", stuck_bit, stuck_pattern, stuck_value);
+    end
+
+    // add the macros of a coupling fault
+    if ($value$plusargs("bist_coupling=%s", coupling_pattern)) begin
+      coupling_bit = 5;
+      coupling_value = 1;
+      void'($value$plusargs("bist_coupling_bit=%d", coupling_bit));
+      void'($value$plusargs("bist_coupling_at=%d", coupling_value));
+      if (!stuck_status(coupling_pattern, coupling_status, coupling_width, coupling_files)) begin
+        fail($sformatf("+bist_coupling=%s names no macro of the BIST map at %0d lanes", coupling_pattern, LANES));
+        return;
+      end
+      if (coupling_bit < 0 || coupling_bit >= coupling_width - 1) begin
+        fail($sformatf("+bist_coupling_bit=%0d leaves no neighbour in the %0d-bit word of %s", coupling_bit,
+                       coupling_width, coupling_pattern));
+        return;
+      end
+      if (coupling_value != 0 && coupling_value != 1) begin
+        fail($sformatf("+bist_coupling_at=%0d is neither 0 nor 1", coupling_value));
+        return;
+      end
+
+      // refuse traffic, which would pass through the coupled macros
+      if (stuck_label_buffer(stuck_pattern) >= 0) begin
+        fail($sformatf("+bist_coupling needs a run without traffic, and +bist_stuck=%s streams tiles first",
+                       stuck_pattern));
+        return;
+      end
+      status |= coupling_status;
+      $display("read data bit %0d of %s reads %0d while bit %0d holds 1, found only by the %s background",
+               coupling_bit + 1, coupling_pattern, coupling_value, coupling_bit,
+               (coupling_value != 0) ? "checkerboard" : "solid");
     end
 
     // with a label buffer at fault, exactly the tiles that pass through it differ from the model

@@ -127,7 +127,7 @@ builds in its own folder, `build/` and `build/dru_4k120/`.
 | `make place`, `make CONFIG=dru_4k120 place` | Synthesis, floorplan, grid, scan and placement |
 | `make eco`, `make CONFIG=dru_4k120 eco` | Clock tree, routing and the routed repair round |
 | `make views`, `make CONFIG=dru_4k120 views` | GDS and the hand-off views (LEF, Liberty of each mode at SS and FF, netlists, SPEF, SDC), with their checks |
-| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures and view checks (abstract, port budgets, flat timing), each with its bad input |
+| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation, BIST return, accumulator write and BIST coupling tests, layout figures and view checks (abstract, port budgets, flat timing), each with its bad input |
 | `make signoff`, `make CONFIG=dru_4k120 signoff` | Everything to the views, then the whole sign-off in one run (`RECORD=1` writes the configuration's rows of `runs/signoff.csv`) |
 | `make crossing-patterns`, `make CONFIG=dru_4k120 crossing-patterns` | After a whole sign-off run: every instance pattern of the configuration's crossing entries against the crossings that the run found (`test-crossing-patterns` gives it a bad input) |
 
