@@ -529,7 +529,8 @@ $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks
+own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks \
+  decap-leakage test-decap-leakage
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh
@@ -710,6 +711,46 @@ $(BUILD)/tests/no_spares/result.txt: $(FINAL_DEF) scripts/layout_figures.tcl tes
 	@tclsh tests/cases/no_spares/strip.tcl $< $(@D)/stripped.def
 	@LAYOUT_DEF=$(@D)/stripped.def REPORT=$(@D)/figures.txt $(LAYOUT_FIGURES) fail $@.log \
 	  tests/cases/no_spares/expect.txt $(LAYOUT) scripts/layout_figures.tcl
+	@cp $@.log $@
+
+# Leakage of the decoupling cells, which neither the layout tool's power report nor sign-off counts,
+# from the kit's transistor netlists. DECAP_DEF=FILE reads another layout in place.
+.PHONY: decap-leakage test-decap-leakage
+decap-leakage: $(BUILD)/figures/decap_leakage.txt
+DECAP_CASES := no_decaps decap_unmeasured
+test-decap-leakage: $(DECAP_CASES:%=$(BUILD)/tests/%/result.txt) $(BUILD)/tests/decap_no_current/result.txt
+
+DECAP_DEF := $(ROUTED_DEF)
+SPICE := ngspice
+DECAP_LEAKAGE = python3 scripts/decap_leakage.py --simulator $(SPICE) --netlists $(DECAP_NETLISTS) \
+  --models $(KIT_DIR)/models/ngspice --osdi $(KIT_DIR)/models/osdi/bsimcmg.osdi \
+  $(foreach corner,$(DECAP_CORNERS),--corner $(subst $(comma),$(space),$(corner))) \
+  --cells $(DECAP_CELLS) --reference $(LEAKAGE_REFERENCE) \
+  $(foreach lib,$(LEAKAGE_REFERENCE_LIBS),--reference-liberty $(subst $(comma),$(space),$(lib))) \
+  --reference-factor $(LEAKAGE_REFERENCE_FACTOR) --balance $(LEAKAGE_BALANCE_PCT) \
+  --block-power $(RELEASE_POWER_MW) --block-leakage $(RELEASE_LEAKAGE_MW)
+
+# Run on every call, since DECAP_DEF may name a layout outside the build folder.
+$(BUILD)/figures/decap_leakage.txt: $(DECAP_DEF) scripts/decap_leakage.py $(SETTINGS_FILES) FORCE
+	@echo "== leakage of the decoupling cells in $<"
+	@mkdir -p $(@D)
+	@$(RUN_CHECK) pass $@.log "PASS: decoupling cell leakage" $(DECAP_LEAKAGE) --def $< \
+	  --work $(BUILD)/decap_leakage --report $@.new
+	@mv $@.new $@
+
+$(DECAP_CASES:%=$(BUILD)/tests/%/result.txt): $(BUILD)/tests/%/result.txt: tests/cases/%/layout.def tests/cases/%/expect.txt scripts/decap_leakage.py $(SETTINGS_FILES)
+	@echo "== leakage of the decoupling cells in the bad layout $<"
+	@mkdir -p $(@D)
+	@$(RUN_CHECK) fail $@.log tests/cases/$*/expect.txt $(DECAP_LEAKAGE) --def $< --work $(@D)/work --report $(@D)/report.txt
+	@cp $@.log $@
+
+# a simulator that prints nothing, in place of the real one
+$(BUILD)/tests/decap_no_current/result.txt: tests/cases/decap_no_current/expect.txt tests/cases/no_decaps/layout.def \
+  scripts/decap_leakage.py $(SETTINGS_FILES)
+	@echo "== leakage of the decoupling cells with a simulator that gives no current"
+	@mkdir -p $(@D)
+	@$(RUN_CHECK) fail $@.log $< $(DECAP_LEAKAGE) --simulator true --def tests/cases/no_decaps/layout.def \
+	  --work $(@D)/work --report $(@D)/report.txt
 	@cp $@.log $@
 
 # picture of the routed layout, full size in build and a small copy in runs for the README

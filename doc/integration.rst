@@ -385,6 +385,46 @@ In the speed grade's release run the static drop was 1.22% on VDD and 1.04% on V
 take 153.4 mW of it, leakage 3.1 mW and the clock network 11.4 mW, and the macros' share is an
 estimate in the same way.
 
+The decoupling cells in the rows (``DECAPx1`` to ``DECAPx10`` in the L, R and SL flavours) have no
+Liberty view, so none of these power figures counts their leakage. ``make decap-leakage`` measures
+it. It takes each cell's transistor netlist from the kit, ties it between VDD and VSS, runs an
+operating point with the kit's BSIM-CMG models at the typical corner (TT, 0.7 V, 25 C) and at the
+specification's slow corner (SS, 0.63 V, 100 C), and multiplies by the count of each cell in the
+routed DEF. Before the cells, it runs ``INVx1_ASAP7_75t_R`` in both input states and stops unless
+each state is within a factor of 3 of the kit's Liberty leakage. At TT the deck gave 38.8 pW with
+the input high and 35.4 pW with it low, against 49.0 pW and 53.3 pW in the Liberty. At SS it gave
+806.7 pW and 268.3 pW against 961.1 pW and 453.2 pW.
+
+The table gives the figures measured on the routed layout of ``dru`` in the working tree at commit
+3242cad on 26 December 2026, which no run record holds yet. The speed grade's layout with
+decoupling cells was not routed at that time, so it has no figures here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru``
+   * - Decoupling cells in the layout
+     - 99,495
+   * - Leakage of one ``DECAPx10``, TT (L, R, SL)
+     - 22.4 pW, 16.4 pW, 30.1 pW
+   * - Leakage of all decoupling cells, TT
+     - 1.01 uW
+   * - Leakage of all decoupling cells, SS
+     - 1.21 uW
+   * - Share of the release power at TT
+     - 0.0006% of 173.8 mW
+   * - Share of the release leakage at TT
+     - 0.04% of 2.8 mW
+
+The leakage is this small because a decoupling cell in its working state holds every transistor on
+with no voltage from drain to source. Only the gate tunnelling current flows, which is why one
+``DECAPx1`` leaks about a twentieth of an ``INVx1``. The figures leave out the gate-to-body current,
+which the kit's model cards turn off, and four card parameters that the simulator does not read
+(``version``, ``coremod``, ``capmod`` and ``nseg``). They take one temperature at each corner and
+no fast corner. The deck shorts the extracted resistors, whose drops at these currents are far below
+a microvolt, and drops the extracted capacitors, which carry no current in a DC solve.
+
 Spare cells
 -----------
 

@@ -14,3 +14,7 @@ OTHER_BUILD := build
 CORE_SITES := 3379
 CORE_ROWS := 1426
 DIE_AREA_MAX := 74000
+
+# power of the release run at the typical corner, and its leakage
+RELEASE_POWER_MW := 196.9
+RELEASE_LEAKAGE_MW := 3.1

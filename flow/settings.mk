@@ -129,3 +129,21 @@ ROUTED_HOLD_MARGIN := 8
 
 # GDS of the kit's cells
 CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# leakage of the decoupling cells from the kit's transistor netlists
+KIT_DIR := $(PDK_ROOT)/asap7
+DECAP_NETLISTS := $(foreach flavor,L R SL,$(KIT_DIR)/netlist/asap7sc7p5t_28_$(flavor).sp)
+
+# Each corner is a model name, volts and degrees, and the name picks the kit's model file 7nm_NAME.pm.
+DECAP_CORNERS := TT,0.7,25 SS,0.63,100
+
+# The deck must give the reference cell its Liberty leakage within a factor of 3 in each state, and each cell
+# the same current into VDD as out of VSS within 1%.
+LEAKAGE_REFERENCE := INVx1_ASAP7_75t_R
+LEAKAGE_REFERENCE_LIBS := TT,$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz SS,$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+LEAKAGE_REFERENCE_FACTOR := 3
+LEAKAGE_BALANCE_PCT := 1
+
+# power of the release run at the typical corner, and its leakage
+RELEASE_POWER_MW := 173.8
+RELEASE_LEAKAGE_MW := 2.8

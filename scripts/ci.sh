@@ -136,6 +136,9 @@ lanes+=("$function_lane")
 # check the model against the cases
 step model python3 tests/test_model.py
 
+# the leakage check of the decoupling cells on its bad inputs, which need no layout
+step decap-leakage make test-decap-leakage
+
 # constraints and taps of the dru layout, beside the function run
 wait "$place_lane" "$place_4k120_lane"
 early_lane=
@@ -189,7 +192,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model cases function function-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
+for name in model decap-leakage cases function function-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
   result=failed
   time=0
   [ -f "$out/$name.status" ] && read -r result time < "$out/$name.status"

@@ -127,11 +127,12 @@ builds in its own folder, `build/` and `build/dru_4k120/`.
 | `make place`, `make CONFIG=dru_4k120 place` | Synthesis, floorplan, grid, scan, spare cells and placement |
 | `make eco`, `make CONFIG=dru_4k120 eco` | Clock tree, routing and the routed repair round |
 | `make views`, `make CONFIG=dru_4k120 views` | GDS and the hand-off views (LEF, Liberty of each mode at SS and FF, netlists, SPEF, SDC), with their checks |
-| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures and view checks (abstract, port budgets, flat timing), each with its bad input |
+| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures, the leakage of the decoupling cells and view checks (abstract, port budgets, flat timing), each with its bad input |
 | `make signoff`, `make CONFIG=dru_4k120 signoff` | Everything to the views, then the whole sign-off in one run (`RECORD=1` writes the configuration's rows of `runs/signoff.csv`) |
+| `make decap-leakage`, `make CONFIG=dru_4k120 decap-leakage` | Leakage of the decoupling cells in the routed layout, from the kit's transistor netlists at TT and SS (`DECAP_DEF=FILE` reads another layout, `test-decap-leakage` gives it bad inputs) |
 | `make crossing-patterns`, `make CONFIG=dru_4k120 crossing-patterns` | After a whole sign-off run: every instance pattern of the configuration's crossing entries against the crossings that the run found (`test-crossing-patterns` gives it a bad input) |
 
-`make ci` regenerates the test cases and runs the model checks, and for both configurations the
+`make ci` regenerates the test cases and runs the model checks and the bad inputs of the decoupling cell leakage check, and for both configurations the
 bench through `signoff` (at `FIGURE lanes 3` and `FIGURE lanes 4`), the flow through scan
 stitching and the spare cells with its floorplan checks and equivalence, and the early sign-off run on the stitched
 layout. Coverage and mutants run on `dru` alone. Independent steps run side by side within 14
