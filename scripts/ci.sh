@@ -29,18 +29,20 @@ fi
 
 # Split the cores between the steps that run side by side, so that the thread counts of the steps
 # running at any one time add up to the budget at most. An early run gets one core for each of its
-# timing runs (every mode at three corners), since it audits the modes only after all of them, and
-# below 8 cores it audits them one or two at a time. The dru function run shares the cores with the
+# timing runs (every mode at three corners) up to eight, since it audits the modes only after all of
+# them, and below 8 cores it audits them one or two at a time. The dru function run shares the cores with the
 # two places and then with the dru early run and the scan capture tests, and the dru_4k120 one with
 # the dru_4k120 early run once the scan capture tests have ended.
 cores="${CI_CORES:-14}"
 scan_threads=1
-early_jobs=$((mode_count * 3))
-early_4k120_jobs=$((mode_count_4k120 * 3))
+# With four modes an early run would take twelve cores and starve the bench, so it gets eight at most.
+early_most=8
+early_jobs=$((mode_count * 3 < early_most ? mode_count * 3 : early_most))
+early_4k120_jobs=$((mode_count_4k120 * 3 < early_most ? mode_count_4k120 * 3 : early_most))
 function_jobs=$((cores - early_jobs - scan_threads))
 function_4k120_jobs=$((cores - early_4k120_jobs))
 flow_jobs=$((cores / threads))
-if [ "$function_jobs" -lt 1 ] || [ "$function_4k120_jobs" -lt 1 ] || [ "$function_4k120_jobs" -gt "$function_jobs" ] ||
+if [ "$function_jobs" -lt 1 ] || [ "$function_4k120_jobs" -lt 1 ] || [ "$function_4k120_jobs" -gt $((function_jobs + scan_threads)) ] ||
    [ $((function_jobs + 2 * threads + 1)) -gt "$cores" ]; then
   echo "ci: two places of $threads threads, early runs of $early_jobs and $early_4k120_jobs jobs and scan tests of" \
     "$scan_threads thread do not fit in $cores cores"
