@@ -233,12 +233,13 @@ $(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc))
 VIEW_PARASITICS := $(CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
 VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
-views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_PARASITICS) $(VIEW_MODELS) $(VIEWS)/scan_chains.rst check-views
+VIEW_PINS := $(VIEWS)/$(TOP)_pins.txt
+views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_PARASITICS) $(VIEW_MODELS) $(VIEW_PINS) $(VIEWS)/scan_chains.rst check-views
 .PHONY: check-views test-view-checks scan-list
 
-$(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+$(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/$(TOP)_final.spef flow/views.tcl flow/view_files.tcl $(LAYOUT_SCRIPTS)
 	$(call logged,abstract netlists and constraints,$(VIEWS)/views.log, \
-	  INPUT_DB=$< VIEW_DIR=$(VIEWS) $(TIMED) flow/views.tcl)
+	  INPUT_DB=$< INPUT_SPEF=$(ROUTE)/$(TOP)_final.spef VIEW_DIR=$(VIEWS) $(TIMED) flow/views.tcl)
 
 # ASAP7 has one set of extraction rules, so each corner's parasitics are the final extraction.
 $(VIEW_PARASITICS): $(ROUTE)/$(TOP)_final.spef
@@ -255,12 +256,17 @@ $(VIEWS)/model/%.sdc: constraints/%.sdc $(VIEWS)/model/common.sdc
 
 # Each mode and corner gets a session of its own. With two corners loaded the fast model takes the slow clock-to-output, and a second mode's constraints would add to the first's.
 define timing_view
-$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/$(1).sdc $(VIEWS)/$(TOP)_$(2).spef flow/timing_views.tcl $(LAYOUT_SCRIPTS)
+$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(ROUTE)/$(TOP)_final.odb $(VIEWS)/model/$(1).sdc $(VIEWS)/$(TOP)_$(2).spef flow/timing_views.tcl \
+  flow/view_files.tcl $(LAYOUT_SCRIPTS)
 	$$(call logged,timing model of $(1) mode at the $(2) corner,$(VIEWS)/model/$(1)_$(2).log, \
 	  INPUT_DB=$$< INPUT_SPEF=$(VIEWS)/$(TOP)_$(2).spef SDC_FILE=$(VIEWS)/model/$(1).sdc MODE=$(1) CORNERS=$(2) \
 	  OUTPUT_LIB=$$@ OUTPUT_ARRIVAL=$(VIEWS)/model/$(1)_$(2).arrival $(LAYOUT) flow/timing_views.tcl)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# signal pins of the abstract, for the chip's floorplan
+$(VIEW_PINS): $(VIEWS)/$(TOP).lef scripts/pin_list.py
+	@python3 scripts/pin_list.py --lef $< --output $@
 
 # checks of the abstract against the layout and the pin order, and of the models against the port budgets and flat timing
 check-views: $(VIEWS)/checks/lef.txt $(VIEWS)/checks/liberty.txt $(VIEWS)/checks/model_timing.txt
@@ -375,6 +381,130 @@ scan-list: $(ROUTE)/$(TOP)_final.def scripts/scan_chains.tcl
 	  LAYOUT_DEF=$< OUTPUT=$(VIEWS)/scan_chains.rst DOCUMENT=doc/integration.rst $(SCAN_LIST))
 
 SCAN_LIST = openroad -no_init -exit -threads $(THREADS) scripts/scan_chains.tcl
+
+# hand-off views committed under views/, the integration trial of the abstract and the read-back of the constraints
+.PHONY: commit-views compare-views test-compare-views readback-lef test-readback-lef readback-sdc test-readback-sdc handoff-checks
+
+COMMITTED_VIEWS := views/$(CONFIG)
+HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(VIEW_PINS) $(MODES:%=$(VIEWS)/$(TOP)_%.sdc) $(VIEW_MODELS)
+
+# Refresh the committed views from the built ones, once the view checks pass.
+commit-views: $(HANDOFF_VIEWS) check-views
+	@rm -rf $(COMMITTED_VIEWS)
+	@mkdir -p $(COMMITTED_VIEWS)
+	@cp $(HANDOFF_VIEWS) $(COMMITTED_VIEWS)/
+	@echo "copied $(words $(HANDOFF_VIEWS)) views into $(COMMITTED_VIEWS)"
+
+# Compare the committed views with the built ones. Liberty figures may differ by 1% or 0.5 ps, as in sign-off's rebuilt check.
+COMPARE_VIEWS = python3 scripts/compare_views.py --built $(VIEWS) --names $(notdir $(HANDOFF_VIEWS))
+compare-views: $(BUILD)/checks/views.txt
+test-compare-views: $(BUILD)/tests/views_changed/result.txt
+
+$(BUILD)/checks/views.txt: $(HANDOFF_VIEWS) $(wildcard $(COMMITTED_VIEWS)/*) scripts/compare_views.py FORCE
+	@echo "== committed views against the built ones"
+	@$(RUN_CHECK) pass $@.log "PASS: committed views" $(COMPARE_VIEWS) --committed $(COMMITTED_VIEWS)
+	@cp $@.log $@
+
+$(BUILD)/tests/views_changed/result.txt: $(HANDOFF_VIEWS) scripts/compare_views.py tests/cases/views_changed/change_budget.py \
+  tests/cases/views_changed/expect.txt FORCE
+	@echo "== view comparison with a committed func constraint changed"
+	@rm -rf $(@D) && mkdir -p $(@D)/views
+	@cp $(COMMITTED_VIEWS)/* $(@D)/views/
+	@python3 tests/cases/views_changed/change_budget.py $(@D)/views/$(TOP)_func.sdc
+	@$(RUN_CHECK) fail $@.log tests/cases/views_changed/expect.txt $(COMPARE_VIEWS) --committed $(@D)/views
+	@cp $@.log $@
+
+# Route the committed abstract alone in a harness die, each signal pin wired to a harness pin on its edge.
+READBACK := $(BUILD)/readback
+READBACK_LEF = env TOP=$(TOP) HARNESS_MARGIN=$(HARNESS_MARGIN) THREADS=$(HARNESS_THREADS) $(LAYOUT) scripts/readback_lef.tcl
+readback-lef: $(READBACK)/lef/figures.txt
+test-readback-lef: $(BUILD)/tests/lef_pin_off_track/result.txt
+
+$(READBACK)/lef/figures.txt: $(COMMITTED_VIEWS)/$(TOP).lef scripts/readback_lef.tcl
+	@echo "== integration trial of the committed abstract"
+	@mkdir -p $(@D)
+	@BLOCK_LEF=$< REPORT_DIR=$(@D) OUTPUT=$@.new $(RUN_CHECK) pass $(@D)/trial.log "routed in the harness with no marker" $(READBACK_LEF)
+	@mv $@.new $@
+
+$(BUILD)/tests/lef_pin_off_track/result.txt: $(COMMITTED_VIEWS)/$(TOP).lef scripts/readback_lef.tcl \
+  tests/cases/lef_pin_off_track/move_pin.py tests/cases/lef_pin_off_track/expect.txt
+	@echo "== integration trial of an abstract with clk off its track"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@python3 tests/cases/lef_pin_off_track/move_pin.py $< $(@D)/$(TOP).lef
+	@BLOCK_LEF=$(@D)/$(TOP).lef REPORT_DIR=$(@D)/trial OUTPUT=$(@D)/figures.txt $(RUN_CHECK) fail $@.log \
+	  tests/cases/lef_pin_off_track/expect.txt $(READBACK_LEF)
+	@cp $@.log $@
+
+# Read each mode's written constraints in a fresh timing session at each sign-off corner, with the final netlist and
+# parasitics, and compare its worst setup and hold, overall and at the outputs, with the sign-off run's.
+# READBACK_SDC_DIR=$(VIEWS) reads the built constraints in place of the committed ones.
+SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
+READBACK_SDC_DIR ?= $(COMMITTED_VIEWS)
+READBACK_CORNERS := SS TT FF
+READBACK_TOLERANCE := 1.0
+# OpenSTA times the read-back, as it does sign-off. The layout tool's timer read the setup of the lockup latch
+# scan_lockup_8 in shift 6.4 ps under sign-off's, and other setup and hold ends up to 1 ps apart.
+READBACK_SESSION = sta -no_init -exit
+READBACK_LIBS_SS := $(SLOW_LIBS)
+READBACK_LIBS_TT := $(subst _SS_,_TT_,$(SLOW_LIBS))
+READBACK_LIBS_FF := $(FAST_LIBS)
+
+# ASAP7 has one set of extraction rules, so the typical corner reads the slow corner's parasitics, which are the same.
+READBACK_SPEF_SS := $(VIEWS)/$(TOP)_slow.spef
+READBACK_SPEF_TT := $(VIEWS)/$(TOP)_slow.spef
+READBACK_SPEF_FF := $(VIEWS)/$(TOP)_fast.spef
+
+# The sessions read copies of the flop libraries whose clock gates pass the clock unconditionally when open.
+GATE_LIBS := $(READBACK)/liberty
+gate_lib = $(if $(findstring _SEQ_,$(1)),$(GATE_LIBS)/$(notdir $(1)),$(1))
+readback_libs = $(foreach lib,$(READBACK_LIBS_$(1)),$(call gate_lib,$(lib))) $(MACRO_LIBS)
+
+define gate_copy
+$(GATE_LIBS)/$(notdir $(1)): $(1) scripts/clock_gate_liberty.py
+	@mkdir -p $$(@D)
+	@python3 scripts/clock_gate_liberty.py --input $$< --output $$@
+endef
+GATE_SOURCES := $(sort $(foreach corner,$(READBACK_CORNERS),$(foreach lib,$(READBACK_LIBS_$(corner)),$(if $(findstring _SEQ_,$(lib)),$(lib)))))
+$(foreach lib,$(GATE_SOURCES),$(eval $(call gate_copy,$(lib))))
+
+# One session for a mode, a corner, the constraints and the output folder.
+define readback_session
+$(4)/$(1)_$(2).txt: $(3) $(VIEWS)/$(TOP).v $(READBACK_SPEF_$(2)) $(call readback_libs,$(2)) scripts/readback_sdc.tcl
+	$$(call logged,constraint read-back of the $(1) mode at $(2),$$@.log, \
+	  LIBS="$(call readback_libs,$(2))" NETLIST=$(VIEWS)/$(TOP).v SDC_FILE=$(3) SPEF_FILE=$(READBACK_SPEF_$(2)) \
+	  CORNER=$(2) OUTPUT=$$@ $(READBACK_SESSION) scripts/readback_sdc.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_session,$(mode),$(corner),$(READBACK_SDC_DIR)/$(TOP)_$(mode).sdc,$(READBACK)/sdc))))
+
+COMPARE_READBACK = python3 scripts/compare_readback.py --corners $(READBACK_CORNERS) --tolerance $(READBACK_TOLERANCE) --report $(SIGNOFF_REPORT)
+readback-sdc: $(READBACK)/sdc/compare.txt
+test-readback-sdc: $(BUILD)/tests/sdc_dropped_budget/result.txt
+
+$(READBACK)/sdc/compare.txt: $(foreach mode,$(MODES),$(foreach corner,$(READBACK_CORNERS),$(READBACK)/sdc/$(mode)_$(corner).txt)) \
+  $(wildcard $(SIGNOFF_REPORT)) scripts/compare_readback.py
+	@echo "== read-back slack against sign-off's, $(SIGNOFF_REPORT)"
+	@$(RUN_CHECK) pass $@.log "PASS: read-back" $(COMPARE_READBACK) --modes $(MODES) --results $(@D)
+	@cp $@.log $@
+
+# the same sessions of the func mode on constraints without the output budget of the port on sign-off's worst
+# output setup path at FF
+DROPPED_BUDGET := $(BUILD)/tests/sdc_dropped_budget
+
+$(DROPPED_BUDGET)/$(TOP)_func.sdc: $(READBACK_SDC_DIR)/$(TOP)_func.sdc $(wildcard $(SIGNOFF_REPORT)) \
+  tests/cases/sdc_dropped_budget/drop_budget.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/sdc_dropped_budget/drop_budget.py $< $@ $(SIGNOFF_REPORT)
+
+$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_session,func,$(corner),$(DROPPED_BUDGET)/$(TOP)_func.sdc,$(DROPPED_BUDGET))))
+
+$(DROPPED_BUDGET)/result.txt: $(foreach corner,$(READBACK_CORNERS),$(DROPPED_BUDGET)/func_$(corner).txt) \
+  $(wildcard $(SIGNOFF_REPORT)) scripts/compare_readback.py tests/cases/sdc_dropped_budget/expect.txt
+	@echo "== read-back of func constraints without the budget of the worst output"
+	@$(RUN_CHECK) fail $@.log tests/cases/sdc_dropped_budget/expect.txt $(COMPARE_READBACK) --modes func --results $(@D)
+	@cp $@.log $@
+
+# hand-off checks, each with its bad input
+handoff-checks: compare-views test-compare-views readback-lef test-readback-lef readback-sdc test-readback-sdc
 
 # Sign off the whole block in one run, alone on the machine, since a run at four jobs takes about 36 GB.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
@@ -502,7 +632,8 @@ $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks
+own-checks: scan-sim test-scan-sim xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return layout-figures test-layout-figures check-views test-view-checks \
+  handoff-checks
 
 SIM := $(BUILD)/sim
 RUN_CHECK = bash scripts/run_check.sh

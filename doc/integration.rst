@@ -42,8 +42,9 @@ and the fourth lane adds an accumulator pair of two register-file macros.
      - ``build/``
      - ``build/dru_4k120/``
    * - Hand-off views
-     - ``build/views/`` and ``build/gds/dru.gds``
-     - ``build/dru_4k120/views/`` and ``build/dru_4k120/gds/dru.gds``
+     - ``views/dru/`` (committed), ``build/views/`` and ``build/gds/dru.gds``
+     - ``views/dru_4k120/`` (committed), ``build/dru_4k120/views/`` and
+       ``build/dru_4k120/gds/dru.gds``
    * - Built by
      - ``make views``
      - ``make CONFIG=dru_4k120 views``
@@ -950,12 +951,17 @@ release run of ``dru``, on the layout of release 1.0. Those of the speed grade f
      - ``dru.lef``
      - all
      - ``scripts/check_lef.py``: 324 pins equal the layout's, 264 west and 58 east pins in the
-       listed order on M4 and M6, ``VDD`` and ``VSS`` on M8 and M9. A read of the abstract by a
-       top-level router was not run
+       listed order on M4 and M6, ``VDD`` and ``VSS`` on M8 and M9. Routed alone in a harness die
+       by ``make readback-lef``, as described in Integration trial of the abstract
+   * - Pin list
+     - ``dru_pins.txt``
+     - all
+     - Written by ``scripts/pin_list.py`` from the abstract: the 322 signal pins with direction,
+       edge, layer and center
    * - Timing models
      - ``dru_MODE_CORNER.lib``
-     - ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), each of ``func``, ``bist``
-       and ``shift``, and ``capture`` in the speed grade, each in a session of its own
+     - ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), each of ``func``, ``bist``,
+       ``shift`` and ``capture``, each in a session of its own
      - ``scripts/check_liberty.py``: 564 port checks in ``func`` and ``bist`` and 596 in
        ``shift`` at each corner, least margin 24.8 ps at SS and 10.5 ps at FF (hold of
        ``scan_in[8]``), and every late clock-to-output lower at FF than at SS. Compared with
@@ -978,12 +984,12 @@ release run of ``dru``, on the layout of release 1.0. Those of the speed grade f
        extraction rules. Sign-off's own extraction of the same layout gives the same parasitics.
        Read by the model sessions and by the flat timing check
    * - Constraints
-     - ``dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc``, and ``dru_capture.sdc`` in the
-       speed grade
+     - ``dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc`` and ``dru_capture.sdc``
      - every corner, one file a mode
-     - Written by the layout tool from ``constraints/*.sdc`` as sign-off read them after the
-       clock tree, with port delays against the register nearest the mean arrival. Sign-off reads
-       the constraints in ``constraints/``, so these files were not read back
+     - Written by the layout tool from ``constraints/*.sdc`` with the routed parasitics read
+       first, so that port delays count from the register nearest the mean arrival on the routed
+       wires at SS and FF. Sign-off reads the constraints in ``constraints/``. ``make
+       readback-sdc`` reads these files back, as described in Constraint read-back
    * - Scan chain list
      - ``scan_chains.rst``, and the tables in Scan
      - scan shift
@@ -1044,3 +1050,110 @@ The flat sessions also give the hold slack between the block's registers, which 
 the parent as in the block alone: 23.1 ps at SS and 8.1 ps at FF in every mode. With the model
 constraints, which leave out the ports' driving cell, the least hold of the block alone at FF is
 0.2 ps, on a path from an input port. The delay of the chip's driver adds to it.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The views that you take into the chip are committed under ``views/dru/`` and
+``views/dru_4k120/``, one folder for each configuration. Each holds the abstract ``dru.lef``, the
+pin list ``dru_pins.txt``, the constraints ``dru_MODE.sdc`` of the four modes and the timing
+models ``dru_MODE_slow.lib`` and ``dru_MODE_fast.lib``, 14 files in all. ``make commit-views``
+(``make CONFIG=dru_4k120 commit-views`` for the speed grade) builds the views of the current
+layout, runs the view checks and copies the files into the folder, so a new layout is handed off
+with that one command.
+
+Each file begins with a comment that names the script that wrote it, and no file holds a date, a
+path, a user name or a tool's name. A rebuild of the same layout therefore gives the same bytes.
+``make compare-views`` compares the committed files with the built ones, the Liberty figures within
+1% or 0.5 ps and every other line exactly, and sign-off's ``rebuilt`` check does the same from the
+``[[rebuilt]]`` entries of ``signoff/dru.toml`` and ``signoff/dru_4k120.toml``. The pin list gives
+each signal pin with its direction, edge, layer and center in um from the lower left corner of the
+outline, sorted by edge and then along it.
+
+Integration trial of the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make readback-lef`` places the block as a hard macro in a harness die that is 20.16 um larger on
+every side, a whole number of every layer's track pitch. The harness reads the technology LEF and
+the committed ``dru.lef`` and nothing else. Each of the 322 signal pins is wired to a harness pin on
+the same edge, layer and track, and the layout tool's global and detailed router route the nets on
+M2 to M7. The trial fails when a pin of the abstract lies on no track of its layer, and on any
+marker of the router or of a fresh rule check, any open and any net without wire. Its bad input,
+``tests/cases/lef_pin_off_track``, moves ``clk`` up by half an M4 pitch (``make
+test-readback-lef``). The trial names the pin, and the detailed router stops because it finds no
+way into it.
+
+Constraint read-back
+~~~~~~~~~~~~~~~~~~~~
+
+``make readback-sdc`` reads the committed SDC of each mode in a fresh OpenSTA session at each
+sign-off corner, SS, TT and FF, with the final netlist ``dru.v`` and the routed parasitics (the
+typical corner reads the slow corner's, since ASAP7 has one set of extraction rules). Each session
+sets up the corner as sign-off does. It reads only that corner's cell libraries, with the clock
+gates' enabled arcs made unconditional, and the macros' typical views. It times on-chip variation
+with recovery, removal and clock gating checks. The 5% derates and the 10% derate of the SRAM
+macros come from the SDC itself. The check compares four figures of each session with those of
+the sign-off run's ``report.json`` (``SIGNOFF_REPORT``, by default
+``build/signoff/CONFIG/report.json``): the worst setup and hold, and the worst setup and hold at the
+output ports. It fails when a figure lies more than 1 ps from sign-off's, or when either side has
+no figure. ``READBACK_SDC_DIR=build/views`` reads the built constraints instead.
+
+The bad input of ``make test-readback-sdc`` drops both output delays of the port on sign-off's
+worst output setup path in ``func`` at FF, ``out_data[62]`` in both releases. The read-back then
+reports the next output as the worst and fails.
+
+``make handoff-checks`` runs the view comparison, the integration trial, the read-back and their
+bad inputs, and ``make own-checks`` includes it.
+
+Results on the released layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the results of these targets on the routed layouts of the two releases (commit
+b0fdd38), read back against the release sign-off runs of both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Result
+     - ``dru``
+     - ``dru_4k120``
+   * - Views built twice from the layout
+     - 14 of 14 files equal byte for byte
+     - 14 of 14 files equal to the first build's
+   * - Sign-off ``rebuilt``
+     - 14 of 14 pass. A pin moved in the committed abstract and one Liberty value raised by 5%
+       fail it
+     - 14 of 14 pass
+   * - Harness die
+     - 227.106 x 409.410 um
+     - 227.106 x 429.660 um
+   * - Global and detailed route of the 322 nets
+     - 0.4 s at 3 threads
+     - 0.4 s at 3 threads
+   * - Markers, opens, nets without wire
+     - 0, 0 and 0
+     - 0, 0 and 0
+   * - Read-back, worst setup and hold
+     - 16 of 18 equal to 0.001 ps. In ``func`` and ``bist`` at FF the setup reads 1.264 ps over
+       sign-off's, on the output ``out_data[62]``
+     - 24 of 24 equal to 0.001 ps
+   * - Read-back at the outputs
+     - 8 of 18 within 1 ps. The other 10 read 1.227 to 1.458 ps over sign-off's, at TT and FF
+     - 24 of 24 within 1 ps, at most 0.938 ps apart (output setup in ``shift`` at FF)
+   * - Read-back of ``capture``
+     - Not compared, since the sign-off run of release 1.0 has no ``capture`` mode
+     - Included above
+   * - Bad inputs
+     - Each fails as expected
+     - Each fails as expected, the dropped budget by 3.9 ps at FF
+
+Sign-off times each corner in a session of its own, and at each corner its port delays count from
+the register nearest that corner's mean clock arrival. A written SDC names one register for all
+corners, the one nearest the mean at both SS and FF. On the ``dru`` layout that register lies
+within 0.1 ps of sign-off's mean at every corner. Its early and late arrivals spread less about
+that mean than those of the registers that sign-off picks, so the output checks at TT and FF read
+1.2 to 1.5 ps more slack, and ``make readback-sdc`` fails for ``dru`` on those figures. Before the
+parasitics were read ahead of the constraints, the register was chosen on unloaded wires, and the
+output setup in ``func`` at FF read 4.7 ps off. The internal paths read back exactly in both
+configurations.

@@ -5,7 +5,7 @@ TOP := dru
 THREADS := 4
 DESIGN_FILE := design.json
 LANES := 3
-MODES := func bist shift
+MODES := func bist shift capture
 SIGNOFF_CONFIG := signoff/dru.toml
 SIGNOFF_LIMITS := signoff/dru.limits.toml
 OTHER_CONFIG := dru_4k120
@@ -112,6 +112,11 @@ ROUTED_SETUP_MARGIN := 8
 
 # Repair routed hold to 8 ps. Timed flat inside a chip, hold within a block reads up to 6 ps worse than the block alone, so the block keeps that much at sign-off.
 ROUTED_HOLD_MARGIN := 8
+
+# Give the integration trial 20.16 um around the block, a whole number of every layer's track pitch, so that the
+# block's pins stay on the harness tracks.
+HARNESS_MARGIN := 20.16
+HARNESS_THREADS := 3
 
 # GDS of the kit's cells
 CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)

@@ -6,6 +6,23 @@ synth = "build/synth/dru.v"
 def = "build/route/dru_final.def"
 gds = "build/gds/dru.gds"
 
+# Hand-off views, which make commit-views copies from the built ones.
+[[rebuilt]]
+committed = "views/dru/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/dru/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/dru/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/dru/dru_pins.txt"
+built = "build/views/dru_pins.txt"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

@@ -6,6 +6,23 @@ synth = "build/dru_4k120/synth/dru.v"
 def = "build/dru_4k120/route/dru_final.def"
 gds = "build/dru_4k120/gds/dru.gds"
 
+# Hand-off views, which make commit-views copies from the built ones.
+[[rebuilt]]
+committed = "views/dru_4k120/*.lef"
+built = "build/dru_4k120/views/*.lef"
+
+[[rebuilt]]
+committed = "views/dru_4k120/*.lib"
+built = "build/dru_4k120/views/*.lib"
+
+[[rebuilt]]
+committed = "views/dru_4k120/*.sdc"
+built = "build/dru_4k120/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/dru_4k120/dru_pins.txt"
+built = "build/dru_4k120/views/dru_pins.txt"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

@@ -108,8 +108,11 @@ list them with the surviving mutants:
 - The timing models give the three asynchronous inputs (`rst_n`, `ring_rst_n`, `bist_start`) a
   setup arc that a latency-free bound cannot express. The integration notes give the bound that
   the chip must apply instead.
-- The abstracts were not read by a top-level router, and the written constraints were not read
-  back.
+- The committed abstracts route clean in a harness die, and the written constraints of
+  `dru_4k120` read back within 1 ps of its sign-off in every mode and corner. Those of `dru` read
+  its output checks at TT and FF 1.2 to 1.5 ps over sign-off's, because one SDC names one
+  reference register for the three corners where sign-off picks one at each, and its `capture`
+  mode has no sign-off figures to compare with (integration notes, section Hand-off views).
 
 ## Using the repository
 
@@ -127,7 +130,8 @@ builds in its own folder, `build/` and `build/dru_4k120/`.
 | `make place`, `make CONFIG=dru_4k120 place` | Synthesis, floorplan, grid, scan and placement |
 | `make eco`, `make CONFIG=dru_4k120 eco` | Clock tree, routing and the routed repair round |
 | `make views`, `make CONFIG=dru_4k120 views` | GDS and the hand-off views (LEF, Liberty of each mode at SS and FF, netlists, SPEF, SDC), with their checks |
-| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures and view checks (abstract, port budgets, flat timing), each with its bad input |
+| `make own-checks`, `make CONFIG=dru_4k120 own-checks` | Scan shift, four-state reset, assertions from a random start, the bad inputs of the label rotation and BIST return tests, layout figures, view checks (abstract, port budgets, flat timing) and hand-off checks (committed views, integration trial of the abstract, constraint read-back), each with its bad input |
+| `make commit-views`, `make CONFIG=dru_4k120 commit-views` | The views, their checks, and a copy of the hand-off views into `views/dru/` or `views/dru_4k120/` |
 | `make signoff`, `make CONFIG=dru_4k120 signoff` | Everything to the views, then the whole sign-off in one run (`RECORD=1` writes the configuration's rows of `runs/signoff.csv`) |
 | `make crossing-patterns`, `make CONFIG=dru_4k120 crossing-patterns` | After a whole sign-off run: every instance pattern of the configuration's crossing entries against the crossings that the run found (`test-crossing-patterns` gives it a bad input) |
 
