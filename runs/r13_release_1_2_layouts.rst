@@ -88,8 +88,9 @@ stage with three modes. A run of the release 1.0 settings with a first version o
 classification, which recorded only ends under 5 ps and left 2,497 buffers unclassified, counted
 377 buffers on paths between the two clocks, in shift alone.
 
-At four lanes the hold buffers of the clock tree stage fell from 8,127 to PENDING_4K. Scan chain
-paths took 5,152 buffers with chains by x and 358 with chains by gate.
+At four lanes the hold buffers of the clock tree stage fell from 8,127 to 2,371. Scan chain
+paths took 5,152 buffers with chains by x and 358 with chains by gate, and paths between the two
+clocks 14 with the ring tree balanced.
 
 The remaining shares are the design's. The macros need about 50 ps of hold on every input, and
 the functional ends are short paths between registers. By mode, every class but one is padded in
@@ -100,12 +101,67 @@ paths between the clocks in shift and capture alone.
 Spare and decoupling cells
 --------------------------
 
-PENDING_SPARES
+The spare cells go in after scan stitching, as clusters on grids over the cells of the ring node,
+the fitter, the blender and the lanes, and on a coarser grid over the rest of the core
+(``flow/spares.tcl``; the specification derives the count and the mix). The filler places the
+kit's decoupling cells first and plain filler in the rest. Both configurations kept their outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make layout-figures``)
+     - ``dru``
+     - ``dru_4k120``
+   * - Spare cells, clusters
+     - 1,107 in 123 (1.06% of 104,216 synthesized cells)
+     - 1,062 in 118 (0.93% of 113,854)
+   * - Spare cells by region: lane, fit, blend, ring, core
+     - 495, 207, 234, 36, 135
+     - 504, 261, 216, 54, 27
+   * - Decoupling cells, area, share of the core
+     - 98,504, 20,674.0 um2, 31.06%
+     - 106,735, 21,527.1 um2, 30.64%
+   * - Logic cells, SLVT share
+     - 116,871, 5.50%
+     - 128,106, 4.45%
+   * - Utilization after routing
+     - 57.15% (release 57.53%)
+     - 57.43% (release 58.03%)
+
+The spare flops hang on ``clk``, so that a metal-only fix can use them without a new clock
+buffer, and the tree builder gave them their own leaves (about 500 more clock buffers in ``dru``
+in the first layout with spares).
 
 Routed results
 --------------
 
-PENDING_ROUTED
+Global route ended with no overflow in either configuration (usage 15.9% and 16.8%), with setup
+at +21.9 ps and +11.4 ps at SS and hold at -0.7 ps and -3.3 ps at FF before the routed repair.
+Detailed routing left no router violation, and the routed repair touched the failing ends only.
+
+.. list-table:: Final timing of the flow, routed and extracted (``build/route/final.txt``)
+   :header-rows: 1
+
+   * - Configuration
+     - Setup WNS, SS, every mode
+     - Hold WNS, FF, every mode
+     - Hold WNS, SS
+     - Router violations
+   * - ``dru``
+     - +46.6 ps (func and bist)
+     - +8.1 ps
+     - +20.9 ps
+     - 0
+   * - ``dru_4k120``
+     - +27.3 ps (func and bist)
+     - +6.1 ps
+     - +22.2 ps
+     - 0
+
+The speed grade's routed repair padded 55 ends to 8.1 ps on the repair's own estimate, and the
+extraction of the rerouted buffers read 6.1 ps. That is under the 8 ps that the timing budgets
+keep for flat timing in the chip and above the 6 ps by which flat timing was seen to read worse,
+so no second round was run.
 
 What was not checked here
 -------------------------
