@@ -578,12 +578,24 @@ register tree, so that they are not clocked ahead of the flops that feed them. C
 (ASAP7 ICG, test enable from ``test_mode`` or ``scan_en``) sit on the lanes, the fitter, the
 solver, the blender, the BIST controllers and the collar comparators.
 
+The ``ring_clk`` tree is only three levels deep, so it would reach its registers about 200 ps
+before the ``clk`` tree reaches its own. In shift and capture both clocks come from one tester
+source, and that lead would cost hold buffers on every path between the two clocks. The tree
+stage therefore delays ``ring_clk`` at its root, one buffer at a time, until the mean arrival of
+its registers meets that of the ``clk`` registers at the slow corner on estimated wires (8
+buffers in ``dru`` and 10 in ``dru_4k120``). In function and BIST mode the two clocks stay
+asynchronous, so the delay changes no timed path there.
+
 Scan
 ~~~~
 
 Scan has 16 chains of lengths within 5% of each other, stitched by location after a first global
 placement. A chain changes clock at most once, through a lockup latch, and never ends on the
-first stage of a synchronizer.
+first stage of a synchronizer. Each chain takes a stripe of the core, runs west along its lower
+half and back east along its upper half, and keeps the flops of one clock gate together, ordered
+by the gate's mean x. Neighbours behind different gates sit on branches that the tree balances
+only coarsely, and with chains ordered by x alone such pairs took most of the hold buffers of
+the tree stage.
 
 Spare cells
 ~~~~~~~~~~~
