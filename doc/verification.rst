@@ -384,7 +384,7 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
 A row that names no configuration holds for both. Every value of ``dru`` in this table was read
 over the ring in the sign-off run of commit fa7be82 (the logs print each read), and each fault run
 reads the same values after both of its BIST runs. The two runs with a coupling fault in M were
-read in the bench checks of both configurations on commit b7ed77f with the change that added the
+read in the bench checks of both configurations on the tree of commit 0761d48, which added the
 fault (see What was run), and they too read the same values after both BIST runs. The exact check
 of a single-macro run also sees a swapped status bit, which the run with every macro at fault
 cannot. This was tried once by hand on a copy of the RTL with the D0 and D1 fail flags swapped,
@@ -755,8 +755,8 @@ sign-off of the speed grade runs them at 4 lanes as well.
 
 The figures below come from ``signoff run signoff/dru.toml --only design,bench,coverage,mutants
 -j 3`` and the same run of ``signoff/dru_4k120.toml``, each made twice. The runs before were made
-on commit b7ed77f. The runs after were made on commit b7ed77f with the changes of the sections
-Accumulator writes and Coupling faults applied and not yet committed. Both have the RTL of the
+on commit b7ed77f. The runs after were made on the tree of commit 0761d48, which adds the changes
+of the sections Accumulator writes and Coupling faults to b7ed77f. Both have the RTL of the
 releases (commit b0fdd38), so they drew the same mutants as the release runs, and each ended with
 every check passed.
 
@@ -853,8 +853,8 @@ can tell them from the RTL, for these reasons:
 What was run
 ------------
 
-For the count of accumulator writes and the coupling faults in M, these were run on commit b7ed77f
-with the change applied and not yet committed. ``signoff run signoff/dru.toml --only
+For the count of accumulator writes and the coupling faults in M, these were run on the tree of
+commit 0761d48. ``signoff run signoff/dru.toml --only
 design,bench,coverage,mutants -j 3`` and the same run of ``signoff/dru_4k120.toml`` passed every
 check, with the figures under Coverage and mutants. Their bench checks passed 16 of 16 items each
 and read the BIST values of Memory BIST. ``make test-accumulator-writes test-bist-coupling`` passed
