@@ -33,8 +33,8 @@ and the fourth lane adds an accumulator pair of two register-file macros.
      - 90 Hz
      - 120 Hz
    * - Release
-     - 1.0
-     - 1.1
+     - 1.2 (1.0 before)
+     - 1.2 (1.1 before)
    * - Timed modes
      - Function, BIST, scan shift, scan capture
      - Function, BIST, scan shift, scan capture
@@ -137,22 +137,24 @@ so balance the fabric's clock to the arrival of the configuration that you place
      - ``dru_4k120``, SS
      - ``dru_4k120``, FF
    * - ``clk``
-     - 255.2 ps
-     - 160.6 ps
-     - 295.9 ps
-     - 185.7 ps
+     - 256.6 ps
+     - 162.7 ps
+     - 273.8 ps
+     - 171.8 ps
    * - ``ring_clk``
-     - 93.5 ps
-     - 61.3 ps
-     - 96.7 ps
-     - 64.3 ps
+     - 293.7 ps
+     - 178.0 ps
+     - 296.6 ps
+     - 181.0 ps
 
-The table gives the mean clock arrival at the registers. The arrivals of ``dru`` were measured
-by the timing model sessions of ``make views`` in the release run, on the layout of release 1.0.
-Those of the speed grade were measured by the sessions of ``make CONFIG=dru_4k120 views`` in its
-release run, and are the same in all four of its modes. Each session writes its own in
+The table gives the mean clock arrival at the registers on the release 1.2 layouts, as measured by
+the timing model sessions of ``make views`` and ``make CONFIG=dru_4k120 views`` on those layouts.
+The arrivals are the same in all four modes. Each session writes its own in
 ``model/MODE_CORNER.arrival`` under the configuration's views folder. The ``clk`` tree of the
-speed grade is longer because its middle band is taller.
+speed grade is longer because its middle band is taller. The ``ring_clk`` tree is delayed at its
+root to meet the ``clk`` registers at the slow corner on estimated wires, so that shift and
+capture need no hold buffers between the two clocks, and after routing its registers are clocked
+23 to 37 ps after the ``clk`` registers at SS.
 
 Throughput
 ----------

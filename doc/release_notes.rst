@@ -28,6 +28,40 @@ Commit b0fdd38 also builds release 1.0: its ``make signoff`` rebuilds the 3-lane
 byte and passes with the record check matching (*4K120 speed grade: release sign-off*, section
 on the 3-lane repeat).
 
+Release 1.2
+-----------
+
+Release 1.2 closes the test and hand-off side of both configurations, ``dru`` and ``dru_4k120``,
+from one main. The function and the RTL are those of releases 1.0 and 1.1, and the outlines are
+unchanged. Both layouts were built again, so each configuration has a whole sign-off run of its
+own.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``dru`` times scan capture as its fourth mode, with the speed grade's constraints, clock entries
+  and reset-bypass crossing. Hold is met at SS, TT and FF in all four modes of both
+  configurations.
+- The own check ``scan-test`` simulates the entry into scan from function mode with a tile in
+  flight, 32 captures compared bit by bit with the synthesized netlist, and the exit from scan
+  followed by a tile checked against the model, on the final netlist of each configuration. A
+  short form runs in CI, and ``make equivalence-capture`` proves the capture logic.
+- Both layouts carry spare cells (1,107 in 123 clusters in ``dru``, 1,062 in 118 in
+  ``dru_4k120``), and the filler places decoupling cells first. The integration notes give the
+  spare map.
+- Detailed placement repairs setup, so the speed grade's placed timing is +20.0 ps instead of
+  -51.5 ps. The chains keep the flops of one clock gate together and ``ring_clk`` is delayed at
+  its root to the ``clk`` tree's arrival, which took the hold buffers of the tree stage from
+  5,733 to 1,594 (``dru``) and from 8,127 to 2,371 (``dru_4k120``).
+- The LEF, the Liberty of each mode at SS and FF, the SDC of each mode and the pin list of each
+  configuration are committed under ``views/dru/`` and ``views/dru_4k120/``, written with no
+  date, path or tool name, and sign-off's ``rebuilt`` check proves them equal to the views just
+  built.
+- The abstracts are routed in a harness die, and the written constraints are read back in a fresh
+  timing session against sign-off's slacks.
+- The bench counts the register-file writes of each lane, and the macro models plant coupling
+  faults in two BIST runs, which catch two more mutants.
+
 Release 1.1
 -----------
 
