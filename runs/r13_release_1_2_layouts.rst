@@ -6,7 +6,9 @@ times the capture mode as its fourth mode, spare cells and decoupling cells join
 detailed placement repairs setup, and the clock tree stage no longer pads paths that the chain
 order and the two clocks' insertion created. The runs below were made with ``make eco`` and
 ``make CONFIG=dru_4k120 eco`` at four threads a stage, from the synthesized netlists of the
-releases, which did not change.
+releases, which did not change. Their final routed DEFs are byte for byte those that the release
+run rebuilt in a fresh clone of commit f5d1f84 (record *Release 1.2: sign-off of both
+configurations*).
 
 Placed timing
 -------------

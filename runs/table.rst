@@ -145,3 +145,39 @@ each run that decided something is in the file named in the last column.
      - 0 (router), 0 (DRC deck)
      - 41,131 (58.5%, routed)
      - ``r12_speed_grade_release_signoff.rst``
+   * - f5d1f84
+     - ``dru`` with capture, spare and decoupling cells, chains by clock gate, ``ring_clk`` balanced: placement
+     - +37.4
+     - 0.0
+     - -6.9
+     - n/a
+     - n/a
+     - 17,852 (56.6%)
+     - ``r13_release_1_2_layouts.rst``
+   * - f5d1f84
+     - ``dru``, routed and repaired
+     - +46.6
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 (router)
+     - 57.15% routed
+     - ``r13_release_1_2_layouts.rst``
+   * - f5d1f84
+     - ``dru_4k120``, placement after setup repair at detailed placement
+     - +20.0
+     - 0.0
+     - -7.7
+     - n/a
+     - n/a
+     - 19,578 (56.7%)
+     - ``r13_release_1_2_layouts.rst``
+   * - f5d1f84
+     - ``dru_4k120``, routed and repaired
+     - +27.3
+     - 0.0
+     - +6.1 (FF)
+     - 0
+     - 0 (router)
+     - 57.43% routed
+     - ``r13_release_1_2_layouts.rst``
