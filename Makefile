@@ -1028,6 +1028,13 @@ $(BUILD)/tests/decap_no_current/result.txt: tests/cases/decap_no_current/expect.
 	  --work $(@D)/work --report $(@D)/report.txt
 	@cp $@.log $@
 
+# spare cell map of the last layout, committed beside the integration notes
+SPARE_MAP := doc/spare_map/$(CONFIG).txt
+.PHONY: spare-map
+spare-map: $(BUILD)/figures/layout.txt scripts/spare_map.py
+	@mkdir -p $(dir $(SPARE_MAP))
+	@python3 scripts/spare_map.py --figures $< --kinds "$(SPARE_KINDS)" --tie $(SPARE_TIE) --output $(SPARE_MAP)
+
 # picture of the routed layout, full size in build and a small copy in runs for the README
 picture: runs/$(CONFIG)_routed.png
 
