@@ -672,8 +672,23 @@ $(BUILD)/equivalence/capture/job.yaml: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.o
 $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
+# the same proof on a final netlist whose drivers of out_data[0] and out_data[1] are swapped, which it must refuse
+CAPTURE_SWAPPED := $(BUILD)/equivalence/capture_swapped
+.PHONY: test-equivalence-capture
+test-equivalence-capture: $(CAPTURE_SWAPPED)/result.txt
+
+$(CAPTURE_SWAPPED)/result.txt: $(BUILD)/equivalence/capture/job.yaml tests/cases/equivalence_capture_swapped/swap_outputs.py \
+  tests/cases/equivalence_capture_swapped/expect.txt
+	@echo "== capture equivalence of a final netlist with two output drivers swapped"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(BUILD)/equivalence/capture/in $(BUILD)/equivalence/capture/job.yaml $(@D)/
+	@python3 tests/cases/equivalence_capture_swapped/swap_outputs.py $(@D)/in/$(TOP)_functional.v
+	@$(RUN_CHECK) fail $@.log tests/cases/equivalence_capture_swapped/expect.txt \
+	  bash -c 'cd "$$(realpath $(@D))" && $(EQUIVALENCE) job.yaml || { status=$$?; echo "equivalence refused the netlist, status $$status"; exit $$status; }'
+	@cp $@.log $@
+
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim scan-test test-scan-test xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-bist-coupling layout-figures test-layout-figures check-views test-view-checks \
+own-checks: scan-sim test-scan-sim scan-test test-scan-test equivalence-capture test-equivalence-capture xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-bist-coupling layout-figures test-layout-figures check-views test-view-checks \
   decap-leakage test-decap-leakage handoff-checks
 
 SIM := $(BUILD)/sim
