@@ -163,7 +163,8 @@ Detailed routing left no router violation, and the routed repair touched the fai
 The speed grade's routed repair padded 55 ends to 8.1 ps on the repair's own estimate, and the
 extraction of the rerouted buffers read 6.1 ps. That is under the 8 ps that the timing budgets
 keep for flat timing in the chip and above the 6 ps by which flat timing was seen to read worse,
-so no second round was run.
+so no second round was run. Sign-off's own extraction and timing of the same layout read +8.1 ps
+at FF (record *Release 1.2: sign-off of both configurations*).
 
 What was not checked here
 -------------------------

@@ -181,3 +181,21 @@ each run that decided something is in the file named in the last column.
      - 0 (router)
      - 57.43% routed
      - ``r13_release_1_2_layouts.rst``
+   * - f5d1f84
+     - whole sign-off of ``dru`` from a fresh clone, SIGNOFF PASS, ``rebuilt`` passing
+     - +46.6
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 38,038 (57.7%, routed)
+     - ``r14_release_1_2_signoff.rst``
+   * - f5d1f84
+     - whole sign-off of ``dru_4k120`` from the same clone, SIGNOFF PASS, ``rebuilt`` passing
+     - +28.9
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 40,345 (57.9%, routed)
+     - ``r14_release_1_2_signoff.rst``
