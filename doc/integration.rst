@@ -59,11 +59,10 @@ order, so the file and cell names of their views are the same too. Only the fold
 apart. Take every view of an instance from the folder of the configuration that you place, and
 never mix views of the two.
 
-A figure on this page is of ``dru`` unless it is given for the speed grade. The speed grade's
-layout figures, views and sign-off results are those of its release run, one ``make
-CONFIG=dru_4k120 signoff`` in a fresh clone of commit b0fdd38 (record *4K120 speed grade: release
-sign-off*), whose routed layout is byte for byte that of its first layout at commit f22d654
-(record *4K120 speed grade: first layout*).
+A figure on this page is of ``dru`` unless it is given for the speed grade. The layout figures,
+views and sign-off results of both configurations are those of release 1.2, built and signed off
+in one fresh clone of commit f5d1f84 (record *Release 1.2: sign-off of both configurations*),
+unless a section names another run.
 
 Placement and pins
 ------------------
@@ -380,18 +379,19 @@ Power
 The block's supply pins are its M8 and M9 straps (``VDD`` and ``VSS``). Connect the chip grid to
 them over the whole block. The static IR drop inside the block is held to the specification's
 3% per rail with 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each smaller one added to
-their Liberty power. In the release run it was 1.39% on VDD and 1.30% on VSS. The
+their Liberty power. In the release 1.2 run of ``dru`` it was 1.19% on VDD and 1.06% on VSS. The
 drop in the chip grid above M9 comes on top of it.
 
-The release run puts the block's power at 173.7 mW at the typical corner, with the activity of the
-bench's ``workload`` run on the final netlist at 1,188 MHz (100% of 493,237 pins annotated). The
-macros take 137.4 mW of it, leakage 2.8 mW and the clock network 9.2 mW. The macros' share rests
-on their typical Liberty power and the specification's macro powers, so it is an estimate.
+The release 1.2 run puts the power of ``dru`` at 173.1 mW at the typical corner, with the activity
+of the bench's ``workload`` run on the final netlist at 1,188 MHz (100% of 488,909 pins
+annotated). The macros take 137.4 mW of it, leakage 2.8 mW and the clock network 8.5 mW. The
+macros' share rests on their typical Liberty power and the specification's macro powers, so it is
+an estimate.
 
-In the speed grade's release run the static drop was 1.22% on VDD and 1.04% on VSS, and the power
-196.9 mW at the typical corner with the same activity (100% of 547,897 pins annotated). The macros
-take 153.4 mW of it, leakage 3.1 mW and the clock network 11.4 mW, and the macros' share is an
-estimate in the same way.
+In the speed grade's release 1.2 run the static drop was 1.22% on VDD and 1.04% on VSS, and the
+power 196.5 mW at the typical corner with the same activity (100% of 537,629 pins annotated). The
+macros take 153.5 mW of it, leakage 3.1 mW and the clock network 11.0 mW, and the macros' share is
+an estimate in the same way.
 
 The decoupling cells in the rows (``DECAPx1`` to ``DECAPx10`` in the L, R and SL flavours) have no
 Liberty view, so none of these power figures counts their leakage. ``make decap-leakage`` measures
@@ -403,27 +403,36 @@ each state is within a factor of 3 of the kit's Liberty leakage. At TT the deck 
 the input high and 35.4 pW with it low, against 49.0 pW and 53.3 pW in the Liberty. At SS it gave
 806.7 pW and 268.3 pW against 961.1 pW and 453.2 pW.
 
-The table gives the figures measured on the routed layout of ``dru`` in the working tree at commit
-3242cad on 26 December 2026, which no run record holds yet. The speed grade's layout with
-decoupling cells was not routed at that time, so it has no figures here.
+The table gives the figures of ``make decap-leakage`` and ``make CONFIG=dru_4k120
+decap-leakage`` on the release 1.2 layouts, whose routed DEFs are byte for byte those of the
+release run (record *Release 1.2: sign-off of both configurations*). The shares are of the power
+of releases 1.0 and 1.1 (173.8 mW and 196.9 mW, with 2.8 mW and 3.1 mW of leakage), which the
+check takes as its reference.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``dru``
+     - ``dru_4k120``
    * - Decoupling cells in the layout
-     - 99,495
+     - 98,504
+     - 106,735
    * - Leakage of one ``DECAPx10``, TT (L, R, SL)
      - 22.4 pW, 16.4 pW, 30.1 pW
+     - 22.4 pW, 16.4 pW, 30.1 pW
    * - Leakage of all decoupling cells, TT
-     - 1.01 uW
+     - 1.06 uW
+     - 1.10 uW
    * - Leakage of all decoupling cells, SS
-     - 1.21 uW
-   * - Share of the release power at TT
+     - 1.27 uW
+     - 1.31 uW
+   * - Share of the power at TT
      - 0.0006% of 173.8 mW
-   * - Share of the release leakage at TT
+     - 0.0006% of 196.9 mW
+   * - Share of the leakage at TT
      - 0.04% of 2.8 mW
+     - 0.04% of 3.1 mW
 
 The leakage is this small because a decoupling cell in its working state holds every transistor on
 with no voltage from drain to source. Only the gate tunnelling current flows, which is why one
@@ -444,10 +453,12 @@ Each cluster holds one ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AOI21x1`
 from the ``clk`` tree. A spare is named ``spare_REGION_N_KIND``, such as ``spare_lane_12_xor2``.
 To use one, take its inputs off the tie net and connect its pins in metal.
 
-The table gives the lower-left corners of the clusters in each region. ``make layout-figures``
-lists the corner of every cluster in ``build/figures/layout.txt`` (written by
-``scripts/layout_figures.tcl``), and fails if a cluster has lost a cell or if a cell has changed
-its size or threshold.
+The table gives the lower-left corners of the clusters in each region. The spare maps
+``doc/spare_map/dru.txt`` and ``doc/spare_map/dru_4k120.txt`` give every cluster with its region
+and corner on the release 1.2 layouts, and ``make spare-map`` writes them again from the layout
+figures. ``make layout-figures`` lists the corner of every cluster in ``build/figures/layout.txt``
+(written by ``scripts/layout_figures.tcl``), and fails if a cluster has lost a cell or if a cell
+has changed its size or threshold.
 
 .. list-table::
    :header-rows: 1
@@ -827,9 +838,8 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
 .. end scan chains of dru_4k120
 
 The table above was written by ``make CONFIG=dru_4k120 scan-list`` from the routed DEF of the
-speed grade's first layout (``build/dru_4k120/route/dru_final.def``), which is byte for byte the
-DEF of its release run, so the table holds for release 1.1. Run it again after any change of that
-layout.
+speed grade's release 1.2 layout (``build/dru_4k120/route/dru_final.def``), which is byte for
+byte the DEF of its release run. Run it again after any change of that layout.
 
 Memory BIST
 -----------
@@ -1097,7 +1107,8 @@ Hand-off views
 and its DEF) and nothing else, then checks them. ``make CONFIG=dru_4k120 views`` does the same for
 the speed grade from ``build/dru_4k120/route/dru_final.odb``. ``make test-view-checks`` runs each
 view check on its kept bad input, which it must refuse. The results below are those of the
-release run of ``dru``, on the layout of release 1.0. Those of the speed grade follow the table.
+release 1.2 layout of ``dru`` (record *Release 1.2: sign-off of both configurations*). Those of the
+speed grade follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -1110,7 +1121,7 @@ release run of ``dru``, on the layout of release 1.0. Those of the speed grade f
    * - GDS
      - ``build/gds/dru.gds``
      - all
-     - Sign-off DRC and LVS in the release run: 0 violations and clean
+     - Sign-off DRC and LVS in the release 1.2 run: 0 violations in the judged rules and clean
    * - Abstract
      - ``dru.lef``
      - all
@@ -1126,9 +1137,10 @@ release run of ``dru``, on the layout of release 1.0. Those of the speed grade f
      - ``dru_MODE_CORNER.lib``
      - ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), each of ``func``, ``bist``,
        ``shift`` and ``capture``, each in a session of its own
-     - ``scripts/check_liberty.py``: 564 port checks in ``func`` and ``bist`` and 596 in
-       ``shift`` at each corner, least margin 24.8 ps at SS and 10.5 ps at FF (hold of
-       ``scan_in[8]``), and every late clock-to-output lower at FF than at SS. Compared with
+     - ``scripts/check_liberty.py``: 564 port checks in ``func``, ``bist`` and ``capture`` and
+       596 in ``shift`` at each corner, least margin 46.8 ps at SS (hold of ``scan_in[2]``) and
+       22.8 ps at FF (hold of ``color_data[63]``), and every late clock-to-output lower at FF than
+       at SS. Compared with
        flat timing of the block in a parent, as described below
    * - Mean clock arrival
      - ``model/MODE_CORNER.arrival``
@@ -1138,7 +1150,7 @@ release run of ``dru``, on the layout of release 1.0. Those of the speed grade f
      - ``dru.v`` (no taps or fill), ``dru_power.v`` (every cell, with supplies)
      - all
      - Written from the database that sign-off judged (equivalence, RTL match and gate-level
-       bench on its DEF in the release run: pass), with the 16 chains and the lockup latch. The
+       bench on its DEF in the release 1.2 run: pass), with the 16 chains and the lockup latch. The
        own check ``scan-sim`` shifts a pattern through all 16 chains of this netlist, and the flat
        timing check times it in a parent
    * - Parasitics
@@ -1165,11 +1177,10 @@ port, which would otherwise count into every arc, and carry the 5% derate and th
 the SRAM macros from the constraints. The SRAM macros have only a typical timing view, so every
 figure that rests on them is an estimate.
 
-The speed grade's views were built by ``make CONFIG=dru_4k120 views`` in its release run (commit
-b0fdd38). The abstract check and the port budget checks passed (least margin 35.1 ps at SS and
-14.6 ps at FF), and the timing models agreed with flat timing as given below. In the same run
-sign-off passed DRC and LVS of its GDS, and the equivalence of its final netlist with the
-synthesized one and the gate-level bench on both.
+The speed grade's views were built by ``make CONFIG=dru_4k120 views`` on its release 1.2 layout.
+The abstract check and the port budget checks passed (least margin 19.5 ps at SS and 10.5 ps at
+FF, both on the hold of a ``depth_data`` input), and the timing models agreed with flat timing as
+given below.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1195,11 +1206,10 @@ reports that port, and only that port, as 21.0 ps optimistic. The speed grade's 
 for each of its four modes at each corner, and writes them to
 ``build/dru_4k120/views/model_timing/``.
 
-In the release run every data port of every mode agreed with flat timing within 0.8 ps in setup
-(``out_data[0]`` at FF, the model being the more optimistic) and 0.0 ps in hold. Each model session
-took under 1 s and each flat session 8 to 9 s at 4 threads. In the speed grade's release run the
-models agreed with flat timing within 0.5 ps in setup and 0.0 ps in hold in every mode, capture
-included.
+On the release 1.2 layout of ``dru`` every data port of every mode agreed with flat timing within
+0.5 ps in setup (``out_data[4]`` at SS, the model being the more optimistic) and 0.0 ps in hold.
+On the speed grade's the models agreed within 0.7 ps in setup and 0.0 ps in hold in every mode.
+Each model session took under 1 s and each flat session about 7 s at 4 threads.
 
 Three asynchronous inputs, ``rst_n``, ``ring_rst_n`` and ``bist_start``, are bounded for setup
 only by ``set_max_delay`` of one period with ``-ignore_clock_latency``. A model can give such an
@@ -1211,9 +1221,13 @@ block that flat timing reports (about 38 ps for ``bist_start`` at SS), rather th
 against the model's arc.
 
 The flat sessions also give the hold slack between the block's registers, which is the same in
-the parent as in the block alone: 23.1 ps at SS and 8.1 ps at FF in every mode. With the model
+the parent as in the block alone. On the release 1.2 layout of ``dru`` it is 20.9 ps at SS in
+every mode and 8.1 ps at FF in function and BIST mode. In shift and capture at FF the parent
+reads 5.6 ps, against 8.1 ps in sign-off. The difference was not traced. With the model
 constraints, which leave out the ports' driving cell, the least hold of the block alone at FF is
-0.2 ps, on a path from an input port. The delay of the chip's driver adds to it.
+the same as between registers in ``dru``, and -2.9 ps in the speed grade, on a path from an input
+port (-0.3 ps at SS). The delay of the chip's driver adds to it, and sign-off, which drives each
+input from a ``BUFx2``, finds no negative hold slack.
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -1269,11 +1283,47 @@ reports the next output as the worst and fails.
 ``make handoff-checks`` runs the view comparison, the integration trial, the read-back and their
 bad inputs, and ``make own-checks`` includes it.
 
-Results on the released layouts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the release 1.2 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the results of these targets on the routed layouts of the two releases (commit
-b0fdd38), read back against the release sign-off runs of both configurations.
+The views of release 1.2 were written by ``make commit-views`` from the layouts that the release
+run rebuilt byte for byte, and read back against that run's sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Result
+     - ``dru``
+     - ``dru_4k120``
+   * - Sign-off ``rebuilt`` in the release run
+     - 14 of 14 pass
+     - 14 of 14 pass
+   * - Harness die
+     - 227.106 x 409.410 um
+     - 227.106 x 429.660 um
+   * - Markers, opens, nets without wire
+     - 0, 0 and 0
+     - 0, 0 and 0
+   * - Read-back, worst setup and hold, 4 modes at SS, TT and FF
+     - 24 of 24 within 1 ps, at most 0.22 ps apart (setup in ``func`` and ``bist`` at TT)
+     - 24 of 24 within 1 ps
+   * - Read-back at the outputs
+     - 16 of 24 within 1 ps. The other 8 read 1.14 to 1.82 ps less slack than sign-off's, at SS
+       and FF
+     - 24 of 24 within 1 ps, at most 0.67 ps apart
+   * - Bad inputs
+     - Each fails as expected
+     - Each fails as expected
+
+``make readback-sdc`` therefore fails for ``dru`` on its port figures, while the worst setup and
+hold that the plan asks to agree within 1 ps agree in every mode and corner.
+
+Results on the layouts of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the results of these targets on the routed layouts of the two earlier releases
+(commit b0fdd38), read back against their release sign-off runs, when the targets were written.
 
 .. list-table::
    :header-rows: 1
@@ -1317,7 +1367,9 @@ the register nearest that corner's mean clock arrival. A written SDC names one r
 corners, the one nearest the mean at both SS and FF. On the ``dru`` layout that register lies
 within 0.1 ps of sign-off's mean at every corner. Its early and late arrivals spread less about
 that mean than those of the registers that sign-off picks, so the output checks at TT and FF read
-1.2 to 1.5 ps more slack, and ``make readback-sdc`` fails for ``dru`` on those figures. Before the
+1.2 to 1.5 ps more slack on the layout of release 1.0, and up to 1.8 ps less on that of release
+1.2, and ``make readback-sdc`` fails for ``dru`` on those figures. Writing one SDC for each mode
+and corner, from a session of that corner alone, would remove the cause, and was not done. Before the
 parasitics were read ahead of the constraints, the register was chosen on unloaded wires, and the
 output setup in ``func`` at FF read 4.7 ps off. The internal paths read back exactly in both
 configurations.

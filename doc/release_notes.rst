@@ -13,6 +13,16 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - Commit
      - Command
      - Record in ``runs/``
+   * - 1.2
+     - ``dru``, 3 lanes, 21 macros, 4K at 90 Hz
+     - f5d1f84
+     - ``make signoff``
+     - *Release 1.2: sign-off of both configurations*
+   * - 1.2
+     - ``dru_4k120``, 4 lanes, 23 macros, 4K at 120 Hz
+     - f5d1f84
+     - ``make CONFIG=dru_4k120 signoff``
+     - *Release 1.2: sign-off of both configurations*
    * - 1.1
      - ``dru_4k120``, 4 lanes, 23 macros, 4K at 120 Hz
      - b0fdd38
@@ -24,7 +34,8 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - ``make signoff``
      - *Release sign-off, rebuilt*
 
-Commit b0fdd38 also builds release 1.0: its ``make signoff`` rebuilds the 3-lane layout byte for
+Release 1.2 lays both configurations out again, so commit f5d1f84 builds neither release 1.0 nor
+release 1.1. Build those from their own commits. Commit b0fdd38 also builds release 1.0: its ``make signoff`` rebuilds the 3-lane layout byte for
 byte and passes with the record check matching (*4K120 speed grade: release sign-off*, section
 on the 3-lane repeat).
 
@@ -61,6 +72,67 @@ Changes from release 1.1
   timing session against sign-off's slacks.
 - The bench counts the register-file writes of each lane, and the macro models plant coupling
   faults in two BIST runs, which catch two more mutants.
+
+Sign-off
+~~~~~~~~
+
+Both configurations of release 1.2 were built in one fresh clone of commit f5d1f84 with an empty
+``build/``, by ``make signoff RECORD=1`` and ``make CONFIG=dru_4k120 signoff RECORD=1``. The
+record is *Release 1.2: sign-off of both configurations*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru``
+     - ``dru_4k120``
+   * - Verdict
+     - ``SIGNOFF PASS``, ``rebuilt`` passing, nothing pending
+     - ``SIGNOFF PASS``, ``rebuilt`` passing, nothing pending
+   * - Worst setup slack, SS
+     - +46.6 ps
+     - +28.9 ps
+   * - Worst hold slack, FF, TT and SS, every mode
+     - +8.1, +14.4, +20.9 ps
+     - +8.1, +14.3, +22.1 ps
+   * - Static IR drop, VDD and VSS
+     - 1.19% and 1.06%
+     - 1.22% and 1.04%
+   * - Power, workload at 1,188 MHz, TT
+     - 173.1 mW (macros 137.4 mW)
+     - 196.5 mW (macros 153.5 mW)
+   * - Mutants, all and control logic
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+Views
+~~~~~
+
+The committed views are in ``views/dru/`` and ``views/dru_4k120/``: the abstract ``dru.lef``,
+``dru_pins.txt``, the constraints ``dru_MODE.sdc`` of the modes ``func``, ``bist``, ``shift`` and
+``capture``, and the timing models ``dru_MODE_slow.lib`` and ``dru_MODE_fast.lib``. ``make
+commit-views`` writes them from the final database. The GDS, the scan-inserted netlist and the
+parasitics stay build products in ``build/`` (or ``build/dru_4k120/``), under ``gds/`` and
+``views/``, and the release record gives their SHA-256.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAM macros have only a typical timing view, so their timing, power and IR figures are
+  estimates.
+- The read-back of the written constraints gives the worst setup and hold of every mode and
+  corner within 1 ps of sign-off, but its own check of the port figures misses by up to 1.82 ps
+  in ``dru``, so ``make readback-sdc`` fails there. One SDC per mode names one reference register
+  for the port budgets at every corner, where sign-off picks one at each corner.
+- Three mutants survive in each configuration (the solver multiplier's ``busy``, ``held[0]`` in
+  the plane store and the test enable of the slot 0 clock gate), for the reasons given in *DRU
+  verification*.
+- The capture equivalence run refuses its kept bad input (two output drivers swapped) only by
+  ending without an answer after its 600 s, not with a counterexample.
+- The power figure leaves out the decoupling cells, which have no Liberty view. Their leakage,
+  measured apart, is about 1.1 uW at TT in each configuration.
+- The DRC deck found 22 markers of ``GATE.S.1`` in the sampled windows of ``dru``, a rule that
+  sign-off does not judge because stock blocks break it too. Release 1.0 had none.
 
 Release 1.1
 -----------

@@ -744,8 +744,15 @@ taps and fill (``flow/netlist.tcl``). Both released layouts proved equal at 3 th
 
 The one register more in each final netlist is the lockup latch. The same job on the ``dru``
 netlist with the test enable of ``u_bist.u_acc.u_gate.u_icg`` tied low, run once by hand, did not
-pass but ended without an answer when its 600 s were spent, so this proof has no kept bad input
-that it is seen to refuse.
+pass but ended without an answer when its 600 s were spent.
+
+On the release 1.2 layouts, whose final netlists also hold the spare flops, the proof passed for
+both configurations (``make equivalence-capture``, about 3 minutes each at 4 threads). The kept
+bad input, ``make test-equivalence-capture``, swaps the drivers of ``out_data[0]`` and
+``out_data[1]`` in the final netlist of ``dru``. The proof does not pass on it, but it ends
+without an answer when its 600 s are spent, naming the output ports among the points that differ,
+rather than with a counterexample. It is therefore seen to refuse a faulty netlist, but not to
+prove it faulty.
 
 Coverage and mutants
 --------------------
@@ -852,6 +859,19 @@ can tell them from the RTL, for these reasons:
 
 What was run
 ------------
+
+For release 1.2 (commit f5d1f84) the whole sign-off of each configuration ran in a fresh clone
+(record *Release 1.2: sign-off of both configurations*), and ``make own-checks`` and ``make
+CONFIG=dru_4k120 own-checks`` ran in the working tree on the same layouts, whose routed DEFs are
+byte for byte those of the clone. In the sign-off of ``dru`` the bench passed 16 of 16 items, the
+gate-level runs 24 of 24, coverage reached 99.89% of lines and 99.41% of branches, and the mutant
+check caught 27 of 30 and 20 of 20. In that of ``dru_4k120`` the bench passed 16 of 16, the gate-level runs 24 of 24,
+coverage reached 99.89% of lines and 99.26% of branches, and the mutant check caught 27 of 30
+(one more proved equivalent) and 20 of 20. Every own check passed on its layout and every bad
+input failed as it must, except the constraint read-back, which is described in *DRU integration
+notes*, section Hand-off views. The scan capture test judged 746,112 bits of ``dru`` with 439
+masked (0.06%) and 811,808 bits of ``dru_4k120`` with 152 masked (0.02%), with no bit wrong, and
+the tile after scan matched the model in both.
 
 For the count of accumulator writes and the coupling faults in M, these were run on the tree of
 commit 0761d48. ``signoff run signoff/dru.toml --only
