@@ -8,8 +8,10 @@ ASAP7 block at 1,188 MHz with SRAM macros, memory BIST and scan, in two configur
 same RTL:
 
 - `dru_4k120`, the 4K120 speed grade: 4 assignment lanes, 23 SRAM macros, 4K at 120 Hz.
-  Release 1.1.
-- `dru`: 3 lanes, 21 SRAM macros, 4K at 90 Hz. Release 1.0.
+- `dru`: 3 lanes, 21 SRAM macros, 4K at 90 Hz.
+
+Release 1.2 carries both configurations, with scan capture timed and simulated in both, spare and
+decoupling cells in both layouts, and the hand-off views committed under `views/`.
 
 <img src="runs/dru_4k120_routed.png" alt="Routed layout of dru_4k120" width="300">
 
@@ -17,103 +19,114 @@ The picture shows the routed layout of the speed grade, turned so that the west 
 the fabric, is at the bottom. `make CONFIG=dru_4k120 picture` draws it from
 `build/dru_4k120/route/dru_final.def`; `runs/dru_routed.png` is the 3-lane layout.
 
-Both configurations are **signed off**, and `signoff/pending` is empty:
+Both configurations of release 1.2 were built from one fresh clone of commit f5d1f84 with an empty
+`build/` (record *Release 1.2: sign-off of both configurations*, `runs/r14_release_1_2_signoff.rst`):
 
-- `dru_4k120`, release 1.1: one `make CONFIG=dru_4k120 signoff RECORD=1` in a fresh clone of
-  commit b0fdd38 with an empty `build/` ended with `SIGNOFF PASS dru_4k120: 28 passed; not
-  applicable: frozen, antenna, rebuilt, levels, faults, record` (record *4K120 speed grade:
-  release sign-off* in `runs/`).
-- `dru`, release 1.0: one `make signoff` in a fresh clone of commit 9c6c75a ended with
-  `SIGNOFF PASS dru: 28 passed; ...` (record *Release sign-off, rebuilt*). A repeat `make
-  signoff` in a fresh clone of commit b0fdd38, which carries both configurations, ended with
-  `SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the
-  record check matching `runs/signoff.csv`, on a routed DEF byte for byte the
-  release's.
+- `dru`: one `make signoff RECORD=1` ended with `SIGNOFF PASS dru: 29 passed; not applicable:
+  frozen, antenna, levels, faults, record`, with `rebuilt` passing on the 14 committed views.
+- `dru_4k120`: one `make CONFIG=dru_4k120 signoff RECORD=1` ended with `SIGNOFF PASS dru_4k120: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record`, with `rebuilt` passing on its 14 committed views.
+
+`signoff/pending` is empty. Releases 1.0 (commit 9c6c75a) and 1.1 (commit b0fdd38) stay
+reproducible from their commits, as the release notes say.
 
 ## Targets and results
 
 Each figure names its run. The runs are:
 
-- **A**: release 1.0, one `make signoff RECORD=1` in a fresh clone of commit 9c6c75a with an
-  empty `build/` (record *Release sign-off, rebuilt*, `runs/r09_release_signoff.rst`), and
-  `make own-checks` in the same clone.
-- **B**: release 1.1, one `make CONFIG=dru_4k120 signoff RECORD=1` in a fresh clone of commit
-  b0fdd38 with an empty `build/` (record *4K120 speed grade: release sign-off*,
-  `runs/r12_speed_grade_release_signoff.rst`), and `make CONFIG=dru_4k120 own-checks` in the same
-  clone, on the same layout.
-- **C**: one `make signoff` of `dru` in a second fresh clone of commit b0fdd38 (same record),
-  whose record check matched all 18 recorded figures of run A.
+- **R**: release 1.2, the two whole sign-off runs above in one fresh clone of commit f5d1f84, and
+  `make own-checks` and `make CONFIG=dru_4k120 own-checks` on the same layouts, whose routed DEFs
+  are byte for byte those of the clone (record *Release 1.2: sign-off of both configurations*).
+- **L**: the layout runs of release 1.2 (record *Release 1.2: layouts with capture, spare cells and
+  fewer hold buffers*, `runs/r13_release_1_2_layouts.rst`).
+- **A** and **B**: releases 1.0 and 1.1, for comparison (`runs/r09_release_signoff.rst`,
+  `runs/r12_speed_grade_release_signoff.rst`).
 
 | Target | Specification | `dru` (3 lanes) | `dru_4k120` (4 lanes) | Runs |
 |---|---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, every mode | no negative setup slack at 841.7 ps | +8.3 ps | +23.5 ps | A, B |
-| Hold, every mode, SS, TT and FF | no negative slack | +8.1 ps (FF), +14.7 ps (TT), +23.1 ps (SS) | +8.1 ps (FF), +12.4 ps (TT), +20.5 ps (SS) | A, B |
-| Timed modes | function, BIST, scan | func, bist, shift | func, bist, shift, capture | A, B |
-| Tile rate, bench run `workload` | `tile_cycles * lanes` at most 19,200; at 4 lanes `tile_cycles` at most 4,800 | 5,608 x 3 = 16,824 | 4,384 x 4 = 17,536 | A, B |
-| Frames of 4K a second at 1,188 MHz, 2,025 tiles a frame | 90 (`dru`), 120 (`dru_4k120`) | 104.6 | 133.8 | A, B |
-| Center update | at most 40 cycles | 30 | 30 | A, B |
-| Memory BIST, bench run `bist` | every macro within 12,000 cycles | 5,160 cycles, 21 macros | 5,160 cycles, 23 macros | A, B |
-| Static IR drop | at most 3% per rail | VDD 1.39%, VSS 1.30% | VDD 1.22%, VSS 1.04% | A, B |
-| Power, workload at 1,188 MHz, TT | reported | 173.8 mW (macros 137.4 mW) | 196.9 mW (macros 153.4 mW) | A, B |
-| DRC, LVS, router rules | no marker | 0, clean, 0 | 0, clean, 0 | A, B |
-| Die area | at most 69,000 um2 (`dru`), 74,000 um2 (`dru_4k120`) | 68,941 um2 (186.8 x 369.1 um) | 72,723 um2 (186.8 x 389.3 um) | A, B |
-| Cells counted by sign-off (synthesized logic cells) | estimated at about 50,000 in the plan; at most 150,000 | 104,216 | 113,854 | A, B |
-| Scan | 16 chains within 5% | 1,457 to 1,458 flops a chain | 1,585 to 1,586 flops a chain | own check `scan-sim`, A, B |
-| Timing models against flat timing | reported | within 0.8 ps (setup), 0.0 ps (hold) | within 0.5 ps (setup), 0.0 ps (hold) | own check `check-views`, A, B |
-| Four-state reset | no unknown output after the shortest reset | pass, 14,301 samples | pass, 12,818 samples | own check `xcheck`, A, B |
-| SLVT share | at most 25% of cells | 3.91% of 119,238 | 4.34% of 133,248 | own check `layout-figures`, A, B |
-| Utilization | reported | 53.01% at the start, 57.53% routed | 53.02% at the start, 58.03% routed | own check `layout-figures`, A, B |
+| Main clock, SS 0.63 V 100 C, 5% OCV, every mode | no negative setup slack at 841.7 ps | +46.6 ps (release 1.0: +8.3) | +28.9 ps (release 1.1: +23.5) | R |
+| Hold, every mode, SS, TT and FF | no negative slack | +8.1 ps (FF), +14.4 ps (TT), +20.9 ps (SS) | +8.1 ps (FF), +14.3 ps (TT), +22.1 ps (SS) | R |
+| Timed modes | function, BIST, scan | func, bist, shift, capture | func, bist, shift, capture | R |
+| Tile rate, bench run `workload` | `tile_cycles * lanes` at most 19,200; at 4 lanes `tile_cycles` at most 4,800 | 5,608 x 3 = 16,824 | 4,384 x 4 = 17,536 | R |
+| Frames of 4K a second at 1,188 MHz, 2,025 tiles a frame | 90 (`dru`), 120 (`dru_4k120`) | 104.6 | 133.8 | R |
+| Center update | at most 40 cycles | 30 | 30 | R |
+| Memory BIST, bench run `bist` | every macro within 12,000 cycles | 5,160 cycles, 21 macros | 5,160 cycles, 23 macros | R |
+| Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.06% | VDD 1.22%, VSS 1.04% | R |
+| Power, workload at 1,188 MHz, TT | reported | 173.1 mW (macros 137.4 mW) | 196.5 mW (macros 153.5 mW) | R |
+| Decoupling cells' leakage, TT (not in the power above) | reported | 1.06 uW in 98,504 cells | 1.10 uW in 106,735 cells | own check `decap-leakage`, R |
+| DRC, LVS, router rules | no marker | 0, clean, 0 | 0, clean, 0 | R |
+| Die area | at most 69,000 um2 (`dru`), 74,000 um2 (`dru_4k120`) | 68,941 um2 (186.8 x 369.1 um) | 72,723 um2 (186.8 x 389.3 um) | R |
+| Cells counted by sign-off (synthesized logic cells) | estimated at about 50,000 in the plan; at most 150,000 | 104,216 | 113,854 | R |
+| Scan | 16 chains within 5% | 1,457 to 1,458 flops a chain | 1,585 to 1,586 flops a chain | own check `scan-sim`, R |
+| Scan capture, 32 patterns on the final netlist | every captured bit as the netlist before scan; at most 0.5% masked | 746,112 bits, 0 wrong, 439 masked (0.06%) | 811,808 bits, 0 wrong, 152 masked (0.02%) | own check `scan-test`, R |
+| Spare cells | about 1% of the logic cells | 1,107 in 123 clusters (1.06%) | 1,062 in 118 clusters (0.93%) | own check `layout-figures`, R |
+| Committed views | equal to the views just built | 14 of 14 | 14 of 14 | sign-off `rebuilt`, R |
+| Abstract in a routed harness | 0 DRC markers, 0 opens | 0, 0 | 0, 0 | own check `readback-lef`, R |
+| Constraints read back, worst setup and hold of each mode and corner | within 1 ps of sign-off | within 0.22 ps; port checks up to 1.82 ps off | within 0.67 ps, port checks included | own check `readback-sdc`, R |
+| Timing models against flat timing | reported | within 0.5 ps (setup), 0.0 ps (hold) | within 0.7 ps (setup), 0.0 ps (hold) | own check `check-views`, R |
+| Four-state reset | no unknown output after the shortest reset | pass, 14,301 samples | pass, 12,818 samples | own check `xcheck`, R |
+| SLVT share | at most 25% of cells | 5.50% of 116,871 | 4.45% of 128,106 | own check `layout-figures`, R |
+| Utilization | reported | 53.0% at the start, 57.15% routed | 53.0% at the start, 57.43% routed | own check `layout-figures`, R |
+| Hold buffers of the clock tree stage | reported | 1,594 (release 1.0: 5,733) | 2,371 (release 1.1: 8,127) | L |
+| Placed setup, before the clock tree | within about 5% of the period | +37.4 ps | +20.0 ps (release 1.1: -51.5) | L |
+| Mutants caught, all and control logic | at least 85% of 30 and 70% of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | R |
 
 Synthesis reports one cell more for each macro than sign-off counts, since sign-off counts logic
 cells alone: the 104,237 and 113,877 cells of synthesis are 104,216 and 113,854 logic cells with
 21 and 23 macros. The plan's first estimate was about 50,000 cells; the specification's section
 Planned size gives the synthesized count by unit.
 
-Clock trees of the two layouts, from `scripts/clock_report.tcl` with the routed parasitics. Each
-mode gives the same tree, so one row stands for every mode at its corner:
+Clock trees of the release 1.2 layouts, from `scripts/clock_report.tcl` with the routed
+parasitics (`make build/route/clock.txt`). Each mode gives the same tree, so one row stands for
+every mode at its corner. The `clk` registers include the 123 and 118 spare flops. `ring_clk` is
+delayed at its root to the `clk` tree's arrival, so that shift and capture need no hold buffers
+between the two clocks:
 
 | Clock | Corner | `dru`: insertion, mean (range) | `dru` skew | `dru_4k120`: insertion, mean (range) | `dru_4k120` skew |
 |---|---|---|---|---|---|
-| `clk` | SS | 271.7 ps (254.7 to 293.0) | 38.3 ps | 311.4 ps (297.9 to 328.9) | 31.1 ps |
-| `clk` | FF | 169.1 ps (161.1 to 182.8) | 21.8 ps | 192.7 ps (182.0 to 207.6) | 25.6 ps |
-| `ring_clk` | SS | 109.7 ps (109.1 to 110.3) | 1.2 ps | 111.7 ps (110.9 to 112.3) | 1.3 ps |
-| `ring_clk` | FF | 69.3 ps (68.6 to 70.1) | 1.5 ps | 71.3 ps (70.2 to 71.9) | 1.7 ps |
+| `clk` | SS | 271.9 ps (250.8 to 288.2) | 37.4 ps | 288.3 ps (276.4 to 316.7) | 40.3 ps |
+| `clk` | FF | 169.7 ps (155.9 to 180.1) | 24.2 ps | 178.5 ps (168.3 to 193.4) | 25.1 ps |
+| `ring_clk` | SS | 299.4 ps (299.0 to 300.0) | 1.0 ps | 302.3 ps (301.5 to 302.8) | 1.3 ps |
+| `ring_clk` | FF | 180.6 ps (180.1 to 181.4) | 1.2 ps | 183.6 ps (182.6 to 184.2) | 1.6 ps |
 
-The `dru` figures are of the layout of run A (its DEF is byte for byte that of
-`r08_via_resistance_and_margins.rst`, whose layout run made the report), with 23,214 `clk` and 112
-`ring_clk` registers. The `dru_4k120` figures were made in the clone of run B on its layout, with
-25,267 and 112 registers, in each of the four modes.
+The `clk` trees hold 23,337 and 25,385 registers, and the `ring_clk` trees 112 each.
+
+The power figure comes from Liberty views, and the kit's decoupling cells have none, so their
+leakage is measured apart from the kit's transistor netlists (`make decap-leakage`). The SRAM
+macros have only a typical timing view, so every timing, power and IR figure that rests on them
+is an estimate.
 
 ## What is closed and what is open
 
-Closed in release 1.1: the 4-lane configuration is built from the same main by one make variable
-(`CONFIG=dru_4k120`), laid out in its own outline at 53.02% starting utilization, and signed off
-in four modes, the scan capture mode among them, with hold met at every corner in each. BIST runs
-on all 23 macros, and its fault run in AP3 reads `BIST_STATUS2` as 0x80 and sets `bist_fail`. CI runs both
-configurations. The layout pictures draw the supply straps as thin lines, so the macros and
-their names read. The records are `r10_speed_grade_synthesis.rst` to
-`r12_speed_grade_release_signoff.rst` in `runs/`.
+Closed in release 1.2: `dru` times scan capture, and hold is met at SS, TT and FF in all four modes
+of both configurations. The entry into scan from function mode with a tile in flight, 32 captures
+and the exit from scan are simulated on the final netlists, every captured bit against the
+netlist before scan, and an equivalence run proves the capture logic. Both layouts carry spare
+cells and decoupling cells. The speed grade's placed timing is within the plan's 5%. The hold
+buffers of the tree stage fell by about 70%, because the chains keep the flops of one clock gate
+together and `ring_clk` is delayed to the `clk` tree's arrival. The hand-off views are committed
+under `views/` and proved equal to the built ones by sign-off, the abstracts route clean in a
+harness, and two more mutants are caught. The records are `r13_release_1_2_layouts.rst` and
+`r14_release_1_2_signoff.rst` in `runs/`.
 
-Nothing stands in `signoff/pending`. These remain open outside the sign-off, and the release notes
-list them with the surviving mutants:
+These remain open, and the release notes list them:
 
 - The SRAM macros have only a typical timing view, so their timing, power and IR figures are
   estimates, in both configurations.
-- `dru` times no capture mode, as released: its constraints and sign-off configuration are those
-  of release 1.0. The entry into scan from function mode, capture and the exit from scan are
-  simulated at zero delay by the own check `scan-test` in both configurations (see *DRU
-  verification*, section Scan capture test), and sign-off does not run that check.
-- The speed grade's placed timing missed by 51.5 ps, 6.1% of the period, before routing, against
-  about 5% that the plan asks; the path is a lane's own carry chain, which met at 3 lanes and
-  closes after the clock tree's repair (`r11_speed_grade_first_layout.rst`).
+- The written constraints give the worst setup and hold of every mode and corner within 1 ps of
+  sign-off, but the read-back's own port checks miss by up to 1.82 ps in `dru` (`dru_4k120` agrees within 0.67 ps everywhere),
+  so `make readback-sdc` fails. One SDC per mode names one reference register for the port
+  budgets at every corner, where sign-off picks the register nearest the mean arrival at each
+  corner (integration notes, section Hand-off views).
+- Three mutants survive in each configuration, which nothing at the ports or in the macro models
+  can show (*DRU verification*, section Coverage and mutants).
+- The capture equivalence run refuses its kept bad input (two output drivers swapped) only by
+  ending without an answer after its 600 s, not with a counterexample.
 - The timing models give the three asynchronous inputs (`rst_n`, `ring_rst_n`, `bist_start`) a
   setup arc that a latency-free bound cannot express. The integration notes give the bound that
   the chip must apply instead.
-- The committed abstracts route clean in a harness die, and the written constraints of
-  `dru_4k120` read back within 1 ps of its sign-off in every mode and corner. Those of `dru` read
-  its output checks at TT and FF 1.2 to 1.5 ps over sign-off's, because one SDC names one
-  reference register for the three corners where sign-off picks one at each, and its `capture`
-  mode has no sign-off figures to compare with (integration notes, section Hand-off views).
+- The decoupling cells add 22 markers of one DRC rule (`GATE.S.1`) in the sampled windows of `dru`,
+  a rule that sign-off counts among those that stock blocks break and does not judge.
 
 ## Using the repository
 
@@ -143,7 +156,9 @@ bench through `signoff` (at `FIGURE lanes 3` and `FIGURE lanes 4`), the flow thr
 stitching and the spare cells with its floorplan checks and equivalence, a short scan capture
 test on the stitched netlist beside the bench, and the early sign-off run on the stitched layout.
 Coverage and mutants run on `dru` alone. Independent steps run side by side within 14 threads
-(`CI_CORES`), and each step writes its log to `build/ci/`. The run takes about 15 minutes. It ends
+(`CI_CORES`), and each step writes its log to `build/ci/`. On a machine shared with other runs it
+took 28 minutes at 14 threads (commit c1e8515) and 44 minutes at 10 threads beside a whole
+sign-off (commit 448d062), against the 20 minutes it aims at. It ends
 with every step's result and time and a count of passed and failed steps, and it
 exits non-zero if any step failed.
 
