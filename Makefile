@@ -243,16 +243,21 @@ $(GDS)/$(TOP).gds: $(ROUTE)/$(TOP)_final.def flow/gds.py
 	$(call logged,GDS merge,$@.log,DEF=$< GDS=$@ CELL_GDS="$(CELL_GDS)" MACROS="$(MACROS)" klayout -zz -r flow/gds.py)
 
 # hand-off views: GDS, abstract, netlists, constraints, parasitics, and Liberty of each mode at each corner
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v $(MODES:%=_%.sdc))
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _power.v)
 VIEW_PARASITICS := $(CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
 VIEW_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+# constraints of each mode at each sign-off corner: slow is SS, typical TT and fast FF
+VIEW_SDC_CORNERS := slow typical fast
+VIEW_CONSTRAINTS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 VIEW_PINS := $(VIEWS)/$(TOP)_pins.txt
-views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_PARASITICS) $(VIEW_MODELS) $(VIEW_PINS) $(VIEWS)/scan_chains.rst check-views
+views: $(GDS)/$(TOP).gds $(VIEW_FILES) $(VIEW_CONSTRAINTS) $(VIEW_PARASITICS) $(VIEW_MODELS) $(VIEW_PINS) $(VIEWS)/scan_chains.rst check-views
 .PHONY: check-views test-view-checks scan-list
 
-$(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/$(TOP)_final.spef flow/views.tcl flow/view_files.tcl $(LAYOUT_SCRIPTS)
-	$(call logged,abstract netlists and constraints,$(VIEWS)/views.log, \
-	  INPUT_DB=$< INPUT_SPEF=$(ROUTE)/$(TOP)_final.spef VIEW_DIR=$(VIEWS) $(TIMED) flow/views.tcl)
+$(VIEW_FILES) &: $(ROUTE)/$(TOP)_final.odb flow/views.tcl flow/view_files.tcl flow/load.tcl
+	$(call logged,abstract and netlists,$(VIEWS)/views.log, \
+	  INPUT_DB=$< VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
+
+# The constraints of each mode at each corner are written by the rules after the read-back's libraries below.
 
 # ASAP7 has one set of extraction rules, so each corner's parasitics are the final extraction.
 $(VIEW_PARASITICS): $(ROUTE)/$(TOP)_final.spef
@@ -297,7 +302,7 @@ $(VIEWS)/checks/lef.txt: $(VIEWS)/$(TOP).lef $(ROUTE)/$(TOP)_final.def constrain
 	@$(RUN_CHECK) pass $@.log "PASS: abstract" $(CHECK_LEF) --lef $< --def $(ROUTE)/$(TOP)_final.def
 	@cp $@.log $@
 
-$(VIEWS)/checks/liberty.txt: $(VIEW_MODELS) $(VIEWS)/$(TOP)_func.sdc $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) scripts/check_liberty.py
+$(VIEWS)/checks/liberty.txt: $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) scripts/check_liberty.py
 	@echo "== timing models against the port budgets"
 	@$(RUN_CHECK) pass $@.log "PASS: timing models" $(CHECK_LIBERTY) --views $(VIEWS)
 	@cp $@.log $@
@@ -399,7 +404,7 @@ SCAN_LIST = openroad -no_init -exit -threads $(THREADS) scripts/scan_chains.tcl
 .PHONY: commit-views compare-views test-compare-views readback-lef test-readback-lef readback-sdc test-readback-sdc handoff-checks
 
 COMMITTED_VIEWS := views/$(CONFIG)
-HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(VIEW_PINS) $(MODES:%=$(VIEWS)/$(TOP)_%.sdc) $(VIEW_MODELS)
+HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(VIEW_PINS) $(VIEW_CONSTRAINTS) $(VIEW_MODELS)
 
 # Refresh the committed views from the built ones, once the view checks pass.
 commit-views: $(HANDOFF_VIEWS) check-views
@@ -423,7 +428,7 @@ $(BUILD)/tests/views_changed/result.txt: $(HANDOFF_VIEWS) scripts/compare_views.
 	@echo "== view comparison with a committed func constraint changed"
 	@rm -rf $(@D) && mkdir -p $(@D)/views
 	@cp $(COMMITTED_VIEWS)/* $(@D)/views/
-	@python3 tests/cases/views_changed/change_budget.py $(@D)/views/$(TOP)_func.sdc
+	@python3 tests/cases/views_changed/change_budget.py $(@D)/views/$(TOP)_func_slow.sdc
 	@$(RUN_CHECK) fail $@.log tests/cases/views_changed/expect.txt $(COMPARE_VIEWS) --committed $(@D)/views
 	@cp $@.log $@
 
@@ -480,6 +485,26 @@ endef
 GATE_SOURCES := $(sort $(foreach corner,$(READBACK_CORNERS),$(foreach lib,$(READBACK_LIBS_$(corner)),$(if $(findstring _SEQ_,$(lib)),$(lib)))))
 $(foreach lib,$(GATE_SOURCES),$(eval $(call gate_copy,$(lib))))
 
+# Constraints of each mode at each corner for the hand-off views, written in a fresh OpenROAD session of that corner
+# alone, set up as sign-off sets up a corner: the corner's cell libraries (clock gates as for the read-back), the final
+# DEF, the routed parasitics read before the constraints. The port budgets then count from the register nearest that
+# corner's mean clock arrival on the routed wires, the one that sign-off picks. Written by the layout tool in one session
+# for all corners, one register served every corner and the output checks read up to 1.8 ps off sign-off's at SS. The
+# layout tool one corner a session, and OpenSTA alone, picked other registers than sign-off at some corners (output
+# checks up to 1.1 ps off), since the first measures arrivals otherwise and the second counts the macros' clock pins.
+VIEW_SDC_SS := slow
+VIEW_SDC_TT := typical
+VIEW_SDC_FF := fast
+VIEW_SDC_SESSION := openroad -no_splash -no_init -threads 1 -exit
+define view_constraints
+$(VIEWS)/$(TOP)_$(1)_$(VIEW_SDC_$(2)).sdc: $(ROUTE)/$(TOP)_final.def $(READBACK_SPEF_$(2)) $(call readback_libs,$(2)) \
+  flow/view_constraints.tcl flow/view_files.tcl $(SDC_FILES)
+	$$(call logged,constraints of the $(1) mode at $(2),$(VIEWS)/constraints/$(1)_$(2).log, \
+	  LIBS="$(call readback_libs,$(2))" INPUT_DEF=$$< SPEF_FILE=$(READBACK_SPEF_$(2)) \
+	  SDC_FILE=constraints/$(1).sdc MODE=$(1) CORNER=$(2) OUTPUT_SDC=$$@ $(VIEW_SDC_SESSION) flow/view_constraints.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
+
 # One session for a mode, a corner, the constraints and the output folder.
 define readback_session
 $(4)/$(1)_$(2).txt: $(3) $(VIEWS)/$(TOP).v $(READBACK_SPEF_$(2)) $(call readback_libs,$(2)) scripts/readback_sdc.tcl
@@ -487,7 +512,7 @@ $(4)/$(1)_$(2).txt: $(3) $(VIEWS)/$(TOP).v $(READBACK_SPEF_$(2)) $(call readback
 	  LIBS="$(call readback_libs,$(2))" NETLIST=$(VIEWS)/$(TOP).v SDC_FILE=$(3) SPEF_FILE=$(READBACK_SPEF_$(2)) \
 	  CORNER=$(2) OUTPUT=$$@ $(READBACK_SESSION) scripts/readback_sdc.tcl)
 endef
-$(foreach mode,$(MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_session,$(mode),$(corner),$(READBACK_SDC_DIR)/$(TOP)_$(mode).sdc,$(READBACK)/sdc))))
+$(foreach mode,$(MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_session,$(mode),$(corner),$(READBACK_SDC_DIR)/$(TOP)_$(mode)_$(VIEW_SDC_$(corner)).sdc,$(READBACK)/sdc))))
 
 COMPARE_READBACK = python3 scripts/compare_readback.py --corners $(READBACK_CORNERS) --tolerance $(READBACK_TOLERANCE) --report $(SIGNOFF_REPORT)
 readback-sdc: $(READBACK)/sdc/compare.txt
@@ -503,12 +528,12 @@ $(READBACK)/sdc/compare.txt: $(foreach mode,$(MODES),$(foreach corner,$(READBACK
 # output setup path at FF
 DROPPED_BUDGET := $(BUILD)/tests/sdc_dropped_budget
 
-$(DROPPED_BUDGET)/$(TOP)_func.sdc: $(READBACK_SDC_DIR)/$(TOP)_func.sdc $(wildcard $(SIGNOFF_REPORT)) \
+$(DROPPED_BUDGET)/$(TOP)_func_%.sdc: $(READBACK_SDC_DIR)/$(TOP)_func_%.sdc $(wildcard $(SIGNOFF_REPORT)) \
   tests/cases/sdc_dropped_budget/drop_budget.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/sdc_dropped_budget/drop_budget.py $< $@ $(SIGNOFF_REPORT)
 
-$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_session,func,$(corner),$(DROPPED_BUDGET)/$(TOP)_func.sdc,$(DROPPED_BUDGET))))
+$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_session,func,$(corner),$(DROPPED_BUDGET)/$(TOP)_func_$(VIEW_SDC_$(corner)).sdc,$(DROPPED_BUDGET))))
 
 $(DROPPED_BUDGET)/result.txt: $(foreach corner,$(READBACK_CORNERS),$(DROPPED_BUDGET)/func_$(corner).txt) \
   $(wildcard $(SIGNOFF_REPORT)) scripts/compare_readback.py tests/cases/sdc_dropped_budget/expect.txt

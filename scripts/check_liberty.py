@@ -171,8 +171,8 @@ def exceptions(path):
 
 late_outputs = {}
 for mode in args.modes:
-    free = exceptions(os.path.join(args.views, f"{args.top}_{mode}.sdc"))
     for corner in args.corners:
+        free = exceptions(os.path.join(args.views, f"{args.top}_{mode}_{corner}.sdc"))
         path = os.path.join(args.views, f"{args.top}_{mode}_{corner}.lib")
         print(f"reading {path}")
         library = parse_liberty(path)
