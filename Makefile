@@ -1100,3 +1100,23 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(ROUTE) $(GDS) $(VIEWS) $(BUILD)/equivalence $(BUILD)/tests $(SIM) $(BUILD)/figures
 
 FORCE:
+
+# Which neighbouring cells a DRC marker of one rule needs: the GDS clipped around each site, the rule alone run on the
+# clip as laid out, with the decoupling cells replaced by plain filler, and without each touching cell in turn.
+# PROBE_SITES lists x0,y0,x1,y1 in um; the default sites are the GATE.S.1 markers of the release 1.2 layout of dru.
+.PHONY: drc-probe test-drc-probe
+PROBE_RULE ?= GATE.S.1
+PROBE_SITES ?= 139.735,92.32,139.823,92.64 60.517,264.58,60.605,264.87
+PROBE_GDS ?= $(GDS)/$(TOP).gds
+KIT_DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_PROBE = $(KLAYOUT_PYTHON) scripts/drc_probe.py --gds $(PROBE_GDS) --deck $(KIT_DRC_DECK) --rule $(PROBE_RULE)
+drc-probe: $(PROBE_GDS) scripts/drc_probe.py
+	@mkdir -p $(BUILD)/checks
+	@$(RUN_CHECK) pass $(BUILD)/checks/drc_probe.txt "PASS: every site" $(DRC_PROBE) $(foreach site,$(PROBE_SITES),--site $(site))
+
+# bad input: a site with no marker, which the probe must refuse
+test-drc-probe: $(PROBE_GDS) scripts/drc_probe.py tests/cases/drc_probe_no_marker/expect.txt
+	@mkdir -p $(BUILD)/tests/drc_probe_no_marker
+	@$(RUN_CHECK) fail $(BUILD)/tests/drc_probe_no_marker/result.txt tests/cases/drc_probe_no_marker/expect.txt \
+	  $(DRC_PROBE) --site 20,20,20.05,20.05
