@@ -697,10 +697,22 @@ $(BUILD)/equivalence/capture/job.yaml: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.o
 $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
 	$(call logged,equivalence of the $* netlist,$(@D)/run.log,cd $(realpath $(@D)) && $(EQUIVALENCE) job.yaml)
 
-# the same proof on a final netlist whose drivers of out_data[0] and out_data[1] are swapped, which it must refuse
+# the same proof on a final netlist whose drivers of out_data[0] and out_data[1] are swapped, which it must refuse,
+# and on one whose port buffer of out_valid is an inverter, which it must refuse with a counterexample
 CAPTURE_SWAPPED := $(BUILD)/equivalence/capture_swapped
+CAPTURE_INVERTED := $(BUILD)/equivalence/capture_inverted
 .PHONY: test-equivalence-capture
-test-equivalence-capture: $(CAPTURE_SWAPPED)/result.txt
+test-equivalence-capture: $(CAPTURE_SWAPPED)/result.txt $(CAPTURE_INVERTED)/result.txt
+
+$(CAPTURE_INVERTED)/result.txt: $(BUILD)/equivalence/capture/job.yaml \
+  tests/cases/equivalence_capture_inverted/invert_output.py tests/cases/equivalence_capture_inverted/expect.txt
+	@echo "== capture equivalence of a final netlist with out_valid inverted"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(BUILD)/equivalence/capture/in $(BUILD)/equivalence/capture/job.yaml $(@D)/
+	@python3 tests/cases/equivalence_capture_inverted/invert_output.py $(@D)/in/$(TOP)_functional.v
+	@$(RUN_CHECK) fail $@.log tests/cases/equivalence_capture_inverted/expect.txt \
+	  bash -c 'cd "$$(realpath $(@D))" && $(EQUIVALENCE) job.yaml'
+	@cp $@.log $@
 
 $(CAPTURE_SWAPPED)/result.txt: $(BUILD)/equivalence/capture/job.yaml tests/cases/equivalence_capture_swapped/swap_outputs.py \
   tests/cases/equivalence_capture_swapped/expect.txt

@@ -752,7 +752,16 @@ bad input, ``make test-equivalence-capture``, swaps the drivers of ``out_data[0]
 ``out_data[1]`` in the final netlist of ``dru``. The proof does not pass on it, but it ends
 without an answer when its 600 s are spent, naming the output ports among the points that differ,
 rather than with a counterexample. It is therefore seen to refuse a faulty netlist, but not to
-prove it faulty.
+prove it faulty. Both swapped bits are registered outputs that reset to the same value, so they
+differ only some cycles after reset, and the search for a relation between the registers ends
+before it finds that trace.
+
+The same target now runs a second bad input, ``tests/cases/equivalence_capture_inverted``, which
+makes the port buffer of ``out_valid`` an inverter, so that the port differs from the first cycle
+after reset. On the release 1.2 layouts the proof ended with ``Verdict: NOT-EQUIVALENT (exit 1)``
+and ``Found difference for PO: out_valid``, and named the inverter as the cell that mends the
+difference, in about 2 minutes for each configuration (2 min 15 s and 2.4 GB for ``dru``). The check
+requires both lines.
 
 Coverage and mutants
 --------------------
