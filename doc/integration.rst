@@ -1160,12 +1160,16 @@ speed grade follow the table.
        extraction rules. Sign-off's own extraction of the same layout gives the same parasitics.
        Read by the model sessions and by the flat timing check
    * - Constraints
-     - ``dru_func.sdc``, ``dru_bist.sdc``, ``dru_shift.sdc`` and ``dru_capture.sdc``
-     - every corner, one file a mode
-     - Written by the layout tool from ``constraints/*.sdc`` with the routed parasitics read
-       first, so that port delays count from the register nearest the mean arrival on the routed
-       wires at SS and FF. Sign-off reads the constraints in ``constraints/``. ``make
-       readback-sdc`` reads these files back, as described in Constraint read-back
+     - ``dru_MODE_slow.sdc``, ``dru_MODE_typical.sdc`` and ``dru_MODE_fast.sdc`` for the modes
+       ``func``, ``bist``, ``shift`` and ``capture``
+     - SS, TT and FF, one file a mode and corner
+     - Written from ``constraints/MODE.sdc`` by ``flow/view_constraints.tcl``, one session a mode
+       and corner, set up as sign-off sets up a corner: that corner's cell libraries, the final
+       DEF, and the routed parasitics read before the constraints. Each port delay therefore
+       counts from the register nearest that corner's mean clock arrival on the routed wires, the
+       register that sign-off picks at the same corner. Read the file of the corner that you time.
+       Sign-off reads the constraints in ``constraints/``. ``make readback-sdc`` reads these files
+       back, as described in Constraint read-back
    * - Scan chain list
      - ``scan_chains.rst``, and the tables in Scan
      - scan shift
@@ -1234,8 +1238,9 @@ Committed views
 
 The views that you take into the chip are committed under ``views/dru/`` and
 ``views/dru_4k120/``, one folder for each configuration. Each holds the abstract ``dru.lef``, the
-pin list ``dru_pins.txt``, the constraints ``dru_MODE.sdc`` of the four modes and the timing
-models ``dru_MODE_slow.lib`` and ``dru_MODE_fast.lib``, 14 files in all. ``make commit-views``
+pin list ``dru_pins.txt``, the constraints ``dru_MODE_CORNER.sdc`` of the four modes at the slow,
+typical and fast corners and the timing models ``dru_MODE_slow.lib`` and ``dru_MODE_fast.lib``, 22
+files in all. ``make commit-views``
 (``make CONFIG=dru_4k120 commit-views`` for the speed grade) builds the views of the current
 layout, runs the view checks and copies the files into the folder, so a new layout is handed off
 with that one command.
@@ -1264,8 +1269,8 @@ way into it.
 Constraint read-back
 ~~~~~~~~~~~~~~~~~~~~
 
-``make readback-sdc`` reads the committed SDC of each mode in a fresh OpenSTA session at each
-sign-off corner, SS, TT and FF, with the final netlist ``dru.v`` and the routed parasitics (the
+``make readback-sdc`` reads the committed SDC of each mode and corner in a fresh OpenSTA session
+at that sign-off corner (``dru_MODE_slow.sdc`` at SS, ``_typical`` at TT, ``_fast`` at FF), with the final netlist ``dru.v`` and the routed parasitics (the
 typical corner reads the slow corner's, since ASAP7 has one set of extraction rules). Each session
 sets up the corner as sign-off does. It reads only that corner's cell libraries, with the clock
 gates' enabled arcs made unconditional, and the macros' typical views. It times on-chip variation
@@ -1277,8 +1282,8 @@ output ports. It fails when a figure lies more than 1 ps from sign-off's, or whe
 no figure. ``READBACK_SDC_DIR=build/views`` reads the built constraints instead.
 
 The bad input of ``make test-readback-sdc`` drops both output delays of the port on sign-off's
-worst output setup path in ``func`` at FF, ``out_data[62]`` in both releases. The read-back then
-reports the next output as the worst and fails.
+worst output setup path in ``func`` at FF, ``out_data[62]`` in both releases, from the ``func``
+constraints of every corner. The read-back then reports the next output as the worst and fails.
 
 ``make handoff-checks`` runs the view comparison, the integration trial, the read-back and their
 bad inputs, and ``make own-checks`` includes it.
@@ -1287,7 +1292,10 @@ Results on the release 1.2 layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views of release 1.2 were written by ``make commit-views`` from the layouts that the release
-run rebuilt byte for byte, and read back against that run's sign-off reports.
+runs rebuilt byte for byte, and read back against those runs' sign-off reports. The release was
+first signed off at commit f5d1f84 with one SDC a mode, and again at commit 8050442 with one SDC a
+mode and corner (records *Release 1.2: sign-off of both configurations* and *Release 1.2: sign-off
+with constraints a corner*). The layouts are the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -1296,19 +1304,22 @@ run rebuilt byte for byte, and read back against that run's sign-off reports.
    * - Result
      - ``dru``
      - ``dru_4k120``
-   * - Sign-off ``rebuilt`` in the release run
-     - 14 of 14 pass
-     - 14 of 14 pass
+   * - Sign-off ``rebuilt`` in the release run of commit 8050442
+     - 22 of 22 pass
+     - the run was not finished when this was written
    * - Harness die
      - 227.106 x 409.410 um
      - 227.106 x 429.660 um
    * - Markers, opens, nets without wire
      - 0, 0 and 0
      - 0, 0 and 0
-   * - Read-back, worst setup and hold, 4 modes at SS, TT and FF
-     - 24 of 24 within 1 ps, at most 0.22 ps apart (setup in ``func`` and ``bist`` at TT)
-     - 24 of 24 within 1 ps
-   * - Read-back at the outputs
+   * - Read-back, worst setup and hold, 4 modes at SS, TT and FF, one SDC a mode and corner
+     - 24 of 24 within 1 ps, equal to 0.001 ps
+     - 24 of 24 within 1 ps, equal to 0.001 ps (working tree, against the report of commit f5d1f84)
+   * - Read-back at the outputs, one SDC a mode and corner
+     - 24 of 24 within 1 ps, at most 0.041 ps apart
+     - 24 of 24 within 1 ps, at most 0.043 ps apart (working tree, against the report of commit f5d1f84)
+   * - Read-back at the outputs, one SDC a mode (commit f5d1f84)
      - 16 of 24 within 1 ps. The other 8 read 1.14 to 1.82 ps less slack than sign-off's, at SS
        and FF
      - 24 of 24 within 1 ps, at most 0.67 ps apart
@@ -1316,8 +1327,10 @@ run rebuilt byte for byte, and read back against that run's sign-off reports.
      - Each fails as expected
      - Each fails as expected
 
-``make readback-sdc`` therefore fails for ``dru`` on its port figures, while the worst setup and
-hold that the plan asks to agree within 1 ps agree in every mode and corner.
+``make readback-sdc`` passes in both configurations with the constraints of each corner. In the
+sessions of ``func`` and ``shift`` at TT and FF of ``dru`` the reference registers were compared by
+name with those of sign-off's effective constraints and were the same. The remaining differences
+at the outputs, a few hundredths of a picosecond, were not traced.
 
 Results on the layouts of releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1363,13 +1376,17 @@ The table gives the results of these targets on the routed layouts of the two ea
      - Each fails as expected, the dropped budget by 3.9 ps at FF
 
 Sign-off times each corner in a session of its own, and at each corner its port delays count from
-the register nearest that corner's mean clock arrival. A written SDC names one register for all
-corners, the one nearest the mean at both SS and FF. On the ``dru`` layout that register lies
+the register nearest that corner's mean clock arrival. The SDC of one mode, as written up to
+commit f5d1f84, named one register for all corners, the one nearest the mean at both SS and FF. On the ``dru`` layout that register lies
 within 0.1 ps of sign-off's mean at every corner. Its early and late arrivals spread less about
 that mean than those of the registers that sign-off picks, so the output checks at TT and FF read
 1.2 to 1.5 ps more slack on the layout of release 1.0, and up to 1.8 ps less on that of release
-1.2, and ``make readback-sdc`` fails for ``dru`` on those figures. Writing one SDC for each mode
-and corner, from a session of that corner alone, would remove the cause, and was not done. Before the
+1.2, and ``make readback-sdc`` failed for ``dru`` on those figures. The views now hold one SDC for
+each mode and corner, each written in a session of that corner alone as described in Hand-off
+views, which removes the cause. Written by the layout tool, even one corner a session, or by
+OpenSTA without the layout, the registers still differed from sign-off's at some corners, and the
+output checks read up to 1.13 ps off (*Tools of the DRU flow*, section Views and read-back). Before
+the
 parasitics were read ahead of the constraints, the register was chosen on unloaded wires, and the
 output setup in ``func`` at FF read 4.7 ps off. The internal paths read back exactly in both
 configurations.

@@ -15,14 +15,14 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - Record in ``runs/``
    * - 1.2
      - ``dru``, 3 lanes, 21 macros, 4K at 90 Hz
-     - f5d1f84
+     - 8050442
      - ``make signoff``
-     - *Release 1.2: sign-off of both configurations*
+     - *Release 1.2: sign-off with constraints a corner*
    * - 1.2
      - ``dru_4k120``, 4 lanes, 23 macros, 4K at 120 Hz
-     - f5d1f84
+     - 8050442
      - ``make CONFIG=dru_4k120 signoff``
-     - *Release 1.2: sign-off of both configurations*
+     - *Release 1.2: sign-off with constraints a corner*
    * - 1.1
      - ``dru_4k120``, 4 lanes, 23 macros, 4K at 120 Hz
      - b0fdd38
@@ -34,8 +34,10 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - ``make signoff``
      - *Release sign-off, rebuilt*
 
-Release 1.2 lays both configurations out again, so commit f5d1f84 builds neither release 1.0 nor
-release 1.1. Build those from their own commits. Commit b0fdd38 also builds release 1.0: its ``make signoff`` rebuilds the 3-lane layout byte for
+Release 1.2 lays both configurations out again, so commit 8050442 builds neither release 1.0 nor
+release 1.1. Release 1.2 was first signed off at commit f5d1f84 (*Release 1.2: sign-off of both
+configurations*), whose views hold one SDC a mode. Commit 8050442 builds the same layouts byte for
+byte and writes the constraints one file a mode and corner; it is the release 1.2 commit. Build those from their own commits. Commit b0fdd38 also builds release 1.0: its ``make signoff`` rebuilds the 3-lane layout byte for
 byte and passes with the record check matching (*4K120 speed grade: release sign-off*, section
 on the 3-lane repeat).
 
@@ -64,21 +66,25 @@ Changes from release 1.1
   -51.5 ps. The chains keep the flops of one clock gate together and ``ring_clk`` is delayed at
   its root to the ``clk`` tree's arrival, which took the hold buffers of the tree stage from
   5,733 to 1,594 (``dru``) and from 8,127 to 2,371 (``dru_4k120``).
-- The LEF, the Liberty of each mode at SS and FF, the SDC of each mode and the pin list of each
-  configuration are committed under ``views/dru/`` and ``views/dru_4k120/``, written with no
+- The LEF, the Liberty of each mode at SS and FF, the SDC of each mode at SS, TT and FF and the
+  pin list of each configuration are committed under ``views/dru/`` and ``views/dru_4k120/``, written with no
   date, path or tool name, and sign-off's ``rebuilt`` check proves them equal to the views just
   built.
 - The abstracts are routed in a harness die, and the written constraints are read back in a fresh
-  timing session against sign-off's slacks.
+  timing session against sign-off's slacks. Each corner's constraints are written in a session of
+  that corner alone set up as sign-off's, so their port budgets count from the register that
+  sign-off picks there, and every figure reads back within 1 ps.
 - The bench counts the register-file writes of each lane, and the macro models plant coupling
   faults in two BIST runs, which catch two more mutants.
 
 Sign-off
 ~~~~~~~~
 
-Both configurations of release 1.2 were built in one fresh clone of commit f5d1f84 with an empty
+Both configurations of release 1.2 were built in one fresh clone of commit 8050442 with an empty
 ``build/``, by ``make signoff RECORD=1`` and ``make CONFIG=dru_4k120 signoff RECORD=1``. The
-record is *Release 1.2: sign-off of both configurations*.
+record is *Release 1.2: sign-off with constraints a corner*. The same layouts were signed off
+before from a fresh clone of commit f5d1f84 with the same figures, except that ``rebuilt`` then
+compared 14 views (*Release 1.2: sign-off of both configurations*).
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +115,9 @@ Views
 ~~~~~
 
 The committed views are in ``views/dru/`` and ``views/dru_4k120/``: the abstract ``dru.lef``,
-``dru_pins.txt``, the constraints ``dru_MODE.sdc`` of the modes ``func``, ``bist``, ``shift`` and
-``capture``, and the timing models ``dru_MODE_slow.lib`` and ``dru_MODE_fast.lib``. ``make
+``dru_pins.txt``, the constraints ``dru_MODE_slow.sdc``, ``dru_MODE_typical.sdc`` and
+``dru_MODE_fast.sdc`` of the modes ``func``, ``bist``, ``shift`` and ``capture`` (SS, TT and FF),
+and the timing models ``dru_MODE_slow.lib`` and ``dru_MODE_fast.lib``. ``make
 commit-views`` writes them from the final database. The GDS, the scan-inserted netlist and the
 parasitics stay build products in ``build/`` (or ``build/dru_4k120/``), under ``gds/`` and
 ``views/``, and the release record gives their SHA-256.
@@ -120,19 +127,18 @@ Known limits
 
 - The SRAM macros have only a typical timing view, so their timing, power and IR figures are
   estimates.
-- The read-back of the written constraints gives the worst setup and hold of every mode and
-  corner within 1 ps of sign-off, but its own check of the port figures misses by up to 1.82 ps
-  in ``dru``, so ``make readback-sdc`` fails there. One SDC per mode names one reference register
-  for the port budgets at every corner, where sign-off picks one at each corner.
 - Three mutants survive in each configuration (the solver multiplier's ``busy``, ``held[0]`` in
   the plane store and the test enable of the slot 0 clock gate), for the reasons given in *DRU
   verification*.
-- The capture equivalence run refuses its kept bad input (two output drivers swapped) only by
-  ending without an answer after its 600 s, not with a counterexample.
+- The capture equivalence run refuses its first bad input (two output drivers swapped) only by
+  ending without an answer after its 600 s, not with a counterexample. Its second, ``out_valid``
+  inverted, is refused with a counterexample.
 - The power figure leaves out the decoupling cells, which have no Liberty view. Their leakage,
   measured apart, is about 1.1 uW at TT in each configuration.
 - The DRC deck found 22 markers of ``GATE.S.1`` in the sampled windows of ``dru``, a rule that
-  sign-off does not judge because stock blocks break it too. Release 1.0 had none.
+  sign-off does not judge because stock blocks break it too. Release 1.0 had none in its sampled
+  windows. ``make drc-probe`` shows that they stay with the decoupling cells swapped for filler,
+  and that each needs an LVT cell beside an RVT tap cell or half-site filler.
 
 Release 1.1
 -----------

@@ -878,7 +878,11 @@ check caught 27 of 30 and 20 of 20. In that of ``dru_4k120`` the bench passed 16
 coverage reached 99.89% of lines and 99.26% of branches, and the mutant check caught 27 of 30
 (one more proved equivalent) and 20 of 20. Every own check passed on its layout and every bad
 input failed as it must, except the constraint read-back, which is described in *DRU integration
-notes*, section Hand-off views. The scan capture test judged 746,112 bits of ``dru`` with 439
+notes*, section Hand-off views. The release was signed off again from a fresh clone of commit
+8050442, with the same layouts and the constraints written one file a mode and corner (record
+*Release 1.2: sign-off with constraints a corner*); the read-back and the other hand-off checks
+then passed in that clone, and the capture equivalence's new bad input failed as it must. The scan
+capture test judged 746,112 bits of ``dru`` with 439
 masked (0.06%) and 811,808 bits of ``dru_4k120`` with 152 masked (0.02%), with no bit wrong, and
 the tile after scan matched the model in both.
 
