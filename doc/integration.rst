@@ -1306,7 +1306,7 @@ with constraints a corner*). The layouts are the same in both.
      - ``dru_4k120``
    * - Sign-off ``rebuilt`` in the release run of commit 8050442
      - 22 of 22 pass
-     - the run was not finished when this was written
+     - 22 of 22 pass
    * - Harness die
      - 227.106 x 409.410 um
      - 227.106 x 429.660 um
@@ -1315,10 +1315,10 @@ with constraints a corner*). The layouts are the same in both.
      - 0, 0 and 0
    * - Read-back, worst setup and hold, 4 modes at SS, TT and FF, one SDC a mode and corner
      - 24 of 24 within 1 ps, equal to 0.001 ps
-     - 24 of 24 within 1 ps, equal to 0.001 ps (working tree, against the report of commit f5d1f84)
+     - 24 of 24 within 1 ps, equal to 0.001 ps
    * - Read-back at the outputs, one SDC a mode and corner
      - 24 of 24 within 1 ps, at most 0.041 ps apart
-     - 24 of 24 within 1 ps, at most 0.043 ps apart (working tree, against the report of commit f5d1f84)
+     - 24 of 24 within 1 ps, at most 0.043 ps apart
    * - Read-back at the outputs, one SDC a mode (commit f5d1f84)
      - 16 of 24 within 1 ps. The other 8 read 1.14 to 1.82 ps less slack than sign-off's, at SS
        and FF

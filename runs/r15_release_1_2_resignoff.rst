@@ -26,7 +26,8 @@ One fresh clone of commit 8050442 with an empty ``build/`` and an empty ``HOME``
   other, about 2.5 minutes each, since ``make`` ran without ``-j``.
 - ``make signoff RECORD=1`` from 00:52 to 02:21 (89 minutes at four jobs, with the speed grade's
   flow and a CI run beside it for most of it).
-- ``make CONFIG=dru_4k120 signoff RECORD=1`` from 02:21; it had not ended when this record was written.
+- ``make CONFIG=dru_4k120 signoff RECORD=1`` from 02:21 to 04:09 (108 minutes at four jobs, alone but for the hand-off
+  checks of ``dru``).
 
 The routed DEFs and the netlists ``views/dru.v`` are byte for byte those of the first release 1.2
 clone, in both configurations (SHA-256 below), so the layouts did not change. The GDS and the
@@ -57,7 +58,20 @@ same 22 markers of ``GATE.S.1`` (see below).
 ``dru_4k120``
 -------------
 
-The whole sign-off of the speed grade in this clone had not ended when this record was written.
+``make CONFIG=dru_4k120 signoff RECORD=1`` ended with::
+
+    PASS  rebuilt      22 of 22 items passed, 3 s
+    PASS  slack        84 of 84 items passed, 3185 s
+    PASS  gatesim      24 of 24 items passed, 4709 s
+    PASS  drc          3 of 3 items passed, 6259 s
+            note: 110399 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 6465 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dru_4k120: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+As for ``dru``, every check gave the items of the first release 1.2 run but ``rebuilt``, and the
+figures written to ``runs/signoff.csv`` equal the committed ones: setup +28.9 ps at SS, hold
++8.1 ps (FF), +14.3 ps (TT) and +22.1 ps (SS). The same three mutants survive.
 
 Hashes of the build products
 ----------------------------
@@ -90,9 +104,10 @@ SHA-256 in this clone. The DEF and netlist hashes equal those of the first relea
 Hand-off checks in the clone
 ----------------------------
 
-After each sign-off, ``make handoff-checks test-view-checks`` (and the same with
-``CONFIG=dru_4k120``) ran in the clone against the run's own ``report.json``. The view checks
-themselves ran within ``make views``.
+``make handoff-checks test-view-checks`` and the same with ``CONFIG=dru_4k120`` ran in the clone,
+the read-back after each sign-off against the run's own ``report.json``; the speed grade's checks
+that need no report ran while its sign-off was still going. The view checks themselves ran within
+``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +118,23 @@ themselves ran within ``make views``.
      - ``dru_4k120``
    * - ``check-views``
      - passes: models within 0.5 ps of flat setup, 0.0 ps of hold
-     - not run yet
+     - passes: models within 0.7 ps of flat setup, 0.0 ps of hold
    * - ``compare-views``
      - 22 of 22 committed views equal the built ones
-     - not run yet
+     - 22 of 22 committed views equal the built ones
    * - ``readback-lef``
      - harness 227.1 x 409.4 um, 322 pins, 0 markers, 0 opens, 0 unrouted nets
-     - not run yet
+     - harness 227.1 x 429.7 um, 322 pins, 0 markers, 0 opens, 0 unrouted nets
    * - ``readback-sdc``
      - passes: 48 of 48 figures within 1 ps; setup and hold equal to 0.001 ps, output checks at
        most 0.041 ps apart (output setup of ``shift`` and ``capture`` at SS)
-     - not run yet
+     - passes: 48 of 48 figures within 1 ps; setup and hold equal to 0.001 ps, output checks at
+       most 0.043 ps apart (output setup of ``capture`` at FF)
    * - Bad inputs
      - each fails as it must; the dropped budget of ``out_data[62]`` reads +4.75, +6.60 and
        +8.10 ps over sign-off at SS, TT and FF
-     - not run yet
+     - each fails as it must; the dropped budget reads +2.63 ps (TT) and +10.08 ps (FF) at the
+       outputs
 
 The first release 1.2 run read 8 of 24 port figures of ``dru`` 1.14 to 1.82 ps off, and the
 dropped budget there stood beside those misses; with the constraints of each corner the good

@@ -209,3 +209,13 @@ each run that decided something is in the file named in the last column.
      - 0 (router), 0 (DRC deck)
      - 38,038 (57.7%, routed)
      - ``r15_release_1_2_resignoff.rst``
+   * - 8050442
+     - whole sign-off of ``dru_4k120`` from the same clone, constraints a mode and corner, SIGNOFF
+       PASS, ``rebuilt`` 22 of 22
+     - +28.9
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 40,345 (57.9%, routed)
+     - ``r15_release_1_2_resignoff.rst``

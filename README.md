@@ -25,8 +25,9 @@ Both configurations of release 1.2 were built from one fresh clone of commit 805
 
 - `dru`: one `make signoff RECORD=1` ended with `SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with `rebuilt` passing on the 22
   committed views.
-- `dru_4k120`: one `make CONFIG=dru_4k120 signoff RECORD=1` was still running when this was written; the
-  same layout passed the whole sign-off at commit f5d1f84 (`SIGNOFF PASS dru_4k120: 29 passed`).
+- `dru_4k120`: one `make CONFIG=dru_4k120 signoff RECORD=1` ended with `SIGNOFF PASS dru_4k120: 29
+  passed; not applicable: frozen, antenna, levels, faults, record`, with `rebuilt` passing on its 22
+  committed views.
 
 The layouts are those of the first release 1.2 sign-off, from commit f5d1f84 (record *Release 1.2:
 sign-off of both configurations*, `runs/r14_release_1_2_signoff.rst`): the routed DEFs and netlists
@@ -70,7 +71,7 @@ Each figure names its run. The runs are:
 | Spare cells | about 1% of the logic cells | 1,107 in 123 clusters (1.06%) | 1,062 in 118 clusters (0.93%) | own check `layout-figures`, R |
 | Committed views | equal to the views just built | 22 of 22 | 22 of 22 | sign-off `rebuilt`, R |
 | Abstract in a routed harness | 0 DRC markers, 0 opens | 0, 0 | 0, 0 | own check `readback-lef`, R |
-| Constraints read back, worst setup and hold of each mode and corner | within 1 ps of sign-off | within 0.041 ps, port checks included (one SDC a mode: 1.82 ps off at the ports) | within 0.043 ps, port checks included (working tree against the f5d1f84 report) | own check `readback-sdc`, R |
+| Constraints read back, worst setup and hold of each mode and corner | within 1 ps of sign-off | within 0.041 ps, port checks included (one SDC a mode: 1.82 ps off at the ports) | within 0.043 ps, port checks included | own check `readback-sdc`, R |
 | Timing models against flat timing | reported | within 0.5 ps (setup), 0.0 ps (hold) | within 0.7 ps (setup), 0.0 ps (hold) | own check `check-views`, R |
 | Four-state reset | no unknown output after the shortest reset | pass, 14,301 samples | pass, 12,818 samples | own check `xcheck`, R |
 | SLVT share | at most 25% of cells | 5.50% of 116,871 | 4.45% of 128,106 | own check `layout-figures`, R |
