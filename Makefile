@@ -15,6 +15,13 @@ include tools/tools.mk
 # sources and defines of the configuration's design file
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
+
+# An ECO configuration synthesizes a patched copy of the RTL, model and bench, and leaves the released ones as they are.
+ifdef BASE_CONFIG
+ECO_SOURCE := $(BUILD)/source
+ECO_COPIED := $(RTL_FILES) $(wildcard tb/*.sv) model/dru_model.py tests/test_model.py
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+endif
 SETTINGS_FILES := flow/settings.mk $(filter-out flow/dru.mk,flow/$(CONFIG).mk)
 STAMPS := $(BUILD)/stamps
 SYNTH := $(BUILD)/synth
@@ -95,6 +102,13 @@ $(SYNTH)/vt_mix.txt: $(SYNTH)/$(TOP).v scripts/vt_mix.tcl
 	$(call logged,threshold mix,$@.log,tclsh scripts/vt_mix.tcl $< $(SLVT_MAX_PCT))
 	@cp $@.log $@
 
+# From the clock tree on, every stage times each mode at the slow and the fast corner.
+MODE_SDCS := $(foreach mode,$(MODES),constraints/$(mode).sdc)
+TIMED = CORNERS="$(CORNERS)" MODE_SDCS="$(MODE_SDCS)" $(LAYOUT)
+
+# The flat flow runs only in a base configuration. An ECO configuration takes its base's layout.
+ifndef BASE_CONFIG
+
 # floorplan, pins, taps, grid and scan flops
 floorplan: $(FLOORPLAN)/5_scan_swap.odb
 
@@ -173,10 +187,6 @@ $(PLACE)/8_placed.odb: $(STAMPS)/detail
 	  INPUT_DB=$(PLACE)/7_spares.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLACE)/$(TOP)_placed.def REPORT_DIR=$(PLACE) \
 	  FLOORPLAN_REPORT=$(FLOORPLAN)/floorplan.txt $(LAYOUT) flow/detail_place.tcl)
 
-# From the clock tree on, every stage times each mode at the slow and the fast corner.
-MODE_SDCS := $(foreach mode,$(MODES),constraints/$(mode).sdc)
-TIMED = CORNERS="$(CORNERS)" MODE_SDCS="$(MODE_SDCS)" $(LAYOUT)
-
 # clock tree and timing repair, with a clock report
 cts: $(CTS)/9_cts.odb $(CTS)/clock.txt
 
@@ -208,11 +218,15 @@ $(ROUTE)/11_routed.odb: $(STAMPS)/detail_route
 
 $(ROUTE)/$(TOP)_routed.def: $(ROUTE)/11_routed.odb ;
 
+endif
+
 # Extract in OpenROAD, whose extraction takes the kit's via resistance, which the layout tool's leaves out.
 EXTRACT = openroad -no_init -exit -threads $(THREADS)
 
 $(ROUTE)/$(TOP)_%.spef: $(ROUTE)/$(TOP)_%.def flow/extract.tcl
 	$(call logged,extraction of the $* layout,$(ROUTE)/$*_extraction.log,LAYOUT_DEF=$< OUTPUT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
+
+ifndef BASE_CONFIG
 
 # timing repair on the routed layout, which gives the final layout, its timing and its clock report
 eco: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/final.txt $(ROUTE)/clock.txt
@@ -227,6 +241,10 @@ $(ROUTE)/$(TOP)_final.odb: $(STAMPS)/eco
 	  REPORT_DIR=$(ROUTE) THREADS=$(ROUTE_THREADS) $(TIMED) flow/eco.tcl)
 
 $(ROUTE)/$(TOP)_final.def: $(ROUTE)/$(TOP)_final.odb ;
+
+else
+include flow/eco.mk
+endif
 
 $(ROUTE)/final.txt: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/$(TOP)_final.spef flow/routed_timing.tcl $(LAYOUT_SCRIPTS)
 	$(call logged,final timing,$@.log, \
@@ -548,6 +566,7 @@ handoff-checks: compare-views test-compare-views readback-lef test-readback-lef 
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+	$(if $(ECO_CONFIG),$(MAKE) CONFIG=$(ECO_CONFIG) signoff $(if $(RECORD),RECORD=1))
 
 # Every instance pattern of the configuration's crossing entries must match a crossing that the
 # whole sign-off run found in this configuration's netlist, so that no entry lists a register that
@@ -750,7 +769,9 @@ endef
 scan-sim: $(SIM)/scan/result.txt
 test-scan-sim: $(BUILD)/tests/scan_swapped/result.txt
 
+ifndef BASE_CONFIG
 $(PLACE)/scan_chains.txt: $(PLACE)/7_scan.odb ;
+endif
 
 # Shift through the sign-off netlist once the layout is routed, and through the stitched one before.
 SCAN_NETLIST = $(if $(wildcard $(ROUTE)/$(TOP)_final.def),$(VIEWS)/$(TOP).v,$(PLACE)/$(TOP)_scan.v)
@@ -1132,3 +1153,8 @@ test-drc-probe: $(PROBE_GDS) scripts/drc_probe.py tests/cases/drc_probe_no_marke
 	@mkdir -p $(BUILD)/tests/drc_probe_no_marker
 	@$(RUN_CHECK) fail $(BUILD)/tests/drc_probe_no_marker/result.txt tests/cases/drc_probe_no_marker/expect.txt \
 	  $(DRC_PROBE) --site 20,20,20.05,20.05
+
+# own checks of an ECO configuration: the patched bench on the final netlists
+ifdef BASE_CONFIG
+include flow/eco_bench.mk
+endif
