@@ -22,4 +22,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # ASAP7 has one set of extraction rules, so every corner is timed on the same parasitics.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUTPUT_SPEF)
+
+# Give the parasitics a fixed date in place of the writer's, so that two extractions of one layout are equal byte for byte.
+set file [open $::env(OUTPUT_SPEF) r]
+set text [read $file]
+close $file
+if {![regsub {\n\*DATE "[^"\n]*"\n} $text "\n*DATE \"0\"\n" text]} {
+  error "no *DATE line in $::env(OUTPUT_SPEF)"
+}
+set file [open $::env(OUTPUT_SPEF) w]
+puts -nonewline $file $text
+close $file
 puts "wrote [file tail $::env(OUTPUT_SPEF)]"

@@ -54,5 +54,8 @@ for index in layout.layer_indexes():
         copied += 1
 print(f"copied {copied} pin shapes to datatype 0")
 
-layout.write(os.environ["GDS"])
+# Write no time stamps, so that two merges of one layout are equal byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], save_options)
 print(f"wrote {os.environ['GDS']}")
