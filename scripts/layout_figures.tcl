@@ -55,6 +55,8 @@ if {$total == 0} {
 set kind_master [dict create tie $::env(SPARE_TIE) {*}$::env(SPARE_KINDS)]
 set failures {}
 set spares [dict create]
+set spares_used [dict create]
+set used_spares {}
 set clusters [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([a-z]+)_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> region number kind]} {
@@ -73,6 +75,18 @@ foreach inst [$block getInsts] {
   if {$kind ne "tie"} {
     dict incr spares $region
     dict incr spares $kind
+
+    # A spare whose output drives a net has been used by an ECO.
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set driving 1
+      }
+    }
+    if {$driving} {
+      dict incr spares_used $region
+      lappend used_spares [list ${region}_$number $kind [$inst getName]]
+    }
   }
 }
 
@@ -134,8 +148,13 @@ figure slvt_share_pct [format %.2f $share]
 figure utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 figure spare_cells $spare_cells
 figure spare_clusters [dict size $clusters]
+figure spare_used_cells [llength $used_spares]
 foreach region [lsort -unique [lmap cluster [dict keys $clusters] {regsub {_[0-9]+$} $cluster {}}]] {
-  figure spare_cells_$region [expr {[dict exists $spares $region] ? [dict get $spares $region] : 0}]
+  set cells [expr {[dict exists $spares $region] ? [dict get $spares $region] : 0}]
+  set used [expr {[dict exists $spares_used $region] ? [dict get $spares_used $region] : 0}]
+  figure spare_cells_$region $cells
+  figure spare_used_cells_$region $used
+  figure spare_left_cells_$region [expr {$cells - $used}]
 }
 foreach kind $kinds {
   if {$kind ne "tie"} {
@@ -148,6 +167,9 @@ figure decap_area_um2 [format %.1f $decap_area]
 figure decap_share_of_core_pct [format %.2f [expr {100 * $decap_area / $core_area}]]
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   puts $report [format "spare_cluster spare_%s %.3f %.3f" $cluster {*}[dict get $corner $cluster]]
+}
+foreach spare [lsort -dictionary -index 2 $used_spares] {
+  puts $report "spare_used spare_[join $spare { }]"
 }
 close $report
 foreach failure [lrange $failures 0 19] {
