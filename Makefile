@@ -16,11 +16,14 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
 
-# An ECO configuration synthesizes a patched copy of the RTL, model and bench, and leaves the released ones as they are.
+# An ECO configuration synthesizes and simulates a patched copy of the RTL, model and benches, and leaves the released
+# ones as they are.
+TB := tb
 ifdef BASE_CONFIG
 ECO_SOURCE := $(BUILD)/source
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/*.sv) model/dru_model.py tests/test_model.py
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+TB := $(ECO_SOURCE)/tb
 endif
 SETTINGS_FILES := flow/settings.mk $(filter-out flow/dru.mk,flow/$(CONFIG).mk)
 STAMPS := $(BUILD)/stamps
@@ -781,16 +784,16 @@ $(SIM)/scan/$(TOP)_scan.v: $(SCAN_NETLIST)
 
 SCAN_SIM_TOP = dru_scan_tb +chains=$(PLACE)/scan_chains.txt
 
-$(SIM)/scan/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt tb/dru_scan_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+$(SIM)/scan/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt $(TB)/dru_scan_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	@echo "== scan shift simulation"
-	$(call simulate,pass,SCAN SHIFT PASS,$< tb/dru_scan_tb.sv,$(SCAN_SIM_TOP))
+	$(call simulate,pass,SCAN SHIFT PASS,$< $(TB)/dru_scan_tb.sv,$(SCAN_SIM_TOP))
 
-$(BUILD)/tests/scan_swapped/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt tb/dru_scan_tb.sv \
+$(BUILD)/tests/scan_swapped/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt $(TB)/dru_scan_tb.sv \
   tests/cases/scan_swapped/swap_scan.tcl tests/cases/scan_swapped/expect.txt $(CELL_MODELS) $(MACRO_MODELS)
 	@echo "== scan shift simulation of a netlist with two scan inputs swapped"
 	@mkdir -p $(@D)
 	@tclsh tests/cases/scan_swapped/swap_scan.tcl $< $(@D)/$(TOP)_scan.v
-	$(call simulate,fail,tests/cases/scan_swapped/expect.txt,$(@D)/$(TOP)_scan.v tb/dru_scan_tb.sv,$(SCAN_SIM_TOP))
+	$(call simulate,fail,tests/cases/scan_swapped/expect.txt,$(@D)/$(TOP)_scan.v $(TB)/dru_scan_tb.sv,$(SCAN_SIM_TOP))
 
 # Scan capture test: entry from function mode with a tile in flight, patterns captured and judged against the
 # synthesized netlist, then exit and one tile. A run of the final netlist records each pattern, and a run of
@@ -804,7 +807,7 @@ test-scan-test: $(CAPTURE_SWAPPED)/result.txt $(CAPTURE_GATE)/result.txt
 ci-scan-test: $(CAPTURE_SHORT)/result.txt
 
 CAPTURE_BENCH = python3 scripts/scan_capture_bench.py --top $(TOP) --macros $(MACROS) --reference-top $(TOP)_reference
-CAPTURE_INPUTS = tb/dru_capture_tb.sv tb/dru_capture_check_tb.sv tb/capture_flops.sv $(wildcard $(SCAN_TEST_CASE)/*.hex) \
+CAPTURE_INPUTS = $(TB)/dru_capture_tb.sv $(TB)/dru_capture_check_tb.sv $(TB)/capture_flops.sv $(wildcard $(SCAN_TEST_CASE)/*.hex) \
   $(CELL_MODELS) $(MACRO_MODELS)
 
 # chain elements in order, of the final layout and of the stitched one
@@ -831,9 +834,9 @@ $(CAPTURE_SHORT)/$(TOP).v: $(PLACE)/$(TOP)_scan.v
 
 # Record the final netlist's run, then judge it in the references' run, which must pass or fail as given.
 define scan_capture
-	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(PACKAGE) +incdir+$(@D) $(@D)/$(TOP).v tb/dru_capture_tb.sv > $(@D)/record.f
-	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) +incdir+$(@D) $(@D)/reference.v tb/capture_flops.sv \
-	  tb/dru_capture_check_tb.sv > $(@D)/check.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(PACKAGE) +incdir+$(@D) $(@D)/$(TOP).v $(TB)/dru_capture_tb.sv > $(@D)/record.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) +incdir+$(@D) $(@D)/reference.v $(TB)/capture_flops.sv \
+	  $(TB)/dru_capture_check_tb.sv > $(@D)/check.f
 	@$(RUN_CHECK) pass $(@D)/record.log "SCAN CAPTURE RECORDED" $(SIMULATE) -f $(@D)/record.f --top dru_capture_tb \
 	  +elements=$(@D)/scan_elements.txt +patterns=$(1) +seed=$(SCAN_TEST_SEED) +case=$(SCAN_TEST_CASE) +record=$(@D)/record.txt
 	@$(RUN_CHECK) $(2) $(@D)/check.log '$(3)' $(SIMULATE) -f $(@D)/check.f --top dru_capture_check_tb \
@@ -880,18 +883,18 @@ xcheck: $(SIM)/xcheck_rtl/result.txt $(SIM)/xcheck_netlist/result.txt
 test-xcheck: $(BUILD)/tests/xcheck_no_reset/rtl/result.txt $(BUILD)/tests/xcheck_no_reset/netlist/result.txt
 
 XCHECK_TOP = dru_xcheck_tb +case=$(XCHECK_CASE) +reset_ns=$(RESET_NS)
-XCHECK_INPUTS = tb/dru_xcheck_tb.sv $(wildcard $(XCHECK_CASE)/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
+XCHECK_INPUTS = $(TB)/dru_xcheck_tb.sv $(wildcard $(XCHECK_CASE)/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
 
 $(SIM)/xcheck_rtl/result.txt: $(RTL_FILES) $(XCHECK_INPUTS)
 	@echo "== reset X check of the RTL"
-	$(call simulate,pass,X CHECK PASS,$(RTL_FILES) tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,pass,X CHECK PASS,$(RTL_FILES) $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 $(SIM)/xcheck_netlist/$(TOP).v: $(SYNTH)/$(TOP).v
 	$(rvt_copy)
 
 $(SIM)/xcheck_netlist/result.txt: $(SIM)/xcheck_netlist/$(TOP).v $(XCHECK_INPUTS)
 	@echo "== reset X check of the synthesized netlist"
-	$(call simulate,pass,X CHECK PASS,$(PACKAGE) $< tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,pass,X CHECK PASS,$(PACKAGE) $< $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 # the same checks on a copy of the RTL whose stream port skid count has no reset, and on its netlist
 NO_RESET := $(BUILD)/tests/xcheck_no_reset
@@ -906,7 +909,7 @@ $(NO_RESET)/patch.log: $(RTL_FILES) tests/cases/xcheck_no_reset/no_reset.patch
 
 $(NO_RESET)/rtl/result.txt: $(NO_RESET)/patch.log $(XCHECK_INPUTS) $(NO_RESET_EXPECT)
 	@echo "== reset X check of the RTL without the skid count reset"
-	$(call simulate,fail,$(NO_RESET_EXPECT),$(NO_RESET_RTL) tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,fail,$(NO_RESET_EXPECT),$(NO_RESET_RTL) $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 $(NO_RESET)/synth/$(TOP).v: $(NO_RESET)/patch.log tools/synth.tcl $(SYNTH_SDC)
 	$(call logged,synthesis without the skid count reset,$(NO_RESET)/synth/synth.log, \
@@ -918,7 +921,7 @@ $(NO_RESET)/netlist/$(TOP).v: $(NO_RESET)/synth/$(TOP).v
 
 $(NO_RESET)/netlist/result.txt: $(NO_RESET)/netlist/$(TOP).v $(XCHECK_INPUTS) $(NO_RESET_EXPECT)
 	@echo "== reset X check of the netlist without the skid count reset"
-	$(call simulate,fail,$(NO_RESET_EXPECT),$(PACKAGE) $< tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,fail,$(NO_RESET_EXPECT),$(PACKAGE) $< $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 # the bench's reset runs from an unknown start, with every RTL assertion live
 ASSERTION_RUNS := reset_clk reset_ring reset_both
@@ -926,11 +929,11 @@ ASSERTION_RUNS := reset_clk reset_ring reset_both
 assertions: $(foreach run,$(ASSERTION_RUNS),$(SIM)/assertions/$(run)/result.txt)
 test-assertions: $(BUILD)/tests/assert_label_buffer/result.txt
 
-BENCH_INPUTS = tb/dru_tb.sv $(wildcard tests/cases/cfgapply/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
+BENCH_INPUTS = $(TB)/dru_tb.sv $(wildcard tests/cases/cfgapply/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
 
 $(SIM)/assertions/%/result.txt: $(RTL_FILES) $(BENCH_INPUTS)
 	@echo "== bench run $* from an unknown start with the assertions live"
-	$(call simulate,pass,BENCH PASS,$(RTL_FILES) tb/dru_tb.sv,dru_tb +test=$*)
+	$(call simulate,pass,BENCH PASS,$(RTL_FILES) $(TB)/dru_tb.sv,dru_tb +test=$*)
 
 # the same run on a copy of the RTL that writes every tile into one label buffer, which the
 # label buffer check must catch
@@ -946,7 +949,7 @@ $(LABEL_BUFFER)/patch.log: $(RTL_FILES) tests/cases/assert_label_buffer/label_bu
 
 $(LABEL_BUFFER)/result.txt: $(LABEL_BUFFER)/patch.log $(BENCH_INPUTS) $(LABEL_BUFFER_EXPECT)
 	@echo "== bench run reset_both on the RTL that writes every tile into label buffer L0"
-	$(call simulate,fail,$(LABEL_BUFFER_EXPECT),$(LABEL_BUFFER_RTL) tb/dru_tb.sv,dru_tb +test=reset_both)
+	$(call simulate,fail,$(LABEL_BUFFER_EXPECT),$(LABEL_BUFFER_RTL) $(TB)/dru_tb.sv,dru_tb +test=reset_both)
 
 # the same run on a copy of the RTL whose cluster rotates over L0 and L1 alone, which the bench's
 # label rotation check must catch
@@ -961,7 +964,7 @@ $(LABEL_ROTATION)/patch.log: $(RTL_FILES) tests/cases/label_rotation/two_buffers
 
 $(LABEL_ROTATION)/result.txt: $(LABEL_ROTATION)/patch.log $(BENCH_INPUTS) tests/cases/label_rotation/expect.txt
 	@echo "== bench run reset_both on the RTL whose cluster uses only label buffers L0 and L1"
-	$(call simulate,fail,tests/cases/label_rotation/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=reset_both)
+	$(call simulate,fail,tests/cases/label_rotation/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb +test=reset_both)
 
 # the return from BIST on a copy of the RTL whose color macros stay on their collars until
 # ring_rst_n, which the bench's bist_return test must catch
@@ -977,7 +980,7 @@ $(BIST_RETURN)/patch.log: $(RTL_FILES) tests/cases/bist_sticky_select/sticky_sel
 $(BIST_RETURN)/result.txt: $(BIST_RETURN)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/stress/*.hex) \
   tests/cases/bist_sticky_select/expect.txt
 	@echo "== bench run bist_return on the RTL whose color macros stay on their collars after BIST"
-	$(call simulate,fail,tests/cases/bist_sticky_select/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=bist_return)
+	$(call simulate,fail,tests/cases/bist_sticky_select/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb +test=bist_return)
 
 # a copy of the RTL whose lane 1 updates its accumulators in the last iteration, which the bench's
 # count of accumulator writes must catch
@@ -993,7 +996,7 @@ $(ACCUMULATOR_WRITES)/patch.log: $(RTL_FILES) tests/cases/accumulator_last_itera
 $(ACCUMULATOR_WRITES)/result.txt: $(ACCUMULATOR_WRITES)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/single/*.hex) \
   tests/cases/accumulator_last_iteration/expect.txt
 	@echo "== bench run single on the RTL whose lane 1 accumulates in the last iteration"
-	$(call simulate,fail,tests/cases/accumulator_last_iteration/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=single)
+	$(call simulate,fail,tests/cases/accumulator_last_iteration/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb +test=single)
 
 # Two copies of the RTL whose fit controller runs one background twice, which the coupling faults
 # in M of the two 3-lane runs that carry them must catch. The controller that keeps its
@@ -1015,7 +1018,7 @@ $(BIST_IDLE)/patch.log: $(RTL_FILES) tests/cases/bist_checkerboard_idle/checkerb
 
 $(BIST_IDLE)/result.txt: $(BIST_IDLE)/patch.log $(BENCH_INPUTS) tests/cases/bist_checkerboard_idle/expect.txt
 	@echo "== bench run with a solid-background coupling fault in M on the RTL whose fit controller keeps its checkerboard flag through a run"
-	$(call simulate,fail,tests/cases/bist_checkerboard_idle/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb $(BIST_IDLE_RUN))
+	$(call simulate,fail,tests/cases/bist_checkerboard_idle/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb $(BIST_IDLE_RUN))
 
 $(BIST_SOLID)/patch.log: $(RTL_FILES) tests/cases/bist_solid_only/solid_only.patch
 	@rm -rf $(@D)/rtl
@@ -1025,7 +1028,7 @@ $(BIST_SOLID)/patch.log: $(RTL_FILES) tests/cases/bist_solid_only/solid_only.pat
 
 $(BIST_SOLID)/result.txt: $(BIST_SOLID)/patch.log $(BENCH_INPUTS) tests/cases/bist_solid_only/expect.txt
 	@echo "== bench run with a checkerboard coupling fault in M on the RTL whose fit controller never raises its checkerboard flag"
-	$(call simulate,fail,tests/cases/bist_solid_only/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb $(BIST_SOLID_RUN))
+	$(call simulate,fail,tests/cases/bist_solid_only/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb $(BIST_SOLID_RUN))
 
 # threshold mix, utilization, spare and decoupling cells of the last layout, routed if it exists
 layout-figures: $(BUILD)/figures/layout.txt
@@ -1154,7 +1157,14 @@ test-drc-probe: $(PROBE_GDS) scripts/drc_probe.py tests/cases/drc_probe_no_marke
 	@$(RUN_CHECK) fail $(BUILD)/tests/drc_probe_no_marker/result.txt tests/cases/drc_probe_no_marker/expect.txt \
 	  $(DRC_PROBE) --site 20,20,20.05,20.05
 
-# own checks of an ECO configuration: the patched bench on the final netlists
+# clock buffers and clock power that the spare flops cost, and what hanging them on shared leaves would change
+include flow/spare_clock.mk
+
+# own checks of an ECO configuration: the base's own checks on the ECO layout, the patched bench on the final
+# netlists, equivalence with the base with the new read held off, DRC of the touched windows, timing against the base
 ifdef BASE_CONFIG
-include flow/eco_bench.mk
+include flow/eco_bench.mk flow/eco_drc.mk
+.PHONY: eco-checks
+eco-checks: own-checks eco-bench test-eco-bench equivalence-held test-equivalence-held clip-drc test-clip-drc eco-timing \
+  test-eco-timing
 endif

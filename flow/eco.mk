@@ -13,7 +13,7 @@ $(ECO_SOURCE)/patch.log: $(ECO_COPIED) $(ECO_PATCH) $(wildcard tests/cases/*/*)
 	@cp -r --parents tests/cases $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) < $(ECO_PATCH) > $@
 
-$(RTL_FILES): $(ECO_SOURCE)/patch.log ;
+$(RTL_FILES) $(addprefix $(ECO_SOURCE)/,$(wildcard tb/*.sv)): $(ECO_SOURCE)/patch.log ;
 
 # the design file of the patched copy, for sign-off
 $(ECO_DESIGN_FILE): $(DESIGN_FILE) $(ECO_SOURCE)/patch.log scripts/eco_design.py
@@ -136,3 +136,11 @@ $(BUILD)/tests/eco_timing_hold_loss/result.txt: $(BASE_SLACK)/report.json $(ECO_
 	@python3 tests/cases/eco_timing_hold_loss/lose_hold.py $(BASE_SLACK)/report.json $(ECO_SIGNOFF_REPORT) $(@D)/report.json
 	@$(RUN_CHECK) fail $@.log tests/cases/eco_timing_hold_loss/expect.txt $(ECO_TIMING) --base $(BASE_SLACK)/report.json --eco $(@D)/report.json
 	@cp $@.log $@
+
+# The base layout's GDS, which the clip DRC compares with, is made in the base's build folder too.
+BASE_GDS := $(BASE_BUILD)/gds/$(TOP).gds
+CLIP_DRC_NETS := $(ECO)/nets.txt
+
+$(BASE_GDS): $(BASE_DATABASE)
+	@echo "== GDS of the base layout in $(BASE_BUILD)"
+	@$(MAKE) --no-print-directory CONFIG=$(BASE_CONFIG) gds > $(ECO)/base_gds.log 2>&1 || { tail -n 20 $(ECO)/base_gds.log; exit 1; }
