@@ -28,7 +28,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 25
 
 [files]
 synth = "build/dru_4k120_eco1/synth/dru.v"
