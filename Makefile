@@ -17,13 +17,18 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
 
 # An ECO configuration synthesizes and simulates a patched copy of the RTL, model and benches, and leaves the released
-# ones as they are.
+# ones as they are. Its scan capture tests take the base's netlist before scan with the ECO's change as their reference,
+# since synthesis of the patched copy keeps other registers than the layout's.
 TB := tb
+CAPTURE_REFERENCE = $(SYNTH)/$(TOP).v
+CAPTURE_STAGES = $(SYNTH)/stages
 ifdef BASE_CONFIG
 ECO_SOURCE := $(BUILD)/source
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/*.sv) model/dru_model.py tests/test_model.py
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 TB := $(ECO_SOURCE)/tb
+CAPTURE_REFERENCE = $(BUILD)/eco/prescan.v
+CAPTURE_STAGES = $(BASE_BUILD)/synth/stages
 endif
 SETTINGS_FILES := flow/settings.mk $(filter-out flow/dru.mk,flow/$(CONFIG).mk)
 STAMPS := $(BUILD)/stamps
@@ -705,15 +710,15 @@ $(BUILD)/equivalence/spares/job.yaml: $(PLACE)/$(TOP)_spares.v tools/tools.mk
 # The final netlist against the synthesized one with test_mode high and scan_en low, which proves the capture logic.
 equivalence-capture: $(BUILD)/equivalence/capture/report.json
 
-$(BUILD)/equivalence/capture/job.yaml: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.odb flow/netlist.tcl tools/tools.mk
+$(BUILD)/equivalence/capture/job.yaml: $(CAPTURE_REFERENCE) $(ROUTE)/$(TOP)_final.odb flow/netlist.tcl tools/tools.mk
 	@rm -rf $(@D) && mkdir -p $(@D)/in
 	$(call logged,equivalence reference of the synthesized netlist without scan outputs,$(@D)/in/ref.log, \
-	  $(SYNTH_REFERENCE) --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SYNTH)/$(TOP).v)
+	  $(SYNTH_REFERENCE) --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(CAPTURE_REFERENCE))
 	$(call logged,final netlist without scan outputs,$(@D)/in/netlist.log, \
 	  INPUT_DB=$(ROUTE)/$(TOP)_final.odb OUTPUT_NETLIST=$(@D)/final.v FUNCTIONAL_NETLIST=$(@D)/in/$(TOP)_functional.v \
 	  $(LAYOUT) flow/netlist.tcl)
 	@rm -f $(@D)/final.v
-	@cp -r $(SYNTH)/stages $(@D)/in/stages
+	@cp -r $(CAPTURE_STAGES) $(@D)/in/stages
 	@$(call equivalence_job,constants: {test_mode: 1$(comma) $(SCAN_ENABLE): 0},$(TOP)_functional.v)
 
 $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
@@ -825,9 +830,9 @@ $(CAPTURE_SHORT)/$(TOP).v: $(PLACE)/$(TOP)_scan.v
 	$(rvt_copy)
 
 # bench files of a folder that holds a netlist and its chain elements
-%/capture_sizes.svh %/capture_record.svh %/capture_check.svh %/reference.v: %/scan_elements.txt %/$(TOP).v $(SYNTH)/$(TOP).v \
+%/capture_sizes.svh %/capture_record.svh %/capture_check.svh %/reference.v: %/scan_elements.txt %/$(TOP).v $(CAPTURE_REFERENCE) \
   scripts/scan_capture_bench.py
-	@$(CAPTURE_BENCH) --elements $*/scan_elements.txt --netlist $*/$(TOP).v --reference $(SYNTH)/$(TOP).v \
+	@$(CAPTURE_BENCH) --elements $*/scan_elements.txt --netlist $*/$(TOP).v --reference $(CAPTURE_REFERENCE) \
 	  --reference-output $*/reference.v --sizes-output $*/capture_sizes.svh --record-output $*/capture_record.svh \
 	  --check-output $*/capture_check.svh > $*/bench.log || { cat $*/bench.log; exit 1; }
 	@cat $*/bench.log
@@ -1165,6 +1170,6 @@ include flow/spare_clock.mk
 ifdef BASE_CONFIG
 include flow/eco_bench.mk flow/eco_drc.mk
 .PHONY: eco-checks
-eco-checks: own-checks eco-bench test-eco-bench equivalence-held test-equivalence-held clip-drc test-clip-drc eco-timing \
+eco-checks: own-checks eco-bench test-eco-bench equivalence-held test-equivalence-held equivalence-prescan clip-drc test-clip-drc eco-timing \
   test-eco-timing
 endif

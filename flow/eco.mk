@@ -144,3 +144,24 @@ CLIP_DRC_NETS := $(ECO)/nets.txt
 $(BASE_GDS): $(BASE_DATABASE)
 	@echo "== GDS of the base layout in $(BASE_BUILD)"
 	@$(MAKE) --no-print-directory CONFIG=$(BASE_CONFIG) gds > $(ECO)/base_gds.log 2>&1 || { tail -n 20 $(ECO)/base_gds.log; exit 1; }
+
+# The base's netlist before scan with the ECO's decode and OR terms, which the scan capture test and the capture
+# equivalence take as their reference, and its proof against the patched RTL.
+$(ECO)/prescan_plan.txt: $(STAMPS)/metal_eco
+	$(call logged,ECO plan on the base netlist before scan,$(ECO)/prescan_plan.log, \
+	  $(ECO_PLAN) --base-synth $(BASE_SYNTH) --patched-synth $(SYNTH)/$(TOP).v --base-final $(BASE_SYNTH) --output $@)
+
+$(ECO)/prescan.v: $(ECO)/prescan_plan.txt $(BASE_SYNTH) scripts/eco_netlist.py
+	$(call logged,ECO change of the base netlist before scan,$(ECO)/prescan.log, \
+	  python3 scripts/eco_netlist.py --netlist $(BASE_SYNTH) --plan $< --prefix $(ECO_NET_PREFIX) --output $@)
+
+.PHONY: equivalence-prescan
+equivalence-prescan: $(BUILD)/equivalence/prescan/report.json
+
+$(BUILD)/equivalence/prescan/job.yaml: $(ECO)/prescan.v $(SYNTH)/$(TOP).v tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call logged,equivalence reference of the patched RTL,$(@D)/in/ref.log, \
+	  $(SYNTH_REFERENCE) -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SYNTH_RTL))
+	@cp $(ECO)/prescan.v $(@D)/in/$(TOP).v
+	@cp -r $(CAPTURE_STAGES) $(@D)/in/stages
+	@$(call equivalence_job,,$(TOP).v)
