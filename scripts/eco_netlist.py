@@ -108,12 +108,13 @@ def main():
         text = text[:match.start(1)] + body + text[match.end(1):]
         print(f"{flop}/{pin} now takes {output}, the OR of {old} and the read term")
 
-    # declare the new nets and add the cells at the end of the module
+    # Declare the new nets after the module's port list, ahead of their first use, and add the cells at the end.
+    header = re.search(r"\bmodule\s+\S+\s*\(.*?\);\n", text, re.S)
     end = text.rfind("endmodule")
-    if end < 0:
-        fail(f"no endmodule in {args.netlist}")
+    if not header or end < 0:
+        fail(f"no module header or endmodule in {args.netlist}")
     declarations = "".join(f"  wire {net};\n" for net in nets)
-    text = text[:end] + declarations + "".join(cells) + text[end:]
+    text = text[:header.end()] + declarations + text[header.end():end] + "".join(cells) + text[end:]
     with open(args.output, "w") as handle:
         handle.write(f"// Written by scripts/eco_netlist.py from {args.netlist} and {args.plan}\n")
         handle.write(text)
