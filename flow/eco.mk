@@ -121,7 +121,7 @@ test-eco-timing: $(BUILD)/tests/eco_timing_hold_loss/result.txt
 
 $(BASE_SLACK)/report.json: $(BASE_DATABASE)
 	@echo "== sign-off timing of the base layout"
-	signoff run $(BASE_SIGNOFF_CONFIG) --only slack --out $(BASE_SLACK) > $(ECO)/base_slack.log 2>&1 || { tail -n 20 $(ECO)/base_slack.log; exit 1; }
+	signoff run $(BASE_SIGNOFF_CONFIG) --only slack -j 2 --out $(BASE_SLACK) > $(ECO)/base_slack.log 2>&1 || { tail -n 20 $(ECO)/base_slack.log; exit 1; }
 
 $(BUILD)/checks/eco_timing.txt: $(BASE_SLACK)/report.json $(ECO_SIGNOFF_REPORT) scripts/eco_timing.py FORCE
 	@echo "== ECO timing against the base layout's"
