@@ -18,40 +18,69 @@ fi
 # ask make for a configuration's settings
 settings() {
   make --no-print-directory -s CONFIG="$1" \
-    --eval 'ci-settings: ; @echo $(SIGNOFF_CONFIG) $(PLACE)/$(TOP)_scan.def $(LANES) $(words $(MODES))' ci-settings
+    --eval 'ci-settings: ; @echo $(SIGNOFF_CONFIG) $(LANES) $(PLACE)/$(TOP)_scan.def' ci-settings
 }
-if ! read -r config layout lane_count mode_count < <(settings dru) ||
-   ! read -r config_4k120 layout_4k120 lane_count_4k120 mode_count_4k120 < <(settings dru_4k120); then
-  echo "ci: make gives no settings for dru or dru_4k120"
+if ! read -r config lane_count layout < <(settings dru) ||
+   ! read -r config_4k120 lane_count_4k120 layout_4k120 < <(settings dru_4k120) ||
+   ! read -r config_eco1 lane_count_eco1 _ < <(settings dru_eco1) ||
+   ! read -r config_4k120_eco1 lane_count_4k120_eco1 _ < <(settings dru_4k120_eco1); then
+  echo "ci: make gives no settings for dru, dru_4k120, dru_eco1 or dru_4k120_eco1"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
-# Split the cores between the steps that run side by side, so that the thread counts of the steps
-# running at any one time add up to the budget at most. An early run gets one core for each of its
-# timing runs (every mode at three corners) up to eight, since it audits the modes only after all of
-# them, and below 8 cores it audits them one or two at a time. The dru function run shares the cores with the
-# two places and then with the dru early run and the scan capture tests, and the dru_4k120 one with
-# the dru_4k120 early run once the scan capture tests have ended.
+# Plan the cores. The early runs and the dru function run are the longest steps. An early run times the
+# twelve pairs of mode and corner and then audits the four modes, two at a time below eight jobs, so at four
+# jobs it takes only one more round of timing runs (about 100 s) than at eight. Each early run gets four cores
+# when its placement ends and the scan tests get one, and the dru function run takes what the placements and
+# these leave. When it ends, its cores pass to the flow checks and the other benches.
 cores="${CI_CORES:-14}"
+early_jobs=4
 scan_threads=1
-# With four modes an early run would take twelve cores and starve the bench, so it gets eight at most.
-early_most=8
-early_jobs=$((mode_count * 3 < early_most ? mode_count * 3 : early_most))
-early_4k120_jobs=$((mode_count_4k120 * 3 < early_most ? mode_count_4k120 * 3 : early_most))
-function_jobs=$((cores - early_jobs - scan_threads))
-function_4k120_jobs=$((cores - early_4k120_jobs))
-flow_jobs=$((cores / threads))
-if [ "$function_jobs" -lt 1 ] || [ "$function_4k120_jobs" -lt 1 ] || [ "$function_4k120_jobs" -gt $((function_jobs + scan_threads)) ] ||
-   [ $((function_jobs + 2 * threads + 1)) -gt "$cores" ]; then
-  echo "ci: two places of $threads threads, early runs of $early_jobs and $early_4k120_jobs jobs and scan tests of" \
-    "$scan_threads thread do not fit in $cores cores"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-echo "ci: $cores cores, function -j $function_jobs and -j $function_4k120_jobs," \
-  "early -j $early_jobs and -j $early_4k120_jobs, scan tests of $scan_threads thread," \
-  "flow $flow_jobs stages of $threads threads"
+flow_jobs=4
+function_jobs=$((cores - 2 * early_jobs - scan_threads))
+
+# Below 11 cores the plan no longer fits, and the steps wait in turn for their cores.
+[ "$function_jobs" -lt 2 ] && function_jobs=2
+bench_jobs=$((function_jobs + scan_threads - flow_jobs))
+[ "$bench_jobs" -lt 1 ] && bench_jobs=1
+for count in "$threads" "$early_jobs" "$flow_jobs" "$function_jobs"; do
+  if [ "$count" -gt "$cores" ]; then
+    echo "ci: a step of $count cores does not fit in $cores cores"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+echo "ci: $cores cores, function -j $function_jobs, other benches -j $bench_jobs, early -j $early_jobs each," \
+  "places of $threads threads, scan tests of $scan_threads thread, flow -j $flow_jobs of one thread"
+
+# Hand out the cores as tokens in a pipe, one a core. A step takes its tokens before it starts and gives
+# them back when it ends, so the steps running at any one time hold the budget at most. Tokens are taken
+# under a lock, so that no two steps each hold part of what they need, and steps get them in the order asked.
+mkfifo "$out/cores"
+exec 3<> "$out/cores"
+rm "$out/cores"
+
+# give cores back to the pool
+give() {
+  local count
+  for ((count = 0; count < $1; count++)); do
+    printf x
+  done >&3
+}
+
+# take cores from the pool, waiting until they are free
+take() {
+  local lock token taken=0
+  exec {lock}> "$out/cores.lock"
+  flock "$lock"
+  while [ "$taken" -lt "$1" ]; do
+    read -r -N 1 -u 3 token && taken=$((taken + 1))
+  done
+  exec {lock}>&-
+}
+
+give "$cores"
 
 # run one step, log it, keep its result
 step() {
@@ -68,6 +97,15 @@ step() {
   fi
 }
 
+# run one step on cores from the pool
+on() {
+  local count="$1"
+  shift
+  take "$count"
+  step "$@" 3>&-
+  give "$count"
+}
+
 # fail a step whose input step failed
 skip() {
   echo "not run, because $2 failed" > "$out/$1.log"
@@ -77,6 +115,16 @@ skip() {
 
 passed() {
   [ "$(cut -d ' ' -f 1 "$out/$1.status" 2>/dev/null)" = passed ]
+}
+
+# wait until steps of other lanes have ended
+after() {
+  local name
+  for name in "$@"; do
+    until [ -f "$out/$name.status" ]; do
+      sleep 2
+    done
+  done
 }
 
 # accept a sign-off verdict of PASS, OPEN or PARTIAL only, on the given configuration
@@ -101,6 +149,15 @@ function_step() {
   }
 }
 
+# Make the patched copy of an ECO configuration first. Its design and bench need no layout, so the frozen
+# base layout and the files that its sign-off configuration names may be missing.
+eco_function_step() {
+  local eco="$1"
+  shift
+  make --no-print-directory CONFIG="$eco" eco-source || return 1
+  function_step "$@"
+}
+
 # stop the steps still running when CI is stopped, all processes of a lane at once
 descendants() {
   local child
@@ -122,97 +179,79 @@ stop_all() {
 }
 trap stop_all INT TERM
 
-# synthesis through global placement and scan chains of both configurations, beside the cases
-step place make ci-place &
-place_lane=$!
-lanes+=("$place_lane")
-step place-4k120 make CONFIG=dru_4k120 ci-place &
-place_4k120_lane=$!
-lanes+=("$place_4k120_lane")
+# synthesis through global placement and scan chains, then constraints and taps of the stitched layout
+{
+  on "$threads" place make ci-place
+  if passed place; then
+    on "$early_jobs" early signoff_step "$out/early.log" "$config" --early "$layout" -j "$early_jobs" \
+      --out build/signoff/ci-early
+  else
+    skip early place
+  fi
+} &
+lanes+=("$!")
+{
+  on "$threads" place-4k120 make CONFIG=dru_4k120 ci-place
+  if passed place-4k120; then
+    on "$early_jobs" early-4k120 signoff_step "$out/early-4k120.log" "$config_4k120" --early "$layout_4k120" \
+      -j "$early_jobs" --out build/signoff/ci-early-4k120
+  else
+    skip early-4k120 place-4k120
+  fi
+} &
+lanes+=("$!")
 
 # regenerate the cases before anything reads them
-step cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+on 1 cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# bench, coverage and mutants of dru, the longest step
-step function function_step "$out/function.log" "$config" "$lane_count" --only lock,design,bench,coverage,mutants \
-  -j "$function_jobs" --out build/signoff/ci-function &
-function_lane=$!
-lanes+=("$function_lane")
+# bench, coverage and mutants of dru, then the bench of dru_4k120 and of each ECO's patched copy
+{
+  on "$function_jobs" function function_step "$out/function.log" "$config" "$lane_count" \
+    --only lock,design,bench,coverage,mutants -j "$function_jobs" --out build/signoff/ci-function
+  on "$bench_jobs" function-4k120 function_step "$out/function-4k120.log" "$config_4k120" "$lane_count_4k120" \
+    --only lock,design,bench -j "$bench_jobs" --out build/signoff/ci-function-4k120
+  on "$bench_jobs" function-eco1 eco_function_step dru_eco1 "$out/function-eco1.log" "$config_eco1" \
+    "$lane_count_eco1" --only lock,design,bench -j "$bench_jobs" --out build/signoff/ci-function-eco1
+  on "$bench_jobs" function-4k120-eco1 eco_function_step dru_4k120_eco1 "$out/function-4k120-eco1.log" \
+    "$config_4k120_eco1" "$lane_count_4k120_eco1" --only lock,design,bench -j "$bench_jobs" \
+    --out build/signoff/ci-function-4k120-eco1
+} &
+lanes+=("$!")
 
-# check the model against the cases
-step model python3 tests/test_model.py
+# Check the model, the bad inputs of the leakage check, and then, after both placements, test scan capture on
+# the stitched netlists and run the flow checks, floorplan checks and equivalence, one configuration after the
+# other. The floorplan check on the other configuration's layout makes its ci-place again, and two makes at once
+# in one build folder could both rewrite a stamp.
+{
+  on 1 model python3 tests/test_model.py
+  on 1 decap-leakage make test-decap-leakage
 
-# the leakage check of the decoupling cells on its bad inputs, which need no layout
-step decap-leakage make test-decap-leakage
+  after place place-4k120
+  if passed place && passed place-4k120; then
+    on "$scan_threads" scan-test make THREADS="$scan_threads" ci-scan-test
+    on "$scan_threads" scan-test-4k120 make THREADS="$scan_threads" CONFIG=dru_4k120 ci-scan-test
 
-# constraints and taps of the dru layout, beside the function run
-wait "$place_lane" "$place_4k120_lane"
-early_lane=
-if passed place; then
-  step early signoff_step "$out/early.log" "$config" --early "$layout" -j "$early_jobs" --out build/signoff/ci-early &
-  early_lane=$!
-  lanes+=("$early_lane")
-else
-  skip early place
-fi
-
-# Test scan capture on the stitched netlist of each configuration, one after the other, beside the bench.
-scan_lane=
-if passed place && passed place-4k120; then
-  {
-    step scan-test make THREADS="$scan_threads" ci-scan-test
-    step scan-test-4k120 make THREADS="$scan_threads" CONFIG=dru_4k120 ci-scan-test
-  } &
-  scan_lane=$!
-  lanes+=("$scan_lane")
-else
-  skip scan-test "place or place-4k120"
-  skip scan-test-4k120 "place or place-4k120"
-fi
-
-# bench of dru_4k120 in the cores of the dru function run
-wait "$function_lane" $scan_lane
-step function-4k120 function_step "$out/function-4k120.log" "$config_4k120" "$lane_count_4k120" --only lock,design,bench \
-  -j "$function_4k120_jobs" --out build/signoff/ci-function-4k120 &
-function_4k120_lane=$!
-lanes+=("$function_4k120_lane")
-
-# constraints and taps of the dru_4k120 layout, once both dru runs end
-[ -n "$early_lane" ] && wait "$early_lane"
-early_4k120_lane=
-if passed place-4k120; then
-  step early-4k120 signoff_step "$out/early-4k120.log" "$config_4k120" --early "$layout_4k120" -j "$early_4k120_jobs" \
-    --out build/signoff/ci-early-4k120 &
-  early_4k120_lane=$!
-  lanes+=("$early_4k120_lane")
-else
-  skip early-4k120 place-4k120
-fi
-
-# Run the flow checks, floorplan checks and equivalence of each configuration with all cores, one
-# configuration after the other. The floorplan check on the other configuration's layout makes its
-# ci-place again, and two makes at once in one build folder could both rewrite a stamp.
-wait "$function_4k120_lane" $early_4k120_lane
-if passed place && passed place-4k120; then
-  {
-    step flow make -k -j "$flow_jobs" -O ci-flow
-    step flow-4k120 make -k -j "$flow_jobs" -O CONFIG=dru_4k120 ci-flow
-  } &
-  lanes+=("$!")
-else
-  reason=place
-  passed place && reason=place-4k120
-  passed place || passed place-4k120 || reason="place and place-4k120"
-  skip flow "$reason"
-  skip flow-4k120 "$reason"
-fi
+    # Run four recipes of one thread each, because most of these tools use one thread whatever they are given.
+    on "$flow_jobs" flow make -k -j "$flow_jobs" -O THREADS=1 ci-flow
+    on "$flow_jobs" flow-4k120 make -k -j "$flow_jobs" -O THREADS=1 CONFIG=dru_4k120 ci-flow
+  else
+    reason=place
+    passed place && reason=place-4k120
+    passed place || passed place-4k120 || reason="place and place-4k120"
+    for name in scan-test scan-test-4k120 flow flow-4k120; do
+      skip "$name" "$reason"
+    done
+  fi
+} &
+lanes+=("$!")
 wait
 
 # report every step in a fixed order
 passed=0
 failed=0
 failures=()
-for name in model decap-leakage cases function function-4k120 scan-test scan-test-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
+for name in model decap-leakage cases function function-4k120 function-eco1 function-4k120-eco1 scan-test \
+  scan-test-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
   result=failed
   time=0
   [ -f "$out/$name.status" ] && read -r result time < "$out/$name.status"
