@@ -1170,6 +1170,6 @@ include flow/spare_clock.mk
 ifdef BASE_CONFIG
 include flow/eco_bench.mk flow/eco_drc.mk
 .PHONY: eco-checks
-eco-checks: own-checks eco-bench test-eco-bench equivalence-held test-equivalence-held equivalence-prescan clip-drc \
+eco-checks: own-checks eco-bench test-eco-bench equivalence-held test-equivalence-held equivalence-prescan test-equivalence-prescan clip-drc \
   test-clip-drc eco-timing test-eco-timing
 endif

@@ -165,3 +165,21 @@ $(BUILD)/equivalence/prescan/job.yaml: $(ECO)/prescan.v $(SYNTH)/$(TOP).v tools/
 	@cp $(ECO)/prescan.v $(@D)/in/$(TOP).v
 	@cp -r $(CAPTURE_STAGES) $(@D)/in/stages
 	@$(call equivalence_job,,$(TOP).v)
+
+# bad input: the netlist before scan with the decode of address 0x09 in place of 0x0A, which the proof must refuse.
+# It ended without an answer after its wall budget, not with a counterexample, so a refusal of any kind is taken.
+PRESCAN_BAD := $(BUILD)/equivalence/prescan_wrong_address
+.PHONY: test-equivalence-prescan
+test-equivalence-prescan: $(PRESCAN_BAD)/result.txt
+
+$(PRESCAN_BAD)/result.txt: $(BUILD)/equivalence/prescan/job.yaml $(ECO)/prescan_plan.txt scripts/eco_netlist.py \
+  tests/cases/equivalence_prescan_wrong_address/expect.txt
+	@echo "== equivalence of a netlist before scan that decodes address 0x09"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(BUILD)/equivalence/prescan/in $(BUILD)/equivalence/prescan/job.yaml $(@D)/
+	@sed 's/^address 0x0a /address 0x09 /' $(ECO)/prescan_plan.txt > $(@D)/plan.txt
+	@python3 scripts/eco_netlist.py --netlist $(BASE_SYNTH) --plan $(@D)/plan.txt --prefix $(ECO_NET_PREFIX) \
+	  --output $(@D)/in/$(TOP).v > $(@D)/netlist.log
+	@$(RUN_CHECK) fail $@.log tests/cases/equivalence_prescan_wrong_address/expect.txt \
+	  bash -c 'cd "$$(realpath $(@D))" && $(EQUIVALENCE) job.yaml || { status=$$?; echo "equivalence refused the netlist, status $$status"; exit $$status; }'
+	@cp $@.log $@
