@@ -20,6 +20,7 @@ $(ECO_DESIGN_FILE): $(DESIGN_FILE) $(ECO_SOURCE)/patch.log scripts/eco_design.py
 	python3 scripts/eco_design.py --design $(DESIGN_FILE) --source $(ECO_SOURCE) --output $@
 
 # The base layout is made in the base configuration's own build folder, never here, and must be the released one.
+# Only the files that the ECO reads are asked for, so the base's reports (its clock report takes 15 GB) are not made.
 BASE_DATABASE := $(BUILD)/eco/base.txt
 BASE_DEF := $(BASE_BUILD)/route/$(TOP)_final.def
 BASE_ODB := $(BASE_BUILD)/route/$(TOP)_final.odb
@@ -30,7 +31,8 @@ base-database: $(BASE_DATABASE)
 $(BASE_DATABASE): FORCE
 	@mkdir -p $(@D)
 	@echo "== base layout of $(BASE_CONFIG) in $(BASE_BUILD)"
-	@$(MAKE) --no-print-directory CONFIG=$(BASE_CONFIG) eco $(BASE_NETLIST) > $(@D)/base.log 2>&1 || { tail -n 30 $(@D)/base.log; exit 1; }
+	@$(MAKE) --no-print-directory CONFIG=$(BASE_CONFIG) $(BASE_ODB) $(BASE_DEF) $(BASE_SYNTH) $(BASE_NETLIST) \
+	  $(BASE_BUILD)/place/scan_chains.txt > $(@D)/base.log 2>&1 || { tail -n 30 $(@D)/base.log; exit 1; }
 	@echo "$(BASE_DEF_SHA256)  $(BASE_DEF)" > $@.check
 	@sha256sum -c $@.check || { echo "the base layout $(BASE_DEF) is not the one of the release record"; exit 1; }
 	@if cmp -s $@.check $@; then rm $@.check; else mv $@.check $@; fi
