@@ -35,3 +35,21 @@ dru_4k120,synth_cells,113854
 dru_4k120,tile_lane_cycles,17536
 dru_4k120,timed_endpoints,212788
 dru_4k120,wire_length_um,1.12622e+06
+dru_eco1,bench_bist_cycles,5160
+dru_eco1,bench_center_update_cycles,30
+dru_eco1,bench_lanes,3
+dru_eco1,bench_tile_cycles,5608
+dru_eco1,cell_area_um2,18223.5
+dru_eco1,core_area_um2,66558.1
+dru_eco1,die_area_um2,68940.8
+dru_eco1,excepted_endpoints,3000
+dru_eco1,exceptions,28
+dru_eco1,hold_slack_ns,0.008101
+dru_eco1,max_delays_ns,10.8417
+dru_eco1,period_ns,0.8417
+dru_eco1,power_mw,173.057
+dru_eco1,setup_slack_ns,0.046621
+dru_eco1,synth_cells,104564
+dru_eco1,tile_lane_cycles,16824
+dru_eco1,timed_endpoints,195990
+dru_eco1,wire_length_um,1.00715e+06
