@@ -267,6 +267,38 @@ finding changed the plan.
        compared byte for byte before the views are committed.
      - Two builds of the views compared byte for byte, and ``rebuilt`` passing in the whole
        sign-off run of each configuration.
+   * - 24
+     - The ``nets_rerouted`` goal of the metal-only ECO was set to the touched nets, but the
+       detailed router on a routed block moves the wires of neighbouring nets, and can stop on an
+       untouched pin, after which that net is rerouted too. The count then exceeds the goal. A
+       moved clock trunk is not seen by ``clock_tree``, and the plan asked only for non-negative
+       hold, while the block keeps 8 ps at FF for flat timing in the chip.
+     - high
+     - Only the touched nets are routed, in a session where every other net is held as special
+       wiring, and their wires are put into the patched layout. A net that the router still moves
+       is named in the ECO record and counted in the goal. Each mode and corner keeps its slack
+       within 0.5 ps of the base, and hold at FF at least 8 ps.
+     - The ECO record's list of rerouted nets against the goal, ``frozen`` and ``goals`` in the
+       whole sign-off run of each ECO configuration, and ``make eco-timing`` (with its bad input,
+       ``make test-eco-timing``) on that run's figures.
+   * - 25
+     - Sign-off's DRC runs on a seeded sample of 10 um windows (141 of 703 in ``dru``, 149 of 741
+       in ``dru_4k120``). The ECO's wires lie in a few windows near the ring clusters, which the
+       sample can miss, so a spacing error on a new connection could pass.
+     - medium
+     - An own check runs the kit's whole deck on clips of every window that a touched net
+       crosses, in the base GDS and the ECO GDS, and fails on any marker that the ECO adds there,
+       the rules that sign-off leaves unjudged included.
+     - ``make clip-drc`` in each ECO configuration, and its bad input, an ECO GDS with one new
+       wire moved to break spacing (``make test-clip-drc``).
+   * - 26
+     - The spare flow marks every spare cell and its tie net dont_touch, so the ECO's first
+       disconnect or connect would stop with an error.
+     - medium
+     - The ECO script clears dont_touch on each spare that it uses and on the tie net that it
+       takes pins from, and the integration notes say so.
+     - The ECO stage's log (``build/<config>/eco/edit.log``), and the ``frozen`` figures of the
+       whole sign-off run.
 
 Lesser points taken into the plan:
 

@@ -523,6 +523,51 @@ The corners of ``dru`` are those of its routed layout. The speed grade was laid 
 global route only, so its corners are those of that layout, and the routed repair can still move
 a cell by a few sites.
 
+The spare flops add little to the clock tree. The tree builder hung almost all of them on leaves
+of the ``clk`` tree that also clock other registers, and in each configuration one leaf buffer, a
+``BUFx8`` in the fit region, clocks spare flops alone. The table gives their clock power on the
+release 1.2 layouts at the typical corner in func mode, with every net of the tree toggling twice
+in each 841.7 ps period. ``make spare-clock-cost`` writes these figures to
+``build/figures/spare_clock_cost.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru``
+     - ``dru_4k120``
+   * - Spare flops on ``clk``
+     - 123
+     - 118
+   * - On leaves shared with other registers
+     - 116, on 66 leaves
+     - 110, on 56 leaves
+   * - Leaf buffers that clock spare flops alone
+     - 1 (``clkbuf_leaf_24_clk``, 7 flops)
+     - 1 (``clkbuf_leaf_40_clk``, 8 flops)
+   * - Buffers and inverters of the ``clk`` tree
+     - 915
+     - 1,060
+   * - Clock power of the ``clk`` tree
+     - 15.2 mW
+     - 17.5 mW
+   * - Clock power of the spare flops
+     - 0.118 mW (0.78% of the tree)
+     - 0.118 mW (0.68% of the tree)
+   * - Of which the buffer of their own and its net
+     - 0.015 mW
+     - 0.017 mW
+   * - Those flops moved to the nearest shared leaves
+     - 1.4 uW less, leaf slew up to 58.8 ps at SS
+     - 0.1 uW more, leaf slew up to 64.8 ps at SS
+
+So the spare flops cost one clock buffer in each configuration, not hundreds. Moving the flops of
+that buffer onto the nearest leaves that clock other registers would save at most 1.4 uW, and in
+``dru_4k120`` it would take one leaf over the tree's 60 ps slew limit at the slow corner, so the
+layouts keep the buffer. The clock cost of the spare flops is under 0.1% of the block's power. The
+estimate counts only buffers that serve spare flops alone. Whether the tree builder split shared
+leaves because of the spares would show only in a tree built without them, which was not run.
+
 The filler puts the kit's decoupling cells (``DECAPx1`` to ``DECAPx10``) into every gap of four
 sites or more, with the threshold of the cells beside them, and plain fill into the rest. They have
 no Liberty view and no Verilog model, so ``dru.v`` leaves them out like the fill and the taps, and
@@ -1287,6 +1332,88 @@ constraints of every corner. The read-back then reports the next output as the w
 
 ``make handoff-checks`` runs the view comparison, the integration trial, the read-back and their
 bad inputs, and ``make own-checks`` includes it.
+
+Release 1.3: the REVISION register
+----------------------------------
+
+Release 1.3 adds the read-only register ``REVISION`` at ring address 0x0A (*DRU interface*,
+section Registers) as a metal-only ECO on each release 1.2 layout. Every cell, the grid layers M8
+and M9, their vias and the pins stay as released, so the masks of release 1.2 below the metals
+stay valid. The configurations are ``dru_eco1`` and ``dru_4k120_eco1``, each with its own build
+folder (``build/dru_eco1``, ``build/dru_4k120_eco1``) and sign-off configuration.
+
+The change is the patch ``eco/revision.patch`` to the ring node, the bench and the model, which
+make applies to a copy in ``build/<config>/source``. The RTL and scripts on main stay as released,
+so make rebuilds the base layouts byte for byte. ``make CONFIG=dru_eco1 eco`` then
+
+1. makes the base layout in the base's own build folder if it is missing, and stops unless its
+   routed DEF has the SHA-256 of the release record,
+2. synthesizes the patched copy and finds, from the base and patched synthesized netlists
+   (``scripts/eco_plan.py``), the register inputs whose function changed and the read select in
+   their cones,
+3. builds the address decode and an OR term into each changed input from the ring spares, by
+   connect and disconnect commands on the base database (``flow/metal_eco.tcl``),
+4. routes only the touched nets on M2 to M7, in a session where every other net is held as special
+   wiring (``flow/eco_route.tcl``), and puts their wires into the patched layout
+   (``scripts/splice_def.py``, ``flow/eco_final.tcl``).
+
+The spare flow marks every spare and its tie net dont_touch. The ECO script clears that flag on
+each spare that it uses and on each tie net that it takes pins from, and logs each one in
+``build/<config>/eco/edit.log``. Every tie cell keeps spare inputs to hold.
+
+The read term is the decode of address 0x0A on the command register's seven address bits, ANDed
+with two nets of the ring node that select a read answered here (the read select) and ORed into
+each bit of ``ring_out_data`` that reads 1. The address register's outputs give the inverted bits,
+so a NOR of the two 1 bits and NAND pairs of the rest need no inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru_eco1``
+     - ``dru_4k120_eco1``
+   * - ``REVISION``
+     - 0x13
+     - 0x14
+   * - Register inputs changed
+     - ``ring_out_data`` bits 0, 1 and 4
+     - ``ring_out_data`` bits 2 and 4
+   * - Read select
+     - ``_034585_`` and ``port_net14158`` (``ring_in_valid``)
+     - ``_098933_`` and ``port_net15036`` (``ring_in_valid``)
+   * - Spares used
+     - 10: 4 NAND2, 3 NOR2, 3 AO22 in ``spare_ring_0`` to ``spare_ring_3``
+     - 9: 4 NAND2, 3 NOR2, 2 AO22 in ``spare_ring_0``, ``1``, ``3``, ``4`` and ``5``
+   * - Spares left in the ring region
+     - 26 of 36
+     - 45 of 54
+   * - Nets touched and rerouted
+     - 26 (10 new, 7 address bits, 2 read select, 3 register inputs, 4 tie nets)
+     - 25 (9 new, 7 address bits, 2 read select, 2 register inputs, 5 tie nets)
+   * - Other nets moved by the router
+     - none (125,339 held as special wiring)
+     - none (138,271 held as special wiring)
+   * - New wire and vias
+     - 294 um on M2 to M6, 379 vias
+     - 308 um on M2 to M5, 400 vias
+
+The ECO's own sign-off goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0 and ``nets_rerouted`` at the plan's touched nets plus the nets that the router
+moved: 26 + 0 in ``dru_eco1`` and 25 + 0 in ``dru_4k120_eco1``. The spare maps
+``doc/spare_map/dru_eco1.txt`` and ``doc/spare_map/dru_4k120_eco1.txt`` give the kinds used in each
+cluster.
+
+What the chip must take from the new views:
+
+- Use the netlist, GDS, SPEF and views of the ECO configuration. The LEF has the same pins and
+  obstructions as release 1.2, in another order.
+- The new read term hangs on ``ring_in_valid``'s port buffer, so that input's hold and setup arcs
+  in the timing models change, its hold requirement by about 8 ps at FF. Time ``ring_in_valid``
+  again with the new models.
+- The constraints of each mode and corner count the port budgets from other reference registers,
+  as the ECO's wires shift the mean clock arrival by a fraction of a picosecond. The budgets
+  themselves are unchanged.
+- The pin list, the scan chains and the clock trees are those of release 1.2.
 
 Results on the release 1.2 layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -253,6 +253,12 @@ Register map
      - R
      - 0
      - Output tiles completed since ``rst_n``, modulo 256, as of the last snapshot
+   * - 0x0A
+     - ``REVISION``
+     - R
+     - 0x13 or 0x14
+     - Bits 2:0 the lane count (3 or 4), bits 6:4 the metal revision. Bits 3 and 7 read 0. From
+       release 1.3 only (see below)
    * - 0x10
      - ``BIST_STATUS0``
      - R
@@ -276,6 +282,13 @@ Register map
 
 Other addresses read 0 and ignore writes. ``CU_MAX`` saturates at 255. At ``LANES`` = 3 there
 are no AC3 and AP3, and bits 3 and 7 of ``BIST_STATUS2`` read 0.
+
+``REVISION`` is added in release 1.3, as a metal-only change of the release 1.2 layouts, and reads
+0x13 in ``dru`` (three lanes, metal revision 1) and 0x14 in ``dru_4k120`` (four lanes, metal
+revision 1). Writes to it are ignored. Release 1.2 reads 0 at 0x0A, as at every other unused
+address, so software takes a 0 there as metal revision 0 and must then know the lane count from
+the chip's own configuration. Read ``REVISION`` before you set the frame rate: three lanes carry
+4K90 and four carry 4K120.
 
 Applying settings
 ~~~~~~~~~~~~~~~~~

@@ -596,6 +596,54 @@ input as well, and must fail there.
        the sign-off port budgets
      - ``tests/cases/lef_swapped_pins`` and ``tests/cases/liberty_late_output``
 
+Checks of the metal-only ECO
+----------------------------
+
+The ECO configurations ``dru_eco1`` and ``dru_4k120_eco1`` take the patched copy of the RTL and the
+bench (``eco/revision.patch``), so sign-off's bench, coverage, mutants, ``rtl`` and gate-level runs
+use the patched design. The register tour of the patched bench reads ``REVISION`` at 0x0A, its
+neighbours 0x09 and 0x0B, 0x0A again after a write of the inverted value to it, and 0x0A on a frame
+with a hop count of 2, whose data byte must come back unchanged. The patched model gives every
+register's read value, and ``tests/test_model.py`` checks that the model, the RTL patch and the
+bench build ``REVISION`` the same way.
+
+``make CONFIG=dru_eco1 eco-checks`` runs ``own-checks`` on the ECO layout and the checks below,
+each with its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Content
+     - Bad input
+   * - ``eco-bench``
+     - The patched bench's run ``cfgapply,edges,single,bist_return``, the only run with the
+       register tour, on the ECO's final netlist
+     - ``test-eco-bench``: the same run on the base's final netlist, which must fail on the two
+       ``REVISION`` reads alone (``tests/cases/eco_bench_base_netlist``)
+   * - ``equivalence-held``
+     - The ECO's final netlist against the base's, with the read term's input of each OR gate
+       tied low, so that ``REVISION`` is never read: proves that nothing else changed
+     - ``test-equivalence-held``: the same proof with the read term left on, which must end
+       ``NOT-EQUIVALENT`` at ``ring_out_data``
+   * - ``equivalence-prescan``
+     - The reference of the ECO's scan capture test and capture equivalence, the base netlist
+       before scan with the ECO's gates (synthesis of the patched copy keeps two registers fewer
+       than the layout), against the patched RTL
+     - ``test-equivalence-prescan``: the same netlist with the decode of address 0x09 in place of
+       0x0A, which the proof must refuse. It ends without an answer after its 600 s, not with a
+       counterexample, and stays listed as such
+   * - ``clip-drc``
+     - The kit's whole deck on a clip of every 10 um window that a touched net crosses in the
+       base or the ECO layout, in the base GDS and the ECO GDS. Fails on any marker that the ECO
+       adds, of any rule
+     - ``test-clip-drc``: an M4 wire of a touched net moved 12 nm towards a neighbour, which must
+       fail with ``new M4.S.1 marker``
+   * - ``eco-timing``
+     - Worst setup and hold of every mode at SS, TT and FF from the ECO's sign-off run against a
+       sign-off timing run of the base layout: no loss over 0.5 ps, and hold at FF at least 8 ps
+     - ``test-eco-timing``: the ECO report with the func hold at FF 1 ps under the base's
+
 Scan capture test
 -----------------
 
