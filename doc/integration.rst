@@ -1407,9 +1407,12 @@ What the chip must take from the new views:
 
 - Use the netlist, GDS, SPEF and views of the ECO configuration. The LEF has the same pins and
   obstructions as release 1.2, in another order.
-- The new read term hangs on ``ring_in_valid``'s port buffer, so that input's hold and setup arcs
-  in the timing models change, its hold requirement by about 8 ps at FF. Time ``ring_in_valid``
-  again with the new models.
+- The new read term hangs on ``ring_in_valid``'s port buffer, so that input's setup and hold arcs
+  in the timing models change. At the first table point of the func models, its setup requirement
+  grows from 292.3 to 347.1 ps at SS and from 96.9 to 120.4 ps at FF in ``dru_eco1`` (253.3 to
+  305.0 ps and 80.7 to 103.0 ps in ``dru_4k120_eco1``), and its hold requirement at FF from 81.6
+  to 89.6 ps in ``dru_eco1`` (it falls from 100.1 to 93.7 ps in ``dru_4k120_eco1``). The ring
+  runs at 10 ns, but time ``ring_in_valid`` again with the new models.
 - The constraints of each mode and corner count the port budgets from other reference registers,
   as the ECO's wires shift the mean clock arrival by a fraction of a picosecond. The budgets
   themselves are unchanged.

@@ -219,3 +219,13 @@ each run that decided something is in the file named in the last column.
      - 0 (router), 0 (DRC deck)
      - 40,345 (57.9%, routed)
      - ``r15_release_1_2_resignoff.rst``
+   * - 0bd4bfe
+     - metal-only ECO of the release 1.2 ``dru`` layout (``dru_eco1``), 10 spares, 26 nets
+       rerouted, whole sign-off SIGNOFF PASS with ``frozen`` and ``rebuilt`` passing
+     - +46.6
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck); 2 stock M4.S.5 markers added (clip DRC)
+     - 38,038 (57.7%, routed)
+     - ``r16_release_1_3_eco.rst``
