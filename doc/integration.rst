@@ -1407,8 +1407,12 @@ What the chip must take from the new views:
 
 - Use the netlist, GDS, SPEF and views of the ECO configuration. The LEF has the same pins and
   obstructions as release 1.2, in another order.
-- The new read term hangs on ``ring_in_valid``'s port buffer, so that input's setup and hold arcs
-  in the timing models change. At the first table point of the func models, its setup requirement
+- The timing models differ from release 1.2's beyond the 1% or 0.5 ps of sign-off's ``rebuilt``
+  check only at the ring ports, whose paths the new gates join: ``ring_clk``, ``ring_in_valid``
+  and ``ring_in_data`` in both, by up to 69 ps in ``dru_eco1``, and ``ring_rst_n`` too in
+  ``dru_4k120_eco1``, by up to 236 ps (``ring_in_data[3]`` and ``[5]``). Elsewhere only
+  ``depth_valid`` of ``dru_4k120_eco1`` moves, by 0.9 ps. The read term hangs on
+  ``ring_in_valid``'s port buffer, so that input's setup and hold arcs change most. At the first table point of the func models, its setup requirement
   grows from 292.3 to 347.1 ps at SS and from 96.9 to 120.4 ps at FF in ``dru_eco1`` (253.3 to
   305.0 ps and 80.7 to 103.0 ps in ``dru_4k120_eco1``), and its hold requirement at FF from 81.6
   to 89.6 ps in ``dru_eco1`` (it falls from 100.1 to 93.7 ps in ``dru_4k120_eco1``). The ring
