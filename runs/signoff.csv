@@ -35,6 +35,24 @@ dru_4k120,synth_cells,113854
 dru_4k120,tile_lane_cycles,17536
 dru_4k120,timed_endpoints,212788
 dru_4k120,wire_length_um,1.12622e+06
+dru_4k120_eco1,bench_bist_cycles,5160
+dru_4k120_eco1,bench_center_update_cycles,30
+dru_4k120_eco1,bench_lanes,4
+dru_4k120_eco1,bench_tile_cycles,4384
+dru_4k120_eco1,cell_area_um2,20062.3
+dru_4k120_eco1,core_area_um2,70253.1
+dru_4k120_eco1,die_area_um2,72723.3
+dru_4k120_eco1,excepted_endpoints,3040
+dru_4k120_eco1,exceptions,28
+dru_4k120_eco1,hold_slack_ns,0.008116
+dru_4k120_eco1,max_delays_ns,10.8417
+dru_4k120_eco1,period_ns,0.8417
+dru_4k120_eco1,power_mw,196.507
+dru_4k120_eco1,setup_slack_ns,0.028865
+dru_4k120_eco1,synth_cells,113397
+dru_4k120_eco1,tile_lane_cycles,17536
+dru_4k120_eco1,timed_endpoints,212788
+dru_4k120_eco1,wire_length_um,1.12639e+06
 dru_eco1,bench_bist_cycles,5160
 dru_eco1,bench_center_update_cycles,30
 dru_eco1,bench_lanes,3
