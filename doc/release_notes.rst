@@ -13,6 +13,16 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - Commit
      - Command
      - Record in ``runs/``
+   * - 1.3
+     - ``dru_eco1``, release 1.2 of ``dru`` with ``REVISION``, metal-only
+     - 641341f
+     - ``make CONFIG=dru_eco1 signoff``
+     - *Release 1.3: the REVISION register as a metal-only ECO*
+   * - 1.3
+     - ``dru_4k120_eco1``, release 1.2 of ``dru_4k120`` with ``REVISION``, metal-only
+     - 641341f
+     - ``make CONFIG=dru_4k120_eco1 signoff``
+     - *Release 1.3: the REVISION register as a metal-only ECO*
    * - 1.2
      - ``dru``, 3 lanes, 21 macros, 4K at 90 Hz
      - 8050442
@@ -34,12 +44,100 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - ``make signoff``
      - *Release sign-off, rebuilt*
 
+Release 1.3 is two metal-only ECOs of the release 1.2 layouts. Commit 641341f builds their
+layouts, GDS, netlists and parasitics byte for byte in a fresh clone; their sign-off runs were made
+at commits 0bd4bfe and 05ffa94, whose build inputs are the same. It builds the release 1.2 layouts
+too, since the base configurations are unchanged.
+
 Release 1.2 lays both configurations out again, so commit 8050442 builds neither release 1.0 nor
 release 1.1. Release 1.2 was first signed off at commit f5d1f84 (*Release 1.2: sign-off of both
 configurations*), whose views hold one SDC a mode. Commit 8050442 builds the same layouts byte for
 byte and writes the constraints one file a mode and corner; it is the release 1.2 commit. Build those from their own commits. Commit b0fdd38 also builds release 1.0: its ``make signoff`` rebuilds the 3-lane layout byte for
 byte and passes with the record check matching (*4K120 speed grade: release sign-off*, section
 on the 3-lane repeat).
+
+Release 1.3
+-----------
+
+Release 1.3 adds the read-only register ``REVISION`` at ring address 0x0A, which gives the lane
+count and the metal revision (*DRU interface*, section Registers), as a metal-only ECO on each
+release 1.2 layout. Every cell, the grid layers M8 and M9 with their vias, and the pins stay as
+released, so the release 1.2 masks below the metals stay valid. The RTL and scripts of release
+1.2 are unchanged on main, and make builds the base layouts of ``dru`` and ``dru_4k120`` byte for
+byte as released before it applies the ECO.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``REVISION`` reads 0x13 in ``dru_eco1`` and 0x14 in ``dru_4k120_eco1``. Writes to it are
+  ignored. Release 1.2 reads 0 there.
+- The change is ``eco/revision.patch`` to the ring node, the bench's register tour and the model.
+  ``make CONFIG=dru_eco1 eco`` plans it from the base and patched synthesized netlists, builds it
+  from 10 ring spares (9 in ``dru_4k120_eco1``) by connect and disconnect commands, and routes
+  only the 26 (25) touched nets on M2 to M7, with every other net held.
+- The ECO configurations have their own sign-off configurations, with ``[frozen]`` keeping the
+  base layers, placement, pins, pin order, outline and clock tree and freezing M8, M9 and their
+  vias, and goals of no cell added, removed, resized or moved.
+- The GDS is written without time stamps and the parasitics with a fixed date, so that two builds
+  of a layout are equal byte for byte.
+- Own checks of the ECO: the patched bench on the ECO and base netlists, an equivalence run of the
+  ECO netlist against the base's with the new read held off, the clip DRC of the touched windows,
+  and the ECO's timing against the base's, each with its bad input.
+- The layout figures count the spares used and left, and the spare maps give the kinds used in
+  each cluster. ``make spare-clock-cost`` gives the clock cost of the spare flops.
+
+Sign-off
+~~~~~~~~
+
+Each ECO configuration was signed off by one whole ``make CONFIG=... signoff RECORD=1`` with a
+clean ECO build folder, on its base's release 1.2 layout, which make checked against the release
+record's hash. The record is *Release 1.3: the REVISION register as a metal-only ECO*, which also
+gives the SHA-256 of GDS, netlist and parasitics from two builds that were equal byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru_eco1``
+     - ``dru_4k120_eco1``
+   * - Verdict
+     - ``SIGNOFF PASS``, 30 passed, at commit 0bd4bfe
+     - ``SIGNOFF PASS``, 30 passed, at commit 05ffa94
+   * - ``frozen``
+     - 10 of 10 items, no change
+     - 10 of 10 items, no change
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 26 (goal 26)
+     - 0, 0, 0, 0; 25 (goal 25)
+   * - Worst setup at SS, hold at FF, TT and SS
+     - +46.6 ps; +8.1, +14.4, +20.9 ps
+     - +28.9 ps; +8.1, +14.3, +22.1 ps
+   * - Largest change of any mode and corner against the base
+     - -0.1 ps
+     - -0.2 ps
+   * - Clip DRC of the touched windows
+     - 2 markers of ``M4.S.5`` and 2 of ``V5.M6.AUX.2`` added (stock rules), a listed miss
+     - no marker added
+
+Views
+~~~~~
+
+The views of the ECO layouts are committed in ``views/dru_eco1/`` and ``views/dru_4k120_eco1/``
+and listed under ``[[rebuilt]]``. Against release 1.2's, the pin lists are equal, the abstracts
+hold the same pins and obstructions in another order (the ECO layout is read from DEF), the timing
+models differ beyond sign-off's tolerance only at the ring ports, and the constraints count the
+port budgets from other reference registers with the same budgets. The integration notes give the
+figures.
+
+Known limits
+~~~~~~~~~~~~
+
+- The ECO of ``dru_eco1`` adds two markers of ``M4.S.5`` and moves two of ``V5.M6.AUX.2`` in
+  the windows that it touches. Sign-off counts both rules among those that stock blocks break
+  and does not judge them, and its DRC passes, but the project's clip DRC fails on them, so the
+  item stands in ``signoff/pending``.
+- The prescan equivalence refuses its bad input only by ending without an answer after its 600 s.
+- The limits of release 1.2 stand.
 
 Release 1.2
 -----------

@@ -328,3 +328,95 @@ equal byte for byte in both builds:
 
 The base DEFs and netlists are the release 1.2 record's. The base GDS hashes are new, since the
 GDS no longer carries a date.
+
+Sign-off of ``dru_4k120_eco1``
+------------------------------
+
+The first run, started beside the sign-off of ``dru_eco1`` and the ECO builds, was stopped by
+the kernel's out-of-memory killer after its ``grid`` check (the sign-off's own process, 11 GB).
+It was run again alone but for the own checks: ``make CONFIG=dru_4k120_eco1 signoff RECORD=1`` at
+commit 05ffa94, from 12:34 to 14:17 UTC at four jobs. It ended with::
+
+    PASS  rebuilt      22 of 22 items passed
+    PASS  frozen       10 of 10 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS dru_4k120_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen``: 0 changes in each of its ten items. Goals: ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0, ``nets_rerouted`` 25 (goal 25: 25 touched, none moved by
+the router). Mutants 27 of 30 (one other proved equivalent) and 20 of 20. Power 196.5 mW.
+
+``make CONFIG=dru_4k120_eco1 eco-timing``, against a sign-off timing run on the release layout,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF: base
+     - ECO
+     - Hold SS, TT, FF: base
+     - ECO
+   * - func, bist
+     - 28.9, 195.8, 259.7
+     - 28.9, 195.8, 259.5
+     - 22.1, 14.3, 8.1
+     - 22.1, 14.3, 8.1
+   * - shift, capture
+     - 4648.1, 4775.5, 4843.0
+     - 4648.0, 4775.5, 4843.0
+     - 22.1, 14.3, 8.1
+     - 22.1, 14.3, 8.1
+
+The worst change is -0.2 ps (func and bist setup at FF), and hold at FF stays at 8.1 ps.
+
+Own checks on the same layouts
+------------------------------
+
+``make CONFIG=<eco> eco-checks`` ran in parts beside the sign-off runs, on the layouts signed
+off, in both ECO configurations. All passed, and each bad input failed as it must, except the
+clip DRC of ``dru_eco1`` (above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``dru_eco1``
+     - ``dru_4k120_eco1``
+   * - ``eco-bench`` on the ECO netlist, and on the base netlist
+     - pass; base fails on the two ``REVISION`` reads only
+     - pass; base fails on the two ``REVISION`` reads only
+   * - ``equivalence-held``, and with the read left on
+     - equivalent; not equivalent at ``ring_out_data``
+     - equivalent; not equivalent at ``ring_out_data``
+   * - ``equivalence-prescan``, and with address 0x09
+     - equivalent; no answer after 600 s (refused)
+     - equivalent; not run
+   * - ``scan-sim``, ``scan-test`` (32 patterns)
+     - pass; 746,112 bits judged, 439 masked, 0 wrong
+     - pass; 811,808 bits judged, 152 masked, 0 wrong
+   * - ``equivalence-capture`` and its two bad inputs
+     - equivalent; swapped outputs without an answer, ``out_valid`` inverted not equivalent
+     - equivalent; as for ``dru_eco1``
+   * - ``xcheck``, ``assertions`` and the RTL bad inputs
+     - pass
+     - pass
+   * - ``layout-figures``, ``decap-leakage``
+     - pass; 10 spares used; 1.061 uW
+     - pass; 9 spares used; 1.098 uW
+   * - ``check-views``, ``compare-views``, ``readback-lef``, ``readback-sdc``
+     - pass; read-back within 0.046 ps
+     - pass; read-back within 0.049 ps
+   * - ``clip-drc``
+     - fails: 2 M4.S.5 and 2 V5.M6.AUX.2 markers added
+     - pass, 15 windows
+   * - ``eco-timing``
+     - pass, worst change -0.1 ps
+     - pass, worst change -0.2 ps
+
+Not run in this session: the whole sign-off of the base configurations (``make signoff`` now runs
+the ECO's after the base's); their layouts are unchanged, shown by the hashes above. The prescan
+equivalence's bad input was run in ``dru_eco1`` only. CI was not timed on an idle machine.

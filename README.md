@@ -10,14 +10,34 @@ same RTL:
 - `dru_4k120`, the 4K120 speed grade: 4 assignment lanes, 23 SRAM macros, 4K at 120 Hz.
 - `dru`: 3 lanes, 21 SRAM macros, 4K at 90 Hz.
 
-Release 1.2 carries both configurations, with scan capture timed and simulated in both, spare and
-decoupling cells in both layouts, and the hand-off views committed under `views/`.
+Release 1.3 adds the read-only register `REVISION` at ring address 0x0A (lane count and metal
+revision: 0x13 in `dru`, 0x14 in `dru_4k120`) as a metal-only ECO on both release 1.2 layouts, in
+the configurations `dru_eco1` and `dru_4k120_eco1`. Every cell, the grid layers, the pins and the
+clock trees stay as released. Release 1.2 carries both base configurations, with scan capture
+timed and simulated in both, spare and decoupling cells in both layouts, and the hand-off views
+committed under `views/`.
 
 <img src="runs/dru_4k120_routed.png" alt="Routed layout of dru_4k120" width="300">
 
 The picture shows the routed layout of the speed grade, turned so that the west edge, which faces
 the fabric, is at the bottom. `make CONFIG=dru_4k120 picture` draws it from
 `build/dru_4k120/route/dru_final.def`; `runs/dru_routed.png` is the 3-lane layout.
+
+Both ECO configurations of release 1.3 were signed off from a clean ECO build folder, each on the
+release 1.2 layout of its base, which make checks against the release record's hash (record
+*Release 1.3: the REVISION register as a metal-only ECO*, `runs/r16_release_1_3_eco.rst`):
+
+- `dru_eco1`: one `make CONFIG=dru_eco1 signoff RECORD=1` at commit 0bd4bfe ended with `SIGNOFF
+  PASS dru_eco1: 30 passed; not applicable: antenna, levels, faults, record`, with `frozen` (10
+  items, no change) and `rebuilt` (22 views) passing, and the ECO's goals met: no cell added,
+  removed, resized or moved, and 26 nets rerouted against the goal of 26.
+- `dru_4k120_eco1`: one `make CONFIG=dru_4k120_eco1 signoff RECORD=1` at commit 05ffa94 ended with `SIGNOFF
+  PASS dru_4k120_eco1: 30 passed; not applicable: antenna, levels, faults, record`, with `frozen`
+  (10 items, no change) and `rebuilt` (22 views) passing, and the ECO's goals met: no cell added,
+  removed, resized or moved, and 25 nets rerouted against the goal of 25.
+
+Both base configurations stay as released in 1.2: their routed DEFs and netlists are byte for
+byte the release record's, in the build above and in a fresh clone.
 
 Both configurations of release 1.2 were built from one fresh clone of commit 8050442 with an empty
 `build/` (record *Release 1.2: sign-off with constraints a corner*,
@@ -34,8 +54,8 @@ sign-off of both configurations*, `runs/r14_release_1_2_signoff.rst`): the route
 are the same byte for byte. Commit 8050442 writes the hand-off constraints one file a mode and
 corner, so that they read back within 1 ps of sign-off at the outputs too.
 
-`signoff/pending` is empty. Releases 1.0 (commit 9c6c75a) and 1.1 (commit b0fdd38) stay
-reproducible from their commits, as the release notes say.
+`signoff/pending` holds one row, the clip DRC of `dru_eco1` (see below). Releases 1.0 (commit
+9c6c75a) and 1.1 (commit b0fdd38) stay reproducible from their commits, as the release notes say.
 
 ## Targets and results
 
@@ -80,6 +100,24 @@ Each figure names its run. The runs are:
 | Placed setup, before the clock tree | within about 5% of the period | +37.4 ps | +20.0 ps (release 1.1: -51.5) | L |
 | Mutants caught, all and control logic | at least 85% of 30 and 70% of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | R |
 
+### Release 1.3, the metal-only ECO
+
+Run **E** is the sign-off of each ECO configuration and its own checks on the same layout (record
+*Release 1.3: the REVISION register as a metal-only ECO*). Every other target of the table above
+keeps its release 1.2 figure in the ECO layouts, which the ECO sign-off runs measured again.
+
+| Target | Goal | `dru_eco1` | `dru_4k120_eco1` | Runs |
+|---|---|---|---|---|
+| `REVISION` at 0x0A | lane count and metal revision 1 | 0x13 | 0x14 | own checks `eco-bench`, `test-eco-bench`, E |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off `frozen` and `goals`, E |
+| Nets rerouted | the touched nets plus those the router moved | 26 of 26 | 25 of 25 | sign-off `goals`, E |
+| Base layers, placement, pins, pin order, outline, clock tree, V7 to M9 | unchanged | 0 changes | 0 changes | sign-off `frozen`, E |
+| Spares used, left in the ring region | about ten gates | 10, 26 of 36 left | 9, 45 of 54 left | own check `layout-figures`, E |
+| Setup and hold of every mode at SS, TT and FF | within 0.5 ps of the base; hold at FF at least 8 ps | worst change -0.1 ps; hold at FF 8.1 ps | worst change -0.2 ps; hold at FF 8.1 ps | own check `eco-timing`, E |
+| Equivalence with the base, `REVISION` read held off | equivalent | equivalent | equivalent | own check `equivalence-held`, E |
+| DRC of every window that a touched net crosses, all rules | no marker added | 2 added (M4.S.5, a stock rule), 2 moved (V5.M6.AUX.2); miss | none added, 15 windows | own check `clip-drc`, E |
+| Sign-off | `SIGNOFF PASS` | 30 passed | 30 passed | E |
+
 Synthesis reports one cell more for each macro than sign-off counts, since sign-off counts logic
 cells alone: the 104,237 and 113,877 cells of synthesis are 104,216 and 113,854 logic cells with
 21 and 23 macros. The plan's first estimate was about 50,000 cells; the specification's section
@@ -119,7 +157,19 @@ harness, the constraints of each mode and corner read back within 1 ps of sign-o
 and two more mutants are caught. The records are `r13_release_1_2_layouts.rst`,
 `r14_release_1_2_signoff.rst` and `r15_release_1_2_resignoff.rst` in `runs/`.
 
+Closed in release 1.3: the block reports its lane count and metal revision in `REVISION`, as a
+metal-only ECO of each release 1.2 layout with frozen base layers, signed off in both ECO
+configurations. The ECO's nets were routed with every other net held, so the router moved none.
+The GDS and the parasitics are written without dates, so two builds of a layout are equal byte for
+byte and the release record's hashes can be reproduced.
+
 These remain open, and the release notes list them:
+
+- The clip DRC of `dru_eco1` finds 2 markers of `M4.S.5` that the ECO adds in one window, where a
+  new M4 wire runs beside a neighbour's on the adjacent track for under 44 nm, and 2 markers of
+  `V5.M6.AUX.2` whose boxes it changes. Sign-off counts both rules among those that stock blocks
+  break and does not judge them, so its `drc` passes. The router does not know the rule. It stands
+  in `signoff/pending`. The ECO of `dru_4k120_eco1` adds no marker.
 
 - The SRAM macros have only a typical timing view, so their timing, power and IR figures are
   estimates, in both configurations.
@@ -139,8 +189,10 @@ These remain open, and the release notes list them:
   its RVT neighbour (a tap cell, a half-site filler) is taken out. They were first put down to the
   decoupling cells; the probe shows otherwise. Their cause in the cells' poly was not traced
   further.
-- CI took over the 20 minutes that it aims at in every run so far, each on a machine that ran
-  release flows or sign-off beside it; it was not timed on an idle machine.
+- CI has not been timed on an idle machine at its pinned 14 cores. With the cores now shared as
+  tokens, it passed its 15 steps in 2,131 s at 7 cores on a loaded machine (load 14 on 15 cores).
+  Replaying those step times at 14 cores gives about 1,000 s, within the 20 minutes, with the
+  four-lane early run after its placement as the longest chain. That figure is an estimate.
 
 ## Using the repository
 
@@ -149,8 +201,10 @@ the step that each runs are in `tools/README.rst`), the ASAP7 platform under `$F
 OpenROAD, Verilator, KLayout, Python 3 and the `signoff` command, which is the project's
 sign-off.
 
-The make variable `CONFIG` selects the configuration: `dru` (the default) or `dru_4k120`. Each
-builds in its own folder, `build/` and `build/dru_4k120/`.
+The make variable `CONFIG` selects the configuration: `dru` (the default), `dru_4k120`, or the
+ECO configurations `dru_eco1` and `dru_4k120_eco1`. Each builds in its own folder, `build/`,
+`build/dru_4k120/`, `build/dru_eco1/` and `build/dru_4k120_eco1/`. An ECO configuration takes its
+base layout from the base's folder, and makes it there if it is missing.
 
 | Command | Result |
 |---|---|
@@ -164,18 +218,22 @@ builds in its own folder, `build/` and `build/dru_4k120/`.
 | `make equivalence-capture`, `make CONFIG=dru_4k120 equivalence-capture` | The final netlist against the synthesized one in the scan capture mode |
 | `make decap-leakage`, `make CONFIG=dru_4k120 decap-leakage` | Leakage of the decoupling cells in the routed layout, from the kit's transistor netlists at TT and SS (`DECAP_DEF=FILE` reads another layout, `test-decap-leakage` gives it bad inputs) |
 | `make drc-probe` | Reruns one rule of the kit's DRC deck on a clip around each listed marker (`PROBE_RULE`, `PROBE_SITES`), with the decoupling cells swapped for filler and without each touching cell in turn (`test-drc-probe` gives it a site without a marker) |
+| `make CONFIG=dru_eco1 eco`, `make CONFIG=dru_4k120_eco1 eco` | The patched copy (`eco/revision.patch`), its synthesis, the ECO plan, the edit of the base layout with spare cells and the route of the touched nets |
+| `make CONFIG=dru_eco1 signoff`, `make CONFIG=dru_4k120_eco1 signoff` | The ECO, its views and its whole sign-off; `make signoff` and `make CONFIG=dru_4k120 signoff` run their ECO's after their own |
+| `make CONFIG=dru_eco1 eco-checks`, `make CONFIG=dru_4k120_eco1 eco-checks` | After the ECO's sign-off: `own-checks` on the ECO layout, the patched bench on the ECO and base netlists, equivalence with the base with `REVISION` held off, the clip DRC and the timing against the base, each with its bad input |
+| `make spare-clock-cost`, `make CONFIG=dru_4k120 spare-clock-cost` | Clock buffers and clock power of the spare flops |
 | `make crossing-patterns`, `make CONFIG=dru_4k120 crossing-patterns` | After a whole sign-off run: every instance pattern of the configuration's crossing entries against the crossings that the run found (`test-crossing-patterns` gives it a bad input) |
 
-`make ci` regenerates the test cases and runs the model checks and the bad inputs of the decoupling cell leakage check, and for both configurations the
-bench through `signoff` (at `FIGURE lanes 3` and `FIGURE lanes 4`), the flow through scan
-stitching and the spare cells with its floorplan checks and equivalence, a short scan capture
-test on the stitched netlist beside the bench, and the early sign-off run on the stitched layout.
-Coverage and mutants run on `dru` alone. Independent steps run side by side within 14 threads
-(`CI_CORES`), and each step writes its log to `build/ci/`. On a machine shared with other runs it
-took 28 minutes at 14 threads (commit c1e8515) and 44 minutes at 10 threads beside a whole
-sign-off (commit 448d062), against the 20 minutes it aims at. It ends
-with every step's result and time and a count of passed and failed steps, and it
-exits non-zero if any step failed.
+`make ci` regenerates the test cases and runs the model checks and the bad inputs of the decoupling
+cell leakage check, and for both configurations the bench through `signoff` (at `FIGURE lanes 3`
+and `FIGURE lanes 4`), the flow through scan stitching and the spare cells with its floorplan
+checks and equivalence, a short scan capture test on the stitched netlist, and the early sign-off
+run on the stitched layout. Coverage and mutants run on `dru` alone, and the patched benches of
+`dru_eco1` and `dru_4k120_eco1` run through `signoff` too. Steps take their cores from a shared
+pool of 14 (`CI_CORES`) and start as soon as their cores are free. Each step writes its log to
+`build/ci/`. With the script of commit 535cb53 it passed in 2,131 s at 7 cores beside layout runs. It ends with
+every step's result and time and a count of passed and failed steps, and it exits non-zero if any
+step failed.
 
 Run one whole sign-off at a time, since it takes most of the machine's memory at four jobs.
 `build/` is a plain folder or a link to a cache folder. Every result in it is rebuilt from the committed files.
