@@ -229,3 +229,13 @@ each run that decided something is in the file named in the last column.
      - 0 (router), 0 (DRC deck); 2 stock M4.S.5 markers added (clip DRC)
      - 38,038 (57.7%, routed)
      - ``r16_release_1_3_eco.rst``
+   * - 05ffa94
+     - metal-only ECO of the release 1.2 ``dru_4k120`` layout (``dru_4k120_eco1``), 9 spares, 25
+       nets rerouted, whole sign-off SIGNOFF PASS with ``frozen`` and ``rebuilt`` passing
+     - +28.9
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck), 0 added (clip DRC)
+     - 40,345 (57.9%, routed)
+     - ``r16_release_1_3_eco.rst``
