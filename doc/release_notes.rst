@@ -85,6 +85,8 @@ Changes from release 1.2
   and the ECO's timing against the base's, each with its bad input.
 - The layout figures count the spares used and left, and the spare maps give the kinds used in
   each cluster. ``make spare-clock-cost`` gives the clock cost of the spare flops.
+- CI shares its cores as tokens, runs the two early runs side by side, and runs the patched
+  benches of both ECOs. It passed in 920 s at its 14 cores on an otherwise idle machine.
 
 Sign-off
 ~~~~~~~~

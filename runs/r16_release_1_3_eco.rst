@@ -419,4 +419,15 @@ clip DRC of ``dru_eco1`` (above):
 
 Not run in this session: the whole sign-off of the base configurations (``make signoff`` now runs
 the ECO's after the base's); their layouts are unchanged, shown by the hashes above. The prescan
-equivalence's bad input was run in ``dru_eco1`` only. CI was not timed on an idle machine.
+equivalence's bad input was run in ``dru_eco1`` only.
+
+CI
+--
+
+``env HOME=$(mktemp -d) bash .ci/run`` in a fresh clone of commit d646f88, at its pinned 14
+cores, once the sign-off runs had ended and nothing else ran: 15 passed, 0 failed, 920 s in all.
+Step times in s: cases 6, model 6, decap-leakage 6, place 60, place-4k120 65, scan-test 74,
+scan-test-4k120 74, function (``dru`` bench, coverage and mutants at ``-j 5``) 424,
+function-4k120 80, function-eco1 61, function-4k120-eco1 66, flow 198, flow-4k120 160, early 758,
+early-4k120 853. The longest chain is place-4k120 and then early-4k120 (918 s). Before this
+release the dru function step at one job set the time (1,847 s of 2,863 s beside a sign-off).

@@ -161,7 +161,9 @@ Closed in release 1.3: the block reports its lane count and metal revision in `R
 metal-only ECO of each release 1.2 layout with frozen base layers, signed off in both ECO
 configurations. The ECO's nets were routed with every other net held, so the router moved none.
 The GDS and the parasitics are written without dates, so two builds of a layout are equal byte for
-byte and the release record's hashes can be reproduced.
+byte and the release record's hashes can be reproduced. CI, with the patched benches of both ECOs
+added, passed its 15 steps in 920 s at its 14 cores on an otherwise idle machine (commit d646f88),
+within its 20 minutes. The four-lane early run after its placement sets the time (65 s and 853 s).
 
 These remain open, and the release notes list them:
 
@@ -170,7 +172,10 @@ These remain open, and the release notes list them:
   `V5.M6.AUX.2` whose boxes it changes. Sign-off counts both rules among those that stock blocks
   break and does not judge them, so its `drc` passes. The router does not know the rule. It stands
   in `signoff/pending`. The ECO of `dru_4k120_eco1` adds no marker.
-
+- The prescan equivalence of an ECO refuses its bad input (address 0x09 decoded) only by ending
+  without an answer after its 600 s.
+- The base configurations' whole sign-off was not run again in release 1.3; their layouts are
+  byte for byte those of release 1.2.
 - The SRAM macros have only a typical timing view, so their timing, power and IR figures are
   estimates, in both configurations.
 - Three mutants survive in each configuration, which nothing at the ports or in the macro models
@@ -189,10 +194,6 @@ These remain open, and the release notes list them:
   its RVT neighbour (a tap cell, a half-site filler) is taken out. They were first put down to the
   decoupling cells; the probe shows otherwise. Their cause in the cells' poly was not traced
   further.
-- CI has not been timed on an idle machine at its pinned 14 cores. With the cores now shared as
-  tokens, it passed its 15 steps in 2,131 s at 7 cores on a loaded machine (load 14 on 15 cores).
-  Replaying those step times at 14 cores gives about 1,000 s, within the 20 minutes, with the
-  four-lane early run after its placement as the longest chain. That figure is an estimate.
 
 ## Using the repository
 
@@ -231,7 +232,8 @@ checks and equivalence, a short scan capture test on the stitched netlist, and t
 run on the stitched layout. Coverage and mutants run on `dru` alone, and the patched benches of
 `dru_eco1` and `dru_4k120_eco1` run through `signoff` too. Steps take their cores from a shared
 pool of 14 (`CI_CORES`) and start as soon as their cores are free. Each step writes its log to
-`build/ci/`. With the script of commit 535cb53 it passed in 2,131 s at 7 cores beside layout runs. It ends with
+`build/ci/`. At commit d646f88 it passed in 920 s at 14 cores on an otherwise idle machine, and
+in 2,131 s at 7 cores beside layout runs. It ends with
 every step's result and time and a count of passed and failed steps, and it exits non-zero if any
 step failed.
 
