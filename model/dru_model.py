@@ -537,6 +537,51 @@ def blend_tile(labels, planes, top, left, has_top, has_left, config=DEFAULT_CONF
     return depths
 
 
+# ring registers
+
+BLOCK_ID = 0x44
+LAYOUT_REVISION = 2
+REGISTER_ADDRESSES = 128
+
+REGISTER_NAMES = {
+    0x00: "ID",
+    0x01: "CONTROL",
+    0x02: "COLOR_WEIGHT",
+    0x03: "SPACE_WEIGHT",
+    0x04: "THRESHOLD_LO",
+    0x05: "THRESHOLD_HI",
+    0x06: "WIDTH",
+    0x07: "BLEND",
+    0x08: "CU_MAX",
+    0x09: "TILES_OUT",
+    0x0A: "REVISION",
+    0x10: "BIST_STATUS0",
+    0x11: "BIST_STATUS1",
+    0x12: "BIST_STATUS2",
+    0x13: "BIST_RESULT",
+}
+
+
+def revision(lanes, layout_revision=LAYOUT_REVISION):
+    _check(lanes, 7, "lanes")
+    _check(layout_revision, 7, "layout revision")
+    return (layout_revision << 4) | lanes
+
+
+def register_values(lanes, shadow=DEFAULT_CONFIG, layout_revision=LAYOUT_REVISION):
+    # read values with no apply in flight, no snapshot taken and no BIST run since reset
+    values = [0] * REGISTER_ADDRESSES
+    values[0x00] = BLOCK_ID
+    values[0x02] = shadow.color_weight
+    values[0x03] = shadow.space_weight
+    values[0x04] = shadow.threshold & 0xFF
+    values[0x05] = shadow.threshold >> 8
+    values[0x06] = shadow.width
+    values[0x07] = shadow.blend
+    values[0x0A] = revision(lanes, layout_revision)
+    return values
+
+
 # frame
 
 @dataclass

@@ -21,6 +21,8 @@ module dru_ring_node
 );
 
   localparam logic [7:0] BLOCK_ID = 8'h44;
+  localparam logic [2:0] LAYOUT_REVISION = 3'd2;
+  localparam logic [7:0] REVISION = {1'b0, LAYOUT_REVISION, 1'b0, 3'(LANES)};
 
   logic [1:0] position;
   logic       at_node;
@@ -55,6 +57,7 @@ module dru_ring_node
       7'h07: read_value = shadow_cfg.blend;
       7'h08: read_value = cu_max;
       7'h09: read_value = tiles_out;
+      7'h0a: read_value = REVISION;
       7'h10: read_value = {1'b0, bist_status[6:0]};
       7'h11: read_value = bist_status[14:7];
       7'h12: read_value = bist_status[22:15];

@@ -19,11 +19,15 @@ module dru_tb;
   localparam logic [6:0] REG_BLEND = 7'h07;
   localparam logic [6:0] REG_CU_MAX = 7'h08;
   localparam logic [6:0] REG_TILES_OUT = 7'h09;
+  localparam logic [6:0] REG_REVISION = 7'h0a;
   localparam logic [6:0] REG_BIST_STATUS0 = 7'h10;
   localparam logic [6:0] REG_BIST_STATUS1 = 7'h11;
   localparam logic [6:0] REG_BIST_STATUS2 = 7'h12;
   localparam logic [6:0] REG_BIST_RESULT = 7'h13;
   localparam logic [7:0] ID_VALUE = 8'h44;
+  // REVISION holds the layout revision in bits 6:4 and the lane count in bits 2:0
+  localparam logic [2:0] LAYOUT_REVISION = 3'd2;
+  localparam logic [7:0] REVISION_VALUE = {1'b0, LAYOUT_REVISION, 1'b0, 3'(LANES)};
   localparam logic [7:0] CONTROL_APPLY = 8'h01;
   localparam logic [7:0] CONTROL_SNAPSHOT = 8'h02;
 
@@ -1070,11 +1074,12 @@ module dru_tb;
     expect_shadow(CFG_DEFAULT, "after reset");
     expect_register(REG_CU_MAX, 8'h00, "CU_MAX");
     expect_register(REG_TILES_OUT, 8'h00, "TILES_OUT");
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION");
+    expect_register(7'h0b, 8'h00, "unused 0x0b");
     expect_register(REG_BIST_STATUS0, 8'h00, "BIST_STATUS0");
     expect_register(REG_BIST_STATUS1, 8'h00, "BIST_STATUS1");
     expect_register(REG_BIST_STATUS2, 8'h00, "BIST_STATUS2");
     expect_register(REG_BIST_RESULT, 8'h00, "BIST_RESULT");
-    expect_register(7'h0a, 8'h00, "unused 0x0a");
     expect_register(7'h0f, 8'h00, "unused 0x0f");
     expect_register(7'h14, 8'h00, "unused 0x14");
     expect_register(7'h7f, 8'h00, "unused 0x7f");
@@ -1084,13 +1089,15 @@ module dru_tb;
     ring_write(REG_CU_MAX, 8'h55, 1'b1);
     ring_write(REG_TILES_OUT, 8'haa, 1'b1);
     ring_write(REG_BIST_RESULT, 8'hff, 1'b1);
-    ring_write(7'h0a, 8'h12, 1'b1);
+    ring_write(REG_REVISION, ~REVISION_VALUE, 1'b1);
+    ring_write(7'h0b, 8'h56, 1'b1);
     ring_write(7'h7f, 8'h34, 1'b1);
     expect_register(REG_ID, ID_VALUE, "ID after a write");
     expect_register(REG_CU_MAX, 8'h00, "CU_MAX after a write");
     expect_register(REG_TILES_OUT, 8'h00, "TILES_OUT after a write");
     expect_register(REG_BIST_RESULT, 8'h00, "BIST_RESULT after a write");
-    expect_register(7'h0a, 8'h00, "unused 0x0a after a write");
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION after a write");
+    expect_register(7'h0b, 8'h00, "unused 0x0b after a write");
     expect_register(7'h7f, 8'h00, "unused 0x7f after a write");
 
     // write CONTROL without the apply or snapshot bits
@@ -1103,6 +1110,11 @@ module dru_tb;
     ring_frame(8'h03, {1'b0, REG_ID}, 8'h5c, 1'b0);
     if (ring_out_valid !== 1'b1 || ring_out_data !== 8'h5c) begin
       fail($sformatf("read for another node came back as 0x%02h, expected its own data 0x5c", ring_out_data));
+    end
+    ring_frame(8'h02, {1'b0, REG_REVISION}, ~REVISION_VALUE, 1'b0);
+    if (ring_out_valid !== 1'b1 || ring_out_data !== ~REVISION_VALUE) begin
+      fail($sformatf("REVISION read for another node came back as 0x%02h, expected its own data 0x%02h",
+                     ring_out_data, ~REVISION_VALUE));
     end
     expect_shadow(CFG_DEFAULT, "after frames for other nodes");
     ring_release();

@@ -3,6 +3,7 @@
 
 import os
 import random
+import re
 import sys
 import time
 
@@ -456,6 +457,49 @@ def test_positions_and_stale_line_buffer():
         pass
     else:
         raise AssertionError("a stream without a first-frame tile was accepted")
+
+
+# ring registers
+
+def test_revision_register():
+    assert dru.revision(3) == 0x23
+    assert dru.revision(4) == 0x24
+    assert dru.revision(4, layout_revision=7) == 0x74
+    for lanes in (3, 4):
+        values = dru.register_values(lanes)
+        assert len(values) == 128
+        assert values[0x0A] == dru.revision(lanes)
+        assert values[0x0A] & 0x88 == 0
+        assert values[0x09] == 0 and values[0x0B] == 0
+    try:
+        dru.revision(8)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a lane count of 8 fitted the 3-bit field")
+
+
+def test_register_values_after_reset():
+    values = dru.register_values(3)
+    assert values[0x00] == 0x44
+    assert values[0x01:0x0C] == [0x00, 4, 16, 0x00, 0x04, 2, 64, 0, 0, 0x23, 0]
+    assert values[0x10:0x14] == [0, 0, 0, 0]
+    assert not any(values[address] for address in range(128) if address not in dru.REGISTER_NAMES)
+
+    shadow = dru.Config(color_weight=0x12, space_weight=0x34, threshold=0x5678, width=5, blend=0x9A)
+    assert dru.register_values(4, shadow)[0x02:0x0B] == [0x12, 0x34, 0x78, 0x56, 5, 0x9A, 0, 0, 0x24]
+
+
+def test_revision_matches_rtl_and_bench():
+    # Both sources must build REVISION from the lane count of dru_pkg and the same layout revision as the model.
+    for source, name in (("rtl/dru_ring_node.sv", "REVISION"), ("tb/dru_tb.sv", "REVISION_VALUE")):
+        with open(os.path.join(ROOT, source)) as handle:
+            text = handle.read()
+        layout = re.search(r"localparam logic \[2:0\] LAYOUT_REVISION = 3'd(\d+);", text)
+        assert layout, f"{source} declares no LAYOUT_REVISION"
+        assert int(layout.group(1)) == dru.LAYOUT_REVISION, f"{source} has layout revision {layout.group(1)}"
+        layout = f"localparam logic [7:0] {name} = {{1'b0, LAYOUT_REVISION, 1'b0, 3'(LANES)}};"
+        assert layout in text, f"{source} builds {name} otherwise than the model"
 
 
 # generated cases
