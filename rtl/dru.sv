@@ -48,6 +48,7 @@ module dru
   logic         color_in_valid;
   logic         color_in_ready;
   logic [127:0] color_in_data;
+  cfg_t         color_in_cfg;
   logic         depth_in_valid;
   logic         depth_in_ready;
   logic [63:0]  depth_in_data;
@@ -188,18 +189,20 @@ module dru
     .rst_sync_n(ring_rst_sync_n)
   );
 
-  // stream port registers
-  dru_stream_in #(.WIDTH(128)) u_color_port (
+  // Stream port registers. The color port samples the pending set beside each
+  // word at the edge that accepts it, and the set travels with the word, so a
+  // tile takes the set that was pending when the port accepted its word 0.
+  dru_stream_in #(.WIDTH($bits(cfg_t) + 128)) u_color_port (
     .clk        (clk),
     .rst_n      (rst_sync_n),
     .port_rst_n (port_rst_n),
     .enable     (~bist_mode),
     .port_valid (color_valid),
     .port_ready (color_ready),
-    .port_data  (color_data),
+    .port_data  ({pending_cfg, color_data}),
     .out_valid  (color_in_valid),
     .out_ready  (color_in_ready),
-    .out_data   (color_in_data)
+    .out_data   ({color_in_cfg, color_in_data})
   );
 
   dru_stream_in #(.WIDTH(64)) u_depth_port (
@@ -231,7 +234,7 @@ module dru
   dru_loader u_loader (
     .clk            (clk),
     .rst_n          (rst_sync_n),
-    .pending_cfg    (pending_cfg),
+    .color_cfg      (color_in_cfg),
     .color_valid    (color_in_valid),
     .color_ready    (color_in_ready),
     .color_data     (color_in_data),

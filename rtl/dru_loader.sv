@@ -5,7 +5,7 @@ module dru_loader
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  cfg_t                         pending_cfg,
+  input  cfg_t                         color_cfg,
 
   input  logic                         color_valid,
   output logic                         color_ready,
@@ -127,10 +127,11 @@ module dru_loader
     end
   end
 
-  // snapshot configuration and flags at word 0
+  // Take the configuration and flags of word 0. The configuration is the
+  // pending set that the color port sampled with the word when it accepted it.
   always_ff @(posedge clk) begin
     if (color_tile_start) begin
-      color_desc[color_fill_set].cfg <= pending_cfg;
+      color_desc[color_fill_set].cfg <= color_cfg;
       color_desc[color_fill_set].first_frame <= color_data[120];
       color_desc[color_fill_set].first_row <= color_data[121];
     end
