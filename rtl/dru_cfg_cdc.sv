@@ -18,7 +18,6 @@ module dru_cfg_cdc
 );
 
   logic       request_sync;
-  logic       armed;
   logic       capture;
   logic [7:0] cu_max;
   logic [7:0] tiles_out;
@@ -44,22 +43,19 @@ module dru_cfg_cdc
     end
   end
 
-  // A request still high from before our own reset is acknowledged without
-  // a capture. Only a request seen low first arms the capture.
-  assign capture = request_sync && !acknowledge && armed;
+  // Every request is captured once, including one that is already high when
+  // this side leaves reset: the ring side holds the shadow set while busy, so
+  // the copy is what software wrote, and busy falls only after it.
+  assign capture = request_sync && !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      armed <= 1'b0;
       pending_cfg <= CFG_DEFAULT;
       cu_max_hold <= 8'd0;
       tiles_hold <= 8'd0;
     end else begin
       acknowledge <= request_sync;
-      if (!request_sync) begin
-        armed <= 1'b1;
-      end
       if (capture) begin
         cu_max_hold <= cu_max;
         tiles_hold <= tiles_out;
