@@ -613,7 +613,7 @@ $(PLACE)/checks_%.txt: $(PLACE)/7_scan.odb flow/checks.tcl $(LAYOUT_SCRIPTS)
 
 # floorplan and scan targets, after scan stitching and after detailed placement
 CHECK_FLOORPLAN = openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
-check-floorplan: $(PLACE)/scan_check.txt
+check-floorplan: $(PLACE)/scan_check.txt $(PLACE)/placed_check.txt
 
 $(PLACE)/scan_check.txt: $(PLACE)/7_scan.odb
 $(PLACE)/placed_check.txt: $(PLACE)/8_placed.odb
@@ -622,8 +622,10 @@ $(PLACE)/%_check.txt: scripts/check_floorplan.tcl flow/settings.mk constraints/p
 	  LAYOUT_DEF=$(PLACE)/$(TOP)_$*.def FLOORPLAN_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def $(CHECK_FLOORPLAN))
 	@cp $@.log $@
 
-# The check must refuse a layout with one stream pin moved out of order, and one with two macros stacked without a gap.
-test-floorplan-check: $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt
+# The check must refuse a layout with one stream pin moved out of order, one with two macros stacked without a gap, and
+# a floorplan whose netlist starts below the target utilization.
+test-floorplan-check: $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt \
+  $(BUILD)/tests/floorplan_thin_netlist.txt
 
 $(BUILD)/tests/floorplan_moved_pin.txt: $(PLACE)/scan_check.txt tests/cases/floorplan_moved_pin/move_pin.tcl tests/cases/floorplan_moved_pin/expect.txt
 	@mkdir -p $(@D)
@@ -642,6 +644,16 @@ $(BUILD)/tests/floorplan_stacked_macros.txt: $(PLACE)/scan_check.txt tests/cases
 	@if LAYOUT_DEF=$(@D)/stacked_macros.def FLOORPLAN_DEF=$(FLOORPLAN)/$(TOP)_floorplan.def $(CHECK_FLOORPLAN) > $@.log 2>&1; then \
 	  echo "the floorplan check passed a layout with stacked macros"; exit 1; fi
 	@grep -F -f tests/cases/floorplan_stacked_macros/expect.txt $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
+	@cp $@.log $@
+
+$(BUILD)/tests/floorplan_thin_netlist.txt: $(PLACE)/scan_check.txt tests/cases/floorplan_thin_netlist/thin_cells.tcl \
+  tests/cases/floorplan_thin_netlist/expect.txt
+	@mkdir -p $(@D)
+	@echo "== floorplan check on a floorplan with every twentieth cell left out"
+	@tclsh tests/cases/floorplan_thin_netlist/thin_cells.tcl $(FLOORPLAN)/$(TOP)_floorplan.def $(@D)/thin_floorplan.def
+	@if LAYOUT_DEF=$(PLACE)/$(TOP)_scan.def FLOORPLAN_DEF=$(@D)/thin_floorplan.def $(CHECK_FLOORPLAN) > $@.log 2>&1; then \
+	  echo "the floorplan check passed a floorplan with every twentieth cell left out"; exit 1; fi
+	@grep -F -f tests/cases/floorplan_thin_netlist/expect.txt $@.log || { echo "the floorplan check failed for another reason"; tail -n 20 $@.log; exit 1; }
 	@cp $@.log $@
 
 # The check must also refuse the stitched layout of the other configuration, whose lane count differs.
@@ -665,7 +677,8 @@ ci-place: $(PLACE)/7_scan.odb
 
 # CI: flow checks, floorplan checks and equivalence of the stitched layout and of the one with spares
 ci-flow: $(BUILD)/tests/pin_order.txt $(SYNTH)/vt_mix.txt checks $(PLACE)/scan_check.txt \
-  $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt $(OTHER_LANES) \
+  $(BUILD)/tests/floorplan_moved_pin.txt $(BUILD)/tests/floorplan_stacked_macros.txt \
+  $(BUILD)/tests/floorplan_thin_netlist.txt $(OTHER_LANES) \
   $(BUILD)/equivalence/scan/report.json $(BUILD)/equivalence/spares/report.json
 
 # netlists of the stitched layout

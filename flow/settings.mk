@@ -45,6 +45,10 @@ SITE := asap7sc7p5t
 CORE_SITES := 3379
 CORE_ROWS := 1351
 DIE_AREA_MAX := 69000
+# The outline is derived at 53% starting utilization of the synthesized cells and macros. A netlist that starts more
+# than half a point away no longer fits the derivation.
+START_UTILIZATION := 53
+START_UTILIZATION_TOLERANCE := 0.5
 CORE_MARGIN := 2.16
 MACRO_HALO := 2.0
 CHANNEL_WIDTH := 12.0

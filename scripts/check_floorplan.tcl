@@ -61,7 +61,8 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start [expr {100.0 * $start_area / $core_area}]
-puts [format "NOTE: starting utilization %.2f%%" $start]
+check [expr {abs($start - $setting(START_UTILIZATION)) <= $setting(START_UTILIZATION_TOLERANCE)}] \
+  [format "starting utilization %.2f%%, target %s%% within %s points" $start $setting(START_UTILIZATION) $setting(START_UTILIZATION_TOLERANCE)]
 
 # the outline that the specification fixes
 set site_width 0.054
