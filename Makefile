@@ -16,20 +16,6 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
 
-# An ECO configuration synthesizes and simulates a patched copy of the RTL, model and benches, and leaves the released
-# ones as they are. Its scan capture tests take the base's netlist before scan with the ECO's change as their reference,
-# since synthesis of the patched copy keeps other registers than the layout's.
-TB := tb
-CAPTURE_REFERENCE = $(SYNTH)/$(TOP).v
-CAPTURE_STAGES = $(SYNTH)/stages
-ifdef BASE_CONFIG
-ECO_SOURCE := $(BUILD)/source
-ECO_COPIED := $(RTL_FILES) $(wildcard tb/*.sv) model/dru_model.py tests/test_model.py
-RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-TB := $(ECO_SOURCE)/tb
-CAPTURE_REFERENCE = $(BUILD)/eco/prescan.v
-CAPTURE_STAGES = $(BASE_BUILD)/synth/stages
-endif
 SETTINGS_FILES := flow/settings.mk $(filter-out flow/dru.mk,flow/$(CONFIG).mk)
 STAMPS := $(BUILD)/stamps
 SYNTH := $(BUILD)/synth
@@ -113,9 +99,6 @@ $(SYNTH)/vt_mix.txt: $(SYNTH)/$(TOP).v scripts/vt_mix.tcl
 # From the clock tree on, every stage times each mode at the slow and the fast corner.
 MODE_SDCS := $(foreach mode,$(MODES),constraints/$(mode).sdc)
 TIMED = CORNERS="$(CORNERS)" MODE_SDCS="$(MODE_SDCS)" $(LAYOUT)
-
-# The flat flow runs only in a base configuration. An ECO configuration takes its base's layout.
-ifndef BASE_CONFIG
 
 # floorplan, pins, taps, grid and scan flops
 floorplan: $(FLOORPLAN)/5_scan_swap.odb
@@ -226,15 +209,11 @@ $(ROUTE)/11_routed.odb: $(STAMPS)/detail_route
 
 $(ROUTE)/$(TOP)_routed.def: $(ROUTE)/11_routed.odb ;
 
-endif
-
 # Extract in OpenROAD, whose extraction takes the kit's via resistance, which the layout tool's leaves out.
 EXTRACT = openroad -no_init -exit -threads $(THREADS)
 
 $(ROUTE)/$(TOP)_%.spef: $(ROUTE)/$(TOP)_%.def flow/extract.tcl
 	$(call logged,extraction of the $* layout,$(ROUTE)/$*_extraction.log,LAYOUT_DEF=$< OUTPUT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
-
-ifndef BASE_CONFIG
 
 # timing repair on the routed layout, which gives the final layout, its timing and its clock report
 eco: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/final.txt $(ROUTE)/clock.txt
@@ -249,10 +228,6 @@ $(ROUTE)/$(TOP)_final.odb: $(STAMPS)/eco
 	  REPORT_DIR=$(ROUTE) THREADS=$(ROUTE_THREADS) $(TIMED) flow/eco.tcl)
 
 $(ROUTE)/$(TOP)_final.def: $(ROUTE)/$(TOP)_final.odb ;
-
-else
-include flow/eco.mk
-endif
 
 $(ROUTE)/final.txt: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/$(TOP)_final.spef flow/routed_timing.tcl $(LAYOUT_SCRIPTS)
 	$(call logged,final timing,$@.log, \
@@ -570,11 +545,16 @@ $(DROPPED_BUDGET)/result.txt: $(foreach corner,$(READBACK_CORNERS),$(DROPPED_BUD
 # hand-off checks, each with its bad input
 handoff-checks: compare-views test-compare-views readback-lef test-readback-lef readback-sdc test-readback-sdc
 
-# Sign off the whole block in one run, alone on the machine, since a run at four jobs takes about 36 GB.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# Sign off the whole block in one run, alone on the machine, since a run at four jobs takes about 36 GB, and then run
+# the own checks on the same layout. The target fails when either fails, and runs the checks after a failed sign-off
+# too, so that one run shows every miss. RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_CHECKS := own-checks check-floorplan test-floorplan-check crossing-patterns test-crossing-patterns
 signoff: $(SYNTH)/$(TOP).v $(GDS)/$(TOP).gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
-	$(if $(ECO_CONFIG),$(MAKE) CONFIG=$(ECO_CONFIG) signoff $(if $(RECORD),RECORD=1))
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
+	echo "== own checks of $(CONFIG) on the same layout"; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || { echo "make signoff: an own check of $(CONFIG) failed"; status=1; }; \
+	exit $$status
 
 # Every instance pattern of the configuration's crossing entries must match a crossing that the
 # whole sign-off run found in this configuration's netlist, so that no entry lists a register that
@@ -723,15 +703,15 @@ $(BUILD)/equivalence/spares/job.yaml: $(PLACE)/$(TOP)_spares.v tools/tools.mk
 # The final netlist against the synthesized one with test_mode high and scan_en low, which proves the capture logic.
 equivalence-capture: $(BUILD)/equivalence/capture/report.json
 
-$(BUILD)/equivalence/capture/job.yaml: $(CAPTURE_REFERENCE) $(ROUTE)/$(TOP)_final.odb flow/netlist.tcl tools/tools.mk
+$(BUILD)/equivalence/capture/job.yaml: $(SYNTH)/$(TOP).v $(ROUTE)/$(TOP)_final.odb flow/netlist.tcl tools/tools.mk
 	@rm -rf $(@D) && mkdir -p $(@D)/in
 	$(call logged,equivalence reference of the synthesized netlist without scan outputs,$(@D)/in/ref.log, \
-	  $(SYNTH_REFERENCE) --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(CAPTURE_REFERENCE))
+	  $(SYNTH_REFERENCE) --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SYNTH)/$(TOP).v)
 	$(call logged,final netlist without scan outputs,$(@D)/in/netlist.log, \
 	  INPUT_DB=$(ROUTE)/$(TOP)_final.odb OUTPUT_NETLIST=$(@D)/final.v FUNCTIONAL_NETLIST=$(@D)/in/$(TOP)_functional.v \
 	  $(LAYOUT) flow/netlist.tcl)
 	@rm -f $(@D)/final.v
-	@cp -r $(CAPTURE_STAGES) $(@D)/in/stages
+	@cp -r $(SYNTH)/stages $(@D)/in/stages
 	@$(call equivalence_job,constants: {test_mode: 1$(comma) $(SCAN_ENABLE): 0},$(TOP)_functional.v)
 
 $(BUILD)/equivalence/%/report.json: $(BUILD)/equivalence/%/job.yaml
@@ -790,9 +770,7 @@ endef
 scan-sim: $(SIM)/scan/result.txt
 test-scan-sim: $(BUILD)/tests/scan_swapped/result.txt
 
-ifndef BASE_CONFIG
 $(PLACE)/scan_chains.txt: $(PLACE)/7_scan.odb ;
-endif
 
 # Shift through the sign-off netlist once the layout is routed, and through the stitched one before.
 SCAN_NETLIST = $(if $(wildcard $(ROUTE)/$(TOP)_final.def),$(VIEWS)/$(TOP).v,$(PLACE)/$(TOP)_scan.v)
@@ -802,16 +780,16 @@ $(SIM)/scan/$(TOP)_scan.v: $(SCAN_NETLIST)
 
 SCAN_SIM_TOP = dru_scan_tb +chains=$(PLACE)/scan_chains.txt
 
-$(SIM)/scan/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt $(TB)/dru_scan_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+$(SIM)/scan/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt tb/dru_scan_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
 	@echo "== scan shift simulation"
-	$(call simulate,pass,SCAN SHIFT PASS,$< $(TB)/dru_scan_tb.sv,$(SCAN_SIM_TOP))
+	$(call simulate,pass,SCAN SHIFT PASS,$< tb/dru_scan_tb.sv,$(SCAN_SIM_TOP))
 
-$(BUILD)/tests/scan_swapped/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt $(TB)/dru_scan_tb.sv \
+$(BUILD)/tests/scan_swapped/result.txt: $(SIM)/scan/$(TOP)_scan.v $(PLACE)/scan_chains.txt tb/dru_scan_tb.sv \
   tests/cases/scan_swapped/swap_scan.tcl tests/cases/scan_swapped/expect.txt $(CELL_MODELS) $(MACRO_MODELS)
 	@echo "== scan shift simulation of a netlist with two scan inputs swapped"
 	@mkdir -p $(@D)
 	@tclsh tests/cases/scan_swapped/swap_scan.tcl $< $(@D)/$(TOP)_scan.v
-	$(call simulate,fail,tests/cases/scan_swapped/expect.txt,$(@D)/$(TOP)_scan.v $(TB)/dru_scan_tb.sv,$(SCAN_SIM_TOP))
+	$(call simulate,fail,tests/cases/scan_swapped/expect.txt,$(@D)/$(TOP)_scan.v tb/dru_scan_tb.sv,$(SCAN_SIM_TOP))
 
 # Scan capture test: entry from function mode with a tile in flight, patterns captured and judged against the
 # synthesized netlist, then exit and one tile. A run of the final netlist records each pattern, and a run of
@@ -825,7 +803,7 @@ test-scan-test: $(CAPTURE_SWAPPED)/result.txt $(CAPTURE_GATE)/result.txt
 ci-scan-test: $(CAPTURE_SHORT)/result.txt
 
 CAPTURE_BENCH = python3 scripts/scan_capture_bench.py --top $(TOP) --macros $(MACROS) --reference-top $(TOP)_reference
-CAPTURE_INPUTS = $(TB)/dru_capture_tb.sv $(TB)/dru_capture_check_tb.sv $(TB)/capture_flops.sv $(wildcard $(SCAN_TEST_CASE)/*.hex) \
+CAPTURE_INPUTS = tb/dru_capture_tb.sv tb/dru_capture_check_tb.sv tb/capture_flops.sv $(wildcard $(SCAN_TEST_CASE)/*.hex) \
   $(CELL_MODELS) $(MACRO_MODELS)
 
 # chain elements in order, of the final layout and of the stitched one
@@ -843,18 +821,18 @@ $(CAPTURE_SHORT)/$(TOP).v: $(PLACE)/$(TOP)_scan.v
 	$(rvt_copy)
 
 # bench files of a folder that holds a netlist and its chain elements
-%/capture_sizes.svh %/capture_record.svh %/capture_check.svh %/reference.v: %/scan_elements.txt %/$(TOP).v $(CAPTURE_REFERENCE) \
+%/capture_sizes.svh %/capture_record.svh %/capture_check.svh %/reference.v: %/scan_elements.txt %/$(TOP).v $(SYNTH)/$(TOP).v \
   scripts/scan_capture_bench.py
-	@$(CAPTURE_BENCH) --elements $*/scan_elements.txt --netlist $*/$(TOP).v --reference $(CAPTURE_REFERENCE) \
+	@$(CAPTURE_BENCH) --elements $*/scan_elements.txt --netlist $*/$(TOP).v --reference $(SYNTH)/$(TOP).v \
 	  --reference-output $*/reference.v --sizes-output $*/capture_sizes.svh --record-output $*/capture_record.svh \
 	  --check-output $*/capture_check.svh > $*/bench.log || { cat $*/bench.log; exit 1; }
 	@cat $*/bench.log
 
 # Record the final netlist's run, then judge it in the references' run, which must pass or fail as given.
 define scan_capture
-	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(PACKAGE) +incdir+$(@D) $(@D)/$(TOP).v $(TB)/dru_capture_tb.sv > $(@D)/record.f
-	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) +incdir+$(@D) $(@D)/reference.v $(TB)/capture_flops.sv \
-	  $(TB)/dru_capture_check_tb.sv > $(@D)/check.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(PACKAGE) +incdir+$(@D) $(@D)/$(TOP).v tb/dru_capture_tb.sv > $(@D)/record.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) +incdir+$(@D) $(@D)/reference.v tb/capture_flops.sv \
+	  tb/dru_capture_check_tb.sv > $(@D)/check.f
 	@$(RUN_CHECK) pass $(@D)/record.log "SCAN CAPTURE RECORDED" $(SIMULATE) -f $(@D)/record.f --top dru_capture_tb \
 	  +elements=$(@D)/scan_elements.txt +patterns=$(1) +seed=$(SCAN_TEST_SEED) +case=$(SCAN_TEST_CASE) +record=$(@D)/record.txt
 	@$(RUN_CHECK) $(2) $(@D)/check.log '$(3)' $(SIMULATE) -f $(@D)/check.f --top dru_capture_check_tb \
@@ -901,18 +879,18 @@ xcheck: $(SIM)/xcheck_rtl/result.txt $(SIM)/xcheck_netlist/result.txt
 test-xcheck: $(BUILD)/tests/xcheck_no_reset/rtl/result.txt $(BUILD)/tests/xcheck_no_reset/netlist/result.txt
 
 XCHECK_TOP = dru_xcheck_tb +case=$(XCHECK_CASE) +reset_ns=$(RESET_NS)
-XCHECK_INPUTS = $(TB)/dru_xcheck_tb.sv $(wildcard $(XCHECK_CASE)/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
+XCHECK_INPUTS = tb/dru_xcheck_tb.sv $(wildcard $(XCHECK_CASE)/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
 
 $(SIM)/xcheck_rtl/result.txt: $(RTL_FILES) $(XCHECK_INPUTS)
 	@echo "== reset X check of the RTL"
-	$(call simulate,pass,X CHECK PASS,$(RTL_FILES) $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,pass,X CHECK PASS,$(RTL_FILES) tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 $(SIM)/xcheck_netlist/$(TOP).v: $(SYNTH)/$(TOP).v
 	$(rvt_copy)
 
 $(SIM)/xcheck_netlist/result.txt: $(SIM)/xcheck_netlist/$(TOP).v $(XCHECK_INPUTS)
 	@echo "== reset X check of the synthesized netlist"
-	$(call simulate,pass,X CHECK PASS,$(PACKAGE) $< $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,pass,X CHECK PASS,$(PACKAGE) $< tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 # the same checks on a copy of the RTL whose stream port skid count has no reset, and on its netlist
 NO_RESET := $(BUILD)/tests/xcheck_no_reset
@@ -927,7 +905,7 @@ $(NO_RESET)/patch.log: $(RTL_FILES) tests/cases/xcheck_no_reset/no_reset.patch
 
 $(NO_RESET)/rtl/result.txt: $(NO_RESET)/patch.log $(XCHECK_INPUTS) $(NO_RESET_EXPECT)
 	@echo "== reset X check of the RTL without the skid count reset"
-	$(call simulate,fail,$(NO_RESET_EXPECT),$(NO_RESET_RTL) $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,fail,$(NO_RESET_EXPECT),$(NO_RESET_RTL) tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 $(NO_RESET)/synth/$(TOP).v: $(NO_RESET)/patch.log tools/synth.tcl $(SYNTH_SDC)
 	$(call logged,synthesis without the skid count reset,$(NO_RESET)/synth/synth.log, \
@@ -939,7 +917,7 @@ $(NO_RESET)/netlist/$(TOP).v: $(NO_RESET)/synth/$(TOP).v
 
 $(NO_RESET)/netlist/result.txt: $(NO_RESET)/netlist/$(TOP).v $(XCHECK_INPUTS) $(NO_RESET_EXPECT)
 	@echo "== reset X check of the netlist without the skid count reset"
-	$(call simulate,fail,$(NO_RESET_EXPECT),$(PACKAGE) $< $(TB)/dru_xcheck_tb.sv,$(XCHECK_TOP))
+	$(call simulate,fail,$(NO_RESET_EXPECT),$(PACKAGE) $< tb/dru_xcheck_tb.sv,$(XCHECK_TOP))
 
 # the bench's reset runs from an unknown start, with every RTL assertion live
 ASSERTION_RUNS := reset_clk reset_ring reset_both
@@ -947,11 +925,11 @@ ASSERTION_RUNS := reset_clk reset_ring reset_both
 assertions: $(foreach run,$(ASSERTION_RUNS),$(SIM)/assertions/$(run)/result.txt)
 test-assertions: $(BUILD)/tests/assert_label_buffer/result.txt
 
-BENCH_INPUTS = $(TB)/dru_tb.sv $(wildcard tests/cases/cfgapply/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
+BENCH_INPUTS = tb/dru_tb.sv $(wildcard tests/cases/cfgapply/*.hex) $(CELL_MODELS) $(MACRO_MODELS)
 
 $(SIM)/assertions/%/result.txt: $(RTL_FILES) $(BENCH_INPUTS)
 	@echo "== bench run $* from an unknown start with the assertions live"
-	$(call simulate,pass,BENCH PASS,$(RTL_FILES) $(TB)/dru_tb.sv,dru_tb +test=$*)
+	$(call simulate,pass,BENCH PASS,$(RTL_FILES) tb/dru_tb.sv,dru_tb +test=$*)
 
 # the same run on a copy of the RTL that writes every tile into one label buffer, which the
 # label buffer check must catch
@@ -967,7 +945,7 @@ $(LABEL_BUFFER)/patch.log: $(RTL_FILES) tests/cases/assert_label_buffer/label_bu
 
 $(LABEL_BUFFER)/result.txt: $(LABEL_BUFFER)/patch.log $(BENCH_INPUTS) $(LABEL_BUFFER_EXPECT)
 	@echo "== bench run reset_both on the RTL that writes every tile into label buffer L0"
-	$(call simulate,fail,$(LABEL_BUFFER_EXPECT),$(LABEL_BUFFER_RTL) $(TB)/dru_tb.sv,dru_tb +test=reset_both)
+	$(call simulate,fail,$(LABEL_BUFFER_EXPECT),$(LABEL_BUFFER_RTL) tb/dru_tb.sv,dru_tb +test=reset_both)
 
 # the same run on a copy of the RTL whose cluster rotates over L0 and L1 alone, which the bench's
 # label rotation check must catch
@@ -982,7 +960,7 @@ $(LABEL_ROTATION)/patch.log: $(RTL_FILES) tests/cases/label_rotation/two_buffers
 
 $(LABEL_ROTATION)/result.txt: $(LABEL_ROTATION)/patch.log $(BENCH_INPUTS) tests/cases/label_rotation/expect.txt
 	@echo "== bench run reset_both on the RTL whose cluster uses only label buffers L0 and L1"
-	$(call simulate,fail,tests/cases/label_rotation/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb +test=reset_both)
+	$(call simulate,fail,tests/cases/label_rotation/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=reset_both)
 
 # the return from BIST on a copy of the RTL whose color macros stay on their collars until
 # ring_rst_n, which the bench's bist_return test must catch
@@ -998,7 +976,7 @@ $(BIST_RETURN)/patch.log: $(RTL_FILES) tests/cases/bist_sticky_select/sticky_sel
 $(BIST_RETURN)/result.txt: $(BIST_RETURN)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/stress/*.hex) \
   tests/cases/bist_sticky_select/expect.txt
 	@echo "== bench run bist_return on the RTL whose color macros stay on their collars after BIST"
-	$(call simulate,fail,tests/cases/bist_sticky_select/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb +test=bist_return)
+	$(call simulate,fail,tests/cases/bist_sticky_select/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=bist_return)
 
 # a copy of the RTL whose lane 1 updates its accumulators in the last iteration, which the bench's
 # count of accumulator writes must catch
@@ -1014,7 +992,7 @@ $(ACCUMULATOR_WRITES)/patch.log: $(RTL_FILES) tests/cases/accumulator_last_itera
 $(ACCUMULATOR_WRITES)/result.txt: $(ACCUMULATOR_WRITES)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/single/*.hex) \
   tests/cases/accumulator_last_iteration/expect.txt
 	@echo "== bench run single on the RTL whose lane 1 accumulates in the last iteration"
-	$(call simulate,fail,tests/cases/accumulator_last_iteration/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb +test=single)
+	$(call simulate,fail,tests/cases/accumulator_last_iteration/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=single)
 
 # Two copies of the RTL whose fit controller runs one background twice, which the coupling faults
 # in M of the two 3-lane runs that carry them must catch. The controller that keeps its
@@ -1036,7 +1014,7 @@ $(BIST_IDLE)/patch.log: $(RTL_FILES) tests/cases/bist_checkerboard_idle/checkerb
 
 $(BIST_IDLE)/result.txt: $(BIST_IDLE)/patch.log $(BENCH_INPUTS) tests/cases/bist_checkerboard_idle/expect.txt
 	@echo "== bench run with a solid-background coupling fault in M on the RTL whose fit controller keeps its checkerboard flag through a run"
-	$(call simulate,fail,tests/cases/bist_checkerboard_idle/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb $(BIST_IDLE_RUN))
+	$(call simulate,fail,tests/cases/bist_checkerboard_idle/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb $(BIST_IDLE_RUN))
 
 $(BIST_SOLID)/patch.log: $(RTL_FILES) tests/cases/bist_solid_only/solid_only.patch
 	@rm -rf $(@D)/rtl
@@ -1046,7 +1024,7 @@ $(BIST_SOLID)/patch.log: $(RTL_FILES) tests/cases/bist_solid_only/solid_only.pat
 
 $(BIST_SOLID)/result.txt: $(BIST_SOLID)/patch.log $(BENCH_INPUTS) tests/cases/bist_solid_only/expect.txt
 	@echo "== bench run with a checkerboard coupling fault in M on the RTL whose fit controller never raises its checkerboard flag"
-	$(call simulate,fail,tests/cases/bist_solid_only/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(TB)/dru_tb.sv,dru_tb $(BIST_SOLID_RUN))
+	$(call simulate,fail,tests/cases/bist_solid_only/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb $(BIST_SOLID_RUN))
 
 # threshold mix, utilization, spare and decoupling cells of the last layout, routed if it exists
 layout-figures: $(BUILD)/figures/layout.txt
@@ -1177,12 +1155,3 @@ test-drc-probe: $(PROBE_GDS) scripts/drc_probe.py tests/cases/drc_probe_no_marke
 
 # clock buffers and clock power that the spare flops cost, and what hanging them on shared leaves would change
 include flow/spare_clock.mk
-
-# own checks of an ECO configuration: the base's own checks on the ECO layout, the patched bench on the final
-# netlists, equivalence with the base with the new read held off, DRC of the touched windows, timing against the base
-ifdef BASE_CONFIG
-include flow/eco_bench.mk flow/eco_drc.mk
-.PHONY: eco-checks
-eco-checks: own-checks eco-bench test-eco-bench equivalence-held test-equivalence-held equivalence-prescan test-equivalence-prescan clip-drc \
-  test-clip-drc eco-timing test-eco-timing
-endif

@@ -9,7 +9,6 @@ SIGNOFF_LIMITS := signoff/dru_4k120.limits.toml
 BUILD := build/dru_4k120
 OTHER_CONFIG := dru
 OTHER_BUILD := build
-ECO_CONFIG := dru_4k120_eco1
 
 # floorplan, the outline that the specification derives for four lanes
 CORE_SITES := 3379

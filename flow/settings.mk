@@ -10,8 +10,6 @@ SIGNOFF_CONFIG := signoff/dru.toml
 SIGNOFF_LIMITS := signoff/dru.limits.toml
 OTHER_CONFIG := dru_4k120
 OTHER_BUILD := build/dru_4k120
-# the metal-only ECO of this layout, which the whole sign-off runs after it
-ECO_CONFIG := dru_eco1
 
 # kit, slow corner
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

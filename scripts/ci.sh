@@ -21,10 +21,8 @@ settings() {
     --eval 'ci-settings: ; @echo $(SIGNOFF_CONFIG) $(LANES) $(PLACE)/$(TOP)_scan.def' ci-settings
 }
 if ! read -r config lane_count layout < <(settings dru) ||
-   ! read -r config_4k120 lane_count_4k120 layout_4k120 < <(settings dru_4k120) ||
-   ! read -r config_eco1 lane_count_eco1 _ < <(settings dru_eco1) ||
-   ! read -r config_4k120_eco1 lane_count_4k120_eco1 _ < <(settings dru_4k120_eco1); then
-  echo "ci: make gives no settings for dru, dru_4k120, dru_eco1 or dru_4k120_eco1"
+   ! read -r config_4k120 lane_count_4k120 layout_4k120 < <(settings dru_4k120); then
+  echo "ci: make gives no settings for dru or dru_4k120"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -149,15 +147,6 @@ function_step() {
   }
 }
 
-# Make the patched copy of an ECO configuration first. Its design and bench need no layout, so the frozen
-# base layout and the files that its sign-off configuration names may be missing.
-eco_function_step() {
-  local eco="$1"
-  shift
-  make --no-print-directory CONFIG="$eco" eco-source || return 1
-  function_step "$@"
-}
-
 # stop the steps still running when CI is stopped, all processes of a lane at once
 descendants() {
   local child
@@ -204,17 +193,12 @@ lanes+=("$!")
 # regenerate the cases before anything reads them
 on 1 cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# bench, coverage and mutants of dru, then the bench of dru_4k120 and of each ECO's patched copy
+# bench, coverage and mutants of dru, then the bench of dru_4k120
 {
   on "$function_jobs" function function_step "$out/function.log" "$config" "$lane_count" \
     --only lock,design,bench,coverage,mutants -j "$function_jobs" --out build/signoff/ci-function
   on "$bench_jobs" function-4k120 function_step "$out/function-4k120.log" "$config_4k120" "$lane_count_4k120" \
     --only lock,design,bench -j "$bench_jobs" --out build/signoff/ci-function-4k120
-  on "$bench_jobs" function-eco1 eco_function_step dru_eco1 "$out/function-eco1.log" "$config_eco1" \
-    "$lane_count_eco1" --only lock,design,bench -j "$bench_jobs" --out build/signoff/ci-function-eco1
-  on "$bench_jobs" function-4k120-eco1 eco_function_step dru_4k120_eco1 "$out/function-4k120-eco1.log" \
-    "$config_4k120_eco1" "$lane_count_4k120_eco1" --only lock,design,bench -j "$bench_jobs" \
-    --out build/signoff/ci-function-4k120-eco1
 } &
 lanes+=("$!")
 
@@ -250,8 +234,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model decap-leakage cases function function-4k120 function-eco1 function-4k120-eco1 scan-test \
-  scan-test-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
+for name in model decap-leakage cases function function-4k120 scan-test scan-test-4k120 place place-4k120 flow flow-4k120 early early-4k120; do
   result=failed
   time=0
   [ -f "$out/$name.status" ] && read -r result time < "$out/$name.status"
