@@ -256,9 +256,8 @@ Register map
    * - 0x0A
      - ``REVISION``
      - R
-     - 0x13 or 0x14
-     - Bits 2:0 the lane count (3 or 4), bits 6:4 the metal revision. Bits 3 and 7 read 0. From
-       release 1.3 only (see below)
+     - 0x23 or 0x24
+     - Bits 2:0 the lane count (3 or 4), bits 6:4 the layout revision (2). Bits 3 and 7 read 0
    * - 0x10
      - ``BIST_STATUS0``
      - R
@@ -283,12 +282,12 @@ Register map
 Other addresses read 0 and ignore writes. ``CU_MAX`` saturates at 255. At ``LANES`` = 3 there
 are no AC3 and AP3, and bits 3 and 7 of ``BIST_STATUS2`` read 0.
 
-``REVISION`` is added in release 1.3, as a metal-only change of the release 1.2 layouts, and reads
-0x13 in ``dru`` (three lanes, metal revision 1) and 0x14 in ``dru_4k120`` (four lanes, metal
-revision 1). Writes to it are ignored. Release 1.2 reads 0 at 0x0A, as at every other unused
-address, so software takes a 0 there as metal revision 0 and must then know the lane count from
-the chip's own configuration. Read ``REVISION`` before you set the frame rate: three lanes carry
-4K90 and four carry 4K120.
+``REVISION`` reads 0x23 in ``dru`` (three lanes) and 0x24 in ``dru_4k120`` (four lanes), and
+writes to it are ignored. Layout revision 1 (0x13 and 0x14) is release 1.3, and release 1.2 and
+earlier read 0 at 0x0A, as at every other unused address. The release notes give what differs
+between them. With a 0 there software must know the lane count from the chip's own
+configuration. Read ``REVISION`` before you set the frame rate: three lanes carry 4K90 and four
+carry 4K120.
 
 Applying settings
 ~~~~~~~~~~~~~~~~~
@@ -299,11 +298,12 @@ then copied all six shadow registers at once into its pending set. A write with 
 runs the same handshake without touching the pending set, and serves to refresh ``CU_MAX`` and
 ``TILES_OUT``. Every handshake, apply or snapshot, refreshes them.
 
-The loader copies the pending set into a tile's own settings when it accepts word 0 of the tile's
-color, and those settings stay with the tile through clustering, fitting and blending. So an
-apply whose busy bit has returned to 0 before word 0 of color tile ``k`` is accepted applies to
-tile ``k`` and every later tile, and never to a tile whose word 0 was already accepted. Tiles in
-flight keep their own settings.
+The color port samples the pending set with every word that it accepts, and a tile takes as its
+own settings the set sampled with its word 0. Those settings stay with the tile through
+clustering, fitting and blending. So an apply whose busy bit has returned to 0 before word 0 of
+color tile ``k`` is accepted applies to tile ``k`` and every later tile, and never to a tile whose
+word 0 was already accepted, also while that tile waits in the port for a free color buffer.
+Tiles in flight keep their own settings.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -359,10 +359,12 @@ domains that a reset touches.
    * - Both
      - Everything above.
 
-A reset of either domain in the middle of a handshake ends that handshake on its own side. The
-other side never copies settings or status because of it, and busy returns to 0 within the
-minimum reset length. After ``rst_n`` the clk side copies the shadow set only on a request that
-it saw low first.
+While ``rst_n`` is low the clk side neither copies nor acknowledges. A request that is raised when
+the clk side leaves reset, whether ``CONTROL`` was written before the reset or during it, is
+copied then, and busy falls only after that copy. A copy made before the reset is lost with the
+rest of the pending set, so apply again after ``rst_n`` and read busy until 0. ``ring_rst_n`` in
+the middle of a handshake ends it on the ring side at once and clears busy. The clk side keeps a
+copy that it made before, and makes none because of the ring reset.
 
 Memory BIST
 -----------

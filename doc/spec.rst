@@ -27,11 +27,12 @@ and the blender on tile ``k-2``, and the loaders fill the buffers that have been
      - Work
      - Rate
    * - Port registers
-     - One flop for every stream bit next to its pin, with a registered ready
+     - One flop for every stream bit next to its pin, with a registered ready. The color port
+       samples the pending settings beside each word that it accepts
      - one word a cycle
    * - Loader
      - Writes 1,024 color words and 512 depth words a tile, captures the 16 seed pixels and
-       copies the pending settings into the tile's descriptor at word 0
+       copies the settings sampled with word 0 into the tile's descriptor
      - one word a cycle on each stream
    * - Color read
      - Reads one 128-bit word a cycle from the tile being clustered and copies it to every lane.
