@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - Main clock, 1,188 MHz (841.7 ps)
+     - Main clock, 1,188 MHz (841.7 ps). The block is specified at this rate
    * - ``rst_n``
      - in
      - 1
@@ -47,7 +47,7 @@ Ports
      - in
      - 1
      -
-     - Ring clock, 100 MHz, asynchronous to ``clk``
+     - Ring clock, 100 MHz, asynchronous to ``clk``. The block is specified at this rate
    * - ``ring_rst_n``
      - in
      - 1
@@ -134,16 +134,18 @@ A color tile is 1,024 words in raster order. Word ``w`` holds the four pixels at
 
 The flags are read from word 0 of each tile and ignored in the other words. The tile position
 follows from them alone: a first tile of a frame is row 0, column 0, a first tile of a row is
-column 0 of the next row, and any other tile is the next column. A frame can be at most 64 tiles
-wide. A tile has a left neighbour when its column is above 0 and a top neighbour when its row is
-above 0.
+column 0 of the next row, and any other tile is the next column. A tile with both flags is the
+first tile of a frame. A frame can be at most 64 tiles wide, and every row of a frame holds the
+same number of tiles. A tile has a left neighbour when its column is above 0 and a top neighbour
+when its row is above 0.
 
 Depth word
 ~~~~~~~~~~
 
 A depth tile is 512 words in raster order of the 32x32 coarse grid. Word ``w`` holds the samples
 at ``sx = 2*(w mod 16) + s`` and ``sy = w / 16`` for ``s`` = 0 and 1. Bits ``24s+15 : 24s`` are the
-depth and bits ``24s+23 : 24s+16`` the confidence of sample ``s``. Bits 63:48 are reserved.
+depth and bits ``24s+23 : 24s+16`` the confidence of sample ``s``. Bits 63:48 are reserved and
+ignored.
 
 Output word
 ~~~~~~~~~~~
@@ -154,10 +156,12 @@ refined depth of pixel ``p`` of the word.
 Stream order
 ~~~~~~~~~~~~
 
-The two input streams are independent. The block holds two color tiles and two depth tiles
-waiting for processing. You may send depth at most one tile ahead of color: depth tile ``k+2`` is
-accepted only after the fitter has finished tile ``k``, which needs color tile ``k``. Output tiles
-leave in input order, and back-pressure on ``out_ready`` stalls the block without loss.
+The two input streams are independent. The block holds two color tiles and two depth tiles waiting
+for processing. Each port can accept the first two words of the next tile before its buffer is free,
+and the rest of that tile waits. You may send depth at most one tile ahead of color: beyond its
+first two words, depth tile ``k+2`` is accepted only after the fitter has finished tile ``k``, which
+needs color tile ``k``. Output tiles leave in input order, and back-pressure on ``out_ready`` stalls
+the block without loss.
 
 Register ring
 -------------
@@ -169,8 +173,9 @@ The ring is a daisy chain of 8-bit nodes on ``ring_clk``. Every byte that arrive
 Frames
 ~~~~~~
 
-A frame is three bytes, which may be separated by idle cycles. After a ring reset the next valid
-byte is the first byte of a frame.
+A frame is three bytes, which may be separated by idle cycles. The node takes no byte before the
+third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Earlier bytes are dropped and not
+passed on, and the first valid byte from that edge on is the first byte of a frame.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +217,8 @@ Register map
      - ``CONTROL``
      - R/W
      - 0x00
-     - Write bit 0 to apply the shadow settings, bit 1 to take a status snapshot. Bit 0 reads as busy
+     - Write bit 0 to apply the shadow settings, bit 1 to take a status snapshot. A write with bits
+       1:0 both 0 does nothing. Bit 0 reads as busy, and bits 7:1 read 0
    * - 0x02
      - ``COLOR_WEIGHT``
      - R/W
@@ -252,7 +258,9 @@ Register map
      - ``TILES_OUT``
      - R
      - 0
-     - Output tiles completed since ``rst_n``, modulo 256, as of the last snapshot
+     - Output tiles completed since ``rst_n``, modulo 256, as of the last snapshot. A tile counts
+       once its last word has entered the output port stage, up to two words before ``out_ready``
+       takes it
    * - 0x0A
      - ``REVISION``
      - R
@@ -296,7 +304,9 @@ Registers 0x02 to 0x07 are shadow registers. Their values reach the datapath onl
 apply. Write ``CONTROL`` with bit 0 set, then read ``CONTROL`` until busy is 0. The clk side has
 then copied all six shadow registers at once into its pending set. A write with only bit 1 set
 runs the same handshake without touching the pending set, and serves to refresh ``CU_MAX`` and
-``TILES_OUT``. Every handshake, apply or snapshot, refreshes them.
+``TILES_OUT``. Every handshake, apply or snapshot, refreshes them. At the rated clocks busy reads
+0 from the sixth ``ring_clk`` cycle after the third byte of the ``CONTROL`` write, while ``rst_n``
+is released.
 
 The color port samples the pending set with every word that it accepts, and a tile takes as its
 own settings the set sampled with its word 0. Those settings stay with the tile through
@@ -348,14 +358,17 @@ domains that a reset touches.
      - The stream readies and ``out_valid`` go low at once. Tiles in flight are dropped, and the
        fabric must restart the frame with a first tile of a frame. The pending set returns to its
        defaults (``wc`` 4, ``ws`` 16, ``T`` 1,024, ``W`` 2, ``B`` 64), and ``CU_MAX`` and
-       ``TILES_OUT`` clear. The shadow registers keep their values, so you must apply again before
-       the frame restarts if you want other settings. The ring keeps running.
+       ``TILES_OUT`` clear. Both registers show the last snapshot until the next handshake. The
+       shadow registers keep their values, so you must apply again before the frame restarts if you
+       want other settings. The ring keeps running.
    * - ``ring_rst_n`` alone
-     - The shadow registers, ``CU_MAX``, ``TILES_OUT`` and the BIST status registers return to
-       their reset values and busy clears. The pending set and every tile's settings keep their
-       values, and the streams keep running. The clk side still holds the result of the last
-       BIST run, so three ``ring_clk`` cycles after the release ``bist_done``, ``bist_fail``
-       and the BIST status registers show that result again.
+     - The shadow registers, ``CU_MAX``, ``TILES_OUT`` and the BIST status registers return to their
+       reset values and busy clears. The node takes no byte before the third rising edge of
+       ``ring_clk`` after ``ring_rst_n`` rises. Earlier bytes are dropped and not passed on, and the
+       first valid byte from that edge on is the first byte of a frame. The pending set and every
+       tile's settings keep their values, and the streams keep running. The clk side still holds the
+       result of the last BIST run, so three ``ring_clk`` cycles after the release ``bist_done``,
+       ``bist_fail`` and the BIST status registers show that result again.
    * - Both
      - Everything above.
 

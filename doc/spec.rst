@@ -159,12 +159,13 @@ and clamped to 0..65,535. In fixed point, with ``u2 = px - 32`` and ``v2 = py - 
 
 With a boundary width ``W`` above 0 the blender looks, in this order, at the pixel ``W`` above,
 ``W`` to the left, ``W`` to the right and ``W`` below, and takes the first whose label differs from
-the pixel's own. Above the top row it takes the tile above's edge plane of that column's segment
-(if the tile has a top neighbour), and left of the left column the left tile's edge plane of that
-row's segment (if it has a left neighbour). These planes belong to the neighbouring tile's
-coordinates, which are 32 coarse samples away, so they are evaluated with ``v2 + 64`` or
-``u2 + 64``. Pixels beyond the right and bottom edges are not looked at, because those tiles are
-not yet fitted. The output is
+the pixel's own. A position outside the tile always counts as a different label. Above the top row
+it takes the tile above's edge plane of that column's segment, and left of the left column the left
+tile's edge plane of that row's segment, if the tile has that neighbour, and otherwise it goes on to
+the next direction. These planes belong to the neighbouring tile's coordinates, which are 32 coarse
+samples away, so they are evaluated with ``v2 + 64`` or ``u2 + 64``. The neighbour's depth is its
+plane through the same ``eval``, clamp included. Pixels beyond the right and bottom edges are not
+looked at, because those tiles are not yet fitted. The output is
 
 ``(own * (256 - B) + neighbour * B + 128) >> 8``
 
