@@ -222,6 +222,37 @@ def cfgapply_case(rng):
     return frame_tiles(contents, 4, configs), dict(enumerate(labels)), None
 
 
+# An apply that completes while tile 2 waits at the color port after its word 0 was accepted
+# must reach tile 3 only. Tile 0 also serves one-tile runs at the first setting.
+APPLY_FIRST = dru.Config(color_weight=200, space_weight=3, threshold=1024, width=7, blend=255)
+APPLY_SECOND = dru.Config(color_weight=2, space_weight=200, threshold=1, width=1, blend=0)
+
+
+def apply_waiting_case(rng):
+    scene = Scene(
+        color=lambda X, Y: (300 + X // 2, 450 + Y // 2, 600 - X // 3),
+        surface=lambda SX, SY: 24000 + 35 * SX - 25 * SY,
+        shapes=[
+            Shape("ellipse", 20, 10, 110, 58, (760, 260, 700), (9000, 25, 0)),
+            Shape("box", 120, 6, 180, 50, (220, 800, 420), (13000, 0, -30)),
+            Shape("ellipse", 150, 20, 240, 64, (880, 560, 240), (5000, -15, 10)),
+            Shape("box", 70, 30, 100, 64, (160, 420, 880), (17000, 35, 35)),
+        ],
+        outliers=0.02,
+    )
+    contents = [scene.render(rng, 0, column) for column in range(4)]
+    configs = [APPLY_FIRST, APPLY_FIRST, APPLY_FIRST, APPLY_SECOND]
+
+    # tile 2 must differ in every word when it takes the second setting
+    def check(results):
+        late = dru.run_tiles(frame_tiles(contents, 4, [APPLY_FIRST, APPLY_FIRST, APPLY_SECOND, APPLY_SECOND]))
+        same = sum(a == b for a, b in zip(results[2].words, late[2].words))
+        assert same == 0, f"{same} words of tile 2 are the same at both settings"
+
+    notes = {0: "first setting", 3: "second setting, applied while tile 2 waits at the port"}
+    return frame_tiles(contents, 4, configs), notes, check
+
+
 # directed edge cases
 
 def window_tile(rng):
@@ -559,6 +590,7 @@ def main():
     builders = [
         ("workload", workload_case, 101),
         ("cfgapply", cfgapply_case, 202),
+        ("apply_waiting", apply_waiting_case, 707),
         ("edges", edges_case, 303),
         ("single", single_case, 404),
         ("narrow", narrow_case, 505),

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import dru_model as dru  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ("workload", "cfgapply", "edges", "single", "narrow", "stress")
+CASE_NAMES = ("workload", "cfgapply", "edges", "single", "narrow", "stress", "apply_waiting")
 
 
 def uniform_pixels(color):
