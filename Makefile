@@ -45,7 +45,7 @@ export SDC_FILE := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: ci all synth unit-area floorplan place cts route eco gds views signoff signoff-timing ci-flow checks check-floorplan test-floorplan-check equivalence equivalence-scan equivalence-spares picture pin-order tool-versions clean FORCE
-.PHONY: own-checks scan-sim test-scan-sim scan-test test-scan-test ci-scan-test equivalence-capture xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-bist-coupling layout-figures test-layout-figures
+.PHONY: own-checks scan-sim test-scan-sim scan-test test-scan-test ci-scan-test equivalence-capture xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-apply-waiting test-apply-in-reset test-bist-coupling layout-figures test-layout-figures
 
 all: place
 
@@ -745,7 +745,7 @@ $(CAPTURE_SWAPPED)/result.txt: $(BUILD)/equivalence/capture/job.yaml tests/cases
 	@cp $@.log $@
 
 # own checks after sign-off, each with the faulty input that it must refuse
-own-checks: scan-sim test-scan-sim scan-test test-scan-test equivalence-capture test-equivalence-capture xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-bist-coupling layout-figures test-layout-figures check-views test-view-checks \
+own-checks: scan-sim test-scan-sim scan-test test-scan-test equivalence-capture test-equivalence-capture xcheck test-xcheck assertions test-assertions test-label-rotation test-bist-return test-accumulator-writes test-apply-waiting test-apply-in-reset test-bist-coupling layout-figures test-layout-figures check-views test-view-checks \
   decap-leakage test-decap-leakage handoff-checks
 
 SIM := $(BUILD)/sim
@@ -993,6 +993,38 @@ $(ACCUMULATOR_WRITES)/result.txt: $(ACCUMULATOR_WRITES)/patch.log $(BENCH_INPUTS
   tests/cases/accumulator_last_iteration/expect.txt
 	@echo "== bench run single on the RTL whose lane 1 accumulates in the last iteration"
 	$(call simulate,fail,tests/cases/accumulator_last_iteration/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=single)
+
+# a copy of the RTL whose loader takes the pending set when word 0 leaves the color port's stage,
+# not the set that the port sampled when it accepted the word, which the bench's apply_waiting test must catch
+SETTINGS_AT_LOADER := $(BUILD)/tests/settings_at_loader
+test-apply-waiting: $(SETTINGS_AT_LOADER)/result.txt
+
+$(SETTINGS_AT_LOADER)/patch.log: $(RTL_FILES) tests/cases/settings_at_loader/settings_at_loader.patch
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -d $(@D) < tests/cases/settings_at_loader/settings_at_loader.patch > $@
+
+$(SETTINGS_AT_LOADER)/result.txt: $(SETTINGS_AT_LOADER)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/apply_waiting/*.hex) \
+  tests/cases/settings_at_loader/expect.txt
+	@echo "== bench run apply_waiting on the RTL whose loader takes the pending set when word 0 leaves the color port"
+	$(call simulate,fail,tests/cases/settings_at_loader/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=apply_waiting)
+
+# a copy of the RTL whose clk side acknowledges a request already high when it leaves reset without
+# copying the shadow set, which the bench's apply_in_reset test must catch
+APPLY_WITHOUT_COPY := $(BUILD)/tests/apply_without_copy
+test-apply-in-reset: $(APPLY_WITHOUT_COPY)/result.txt
+
+$(APPLY_WITHOUT_COPY)/patch.log: $(RTL_FILES) tests/cases/apply_without_copy/apply_without_copy.patch
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 -d $(@D) < tests/cases/apply_without_copy/apply_without_copy.patch > $@
+
+$(APPLY_WITHOUT_COPY)/result.txt: $(APPLY_WITHOUT_COPY)/patch.log $(BENCH_INPUTS) $(wildcard tests/cases/apply_waiting/*.hex) \
+  tests/cases/apply_without_copy/expect.txt
+	@echo "== bench run apply_in_reset on the RTL whose clk side drops a request raised before it left reset"
+	$(call simulate,fail,tests/cases/apply_without_copy/expect.txt,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) tb/dru_tb.sv,dru_tb +test=apply_in_reset)
 
 # Two copies of the RTL whose fit controller runs one background twice, which the coupling faults
 # in M of the two 3-lane runs that carry them must catch. The controller that keeps its

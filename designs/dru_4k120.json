@@ -81,7 +81,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls,depth_lead",
+      "+test=stalls,depth_lead,apply_waiting,apply_in_reset",
       "+test=cfgapply,edges,single,bist_return",
       "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4",

@@ -138,6 +138,7 @@ module dru_tb;
   int          stream_generation = 0;
   int          color_tiles_started = 0;
   int          color_tiles_accepted = 0;
+  int          color_words_accepted = 0;
   int          depth_tiles_planned = 0;
   int          depth_tiles_loaded = 0;
   int          tiles_done = 0;
@@ -223,11 +224,24 @@ module dru_tb;
   end
 
   // start the ring clock at an offset so that its edges drift against clk
+  localparam realtime RING_CLK_OFFSET = 3.37ns;
+  localparam realtime RING_CLK_HALF_PERIOD = 5ns;
+
   initial begin
-    #(3.37ns);
+    #(RING_CLK_OFFSET);
     forever begin
-      #(5ns) ring_clk = ~ring_clk;
+      #(RING_CLK_HALF_PERIOD) ring_clk = ~ring_clk;
     end
+  end
+
+  // Keep the time and period of the last rising clk edge. The period is measured, because the
+  // simulator rounds the half period to its time precision.
+  realtime clk_rise_time = 0;
+  realtime clk_rise_period = 1ns;
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
   end
 
   always @(posedge clk) begin
@@ -526,8 +540,9 @@ module dru_tb;
     #(step * 5ns + $urandom_range(4999) * 1ps);
     ring_reset();
 
-    // send a frame in the first ring cycle after the reset
-    expect_register(REG_CONTROL, 8'h00, "CONTROL in the first cycle after ring_rst_n");
+    // read ID in a frame from the third rising edge, the first that the node takes
+    expect_register(REG_ID, ID_VALUE, "ID in a frame from the third ring_clk edge after ring_rst_n");
+    expect_register(REG_CONTROL, 8'h00, "CONTROL after ring_rst_n");
     if (ring_resets == 0) begin
       expect_shadow(CFG_DEFAULT, "after ring_rst_n");
       expect_register(REG_CU_MAX, 8'h00, "CU_MAX after ring_rst_n");
@@ -578,7 +593,7 @@ module dru_tb;
         endcase
       end
     end else if (ring_previous_reset && ring_out_valid !== 1'b0) begin
-      fail("ring_out_valid is high while the ring node is in reset");
+      fail("ring_out_valid is high after an edge at which the ring node is held in reset");
     end
 
     // track the frame position of the byte taken at this edge
@@ -786,6 +801,7 @@ module dru_tb;
           if (word == 0) begin
             color_tiles_accepted++;
           end
+          color_words_accepted++;
           word++;
           if (word < COLOR_WORDS && $urandom_range(99) < color_gap_percent) begin
             color_valid = 1'b0;
@@ -900,6 +916,7 @@ module dru_tb;
     expected_tiles.delete();
     color_tiles_started = 0;
     color_tiles_accepted = 0;
+    color_words_accepted = 0;
     depth_tiles_planned = 0;
     depth_tiles_loaded = 0;
     tiles_done = 0;
@@ -928,15 +945,37 @@ module dru_tb;
     rst_n = 1'b1;
   endtask
 
-  // hold ring_rst_n low for the minimum length; the synchronizer lets the node run from the
-  // third rising ring_clk edge, so return on the falling edge just before it
+  // Release ring_rst_n and offer a byte at each of the first two rising ring_clk edges after it.
+  // The synchronizer holds the node in reset through both, so it must drop them and pass nothing
+  // on, and the frame that the caller starts on the falling edge of the return is its first.
+  task automatic release_ring_reset();
+
+    // move a release that falls on a ring_clk edge 10 ps later, since the simulator may order it
+    // either side of the synchronizer's sample
+    if (longint'(($realtime - RING_CLK_OFFSET) / 1ps) % longint'(RING_CLK_HALF_PERIOD / 1ps) == 0) begin
+      #(10ps);
+    end
+    ring_rst_n = 1'b1;
+    if (ring_clk === 1'b1) begin
+      @(negedge ring_clk);
+    end
+
+    // send the head of a COLOR_WEIGHT write, which would take the next hop as its data
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_in_data = {1'b1, REG_COLOR_WEIGHT};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+  endtask
+
+  // hold ring_rst_n low for the minimum length
   task automatic ring_reset();
     ring_rst_n = 1'b0;
     note_ring_reset();
     #(40ns);
-    ring_rst_n = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    @(negedge ring_clk);
+    release_ring_reset();
   endtask
 
   task automatic both_reset(input int restart_first, input int restart_count);
@@ -951,9 +990,7 @@ module dru_tb;
     random_inputs = 1'b0;
     ring_in_valid = 1'b0;
     rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    @(negedge ring_clk);
+    release_ring_reset();
   endtask
 
   task automatic start_clean();
@@ -1359,7 +1396,11 @@ module dru_tb;
       end else begin
         both_reset(0, 0);
       end
-      expect_register(REG_CONTROL, 8'h00, "CONTROL in the first cycle after both resets");
+
+      // read REVISION in a frame from the third rising ring_clk edge, the first that the node takes
+      expect_register(REG_REVISION, REVISION_VALUE,
+                      "REVISION in a frame from the third ring_clk edge after both resets");
+      expect_register(REG_CONTROL, 8'h00, "CONTROL after both resets");
       expect_register(REG_COLOR_WEIGHT, CFG_DEFAULT.color_weight, "COLOR_WEIGHT after both resets");
       expect_register(REG_CU_MAX, 8'h00, "CU_MAX after both resets");
 
@@ -1374,6 +1415,168 @@ module dru_tb;
     wait_tiles(count);
     expect_quiet(300);
     check_status(count, 1'b0);
+  endtask
+
+  // An apply whose busy bit falls while tile 2 waits at the color port, after the port accepted
+  // its word 0, must reach tile 3 and not tile 2.
+  task automatic run_apply_waiting();
+    int base;
+    int count;
+    int tile_words;
+    load_case("apply_waiting", base, count);
+    if (count < 1) begin
+      return;
+    end
+    if (count < 4 || tile_settings[base + 2] !== tile_settings[base]
+        || tile_settings[base + 3] === tile_settings[base]) begin
+      fail("case apply_waiting needs tiles 0 to 2 at one setting and tile 3 at another");
+      return;
+    end
+    watchdog_cycles = cycle + 40000 + count * 9000;
+    start_clean();
+
+    // apply the first setting, then offer one row with both streams valid throughout
+    apply_settings(tile_settings[base]);
+    set_traffic(0, 0, 1, 0, 100);
+    plan_tiles(base, count, 1'b0);
+
+    // wait until the port accepts word 0 of tile 2, which then waits for a free color set
+    while (color_words_accepted <= 2 * COLOR_WORDS) begin
+      @(negedge clk);
+    end
+    $display("[cycle %0d] word 0 of %s accepted, applying the setting of %s", cycle, tile_label[base + 2],
+             tile_label[base + 3]);
+    apply_settings(tile_settings[base + 3]);
+
+    // check that busy read 0 before the port accepted word 2 of tile 2
+    tile_words = color_words_accepted - 2 * COLOR_WORDS;
+    if (tile_words > 2 || color_ready !== 1'b0) begin
+      fail($sformatf("busy read 0 only after the port took %0d words from word 0 of %s (color_ready %b)",
+                     tile_words, tile_label[base + 2], color_ready));
+    end else begin
+      $display("[cycle %0d] busy read 0 while %s waits at the port after %0d words", cycle, tile_label[base + 2],
+               tile_words);
+    end
+
+    wait_tiles(count);
+    expect_quiet(300);
+    check_status(count, 1'b0);
+  endtask
+
+  // clk phases of the rst_n release against which the third byte of an apply is sent, as the
+  // delay to the next rising clk edge in ps
+  localparam int RELEASE_PHASES = 4;
+  localparam int RELEASE_PHASE_PS [RELEASE_PHASES] = '{150, 350, 620, 760};
+  localparam int RELEASE_PHASE_TOLERANCE_PS = 60;
+
+  // delay from a time to the next rising clk edge, in ps
+  function automatic int clk_phase(input realtime at);
+    longint since;
+    longint period;
+    since = longint'((at - clk_rise_time) / 1ps);
+    period = longint'(clk_rise_period / 1ps);
+    return int'((period - since % period) % period);
+  endfunction
+
+  // An apply requested while rst_n is low, or whose request reaches the clk side while its reset
+  // synchronizer still holds it, must copy the shadow set before busy falls.
+  task automatic run_apply_in_reset();
+    int base;
+    int count;
+    cfg_t settings;
+    logic [7:0] value;
+    realtime released;
+    int phase;
+    load_case("apply_waiting", base, count);
+    if (count < 1) begin
+      return;
+    end
+    settings = tile_settings[base];
+    if (settings === CFG_DEFAULT) begin
+      fail("case apply_waiting must start at a non-default setting");
+      return;
+    end
+    watchdog_cycles = cycle + 40000 + (RELEASE_PHASES + 1) * 16000;
+    start_clean();
+    ring_acquire();
+    write_shadow(settings);
+    ring_release();
+
+    // write CONTROL 5 ns into a 60 ns rst_n, then read busy
+    $display("[cycle %0d] apply requested while rst_n is low", cycle);
+    @(posedge clk);
+    random_phase();
+    rst_n = 1'b0;
+    note_clk_reset();
+    fork
+      begin
+        #(60ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(5ns);
+        ring_acquire();
+        ring_write(REG_CONTROL, CONTROL_APPLY, 1'b0);
+        ring_read(REG_CONTROL, value);
+        if (value !== 8'h01) begin
+          fail($sformatf("CONTROL reads 0x%02h after an apply written during rst_n, expected busy", value));
+        end
+      end
+    join
+    wait_not_busy(1'b0);
+    pending_settings = shadow_settings;
+    applies++;
+    ring_release();
+
+    // one tile, first of a frame, without a further apply
+    tile_label[base] = "apply_waiting tile 0 after an apply written during rst_n";
+    plan_tiles(base, 1, 1'b0);
+    wait_tiles(1);
+
+    // Let the third byte of the apply arrive 0.5 ns after rst_n rises, while the clk side is still
+    // in its reset synchronizer. The ring edges drift by about 100 ps a cycle against clk, so the
+    // frame starts on the first falling edge that puts the release near the wanted phase.
+    for (int index = 0; index < RELEASE_PHASES; index++) begin
+      ring_acquire();
+      for (int wait_edge = 0; wait_edge < 20; wait_edge++) begin
+        phase = clk_phase($realtime + 4 * RING_CLK_HALF_PERIOD + 24.5ns);
+        if (phase >= RELEASE_PHASE_PS[index] - RELEASE_PHASE_TOLERANCE_PS
+            && phase <= RELEASE_PHASE_PS[index] + RELEASE_PHASE_TOLERANCE_PS) begin
+          break;
+        end
+        @(negedge ring_clk);
+      end
+
+      // assert rst_n two ring cycles before the frame, and release it 0.5 ns before byte 2 is taken
+      rst_n = 1'b0;
+      note_clk_reset();
+      repeat (2) @(negedge ring_clk);
+      fork
+        begin
+          #(24.5ns);
+          rst_n = 1'b1;
+          released = $realtime;
+          @(posedge clk);
+          phase = int'(($realtime - released) / 1ps);
+        end
+        ring_write(REG_CONTROL, CONTROL_APPLY, 1'b0);
+      join
+      $display("[cycle %0d] rst_n rose %0d ps before a rising clk edge and 500 ps before byte 2 of the apply",
+               cycle, phase);
+      if (phase < RELEASE_PHASE_PS[index] - RELEASE_PHASE_TOLERANCE_PS
+          || phase > RELEASE_PHASE_PS[index] + RELEASE_PHASE_TOLERANCE_PS) begin
+        fail($sformatf("rst_n rose %0d ps before a clk edge, wanted %0d ps", phase, RELEASE_PHASE_PS[index]));
+      end
+      wait_not_busy(1'b1);
+      pending_settings = shadow_settings;
+      applies++;
+      ring_release();
+      tile_label[base] = {"apply_waiting tile 0 after an apply completed 0.5 ns after rst_n rose ",
+                          $sformatf("%0d ps before a clk edge", phase)};
+      plan_tiles(base, 1, 1'b0);
+      wait_tiles(1);
+    end
+    expect_quiet(300);
   endtask
 
   // Map a +bist_stuck pattern to its bits in {BIST_STATUS2, BIST_STATUS1, BIST_STATUS0}, the
@@ -1898,6 +2101,8 @@ module dru_tb;
         "bist_fault":  run_bist_fault();
         "single":      run_single();
         "bist_return": run_bist_return();
+        "apply_waiting": run_apply_waiting();
+        "apply_in_reset": run_apply_in_reset();
         default:       fail($sformatf("unknown test %s", tests[index]));
       endcase
     end
