@@ -31,9 +31,13 @@ that breaks them.
        shadow bytes could change while ``clk`` sampled them.
      - high
      - Four-phase handshake into a pending set with a busy bit that freezes the shadow registers.
-       The loader copies the pending set at a tile's word 0 and the settings travel with the tile.
-       A reset of either domain ends its half of the handshake without a capture.
+       The color port samples the pending set with word 0, the loader puts that copy into the
+       tile's descriptor, and the settings travel with the tile. A request still raised when the
+       clk side leaves reset is copied then, before busy falls, and a ring reset ends the
+       handshake on the ring side without a copy.
      - ``cfgapply`` (applies between tiles with tiles in flight, a write while busy);
+       ``apply_waiting`` (an apply while a tile waits at the port after its word 0);
+       ``apply_in_reset`` (applies written during and just after ``rst_n``);
        ``reset_clk``, ``reset_ring`` and ``reset_both`` (resets during and after applies).
    * - 3
      - A superpixel with zero total weight divided 0 by 0, and the all-ones quotient reached every
@@ -145,8 +149,9 @@ A second reading of the plan found five more cases. Each held for the plan as wr
      - "Each unit copies the pending set" let a tile be clustered with one setting and fitted with
        another.
      - high
-     - Only the loader copies the pending set, at word 0, and the copy travels with the tile.
-     - ``cfgapply``.
+     - Only the tile's descriptor takes the settings, those that the color port sampled with word
+       0, and the copy travels with the tile.
+     - ``cfgapply``, ``apply_waiting``.
    * - 16
      - The settings after ``rst_n`` alone were undefined while the ring still showed the programmed
        values.

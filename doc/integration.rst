@@ -111,9 +111,11 @@ bad input.
      - Bad input that it must refuse
    * - Floorplan check, ``make check-floorplan``, in CI
      - Pins of the stitched and the placed layout against the pin-order file (edge, layer and
-       order), and the number of macros against the configuration's lanes
-     - ``tests/cases/floorplan_moved_pin``, ``color_data[10]`` moved 20 um north, and the stitched
-       layout of the other configuration, refused for its macro count
+       order), the number of macros against the configuration's lanes, and the starting
+       utilization of the floorplan against 53% within half a point
+     - ``tests/cases/floorplan_moved_pin``, ``color_data[10]`` moved 20 um north, the stitched
+       layout of the other configuration, refused for its macro count, and
+       ``tests/cases/floorplan_thin_netlist``, the floorplan with every twentieth cell left out
        (``make test-floorplan-check``, in CI)
    * - Abstract check, ``scripts/check_lef.py``, in ``make views``
      - Pins of the abstract against the final layout (shape, layer, direction) and against the

@@ -32,10 +32,14 @@ run. The accumulator fault is planted in AP2 at 3 lanes and in AP3 at 4 lanes. S
        valid and the output always ready. Prints ``lanes``, ``tile_cycles`` and
        ``center_update_cycles``, and fails if ``tile_cycles * lanes`` exceeds 19,200 or the
        center update exceeds 40 cycles or reads below 16
-   * - ``+test=stalls,depth_lead``
+   * - ``+test=stalls,depth_lead,apply_waiting,apply_in_reset``
      - Random gaps on both inputs, random ``out_ready``, and stalls of 12,000, 2,000 and 3,000
        cycles, including around plane-set swaps. Then depth one tile ahead of color, and random
-       interleaving of the two streams
+       interleaving of the two streams. Then an apply that completes while tile 2 waits at the
+       color port after the port accepted its word 0, which must reach tile 3 and not tile 2 (case
+       ``apply_waiting``), and applies whose ``CONTROL`` write completes 5 ns into a 60 ns ``rst_n``
+       or 0.5 ns after ``rst_n`` rises at four ``clk`` phases, each followed by a tile that must
+       carry the shadow values
    * - ``+test=cfgapply,edges,single,bist_return``
      - Settings applied between tiles while earlier tiles are in flight, a write while busy,
        read-back of every register, and a frame passing through with a hop count above 0. Then
@@ -49,10 +53,13 @@ run. The accumulator fault is planted in AP2 at 3 lanes and in AP3 at 4 lanes. S
        edge while it is low, defaults after it, and a word offered in the first cycle after it
    * - ``+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4``
      - From a random state, ``ring_rst_n`` alone at the minimum length (40 ns), during traffic and
-       during an apply
+       during an apply. After each release a byte is offered at the first and second rising
+       ``ring_clk`` edges, which the node must drop without passing it on, and a frame from the
+       third edge must read ``ID``
    * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+10``
      - From a random state, both resets at the minimum length (40 ns), once in each ``clk``
-       cycle of a settings transfer
+       cycle of a settings transfer, with the same two dropped bytes after each release and a
+       frame from the third edge that must read ``REVISION``
    * - ``+test=bist +macro_activity``
      - Every status register after reset, a full BIST run (``bist_cycles``), two runs in a row,
        a restart, a held ``bist_start``, a run after an abandoned one, and a run after
@@ -530,7 +537,9 @@ Own checks
 ----------
 
 ``make own-checks`` runs the checks that sign-off does not make. Each one is run on a kept bad
-input as well, and must fail there.
+input as well, and must fail there. ``make signoff`` runs them on the same layout after the
+sign-off command, together with the floorplan checks and the crossing patterns and their bad
+inputs, and fails when the sign-off or any of them fails.
 
 .. list-table::
    :header-rows: 1
@@ -582,6 +591,16 @@ input as well, and must fail there.
        only after a run, which must fail with ``BIST_STATUS0 reads 0x00 after the run 1, expected
        0x40``, and ``tests/cases/bist_solid_only``, one that never raises it, which must fail with
        ``BIST_STATUS0 reads 0x20 after the run 0, expected 0x60``
+   * - ``test-apply-waiting``
+     - The bench's ``apply_waiting`` test, which sign-off runs in the bench run with ``stalls``
+     - ``tests/cases/settings_at_loader``, a loader that takes the pending set when word 0 leaves
+       the color port's stage, which must fail with ``output of apply_waiting tile 2 differs from
+       the model``
+   * - ``test-apply-in-reset``
+     - The bench's ``apply_in_reset`` test, which sign-off runs in the bench run with ``stalls``
+     - ``tests/cases/apply_without_copy``, a clk side that acknowledges a request raised before it
+       left reset without copying the shadow set, which must fail after the apply written during
+       ``rst_n`` and after one whose third byte arrives 0.5 ns after ``rst_n`` rises
    * - ``layout-figures``
      - SLVT share of the cells (at most 25%) and utilization of the final layout, and its spare
        cells by region and kind and its decoupling cells. It fails if the layout has no spare
