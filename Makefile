@@ -215,17 +215,33 @@ EXTRACT = openroad -no_init -exit -threads $(THREADS)
 $(ROUTE)/$(TOP)_%.spef: $(ROUTE)/$(TOP)_%.def flow/extract.tcl
 	$(call logged,extraction of the $* layout,$(ROUTE)/$*_extraction.log,LAYOUT_DEF=$< OUTPUT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
 
-# timing repair on the routed layout, which gives the final layout, its timing and its clock report
+# Timing repair on the routed layout, in two rounds, which gives the final layout, its timing and its clock report.
+# A round times its own new wires on estimates, which read hold up to 5 ps better than their extraction, so the second
+# round repairs again on the extraction of the first round's layout.
 eco: $(ROUTE)/$(TOP)_final.odb $(ROUTE)/final.txt $(ROUTE)/clock.txt
 
-$(STAMPS)/eco: $(ROUTE)/11_routed.odb $(ROUTE)/$(TOP)_routed.spef flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
-	$(call stamp,$(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(DECAP_CELLS) $(FILL_CELLS) $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(MODE_PORTS) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS))
+ECO_SETTINGS = $(LAYOUT_COMMON) $(CORNERS) $(MODES) $(FAST_LIBS) $(SIGNAL_LAYERS) $(DECAP_CELLS) $(FILL_CELLS) \
+  $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(MODE_PORTS) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS)
 
-$(ROUTE)/$(TOP)_final.odb: $(STAMPS)/eco
-	$(call logged,routed timing repair,$(ROUTE)/eco.log, \
+$(STAMPS)/eco: $(ROUTE)/11_routed.odb $(ROUTE)/$(TOP)_routed.spef flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(ROUTE)/12_repaired.odb: $(STAMPS)/eco
+	$(call logged,routed timing repair,$(ROUTE)/repair1/eco.log, \
 	  INPUT_DB=$(ROUTE)/11_routed.odb INPUT_SPEF=$(ROUTE)/$(TOP)_routed.spef \
+	  OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_repaired.def \
+	  REPORT_DIR=$(ROUTE)/repair1 THREADS=$(ROUTE_THREADS) $(TIMED) flow/eco.tcl)
+
+$(ROUTE)/$(TOP)_repaired.def: $(ROUTE)/12_repaired.odb ;
+
+$(STAMPS)/eco2: $(ROUTE)/12_repaired.odb $(ROUTE)/$(TOP)_repaired.spef flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(ROUTE)/$(TOP)_final.odb: $(STAMPS)/eco2
+	$(call logged,second routed timing repair,$(ROUTE)/repair2/eco.log, \
+	  INPUT_DB=$(ROUTE)/12_repaired.odb INPUT_SPEF=$(ROUTE)/$(TOP)_repaired.spef \
 	  OUTPUT_DB=$@ OUTPUT_DEF=$(ROUTE)/$(TOP)_final.def \
-	  REPORT_DIR=$(ROUTE) THREADS=$(ROUTE_THREADS) $(TIMED) flow/eco.tcl)
+	  REPORT_DIR=$(ROUTE)/repair2 THREADS=$(ROUTE_THREADS) $(TIMED) flow/eco.tcl)
 
 $(ROUTE)/$(TOP)_final.def: $(ROUTE)/$(TOP)_final.odb ;
 
