@@ -368,9 +368,10 @@ in the other modes adds no buffer. It is therefore left timed, and no exception 
 Planned size
 ------------
 
-The plan's first estimate was about 50,000 cells. The frozen RTL synthesizes to 104,237 cells at
-``LANES`` = 3, with 23,326 registers and 34,873 um2 of cell and macro area at the slow corner,
-as the run record of the re-pipelining gives. The trial synthesis record breaks the count down
+The plan's first estimate was about 50,000 cells. The RTL of release 1.4 synthesizes to 102,934
+cells at ``LANES`` = 3, 102,913 of them logic, with 23,456 registers and 34,828.7 um2 of cell and
+macro area at the slow corner (record *Release 1.4: settings repairs and new layouts of both
+configurations*). The trial synthesis record breaks the count down
 by unit as follows, and the re-pipelining added about 6,000 registers and their logic across
 the lanes, the fitter and the blender.
 
@@ -394,39 +395,40 @@ The 4K120 speed grade
 ~~~~~~~~~~~~~~~~~~~~~
 
 The speed grade is the same block at ``LANES`` = 4, the configuration ``dru_4k120``. Its RTL
-differs only by the define ``DRU_LANES=4``. It synthesizes to 113,877 cells (113,854 of them
-logic), with 25,379 registers, 16,967.5 um2 of logic and 20,282.5 um2 of macros, as the run
-record of the 4-lane synthesis gives. The fourth lane and its accumulator logic take
-1,599.6 um2, a little more than the plan's 1,400 um2, and the 3-lane gearbox goes, so the logic
-grows by 1,499.4 um2 in all. The 3-lane synthesized netlist is unchanged by the configuration.
+differs only by the define ``DRU_LANES=4``. In release 1.4 it synthesizes to 115,415 cells
+(115,392 of them logic), with 25,505 registers and 36,973.0 um2 of cell and macro area at the
+slow corner. By the cells' LEF areas (``make unit-area``) the logic takes 17,109.7 um2 against
+15,424.0 um2 at 3 lanes, as the table gives by unit. The fourth lane and its accumulator logic
+take 1,621.6 um2, more than the plan's 1,400 um2, and the 3-lane gearbox goes, so the logic grows
+by 1,685.7 um2 in all. The 3-lane synthesized netlist is unchanged by the configuration.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Logic area at 3 lanes (um2)
-     - Logic area at 4 lanes (um2)
+     - Logic area at 3 lanes, release 1.4 (um2)
+     - Logic area at 4 lanes, release 1.4 (um2)
    * - Plane fitter and solver
-     - 3,391.3
-     - 3,413.2
+     - 3,392.0
+     - 3,387.5
    * - Blender
-     - 2,317.4
-     - 2,302.8
+     - 2,306.7
+     - 2,320.3
    * - Cluster control, color read, center update, label store
-     - 1,689.4
-     - 1,671.5
+     - 1,694.7
+     - 1,674.3
    * - Lanes, each
-     - 1,438.7 to 1,464.9
-     - 1,411.0 to 1,440.0
+     - 1,415.8 to 1,444.6
+     - 1,433.1 to 1,465.4
    * - Accumulator logic, each pair
-     - 193.9 to 195.9
-     - 187.7 to 189.2
+     - 195.1 to 195.7
+     - 188.5 to 190.9
    * - Plane store
-     - 1,068.4
-     - 1,061.9
+     - 1,040.7
+     - 1,052.7
    * - Loader, buffers, ports, ring, BIST and the rest
-     - 2,073.9
-     - 2,085.2
+     - 2,127.2
+     - 2,142.7
 
 At 4 lanes the workload run measures 4,384 cycles a tile, so ``tile_cycles * lanes`` is 17,536
 against 19,200, and at 1,188 MHz a 4K frame of 2,025 tiles takes 7.47 ms, 133.8 frames a second
@@ -625,47 +627,48 @@ cells.
      - Synthesized cells of the family, ``dru_4k120``
    * - ``dff``
      - ``DFFHQNx1``
-     - 23,320
-     - 25,373
+     - 23,450
+     - 25,499
    * - ``inv``
      - ``INVx1``
-     - 21,764
-     - 23,872
+     - 21,379
+     - 24,047
    * - ``nand2``
      - ``NAND2x1``
-     - 3,488
-     - 3,581
+     - 3,085
+     - 3,464
    * - ``nor2``
      - ``NOR2x1``
-     - 2,061
-     - 2,472
+     - 2,140
+     - 2,544
    * - ``xor2``
      - ``XOR2x1``
-     - 2,825 (XOR2 and XNOR2)
-     - 2,835
+     - 2,422 (XOR2 and XNOR2)
+     - 3,145
    * - ``aoi21``
      - ``AOI21x1``
-     - 743
-     - 795
+     - 688
+     - 826
    * - ``oai21``
      - ``OAI21x1``
-     - 781
-     - 789
+     - 774
+     - 924
    * - ``ao22``
      - ``AO22x1``
-     - 418
-     - 330
+     - 225
+     - 315
    * - ``buf``
      - ``BUFx2``
-     - 152
-     - 196
+     - 186
+     - 180
 
-The spares come to about 1% of the synthesized logic cells. That is 1,042 of the 104,216 cells of
-``dru``, or 116 clusters of nine, and 1,139 of the 113,854 cells of ``dru_4k120``, or 127
+The spares come to about 1% of the synthesized logic cells. That is 1,029 of the 102,913 cells of
+``dru``, or 114 clusters of nine, and 1,154 of the 115,392 cells of ``dru_4k120``, or 128
 clusters. The clusters stand on square grids, which are denser over the lanes and beside the
 fitter, the blender and the ring node, where a fix is most likely. Both configurations take the
-pitches in ``flow/settings.mk``, which give the following clusters, so the spares come to 1.06% of
-the synthesized cells of ``dru`` and 0.93% of those of ``dru_4k120``.
+pitches in ``flow/settings.mk``, which give the following clusters in the release 1.4 layouts, so
+the spares come to 0.94% of the synthesized cells of ``dru`` and 0.91% of those of ``dru_4k120``.
+The clusters follow the first global placement, so another netlist gives other counts.
 
 .. list-table::
    :header-rows: 1
@@ -680,43 +683,43 @@ the synthesized cells of ``dru`` and 0.93% of those of ``dru_4k120``.
    * - ``ring``
      - ``u_ring.*``
      - 6 um
-     - 4
      - 6
+     - 3
      - 9 and a tie
      - all nine
    * - ``fit``
      - ``u_fit.*``
      - 14 um
-     - 23
-     - 29
+     - 27
+     - 30
      - 9 and a tie
      - all nine
    * - ``blend``
      - ``u_blend*``
      - 14 um
-     - 26
-     - 24
+     - 20
+     - 23
      - 9 and a tie
      - all nine
    * - ``lane``
      - ``u_cluster.*``
      - 14 um
-     - 55
+     - 44
      - 56
      - 9 and a tie
      - all nine
    * - ``core``
      - the rest of the core
      - 28 um
-     - 15
-     - 3
+     - 10
+     - 5
      - 9 and a tie
      - all nine
    * - All
      -
      -
-     - 123 (1,107 cells, 1.06%)
-     - 118 (1,062 cells, 0.93%)
+     - 107 (963 cells, 0.94%)
+     - 117 (1,053 cells, 0.91%)
      -
      -
 
