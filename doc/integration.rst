@@ -33,8 +33,8 @@ and the fourth lane adds an accumulator pair of two register-file macros.
      - 90 Hz
      - 120 Hz
    * - Release
-     - 1.2 (1.0 before)
-     - 1.2 (1.1 before)
+     - 1.4
+     - 1.4
    * - Timed modes
      - Function, BIST, scan shift, scan capture
      - Function, BIST, scan shift, scan capture
@@ -60,9 +60,11 @@ apart. Take every view of an instance from the folder of the configuration that 
 never mix views of the two.
 
 A figure on this page is of ``dru`` unless it is given for the speed grade. The layout figures,
-views and sign-off results of both configurations are those of release 1.2, built and signed off
-in one fresh clone of commit f5d1f84 (record *Release 1.2: sign-off of both configurations*),
-unless a section names another run.
+views and sign-off results of both configurations are those of release 1.4. Each configuration
+was built and signed off by one ``make signoff RECORD=1`` (``make CONFIG=dru_4k120 signoff
+RECORD=1``) in the working tree, which ran the own checks on the same layout after the sign-off
+command (record *Release 1.4: settings repairs and new layouts of both configurations*). A figure
+that comes from another run names it.
 
 Placement and pins
 ------------------
@@ -138,38 +140,37 @@ so balance the fabric's clock to the arrival of the configuration that you place
      - ``dru_4k120``, SS
      - ``dru_4k120``, FF
    * - ``clk``
-     - 256.6 ps
-     - 162.7 ps
-     - 273.8 ps
-     - 171.8 ps
+     - 253.2 ps
+     - 160.5 ps
+     - 297.6 ps
+     - 186.5 ps
    * - ``ring_clk``
-     - 293.7 ps
-     - 178.0 ps
-     - 296.6 ps
-     - 181.0 ps
+     - 276.0 ps
+     - 169.7 ps
+     - 314.3 ps
+     - 188.8 ps
 
-The table gives the mean clock arrival at the registers on the release 1.2 layouts, as measured by
+The table gives the mean clock arrival at the registers on the release 1.4 layouts, as measured by
 the timing model sessions of ``make views`` and ``make CONFIG=dru_4k120 views`` on those layouts.
 The arrivals are the same in all four modes. Each session writes its own in
 ``model/MODE_CORNER.arrival`` under the configuration's views folder. The ``clk`` tree of the
 speed grade is longer because its middle band is taller. The ``ring_clk`` tree is delayed at its
 root to meet the ``clk`` registers at the slow corner on estimated wires, so that shift and
-capture need no hold buffers between the two clocks, and after routing its registers are clocked
-23 to 37 ps after the ``clk`` registers at SS.
+capture need no hold buffers between the two clocks. After routing its registers are clocked
+22.7 ps (``dru``) and 16.7 ps (speed grade) after the ``clk`` registers at SS, on the mean.
 
 Throughput
 ----------
 
-In the sign-off run of commit fa7be82 the bench run ``workload`` measured 5,608 ``clk`` cycles a
+In the release 1.4 sign-off of ``dru`` the bench run ``workload`` measured 5,608 ``clk`` cycles a
 tile at ``LANES`` = 3, which gives ``tile_cycles * lanes`` = 5,608 x 3 = 16,824 against the limit
 of 19,200. At 1,188 MHz the block therefore takes 211,840 tiles a second. A 4K frame holds 2,025
 tiles, so the block carries 104.6 frames a second, which covers the 4K at 90 Hz that the 3-lane
 build is made for with 16% to spare.
 
-4K at 120 Hz needs 4,800 cycles a tile, which only the speed grade reaches. In the run
-``signoff run signoff/dru_4k120.toml --only lock,design,bench`` of commit a1f888e (record *4K120
-speed grade: synthesis and workload at four lanes*) the same bench run measured 4,384 cycles a
-tile at ``LANES`` = 4, which gives 4,384 x 4 = 17,536 against 19,200. At 1,188 MHz the speed grade
+4K at 120 Hz needs 4,800 cycles a tile, which only the speed grade reaches. In the speed grade's
+release 1.4 sign-off the same bench run measured 4,384 cycles a tile at ``LANES`` = 4, which
+gives 4,384 x 4 = 17,536 against 19,200. At 1,188 MHz the speed grade
 therefore takes 270,985 tiles a second, or 133.8 frames of 4K, which covers 4K at 120 Hz with
 about 11% to spare.
 
@@ -228,10 +229,10 @@ bypassed, so the reset pins then reach the logic directly.
 The bench holds every reset for exactly 40 ns. Its runs ``reset_clk``, ``reset_ring`` and
 ``reset_both`` assert ``rst_n``, ``ring_rst_n`` or both from a random start, during traffic and
 during settings handshakes, and check the handshake outputs and registers after each. All three
-passed in the sign-off run of commit fa7be82, and at 4 lanes in the speed grade's run of commit
-a1f888e. The own check ``xcheck`` releases both resets after 40 ns and finds no control output
-unknown, on the RTL and on the synthesized netlist, in both configurations. No shorter reset was
-simulated.
+passed in the release 1.4 sign-off of both configurations, on the RTL and on the synthesized and
+final netlists. The own check ``xcheck`` releases both resets after 40 ns and finds no control
+output unknown, on the RTL and on the synthesized netlist, in both configurations. No shorter
+reset was simulated.
 
 Modes
 -----
@@ -365,15 +366,15 @@ holds ``rst_n`` low for 40 ns, lowers ``bist_mode`` 10 ns into that reset and ke
 applies the first tile's setting of case ``stress`` and streams three tiles from the first tile of
 that frame, one through each label buffer. Every output word matched the model, ``out_valid``
 stayed low until the first tile was offered, and ``CU_MAX`` and ``TILES_OUT`` read 0. This passed
-in the bench run ``+test=cfgapply,edges,single,bist_return`` of the sign-off bench check at commit
-af62d9d, and at 4 lanes in the speed grade's run of commit a1f888e.
+in the bench run ``+test=cfgapply,edges,single,bist_return`` of the release 1.4 sign-off of both
+configurations.
 
 The own check ``scan-test`` enters scan from function mode with a tile in flight, captures 32
 patterns and leaves scan in the orders given above, on the final netlist of each configuration,
 and then passes one tile that matches the model. It holds both resets low together for 40 ns to
 leave scan. The ring node's settings request is cleared by ``ring_rst_n`` alone, so after
 ``rst_n`` alone the node keeps whatever request the last shift left in it. *DRU verification*,
-section Scan capture test, gives its results on the released layouts.
+section Scan capture test, gives its results on the release 1.4 layouts.
 
 Power
 -----
@@ -381,19 +382,21 @@ Power
 The block's supply pins are its M8 and M9 straps (``VDD`` and ``VSS``). Connect the chip grid to
 them over the whole block. The static IR drop inside the block is held to the specification's
 3% per rail with 3 mW for each 256x128 and 64x256 macro and 1.5 mW for each smaller one added to
-their Liberty power. In the release 1.2 run of ``dru`` it was 1.19% on VDD and 1.06% on VSS. The
-drop in the chip grid above M9 comes on top of it.
+their Liberty power. In the release 1.4 sign-off of ``dru`` it was 1.34% on VDD and 1.59% on VSS,
+the worst VSS drop lying at a macro clock buffer (``clock_macro_buffer_8``). The drop in the chip
+grid above M9 comes on top of it.
 
-The release 1.2 run puts the power of ``dru`` at 173.1 mW at the typical corner, with the activity
-of the bench's ``workload`` run on the final netlist at 1,188 MHz (100% of 488,909 pins
-annotated). The macros take 137.4 mW of it, leakage 2.8 mW and the clock network 8.5 mW. The
+The release 1.4 sign-off puts the power of ``dru`` at 173.4 mW at the typical corner, with the
+activity of the bench's ``workload`` run on the final netlist at 1,188 MHz (100% of 488,840 pins
+annotated). The macros take 137.3 mW of it, leakage 2.8 mW and the clock network 8.6 mW. The
 macros' share rests on their typical Liberty power and the specification's macro powers, so it is
 an estimate.
 
-In the speed grade's release 1.2 run the static drop was 1.22% on VDD and 1.04% on VSS, and the
-power 196.5 mW at the typical corner with the same activity (100% of 537,629 pins annotated). The
-macros take 153.5 mW of it, leakage 3.1 mW and the clock network 11.0 mW, and the macros' share is
-an estimate in the same way.
+In the speed grade's release 1.4 sign-off the static drop was 1.91% on VDD and 1.60% on VSS, both worst at a leaf buffer of the ``clk`` tree
+(``clkbuf_leaf_20_clk``), and the power 198.2 mW at the
+typical corner with the same activity (100% of 544,413 pins annotated). The macros take
+153.4 mW of it, leakage 3.1 mW and the clock network 12.2 mW, and the macros' share is an
+estimate in the same way.
 
 The decoupling cells in the rows (``DECAPx1`` to ``DECAPx10`` in the L, R and SL flavours) have no
 Liberty view, so none of these power figures counts their leakage. ``make decap-leakage`` measures
@@ -406,10 +409,10 @@ the input high and 35.4 pW with it low, against 49.0 pW and 53.3 pW in the Liber
 806.7 pW and 268.3 pW against 961.1 pW and 453.2 pW.
 
 The table gives the figures of ``make decap-leakage`` and ``make CONFIG=dru_4k120
-decap-leakage`` on the release 1.2 layouts, whose routed DEFs are byte for byte those of the
-release run (record *Release 1.2: sign-off of both configurations*). The shares are of the power
-of releases 1.0 and 1.1 (173.8 mW and 196.9 mW, with 2.8 mW and 3.1 mW of leakage), which the
-check takes as its reference.
+decap-leakage`` on the release 1.4 layouts, in the own checks of the release runs. The shares are
+of the block power that the check takes as its reference, 173.8 mW and 196.9 mW with 2.8 mW and
+3.1 mW of leakage. These are the powers of releases 1.0 and 1.1. Release 1.4 reads 173.4 mW and
+198.2 mW with the same leakage, which leaves the shares as given.
 
 .. list-table::
    :header-rows: 1
@@ -418,17 +421,17 @@ check takes as its reference.
      - ``dru``
      - ``dru_4k120``
    * - Decoupling cells in the layout
-     - 98,504
-     - 106,735
+     - 98,892
+     - 104,903
    * - Leakage of one ``DECAPx10``, TT (L, R, SL)
      - 22.4 pW, 16.4 pW, 30.1 pW
      - 22.4 pW, 16.4 pW, 30.1 pW
    * - Leakage of all decoupling cells, TT
-     - 1.06 uW
-     - 1.10 uW
+     - 1.07 uW
+     - 1.08 uW
    * - Leakage of all decoupling cells, SS
      - 1.27 uW
-     - 1.31 uW
+     - 1.29 uW
    * - Share of the power at TT
      - 0.0006% of 173.8 mW
      - 0.0006% of 196.9 mW
@@ -457,8 +460,7 @@ To use one, take its inputs off the tie net and connect its pins in metal.
 
 The table gives the lower-left corners of the clusters in each region. The spare maps
 ``doc/spare_map/dru.txt`` and ``doc/spare_map/dru_4k120.txt`` give every cluster with its region
-and corner on the release 1.2 layouts, and ``make spare-map`` writes them again from the layout
-figures. ``make layout-figures`` lists the corner of every cluster in ``build/figures/layout.txt``
+and corner, and ``make spare-map`` writes them again from the layout figures. ``make layout-figures`` lists the corner of every cluster in ``build/figures/layout.txt``
 (written by ``scripts/layout_figures.tcl``), and fails if a cluster has lost a cell or if a cell
 has changed its size or threshold.
 
@@ -472,103 +474,64 @@ has changed its size or threshold.
      - Corners, y (um)
    * - ``dru``
      - ``lane``
-     - 55, ``spare_lane_0`` to ``spare_lane_54``
-     - 11.9 to 97.0
-     - 116.6 to 257.0
+     - 44, ``spare_lane_0`` to ``spare_lane_43``
+     - 18.3 to 89.3
+     - 118.3 to 258.4
    * - ``dru``
      - ``fit``
-     - 23, ``spare_fit_0`` to ``spare_fit_22``
-     - 127.2 to 169.8
-     - 169.3 to 309.7
+     - 27, ``spare_fit_0`` to ``spare_fit_26``
+     - 125.0 to 170.2
+     - 162.0 to 315.6
    * - ``dru``
      - ``blend``
-     - 26, ``spare_blend_0`` to ``spare_blend_25``
-     - 94.0 to 164.6
-     - 44.5 to 143.4
+     - 20, ``spare_blend_0`` to ``spare_blend_19``
+     - 91.7 to 161.8
+     - 76.7 to 133.1
    * - ``dru``
      - ``ring``
-     - 4, ``spare_ring_0`` to ``spare_ring_3``
-     - 106.0 to 112.3
-     - 184.9 to 191.2
+     - 6, ``spare_ring_0`` to ``spare_ring_5``
+     - 110.0 to 110.3
+     - 179.6 to 209.2
    * - ``dru``
      - ``core``
-     - 15, ``spare_core_0`` to ``spare_core_14``
-     - 21.7 to 162.1
-     - 16.2 to 352.1
+     - 10, ``spare_core_0`` to ``spare_core_9``
+     - 21.2 to 162.2
+     - 16.2 to 352.4
    * - ``dru_4k120``
      - ``lane``
      - 56, ``spare_lane_0`` to ``spare_lane_55``
-     - 17.4 to 102.8
-     - 112.3 to 272.2
+     - 19.2 to 103.6
+     - 121.0 to 275.1
    * - ``dru_4k120``
      - ``fit``
-     - 29, ``spare_fit_0`` to ``spare_fit_28``
-     - 126.9 to 170.3
-     - 171.7 to 311.0
+     - 30, ``spare_fit_0`` to ``spare_fit_29``
+     - 129.8 to 172.2
+     - 162.5 to 316.2
    * - ``dru_4k120``
      - ``blend``
-     - 24, ``spare_blend_0`` to ``spare_blend_23``
-     - 108.4 to 165.1
-     - 41.3 to 139.6
+     - 23, ``spare_blend_0`` to ``spare_blend_22``
+     - 85.5 to 169.4
+     - 40.2 to 124.7
    * - ``dru_4k120``
      - ``ring``
-     - 6, ``spare_ring_0`` to ``spare_ring_5``
-     - 105.4 to 111.6
-     - 192.8 to 204.9
+     - 3, ``spare_ring_0`` to ``spare_ring_2``
+     - 109.4 to 109.5
+     - 167.9 to 179.8
    * - ``dru_4k120``
      - ``core``
-     - 3, ``spare_core_0`` to ``spare_core_2``
-     - 161.9 to 162.1
-     - 26.5 to 362.3
+     - 5, ``spare_core_0`` to ``spare_core_4``
+     - 134.1 to 162.2
+     - 26.2 to 362.1
 
-The corners of ``dru`` are those of its routed layout. The speed grade was laid out through
-global route only, so its corners are those of that layout, and the routed repair can still move
-a cell by a few sites.
+The corners are those of the routed release 1.4 layouts, as ``make layout-figures`` listed them
+in the own checks of the release runs. ``dru`` has 107 clusters (963 spare cells) and
+``dru_4k120`` 117 (1,053 spare cells), and no spare is used in either.
 
-The spare flops add little to the clock tree. The tree builder hung almost all of them on leaves
-of the ``clk`` tree that also clock other registers, and in each configuration one leaf buffer, a
-``BUFx8`` in the fit region, clocks spare flops alone. The table gives their clock power on the
-release 1.2 layouts at the typical corner in func mode, with every net of the tree toggling twice
-in each 841.7 ps period. ``make spare-clock-cost`` writes these figures to
-``build/figures/spare_clock_cost.txt``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``dru``
-     - ``dru_4k120``
-   * - Spare flops on ``clk``
-     - 123
-     - 118
-   * - On leaves shared with other registers
-     - 116, on 66 leaves
-     - 110, on 56 leaves
-   * - Leaf buffers that clock spare flops alone
-     - 1 (``clkbuf_leaf_24_clk``, 7 flops)
-     - 1 (``clkbuf_leaf_40_clk``, 8 flops)
-   * - Buffers and inverters of the ``clk`` tree
-     - 915
-     - 1,060
-   * - Clock power of the ``clk`` tree
-     - 15.2 mW
-     - 17.5 mW
-   * - Clock power of the spare flops
-     - 0.118 mW (0.78% of the tree)
-     - 0.118 mW (0.68% of the tree)
-   * - Of which the buffer of their own and its net
-     - 0.015 mW
-     - 0.017 mW
-   * - Those flops moved to the nearest shared leaves
-     - 1.4 uW less, leaf slew up to 58.8 ps at SS
-     - 0.1 uW more, leaf slew up to 64.8 ps at SS
-
-So the spare flops cost one clock buffer in each configuration, not hundreds. Moving the flops of
-that buffer onto the nearest leaves that clock other registers would save at most 1.4 uW, and in
-``dru_4k120`` it would take one leaf over the tree's 60 ps slew limit at the slow corner, so the
-layouts keep the buffer. The clock cost of the spare flops is under 0.1% of the block's power. The
-estimate counts only buffers that serve spare flops alone. Whether the tree builder split shared
-leaves because of the spares would show only in a tree built without them, which was not run.
+The spare flops are clocked from the ``clk`` tree, mostly from leaves that also clock other
+registers. ``make spare-clock-cost`` writes their clock power at the typical corner in func mode
+to ``build/figures/spare_clock_cost.txt``, with every net of the tree toggling twice in each
+841.7 ps period, and counts the leaf buffers that clock spare flops alone. It was not run on the
+release 1.4 layouts, so their clock cost is not given here.
 
 The filler puts the kit's decoupling cells (``DECAPx1`` to ``DECAPx10``) into every gap of four
 sites or more, with the threshold of the cells beside them, and plain fill into the rest. They have
@@ -582,17 +545,14 @@ only ``dru_power.v`` lists them.
      - Decoupling cells
      - Area
      - Share of the core
-     - Layout
    * - ``dru``
-     - 97,354
-     - 20,137.1 um2
-     - 30.25%
-     - routed
+     - 98,892
+     - 20,648.5 um2
+     - 31.02%
    * - ``dru_4k120``
-     - 103,363
-     - 20,912.2 um2
-     - 29.77%
-     - global route, filled as the detailed route stage fills it
+     - 104,903
+     - 21,177.0 um2
+     - 30.14%
 
 Scan
 ----
@@ -610,9 +570,11 @@ bit whose expected value is unknown. At most 0.5% of the captured bits may be ma
 share fails the check. The masked bits come from macro read registers that hold unknown bits at a
 capture edge. The simulation starts every register unknown, and the datapath registers without a
 reset still hold unknown values in function mode, so the first load of the chains leaves a few
-unknown words in some color, depth and fitter macros. In 32 patterns 0.017% of the bits of ``dru``
-and 0.034% of those of ``dru_4k120`` were masked. The first capture holds most of them, so the
-4 patterns of the short form in CI mask up to 0.26%.
+unknown words in some color, depth, label and fitter macros. On the release 1.4 layouts 32
+patterns masked 11 of the 750,272 bits of ``dru`` (0.0015%) and 28 of the 815,840 bits of
+``dru_4k120`` (0.0034%). The first two captures hold all of them, so a run of 4 patterns, as in
+the short form in CI, masks a larger share: 0.012% and 0.027% in the 4-pattern runs of ``make
+test-scan-test`` on the final netlists.
 
 Chains of dru
 ~~~~~~~~~~~~~
@@ -634,126 +596,126 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1458
+     - 1466
      - clk
      - none
      - as shifted in
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1458
+     - 1466
      - clk
      - none
      - as shifted in
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1458
+     - 1466
      - clk
      - none
      - as shifted in
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1458
+     - 1466
      - clk
      - none
      - as shifted in
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1457
+     - 1466
      - clk
      - none
-     - inverted
+     - as shifted in
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1457
+     - 1466
      - clk
      - none
-     - inverted
+     - as shifted in
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 1457
+     - 1465
      - ring_clk then clk
      - after flop 108 (``scan_lockup_8``)
      - inverted
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 1457
+     - 1465
      - clk
      - none
      - inverted
 
 .. end scan chains of dru
 
-The table above was written by ``make scan-list`` from the routed layout of this release, with
-the rebuilt label-and-plane column and power grid (flow of commit 998772d). Run it again after
-any change of the layout.
+The table above was copied from ``build/views/scan_chains.rst``, which ``make views`` traced
+from the routed DEF of the release 1.4 layout. ``make scan-list`` writes it into this page.
+Run it again after any change of the layout.
 
 Chains of dru_4k120
 ~~~~~~~~~~~~~~~~~~~
 
-At 4 lanes the 16 chains hold 1,585 and 1,586 flops (0.06% apart).
+At 4 lanes the 16 chains hold 1,593 and 1,594 flops (0.06% apart).
 
 .. begin scan chains of dru_4k120
 
@@ -772,121 +734,122 @@ The table is written by ``scripts/scan_chains.tcl`` from ``dru_final.def`` (``ma
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1586
+     - 1594
      - clk
      - none
      - as shifted in
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1586
+     - 1594
      - clk
      - none
      - as shifted in
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1586
+     - 1594
      - clk
      - none
      - as shifted in
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1586
+     - 1594
      - clk
      - none
      - as shifted in
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1586
+     - 1594
      - clk
      - none
      - as shifted in
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1586
+     - 1594
      - clk
      - none
      - as shifted in
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1586
+     - 1594
      - clk
      - none
      - as shifted in
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1586
+     - 1593
      - clk
      - none
-     - as shifted in
+     - inverted
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 1586
+     - 1593
      - ring_clk then clk
      - after flop 108 (``scan_lockup_8``)
-     - as shifted in
+     - inverted
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 1585
+     - 1593
      - clk
      - none
      - inverted
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 1585
+     - 1593
      - clk
      - none
      - inverted
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 1585
+     - 1593
      - clk
      - none
      - inverted
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 1585
+     - 1593
      - clk
      - none
      - inverted
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 1585
+     - 1593
      - clk
      - none
      - inverted
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 1585
+     - 1593
      - clk
      - none
      - inverted
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 1585
+     - 1593
      - clk
      - none
      - inverted
 
 .. end scan chains of dru_4k120
 
-The table above was written by ``make CONFIG=dru_4k120 scan-list`` from the routed DEF of the
-speed grade's release 1.2 layout (``build/dru_4k120/route/dru_final.def``), which is byte for
-byte the DEF of its release run. Run it again after any change of that layout.
+The table above was copied from ``build/dru_4k120/views/scan_chains.rst``, which ``make
+CONFIG=dru_4k120 views`` traced from the routed DEF of the speed grade's release 1.4 layout.
+``make CONFIG=dru_4k120 scan-list`` writes it into this page. Run it again after any change of
+that layout.
 
 Memory BIST
 -----------
@@ -980,7 +943,7 @@ reads through the read port, so both ports are tested.
 A controller issues one operation a cycle without gaps, 10 a word for each background, so its
 March cycles are 20 times its words, and the north and south controllers set the length of a
 run. The March cycles were counted as the longest access burst at the pins of each macro in run
-``test=bist,macro_activity`` of the sign-off run named below.
+``test=bist,macro_activity`` of the release 1.4 sign-off of each configuration.
 
 Running BIST and reading the result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1132,20 +1095,17 @@ configuration holds for both.
      - 0x03
      - 1
 
-Every value of ``dru`` was read in the sign-off run of commit fa7be82 (``--only
-design,bench,coverage,mutants``), and each fault run read the same values after both of its BIST
-runs. In that run a whole BIST run took 5,154 to 5,161 ``clk`` cycles from the rise of
-``bist_start`` to ``bist_done`` in the six runs of ``test=bist,macro_activity`` (5,160 for the
-first, which is the ``bist_cycles`` figure), and 5,160 or 5,164 in the fault runs. The spread
-comes from the start synchronizer and the ``ring_clk`` crossing of done. The two rows with a
-coupling fault in M were read at both lane counts in the bench checks of commit b7ed77f with the
-change that added the fault, which *DRU verification* describes in section Coupling faults.
+Every value of ``dru`` was read in the bench check of its release 1.4 sign-off, and each fault
+run read the same values after both of its BIST runs. In that run a whole BIST run took 5,154 to
+5,161 ``clk`` cycles from the rise of ``bist_start`` to ``bist_done`` in the six runs of
+``test=bist,macro_activity`` (5,160 for the first, which is the ``bist_cycles`` figure), and 5,160
+to 5,164 in the fault runs. The spread comes from the start synchronizer and the ``ring_clk``
+crossing of done.
 
-Every value of the speed grade was read at 4 lanes in its run of commit a1f888e (``--only
-lock,design,bench``), in which every run passed, and there too each fault run read the same
-values after both of its BIST runs. A BIST run of all 23 macros took 5,160 cycles
-(``bist_cycles``), as at 3 lanes, because the two added macros belong to the accumulator
-controller, which does not set the length of a run.
+Every value of the speed grade was read at 4 lanes in the bench check of its release 1.4
+sign-off, in which every run passed, so each read gave the value in the table. A BIST run of all 23
+macros took 5,160 cycles for the first run (``bist_cycles``), as at 3 lanes, 5,154 to 5,161 in the
+six runs of ``test=bist,macro_activity`` and 5,160 to 5,164 in the fault runs.
 
 Hand-off views
 --------------
@@ -1154,8 +1114,7 @@ Hand-off views
 and its DEF) and nothing else, then checks them. ``make CONFIG=dru_4k120 views`` does the same for
 the speed grade from ``build/dru_4k120/route/dru_final.odb``. ``make test-view-checks`` runs each
 view check on its kept bad input, which it must refuse. The results below are those of the
-release 1.2 layout of ``dru`` (record *Release 1.2: sign-off of both configurations*). Those of the
-speed grade follow the table.
+release 1.4 layout of ``dru`` in its release run. Those of the speed grade follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -1168,7 +1127,7 @@ speed grade follow the table.
    * - GDS
      - ``build/gds/dru.gds``
      - all
-     - Sign-off DRC and LVS in the release 1.2 run: 0 violations in the judged rules and clean
+     - Sign-off DRC and LVS in the release 1.4 run: 0 violations in the judged rules and clean
    * - Abstract
      - ``dru.lef``
      - all
@@ -1185,10 +1144,9 @@ speed grade follow the table.
      - ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), each of ``func``, ``bist``,
        ``shift`` and ``capture``, each in a session of its own
      - ``scripts/check_liberty.py``: 564 port checks in ``func``, ``bist`` and ``capture`` and
-       596 in ``shift`` at each corner, least margin 46.8 ps at SS (hold of ``scan_in[2]``) and
-       22.8 ps at FF (hold of ``color_data[63]``), and every late clock-to-output lower at FF than
-       at SS. Compared with
-       flat timing of the block in a parent, as described below
+       596 in ``shift`` at each corner, least margin 40.6 ps at SS (hold of ``depth_data[35]``)
+       and 20.8 ps at FF (hold of ``scan_in[3]``), and every late clock-to-output lower at FF than
+       at SS. Compared with flat timing of the block in a parent, as described below
    * - Mean clock arrival
      - ``model/MODE_CORNER.arrival``
      - each model's
@@ -1197,7 +1155,7 @@ speed grade follow the table.
      - ``dru.v`` (no taps or fill), ``dru_power.v`` (every cell, with supplies)
      - all
      - Written from the database that sign-off judged (equivalence, RTL match and gate-level
-       bench on its DEF in the release 1.2 run: pass), with the 16 chains and the lockup latch. The
+       bench on its DEF in the release 1.4 run: pass), with the 16 chains and the lockup latch. The
        own check ``scan-sim`` shifts a pattern through all 16 chains of this netlist, and the flat
        timing check times it in a parent
    * - Parasitics
@@ -1228,10 +1186,10 @@ port, which would otherwise count into every arc, and carry the 5% derate and th
 the SRAM macros from the constraints. The SRAM macros have only a typical timing view, so every
 figure that rests on them is an estimate.
 
-The speed grade's views were built by ``make CONFIG=dru_4k120 views`` on its release 1.2 layout.
-The abstract check and the port budget checks passed (least margin 19.5 ps at SS and 10.5 ps at
-FF, both on the hold of a ``depth_data`` input), and the timing models agreed with flat timing as
-given below.
+The speed grade's views were built by ``make CONFIG=dru_4k120 views`` on its release 1.4 layout.
+The abstract check and the port budget checks passed, with a least margin of 28.0 ps at SS (hold
+of ``depth_data[32]``) and 3.7 ps at FF (hold of ``depth_data[33]``), and the timing models
+agreed with flat timing as given below.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1252,33 +1210,38 @@ You can run the check alone with ``make build/views/checks/model_timing.txt``. I
 for each mode and corner, with buses at their worst bit, and the results of the 12 sessions go to
 ``build/views/model_timing/``. Its bad input, ``tests/cases/model_early_output``, moves the late
 clock-to-output of ``out_data[5]`` in the ``func`` model at SS 20 ps earlier, and the check
-reports that port, and only that port, as 21.0 ps optimistic. The speed grade's check
+reports that port, and only that port, as 21.2 ps optimistic (21.3 ps in the speed grade). The speed grade's check
 (``make CONFIG=dru_4k120 build/dru_4k120/views/checks/model_timing.txt``) has 16 sessions, two
 for each of its four modes at each corner, and writes them to
 ``build/dru_4k120/views/model_timing/``.
 
-On the release 1.2 layout of ``dru`` every data port of every mode agreed with flat timing within
-0.5 ps in setup (``out_data[4]`` at SS, the model being the more optimistic) and 0.0 ps in hold.
-On the speed grade's the models agreed within 0.7 ps in setup and 0.0 ps in hold in every mode.
-Each model session took under 1 s and each flat session about 7 s at 4 threads.
+On the release 1.4 layout of ``dru`` every data port of every mode agreed with flat timing within
+0.7 ps in setup (``out_data[3]`` at SS, the model being the more optimistic) and 0.0 ps in hold.
+On the speed grade's the models agreed within 0.6 ps in setup (``out_data[34]`` at SS) and 0.0 ps
+in hold in every mode. Each model session took under 1 s and each flat session 7 to 9 s at 4
+threads.
 
 Three asynchronous inputs, ``rst_n``, ``ring_rst_n`` and ``bist_start``, are bounded for setup
 only by ``set_max_delay`` of one period with ``-ignore_clock_latency``. A model can give such an
 input only a setup arc against its clock pin, with the block's clock insertion taken off, so the
-models read up to 239 ps more setup slack on them than flat timing (``bist_start`` at SS). The
-check lists their figures and judges their setup flat alone. In the chip, apply the same bound
-to each of them from its driver to the block's pin, less the wire and logic delay inside the
-block that flat timing reports (about 38 ps for ``bist_start`` at SS), rather than timing them
-against the model's arc.
+models read up to 306.4 ps more setup slack on them than flat timing in ``dru`` (``ring_rst_n``
+in ``func`` at SS) and up to 342.5 ps in the speed grade (the same input). The check lists their figures and judges
+their setup flat alone. In the chip, apply the same bound to each of them from its driver to the
+block's pin, less the wire and logic delay inside the block that flat timing reports (about 49 ps
+for ``bist_start`` at SS in ``dru``, 58 ps in the speed grade), rather than timing them against
+the model's arc.
 
 The flat sessions also give the hold slack between the block's registers, which is the same in
-the parent as in the block alone. On the release 1.2 layout of ``dru`` it is 20.9 ps at SS in
-every mode and 8.1 ps at FF in function and BIST mode. In shift and capture at FF the parent
-reads 5.6 ps, against 8.1 ps in sign-off. The difference was not traced. With the model
-constraints, which leave out the ports' driving cell, the least hold of the block alone at FF is
-the same as between registers in ``dru``, and -2.9 ps in the speed grade, on a path from an input
-port (-0.3 ps at SS). The delay of the chip's driver adds to it, and sign-off, which drives each
-input from a ``BUFx2``, finds no negative hold slack.
+the parent as in the block alone. On the release 1.4 layout of ``dru`` it is 18.4 ps at SS in
+every mode and 8.2 ps at FF in function and BIST mode. In shift and capture at FF the parent
+reads 6.3 ps, against 8.2 ps in sign-off. In the speed grade it is 20.8 ps at SS, 8.1 ps at FF in
+function and BIST mode and 7.0 ps at FF in shift and capture. The difference from sign-off was
+not traced. With the model constraints, which leave out the ports' driving cell, the least hold of
+the block alone, which includes the port paths, is 7.7 ps at FF in ``dru`` (6.3 ps in shift and
+capture), and -9.7 ps at FF and 4.3 ps at SS in the speed grade. The delay of the chip's driver
+adds to it, and sign-off, which drives each input from a ``BUFx2``, finds no negative hold slack
+in either configuration: the least is 8.2 ps at FF in ``dru`` and 7.2 ps at FF in the speed grade,
+on the input ``scan_in[13]``.
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -1335,103 +1298,30 @@ constraints of every corner. The read-back then reports the next output as the w
 ``make handoff-checks`` runs the view comparison, the integration trial, the read-back and their
 bad inputs, and ``make own-checks`` includes it.
 
-Release 1.3: the REVISION register
-----------------------------------
+The REVISION register
+---------------------
 
-Release 1.3 adds the read-only register ``REVISION`` at ring address 0x0A (*DRU interface*,
-section Registers) as a metal-only ECO on each release 1.2 layout. Every cell, the grid layers M8
-and M9, their vias and the pins stay as released, so the masks of release 1.2 below the metals
-stay valid. The configurations are ``dru_eco1`` and ``dru_4k120_eco1``, each with its own build
-folder (``build/dru_eco1``, ``build/dru_4k120_eco1``) and sign-off configuration.
+The read-only register ``REVISION`` at ring address 0x0A (*DRU interface*, section Registers) is
+built into the RTL of both release 1.4 layouts, at layout revision 2. It reads 0x23 in ``dru`` and
+0x24 in ``dru_4k120``, so software can tell these layouts from those of release 1.3.
 
-The change is the patch ``eco/revision.patch`` to the ring node, the bench and the model, which
-make applies to a copy in ``build/<config>/source``. The RTL and scripts on main stay as released,
-so make rebuilds the base layouts byte for byte. ``make CONFIG=dru_eco1 eco`` then
+Release 1.3 added the register as a metal-only ECO on each release 1.2 layout, in the
+configurations ``dru_eco1`` and ``dru_4k120_eco1``. Release 1.4 supersedes both. The ECO
+configurations are no longer built on main. Their make files are kept in ``eco/`` beside the
+patch and run at commit bad1c21, where they stood in ``flow/``, and their committed views stay in ``views/dru_eco1/`` and
+``views/dru_4k120_eco1/`` as those of release 1.3. *DRU release notes*, section Release 1.3,
+gives their figures.
 
-1. makes the base layout in the base's own build folder if it is missing, and stops unless its
-   routed DEF has the SHA-256 of the release record,
-2. synthesizes the patched copy and finds, from the base and patched synthesized netlists
-   (``scripts/eco_plan.py``), the register inputs whose function changed and the read select in
-   their cones,
-3. builds the address decode and an OR term into each changed input from the ring spares, by
-   connect and disconnect commands on the base database (``flow/metal_eco.tcl``),
-4. routes only the touched nets on M2 to M7, in a session where every other net is held as special
-   wiring (``flow/eco_route.tcl``), and puts their wires into the patched layout
-   (``scripts/splice_def.py``, ``flow/eco_final.tcl``).
+The release 1.4 layouts keep the die and the pin list of releases 1.2 and 1.3, but their cells,
+wires, clock trees and scan chains are new. Take every view of an instance from ``views/dru/`` or
+``views/dru_4k120/``, and time the chip again with them.
 
-The spare flow marks every spare and its tie net dont_touch. The ECO script clears that flag on
-each spare that it uses and on each tie net that it takes pins from, and logs each one in
-``build/<config>/eco/edit.log``. Every tie cell keeps spare inputs to hold.
-
-The read term is the decode of address 0x0A on the command register's seven address bits, ANDed
-with two nets of the ring node that select a read answered here (the read select) and ORed into
-each bit of ``ring_out_data`` that reads 1. The address register's outputs give the inverted bits,
-so a NOR of the two 1 bits and NAND pairs of the rest need no inverter.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``dru_eco1``
-     - ``dru_4k120_eco1``
-   * - ``REVISION``
-     - 0x13
-     - 0x14
-   * - Register inputs changed
-     - ``ring_out_data`` bits 0, 1 and 4
-     - ``ring_out_data`` bits 2 and 4
-   * - Read select
-     - ``_034585_`` and ``port_net14158`` (``ring_in_valid``)
-     - ``_098933_`` and ``port_net15036`` (``ring_in_valid``)
-   * - Spares used
-     - 10: 4 NAND2, 3 NOR2, 3 AO22 in ``spare_ring_0`` to ``spare_ring_3``
-     - 9: 4 NAND2, 3 NOR2, 2 AO22 in ``spare_ring_0``, ``1``, ``3``, ``4`` and ``5``
-   * - Spares left in the ring region
-     - 26 of 36
-     - 45 of 54
-   * - Nets touched and rerouted
-     - 26 (10 new, 7 address bits, 2 read select, 3 register inputs, 4 tie nets)
-     - 25 (9 new, 7 address bits, 2 read select, 2 register inputs, 5 tie nets)
-   * - Other nets moved by the router
-     - none (125,339 held as special wiring)
-     - none (138,271 held as special wiring)
-   * - New wire and vias
-     - 294 um on M2 to M6, 379 vias
-     - 308 um on M2 to M5, 400 vias
-
-The ECO's own sign-off goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` at 0 and ``nets_rerouted`` at the plan's touched nets plus the nets that the router
-moved: 26 + 0 in ``dru_eco1`` and 25 + 0 in ``dru_4k120_eco1``. The spare maps
-``doc/spare_map/dru_eco1.txt`` and ``doc/spare_map/dru_4k120_eco1.txt`` give the kinds used in each
-cluster.
-
-What the chip must take from the new views:
-
-- Use the netlist, GDS, SPEF and views of the ECO configuration. The LEF has the same pins and
-  obstructions as release 1.2, in another order.
-- The timing models differ from release 1.2's beyond the 1% or 0.5 ps of sign-off's ``rebuilt``
-  check only at the ring ports, whose paths the new gates join: ``ring_clk``, ``ring_in_valid``
-  and ``ring_in_data`` in both, by up to 69 ps in ``dru_eco1``, and ``ring_rst_n`` too in
-  ``dru_4k120_eco1``, by up to 236 ps (``ring_in_data[3]`` and ``[5]``). Elsewhere only
-  ``depth_valid`` of ``dru_4k120_eco1`` moves, by 0.9 ps. The read term hangs on
-  ``ring_in_valid``'s port buffer, so that input's setup and hold arcs change most. At the first table point of the func models, its setup requirement
-  grows from 292.3 to 347.1 ps at SS and from 96.9 to 120.4 ps at FF in ``dru_eco1`` (253.3 to
-  305.0 ps and 80.7 to 103.0 ps in ``dru_4k120_eco1``), and its hold requirement at FF from 81.6
-  to 89.6 ps in ``dru_eco1`` (it falls from 100.1 to 93.7 ps in ``dru_4k120_eco1``). The ring
-  runs at 10 ns, but time ``ring_in_valid`` again with the new models.
-- The constraints of each mode and corner count the port budgets from other reference registers,
-  as the ECO's wires shift the mean clock arrival by a fraction of a picosecond. The budgets
-  themselves are unchanged.
-- The pin list, the scan chains and the clock trees are those of release 1.2.
-
-Results on the release 1.2 layouts
+Results on the release 1.4 layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.2 were written by ``make commit-views`` from the layouts that the release
-runs rebuilt byte for byte, and read back against those runs' sign-off reports. The release was
-first signed off at commit f5d1f84 with one SDC a mode, and again at commit 8050442 with one SDC a
-mode and corner (records *Release 1.2: sign-off of both configurations* and *Release 1.2: sign-off
-with constraints a corner*). The layouts are the same in both.
+The views of release 1.4 were written by ``make commit-views`` from the layouts that the release
+runs rebuilt byte for byte, and each configuration's hand-off checks ran in the own checks of its
+release run (record *Release 1.4: settings repairs and new layouts of both configurations*).
 
 .. list-table::
    :header-rows: 1
@@ -1440,33 +1330,28 @@ with constraints a corner*). The layouts are the same in both.
    * - Result
      - ``dru``
      - ``dru_4k120``
-   * - Sign-off ``rebuilt`` in the release run of commit 8050442
+   * - Sign-off ``rebuilt`` in the release run
      - 22 of 22 pass
      - 22 of 22 pass
+   * - Committed views against a build of the same layout (``make compare-views``)
+     - 22 files equal
+     - 22 files equal
    * - Harness die
      - 227.106 x 409.410 um
      - 227.106 x 429.660 um
    * - Markers, opens, nets without wire
      - 0, 0 and 0
      - 0, 0 and 0
-   * - Read-back, worst setup and hold, 4 modes at SS, TT and FF, one SDC a mode and corner
-     - 24 of 24 within 1 ps, equal to 0.001 ps
-     - 24 of 24 within 1 ps, equal to 0.001 ps
-   * - Read-back at the outputs, one SDC a mode and corner
-     - 24 of 24 within 1 ps, at most 0.041 ps apart
-     - 24 of 24 within 1 ps, at most 0.043 ps apart
-   * - Read-back at the outputs, one SDC a mode (commit f5d1f84)
-     - 16 of 24 within 1 ps. The other 8 read 1.14 to 1.82 ps less slack than sign-off's, at SS
+   * - Read-back, worst setup and hold and worst setup and hold at the outputs, 4 modes at SS, TT
        and FF
-     - 24 of 24 within 1 ps, at most 0.67 ps apart
+     - 48 of 48 within 1 ps, at most 0.041 ps apart
+     - 48 of 48 within 1 ps, at most 0.039 ps apart
    * - Bad inputs
      - Each fails as expected
      - Each fails as expected
 
-``make readback-sdc`` passes in both configurations with the constraints of each corner. In the
-sessions of ``func`` and ``shift`` at TT and FF of ``dru`` the reference registers were compared by
-name with those of sign-off's effective constraints and were the same. The remaining differences
-at the outputs, a few hundredths of a picosecond, were not traced.
+``make readback-sdc`` passes in both configurations with the constraints of each corner. The
+remaining differences at the outputs, a few hundredths of a picosecond, were not traced.
 
 Results on the layouts of releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -87,8 +87,9 @@ run. The accumulator fault is planted in AP2 at 3 lanes and in AP3 at 4 lanes. S
      - Read data bit 62 stuck at 1 in every macro
 
 Every ``bist_fault`` run makes two BIST runs and checks ``bist_done``, ``bist_fail`` and all
-four status registers for their exact values. The 12 runs took 10.3 s of simulation together in
-the sign-off run of commit fa7be82.
+four status registers for their exact values. The 12 runs took 26.3 s of simulation together in
+the release 1.4 sign-off of ``dru`` and 19.6 s in that of ``dru_4k120``, against the 40 s
+that sign-off allows.
 
 The three reset runs start from a random state of every register, memory and uninitialized
 bench variable. Without ``+verilator+rand+reset+2`` the simulator starts from zeros, which is
@@ -276,10 +277,10 @@ status bit is 1 when its macro failed. ``BIST_RESULT`` (0x13) holds ``bist_done`
 Each controller issues 10 operations a word for each background, one operation a cycle without
 gaps, and raises its done four cycles after it issues its last operation. The run ends with the last
 controller, so the north and south controllers set its length. The March lengths below were
-counted at every macro's pins in run ``test=bist,macro_activity``. From ``bist_start`` to
-``bist_done`` a whole run took 5,154 to 5,161 ``clk`` cycles in the six runs of that run
-(``bist_cycles`` 5,160 for the first), and 5,160 to 5,164 in the fault runs, within the 12,000
-allowed. The spread comes from the start synchronizer and the ``ring_clk`` crossing of done.
+counted at every macro's pins in run ``test=bist,macro_activity``. In the release 1.4 sign-off of
+``dru`` a whole run took 5,154 to 5,161 ``clk`` cycles from ``bist_start`` to ``bist_done`` in
+the six runs of that run (``bist_cycles`` 5,160 for the first), and 5,160 to 5,164 in the fault
+runs, within the 12,000 allowed. The spread comes from the start synchronizer and the ``ring_clk`` crossing of done.
 
 .. list-table:: BIST cycles and status registers after a run
    :header-rows: 1
@@ -389,24 +390,18 @@ allowed. The spread comes from the start synchronizer and the ``ring_clk`` cross
      - 1
 
 A row that names no configuration holds for both. Every value of ``dru`` in this table was read
-over the ring in the sign-off run of commit fa7be82 (the logs print each read), and each fault run
-reads the same values after both of its BIST runs. The two runs with a coupling fault in M were
-read in the bench checks of both configurations on the tree of commit 0761d48, which added the
-fault (see What was run), and they too read the same values after both BIST runs. The exact check
+over the ring in the bench check of its release 1.4 sign-off (the logs print each read), and each
+fault run read the same values after both of its BIST runs. The exact check
 of a single-macro run also sees a swapped status bit, which the run with every macro at fault
 cannot. This was tried once by hand on a copy of the RTL with the D0 and D1 fail flags swapped,
 where the D1 run failed with ``BIST_STATUS0`` reading 0x10 against 0x20.
 
-The values of the speed grade were read at 4 lanes in the bench check of ``signoff run
-signoff/dru_4k120.toml --only lock,design,bench`` at commit a1f888e (record *4K120 speed grade:
-synthesis and workload at four lanes*), in which every run passed, and again in the speed grade's
-release sign-off of commit b0fdd38 (record *4K120 speed grade: release sign-off*), where the twelve
-runs passed on the RTL and, from four start states each, on the synthesized and the final netlist
-(24 of 24 gate-level items). The run with AP3 at fault read ``BIST_STATUS0`` 0x00, ``BIST_STATUS1``
-0x00, ``BIST_STATUS2`` 0x80 and ``BIST_RESULT`` 0x03 after both of its BIST runs, so the fail flag
-of AP3 reaches bit 7 of ``BIST_STATUS2`` and ``bist_fail``. With the coupling fault in M added, the
-same run reads ``BIST_STATUS0`` 0x40 and the other three registers as before. A whole BIST run of
-the 23 macros took 5,160 cycles (``bist_cycles``), as at 3 lanes.
+The values of the speed grade were read at 4 lanes in the bench check of its release 1.4 sign-off,
+where every run passed, and the gate-level check passed the same runs on the synthesized and the
+final netlist (24 of 24 items). The run with AP3 at fault and the coupling fault in M read
+``BIST_STATUS0`` 0x40, ``BIST_STATUS1`` 0x00, ``BIST_STATUS2`` 0x80 and ``BIST_RESULT`` 0x03 after
+both of its BIST runs, so the fail flag of AP3 reaches bit 7 of ``BIST_STATUS2`` and
+``bist_fail``.
 
 Coupling faults
 ~~~~~~~~~~~~~~~
@@ -468,9 +463,9 @@ every macro still holds the last March C- background when traffic starts. The te
   ``bist_fail`` are unchanged
 
 The interface guide does not say what ``rst_n`` does to the held BIST result, so the test
-compares it only with the pins and with itself after the traffic. In the sign-off bench check at
-commit af62d9d ``BIST_RESULT`` read 0x01 before the return and 0x00 after it, with ``bist_done``
-low, and all three tiles matched. The test also passed in the simulator from an unknown
+compares it only with the pins and with itself after the traffic. In the bench check of the
+release 1.4 sign-off of ``dru`` ``BIST_RESULT`` read 0x01 before the return and 0x00 after it,
+with ``bist_done`` low, and all three tiles matched. The speed grade's sign-off read the same. The test also passed in the simulator from an unknown
 four-state start (``make build/sim/assertions/bist_return/result.txt``).
 
 The kept bad input ``tests/cases/bist_sticky_select`` holds the color macros on their collars
@@ -618,50 +613,13 @@ inputs, and fails when the sign-off or any of them fails.
 Checks of the metal-only ECO
 ----------------------------
 
-The ECO configurations ``dru_eco1`` and ``dru_4k120_eco1`` take the patched copy of the RTL and the
-bench (``eco/revision.patch``), so sign-off's bench, coverage, mutants, ``rtl`` and gate-level runs
-use the patched design. The register tour of the patched bench reads ``REVISION`` at 0x0A, its
-neighbours 0x09 and 0x0B, 0x0A again after a write of the inverted value to it, and 0x0A on a frame
-with a hop count of 2, whose data byte must come back unchanged. The patched model gives every
-register's read value, and ``tests/test_model.py`` checks that the model, the RTL patch and the
-bench build ``REVISION`` the same way.
-
-``make CONFIG=dru_eco1 eco-checks`` runs ``own-checks`` on the ECO layout and the checks below,
-each with its bad input.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Content
-     - Bad input
-   * - ``eco-bench``
-     - The patched bench's run ``cfgapply,edges,single,bist_return``, the only run with the
-       register tour, on the ECO's final netlist
-     - ``test-eco-bench``: the same run on the base's final netlist, which must fail on the two
-       ``REVISION`` reads alone (``tests/cases/eco_bench_base_netlist``)
-   * - ``equivalence-held``
-     - The ECO's final netlist against the base's, with the read term's input of each OR gate
-       tied low, so that ``REVISION`` is never read: proves that nothing else changed
-     - ``test-equivalence-held``: the same proof with the read term left on, which must end
-       ``NOT-EQUIVALENT`` at ``ring_out_data``
-   * - ``equivalence-prescan``
-     - The reference of the ECO's scan capture test and capture equivalence, the base netlist
-       before scan with the ECO's gates (synthesis of the patched copy keeps two registers fewer
-       than the layout), against the patched RTL
-     - ``test-equivalence-prescan``: the same netlist with the decode of address 0x09 in place of
-       0x0A, which the proof must refuse. It ends without an answer after its 600 s, not with a
-       counterexample, and stays listed as such
-   * - ``clip-drc``
-     - The kit's whole deck on a clip of every 10 um window that a touched net crosses in the
-       base or the ECO layout, in the base GDS and the ECO GDS. Fails on any marker that the ECO
-       adds, of any rule
-     - ``test-clip-drc``: an M4 wire of a touched net moved 12 nm towards a neighbour, which must
-       fail with ``new M4.S.1 marker``
-   * - ``eco-timing``
-     - Worst setup and hold of every mode at SS, TT and FF from the ECO's sign-off run against a
-       sign-off timing run of the base layout: no loss over 0.5 ps, and hold at FF at least 8 ps
-     - ``test-eco-timing``: the ECO report with the func hold at FF 1 ps under the base's
+The ECO configurations of release 1.3, ``dru_eco1`` and ``dru_4k120_eco1``, took a patched copy of
+the RTL and the bench (``eco/revision.patch``) and had checks of their own: the patched bench on
+the ECO and the base netlists, an equivalence proof of the ECO netlist against the base's with the
+new read held off, a DRC of the touched windows and the ECO's timing against the base's. Release
+1.4 builds ``REVISION`` into the RTL, so the bench of main reads it in every configuration, and
+the ECO configurations and their checks run only at commit bad1c21. Their make files are kept in
+``eco/``, and stood in ``flow/`` at that commit. Their results are in *DRU release notes*, section Release 1.3.
 
 Scan capture test
 -----------------
@@ -730,14 +688,12 @@ edge) or in the other order. A bit that equals neither fails.
 
 ``make test-scan-test`` runs 4 patterns on each bad input, and both must fail with ``SCAN CAPTURE
 FAIL`` and a captured bit that differs. With the two flops swapped in the chain list, the record
-passes and the judge finds the two flops wrong in the random patterns (4 bits in ``dru`` and 2 in
-``dru_4k120``). With the test enable of ``u_bist.u_acc.u_gate.u_icg`` tied low, the gated flops
-shift only while the gate's own enable is high, and 6,660 bits (``dru``) and 8,806 bits
+passes and the judge finds the two flops wrong in the random patterns (4 bits in each
+configuration). With the test enable of ``u_bist.u_acc.u_gate.u_icg`` tied low, the gated flops
+shift only while the gate's own enable is high, and 9,490 bits (``dru``) and 13,234 bits
 (``dru_4k120``) differ.
 
-On the released layouts of commit b0fdd38 the check gave these figures. The times are of one
-``make THREADS=3 scan-test`` from an empty ``build/sim/capture``, with the element list traced
-from the routed DEF (about half of it), on a machine shared with other runs.
+On the release 1.4 layouts the check gave these figures, in the own checks of the release runs.
 
 .. list-table::
    :header-rows: 1
@@ -747,37 +703,35 @@ from the routed DEF (about half of it), on a machine shared with other runs.
      - ``dru``
      - ``dru_4k120``
    * - Chain flops, flops outside the chains, macros
-     - 23,316, 10, 21
-     - 25,369, 10, 23
+     - 23,446, 10, 21
+     - 25,495, 10, 23
+   * - Flops of the final netlist outside the reference (spare flops)
+     - 107
+     - 117
    * - Bits judged in 32 patterns
-     - 746,112
-     - 811,808
+     - 750,272
+     - 815,840
    * - Bits that differ
      - 0
      - 0
    * - Masked bits
-     - 128 (0.017%), in ``u_color.g_read[0].data`` and the C0 collar, from the read register
-       of C0 at the first capture
-     - 274 (0.034%), in ``u_color.g_read[2].data``, ``u_color.g_read[5].data`` and the C2 and D0
-       collars, from the read registers of C2, C5 and D0 in the first five captures
+     - 11 (0.0015%), in ``u_color.g_read[0].data``, ``u_color.g_read[6].data`` and the D0
+       collar, from the read registers of C0, C6 and D0 in the first two captures
+     - 28 (0.0034%), in the D0, M and L0 collars, from the read registers of D0, M and L0 at the
+       first capture
    * - Crossing bits, all captured as timed
-     - 61, in ``u_ring.u_bist_status.status``, ``u_ring.u_node.cu_max`` and
+     - 91, in ``u_ring.u_bist_status.status``, ``u_ring.u_node.cu_max`` and
        ``u_ring.u_node.tiles_out``
-     - 95, in the same three registers
+     - 128, in the same three registers
    * - Tile after scan
      - 1,024 words match
      - 1,024 words match
-   * - Time of the record and the judge of 32 patterns, at 3 threads
-     - 12.9 s and 8.4 s
-     - 13.3 s and 8.0 s
-   * - Time of ``make scan-test``
-     - 51 s
-     - 62 s
 
-CI runs a short form, ``make ci-scan-test``, with 4 patterns (all 0, all 1 and two random ones) on
-the stitched netlist of each configuration (``build/place/dru_scan.v``) and the element list of
-the stitched DEF, beside the bench. At one thread it took 67 s for ``dru`` and 82 s for
-``dru_4k120``, netlist and element list included, and passed with 128 and 264 masked bits.
+The release runs did not time the record and the judge. CI runs a short form, ``make
+ci-scan-test``, with 4 patterns (all 0, all 1 and two random ones) on the stitched netlist of each
+configuration (``build/place/dru_scan.v``) and the element list of the stitched DEF, beside the
+bench. In the CI run of commit 8a1049c it passed in 64 s for ``dru`` and 69 s for ``dru_4k120``,
+netlist and element list included, at one thread each beside the other steps.
 
 Capture equivalence
 ~~~~~~~~~~~~~~~~~~~
@@ -785,7 +739,8 @@ Capture equivalence
 ``make equivalence-capture`` proves the final netlist equal to the synthesized one with
 ``test_mode`` held at 1 and ``scan_en`` at 0, the capture mode, with the scan outputs taken off
 both sides. The final netlist is written again from the routed database without scan outputs,
-taps and fill (``flow/netlist.tcl``). Both released layouts proved equal at 3 threads.
+taps and fill (``flow/netlist.tcl``). Both release 1.4 layouts proved equal at 4 threads, in the
+own checks of the release runs.
 
 .. list-table::
    :header-rows: 1
@@ -797,37 +752,37 @@ taps and fill (``flow/netlist.tcl``). Both released layouts proved equal at 3 th
      - Equal
      - Equal
    * - Compare points
-     - 49,843
-     - 54,246
+     - 50,103
+     - 54,498
    * - Macro pins compared
      - 2,819
      - 3,107
-   * - Registers, synthesized and final
-     - 23,420 and 23,421
-     - 25,476 and 25,477
-   * - Time of the proof
-     - 171 s
-     - 157 s
+   * - Registers and clock gates, synthesized and final
+     - 23,550 and 23,658
+     - 25,602 and 25,720
+   * - Time of the proof at 4 threads, peak memory
+     - 146 s, 2.7 GB
+     - 161 s, 2.7 GB
 
-The one register more in each final netlist is the lockup latch. The same job on the ``dru``
-netlist with the test enable of ``u_bist.u_acc.u_gate.u_icg`` tied low, run once by hand, did not
-pass but ended without an answer when its 600 s were spent.
+The final netlist holds 108 registers more than the synthesized one in ``dru`` and 118 in the
+speed grade: the lockup latch and the spare flops, which no port rests on. The same job on the
+``dru`` netlist with the test enable of ``u_bist.u_acc.u_gate.u_icg`` tied low, run once by hand
+on an earlier layout, did not pass but ended without an answer when its 600 s were spent.
 
-On the release 1.2 layouts, whose final netlists also hold the spare flops, the proof passed for
-both configurations (``make equivalence-capture``, about 3 minutes each at 4 threads). The kept
-bad input, ``make test-equivalence-capture``, swaps the drivers of ``out_data[0]`` and
-``out_data[1]`` in the final netlist of ``dru``. The proof does not pass on it, but it ends
-without an answer when its 600 s are spent, naming the output ports among the points that differ,
-rather than with a counterexample. It is therefore seen to refuse a faulty netlist, but not to
+The kept bad input, ``make test-equivalence-capture``, swaps the drivers of ``out_data[0]`` and
+``out_data[1]`` in the final netlist. The proof does not pass on it, but it ends without an
+answer when its 600 s are spent (after 573 s in ``dru`` and 589 s in the speed grade), with the
+output ports among the compare points that it left undecided (97,124 and 105,634), rather than with a
+counterexample. It is therefore seen to refuse a faulty netlist, but not to
 prove it faulty. Both swapped bits are registered outputs that reset to the same value, so they
 differ only some cycles after reset, and the search for a relation between the registers ends
 before it finds that trace.
 
 The same target now runs a second bad input, ``tests/cases/equivalence_capture_inverted``, which
 makes the port buffer of ``out_valid`` an inverter, so that the port differs from the first cycle
-after reset. On the release 1.2 layouts the proof ended with ``Verdict: NOT-EQUIVALENT (exit 1)``
+after reset. On the release 1.4 layouts the proof ended with ``Verdict: NOT-EQUIVALENT (exit 1)``
 and ``Found difference for PO: out_valid``, and named the inverter as the cell that mends the
-difference, in about 2 minutes for each configuration (2 min 15 s and 2.4 GB for ``dru``). The check
+difference, in 127 s and 2.5 GB for ``dru`` and 141 s and 2.8 GB for the speed grade. The check
 requires both lines.
 
 Coverage and mutants
@@ -836,74 +791,54 @@ Coverage and mutants
 Coverage and mutants are run on ``dru`` alone in CI and in the sign-off of ``dru``. The whole
 sign-off of the speed grade runs them at 4 lanes as well.
 
-The figures below come from ``signoff run signoff/dru.toml --only design,bench,coverage,mutants
--j 3`` and the same run of ``signoff/dru_4k120.toml``, each made twice. The runs before were made
-on commit b7ed77f. The runs after were made on the tree of commit 0761d48, which adds the changes
-of the sections Accumulator writes and Coupling faults to b7ed77f. Both have the RTL of the
-releases (commit b0fdd38), so they drew the same mutants as the release runs, and each ended with
-every check passed.
+The figures below are those of the release 1.4 sign-off of each configuration. The mutant check
+draws its mutants from the RTL, so a change of the RTL can draw others.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``dru`` before
-     - ``dru`` after
-     - ``dru_4k120`` before
-     - ``dru_4k120`` after
+     - ``dru``
+     - ``dru_4k120``
    * - RTL lines
-     - 99.89% (1,749 of 1,751)
-     - 99.89% (1,749 of 1,751)
      - 99.89% (1,747 of 1,749)
-     - 99.89% (1,747 of 1,749)
+     - 99.89% (1,745 of 1,747)
    * - Branches
-     - 99.41% (676 of 680)
-     - 99.41% (676 of 680)
-     - 99.26% (675 of 680)
-     - 99.26% (675 of 680)
+     - 99.41% (675 of 679)
+     - 99.26% (674 of 679)
    * - Mutants caught of 30
-     - 26
      - 27
      - 27, and one more proved equivalent
-     - 27, and one more proved equivalent
    * - Mutants caught of 20 in control logic
-     - 19
      - 20
-     - 19
      - 20
    * - Simulation time of the 12 bench runs
-     - 15.0 s
-     - 16.9 s
-     - 15.5 s
-     - 11.7 s
+     - 14.5 s
+     - 19.6 s
 
 The simulation times were measured on a machine shared with other jobs, so they move with its
-load, against the 40 s that sign-off allows. The other figures of the bench stayed as they were
-(``tile_cycles`` 5,608 at 3 lanes and 4,384 at 4 lanes, center update 30 cycles, ``bist_cycles``
-5,160).
+load, against the 40 s that sign-off allows. The other figures of the bench were ``tile_cycles``
+5,608 at 3 lanes and 4,384 at 4 lanes, center update 30 cycles and ``bist_cycles`` 5,160.
 
-The draws before the change left five survivors in ``dru`` and four in ``dru_4k120``, one of each
-in the draw of control logic. Two kinds are now caught. The accumulator mutant was drawn in
-``dru`` alone, so the figure of 30 rises in ``dru`` only. The mutant check names the first run
-that failed on each.
+Two of the checks of the bench catch mutants that change no output word. The mutant check of
+``dru`` drew one of each kind and named the first run that failed on it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Survivor
+   * - Mutant
      - Test that catches it
-   * - Accumulator update of lane 1 enabled in the last iteration (``dru`` only)
+   * - Accumulator update of lane 1 enabled in the last iteration
      - The count of accumulator writes (see Accumulator writes), in every run that streams tiles.
-       The mutant check stopped at run ``bist_fault`` with L1 at fault, where AC1 and AP1 took
-       5,460 writes a tile against 4,095
-   * - Fit controller's checkerboard register loaded only while it drains
+       In the release 1.4 sign-off of ``dru`` the first run to fail on it was ``reset_clk``
+   * - Fit controller's checkerboard flag inverted in its running condition
      - The coupling fault in M that only the solid background finds (see Coupling faults), in the
-       accumulator controller's run of each configuration, where ``BIST_STATUS0`` read 0x00
-       against 0x40
+       accumulator controller's run, where ``BIST_STATUS0`` must read 0x40. In the release 1.4
+       sign-offs that run was the first to fail on it in both configurations
 
-The other three survive in both configurations. Nothing that the ports or the macro models show
-can tell them from the RTL, for these reasons:
+Three mutants survive in each configuration, the same three. Nothing that the ports or the macro models show can tell
+them from the RTL, for these reasons:
 
 .. list-table::
    :header-rows: 1
@@ -936,22 +871,20 @@ can tell them from the RTL, for these reasons:
 What was run
 ------------
 
-For release 1.2 (commit f5d1f84) the whole sign-off of each configuration ran in a fresh clone
-(record *Release 1.2: sign-off of both configurations*), and ``make own-checks`` and ``make
-CONFIG=dru_4k120 own-checks`` ran in the working tree on the same layouts, whose routed DEFs are
-byte for byte those of the clone. In the sign-off of ``dru`` the bench passed 16 of 16 items, the
-gate-level runs 24 of 24, coverage reached 99.89% of lines and 99.41% of branches, and the mutant
-check caught 27 of 30 and 20 of 20. In that of ``dru_4k120`` the bench passed 16 of 16, the gate-level runs 24 of 24,
+For release 1.4 each configuration was built from an empty ``build/`` and signed off by one
+``make signoff RECORD=1`` (``make CONFIG=dru_4k120 signoff RECORD=1``), which ran the own checks,
+the floorplan checks and the crossing patterns on the same layout after the sign-off command
+(record *Release 1.4: settings repairs and new layouts of both configurations*). In the sign-off
+of ``dru`` the bench passed 16 of 16 items, the gate-level runs 24 of 24, coverage reached 99.89%
+of lines and 99.41% of branches, and the mutant check caught 27 of 30 and 20 of 20. In that of ``dru_4k120`` the bench passed 16 of 16, the gate-level runs 24 of 24,
 coverage reached 99.89% of lines and 99.26% of branches, and the mutant check caught 27 of 30
-(one more proved equivalent) and 20 of 20. Every own check passed on its layout and every bad
-input failed as it must, except the constraint read-back, which is described in *DRU integration
-notes*, section Hand-off views. The release was signed off again from a fresh clone of commit
-8050442, with the same layouts and the constraints written one file a mode and corner (record
-*Release 1.2: sign-off with constraints a corner*); the read-back and the other hand-off checks
-then passed in that clone, and the capture equivalence's new bad input failed as it must. The scan
-capture test judged 746,112 bits of ``dru`` with 439
-masked (0.06%) and 811,808 bits of ``dru_4k120`` with 152 masked (0.02%), with no bit wrong, and
-the tile after scan matched the model in both.
+(one more proved equivalent) and 20 of 20.
+Every own check passed on its layout and every bad input failed as it must, the new tests'
+included: ``make test-apply-waiting`` failed with ``output of apply_waiting tile 2 differs from the model`` and ``make test-apply-in-reset``
+with ``output of apply_waiting tile 0 after an apply written during rst_n differs from the
+model``, in both configurations. The scan capture test judged 750,272 bits of ``dru`` with 11 masked and 815,840
+bits of ``dru_4k120`` with 28 masked, with no bit wrong, and the tile after scan matched the model
+in both.
 
 For the count of accumulator writes and the coupling faults in M, these were run on the tree of
 commit 0761d48. ``signoff run signoff/dru.toml --only
