@@ -13,6 +13,16 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - Commit
      - Command
      - Record in ``runs/``
+   * - 1.4
+     - ``dru``, 3 lanes, 21 macros, 4K at 90 Hz
+     - 8a1049c
+     - ``make signoff``
+     - *Release 1.4: settings repairs and new layouts of both configurations*
+   * - 1.4
+     - ``dru_4k120``, 4 lanes, 23 macros, 4K at 120 Hz
+     - 8a1049c
+     - ``make CONFIG=dru_4k120 signoff``
+     - *Release 1.4: settings repairs and new layouts of both configurations*
    * - 1.3
      - ``dru_eco1``, release 1.2 of ``dru`` with ``REVISION``, metal-only
      - 641341f
@@ -44,6 +54,11 @@ empty ``build/``, reproduces it with the make command given. The repository carr
      - ``make signoff``
      - *Release sign-off, rebuilt*
 
+Release 1.4 lays both configurations out again from synthesis, so commit 8a1049c builds none of
+the earlier layouts. Both were signed off in one working tree from an empty ``build/``, ``dru`` at
+commit 8a1049c and ``dru_4k120`` at commit dd535fa, which adds only documents, pictures and spare
+maps to it. Later commits change only documents and records.
+
 Release 1.3 is two metal-only ECOs of the release 1.2 layouts. Commit 641341f builds their
 layouts, GDS, netlists and parasitics byte for byte in a fresh clone; their sign-off runs were made
 at commits 0bd4bfe and 05ffa94, whose build inputs are the same. It builds the release 1.2 layouts
@@ -56,15 +71,113 @@ byte and writes the constraints one file a mode and corner; it is the release 1.
 byte and passes with the record check matching (*4K120 speed grade: release sign-off*, section
 on the 3-lane repeat).
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the settings path in both configurations and lays both out again
+from synthesis, with ``REVISION`` built into the RTL. The function is otherwise that of release
+1.3, and the outlines, pins and pin order are unchanged. The cells, wires, clock trees and scan
+chains are new, so take every view of an instance from ``views/dru/`` or ``views/dru_4k120/`` of
+this release and time the chip again.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A tile takes the settings that were pending when the color port accepted its word 0, also
+  while it then waits at the port for a free color set. Release 1.3 took them when the loader
+  took word 0 from the port's stage, up to about 4,600 cycles later at full rate, so an apply
+  made in between reached the waiting tile. The port accepts words at the same edges as before.
+- An apply whose request is high when the clk side leaves reset (written while ``rst_n`` is low,
+  or arriving inside the clk side's reset synchronizer) is copied into the pending set before
+  busy falls. Release 1.3 acknowledged it without a copy, so busy fell with the defaults in force.
+- ``REVISION`` reads 0x23 in ``dru`` and 0x24 in ``dru_4k120`` (layout revision 2), built into
+  the RTL, bench and model. The metal-only ECO configurations of release 1.3 are no longer built
+  on main; their make files are in ``eco/`` and run at commit bad1c21.
+- The bench tests ``apply_waiting`` and ``apply_in_reset`` run in sign-off's bench and gate-level
+  checks, and each fails on a copy of the RTL with its fault (``make test-apply-waiting``,
+  ``make test-apply-in-reset``). The ring reset tests drive ring bytes from the first
+  ``ring_clk`` edge after each release and read a register in a frame from the third edge.
+- The floorplan check fails a starting utilization outside 53% within half a point.
+- ``make signoff`` runs the sign-off command and then the own checks, floorplan checks and
+  crossing patterns on the same layout, and fails when any of them fails.
+- The routed repair runs twice, the second time on the extraction of the first's layout.
+
+Sign-off
+~~~~~~~~
+
+Both configurations were built from an empty ``build/`` and signed off by ``make signoff
+RECORD=1`` and ``make CONFIG=dru_4k120 signoff RECORD=1``, each of which ran the own checks on the
+same layout after the sign-off command. The record is *Release 1.4: settings repairs and new
+layouts of both configurations*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dru``
+     - ``dru_4k120``
+   * - Verdict
+     - ``SIGNOFF PASS``, 29 passed, ``rebuilt`` passing; every own check passed
+     - ``SIGNOFF PASS``, 29 passed, ``rebuilt`` passing; every own check passed
+   * - Worst setup slack, SS
+     - +39.3 ps
+     - +31.7 ps
+   * - Worst hold slack, FF, TT and SS, every mode
+     - +8.2, +13.9, +18.4 ps
+     - +7.2 (8.0 between registers), +12.6, +20.9 ps
+   * - Tile cycles, frames of 4K a second
+     - 5,608 at 3 lanes, 104.6
+     - 4,384 at 4 lanes, 133.8
+   * - Static IR drop, VDD and VSS
+     - 1.34% and 1.59%
+     - 1.91% and 1.60%
+   * - Power, workload at 1,188 MHz, TT
+     - 173.4 mW (macros 137.3 mW)
+     - 198.2 mW (macros 153.4 mW)
+   * - Synthesized logic cells
+     - 102,913
+     - 115,392
+   * - Mutants, all and control logic
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+Views
+~~~~~
+
+The committed views in ``views/dru/`` and ``views/dru_4k120/`` are those of the release 1.4
+layouts, with the same 22 files in each as in release 1.2. The pin lists are unchanged; the
+abstracts, timing models and constraints are new.
+
+Known limits
+~~~~~~~~~~~~
+
+- The speed grade's hold at FF is 7.2 ps on the input ``scan_in[13]`` and 7.5 ps on
+  ``color_data[77]``, under the 8 ps that the routed repair aims at, while its paths between
+  registers keep 8.0 ps. The flow read both port paths at 8.1 ps or more. Their budgets count from
+  a register near the mean clock arrival, which the flow picks with both corners loaded and
+  sign-off at each corner alone; that was not checked path by path.
+- The SRAM macros have only a typical timing view, so their timing, power and IR figures are
+  estimates.
+- Three mutants survive in each configuration, for the reasons given in *DRU verification*.
+- The capture equivalence run refuses its first bad input only by ending without an answer after
+  its 600 s. Its second, ``out_valid`` inverted, is refused with a counterexample.
+- The power figure leaves out the decoupling cells, which have no Liberty view. Their leakage,
+  measured apart, is about 1.1 uW at TT in each configuration.
+- The DRC deck found 11 markers of ``GATE.S.1`` at one place in the sampled windows of ``dru``, a
+  rule that sign-off does not judge because stock blocks break it too. ``make drc-probe`` was not
+  run on the release 1.4 layouts.
+- The clock tree stage's hold repair took about 40% more buffers than in release 1.2 (2,223 and
+  3,286), most of them into macro pins; the cause was not traced.
+
 Release 1.3
 -----------
 
 Release 1.3 adds the read-only register ``REVISION`` at ring address 0x0A, which gives the lane
 count and the metal revision (*DRU interface*, section Registers), as a metal-only ECO on each
 release 1.2 layout. Every cell, the grid layers M8 and M9 with their vias, and the pins stay as
-released, so the release 1.2 masks below the metals stay valid. The RTL and scripts of release
-1.2 are unchanged on main, and make builds the base layouts of ``dru`` and ``dru_4k120`` byte for
-byte as released before it applies the ECO.
+released, so the release 1.2 masks below the metals stay valid. At release 1.3 the RTL and scripts
+of release 1.2 were unchanged, and make built the base layouts of ``dru`` and ``dru_4k120`` byte for
+byte as released before it applied the ECO (commit 641341f).
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +250,7 @@ Known limits
 - The ECO of ``dru_eco1`` adds two markers of ``M4.S.5`` and moves two of ``V5.M6.AUX.2`` in
   the windows that it touches. Sign-off counts both rules among those that stock blocks break
   and does not judge them, and its DRC passes, but the project's clip DRC fails on them, so the
-  item stands in ``signoff/pending``.
+  item stood in ``signoff/pending`` until release 1.4 took the ECO out of the build.
 - The prescan equivalence refuses its bad input only by ending without an answer after its 600 s.
 - The limits of release 1.2 stand.
 
