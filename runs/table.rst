@@ -239,3 +239,41 @@ each run that decided something is in the file named in the last column.
      - 0 (router), 0 (DRC deck), 0 added (clip DRC)
      - 40,345 (57.9%, routed)
      - ``r16_release_1_3_eco.rst``
+   * - 8a1049c
+     - release 1.4 layout of ``dru`` from synthesis, placed (setup before the tree)
+     - +22.5
+     - 0.0
+     - n/a
+     - 0 (global route)
+     - not run
+     - 52.94% at the start
+     - ``r17_release_1_4.rst``
+   * - 8a1049c
+     - release 1.4 layout of ``dru_4k120`` from synthesis, placed (setup before the tree)
+     - +17.6
+     - 0.0
+     - n/a
+     - 0 (global route)
+     - not run
+     - 53.22% at the start
+     - ``r17_release_1_4.rst``
+   * - 8a1049c
+     - whole ``make signoff`` of ``dru`` from an empty ``build/``, SIGNOFF PASS, own checks on the
+       same layout passing, ``rebuilt`` 22 of 22
+     - +39.3
+     - 0.0
+     - +8.2 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 38,069 (57.7%, routed)
+     - ``r17_release_1_4.rst``
+   * - dd535fa
+     - whole ``make CONFIG=dru_4k120 signoff`` of the same build inputs, SIGNOFF PASS, own checks on
+       the same layout passing, ``rebuilt`` 22 of 22
+     - +31.7
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 40,720 (58.5%, routed)
+     - ``r17_release_1_4.rst``
